@@ -1,0 +1,30 @@
+SHELL := /bin/bash
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/cullera_pb.toml
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: all ci bench early model model-py signoff floorplan-check clean
+
+all: place
+
+include flow/flow.mk
+include model/model.mk
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
+
+early: $(PLACED_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+floorplan-check: $(PLACED_ODB)
+	openroad -python -exit scripts/check_floorplan.py $(PLACED_ODB)
+
+model-py:
+	python3 -m pytest -q model/test_pb_model.py
+	python3 model/pb_schedule.py
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/cullera_pb build/signoff build/model
