@@ -1,0 +1,81 @@
+Cullera-PB design review
+========================
+
+The architecture was reviewed before design work began by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below was shown with a failing case. The fixes are part of Cullera-PB specification, and the last column names the testbench run (``+test=NAME``), model or flow run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - With one 4:1 read mux a lane, the read engine holds it every cycle at the sustained rate, so a head read has no path to the rewrite unit, and either every rewrite slot or half the output rate is lost.
+     - serious
+     - A second 4:1 read mux in each lane feeds the head buffer.
+     - ``workload``, scheduling model (``model/pb_schedule.py``)
+   * - 2
+     - Head reads lose more than 5% of slots. A reader that holds a link port and a data port in different banks, with packet boundaries and new cells that put consecutive reads in one bank, refuses about 1/16 of slots with 2-cell packets, and up to a quarter when it straddles two banks.
+     - serious
+     - The reader issues a cell's data and link reads in one bank in one cycle. H's link entry is kept in the packet queue, heads are captured or prefetched into a two-entry head buffer, and new cells avoid the bank of the cell they link to or from.
+     - scheduling model (lost slots with packet boundaries), ``workload``
+   * - 3
+     - At 4 engines a five- or six-edit command recirculated through the bank reaches ``hd_valid`` in cycle 19 to 21, later descriptors overtake it or slots go idle, and even a single pass reached ``hd_valid`` in cycle 12 with no spare cycle.
+     - serious
+     - The edit stage holds the head for a second cycle, and TTL, checksum, shift and merge run once. With the head buffer ``hd_valid`` rises in cycle 10. At 2 engines a five- or six-edit command takes a second slot.
+     - ``latency``, with a six-edit command and a prepend
+   * - 4
+     - With commands held back, 32 packets fill all 1,024 cells, and the first command that needs a new cell (a prepend, or an earlier multicast copy) never gets one, so no descriptor leaves and nothing is freed.
+     - serious
+     - The writer keeps four free cells in at least two banks in reserve for the rewrite unit.
+     - ``full``, message model (``model/link_protocol.m``)
+   * - 5
+     - An unterminated or overlong packet hangs the buffer before any checker fires, and a 70-cell packet leaks the cells past the walk limit.
+     - serious
+     - ``pb_write`` counts cells, fires the chain-length checker at the 64th cell, discards the rest of the packet and carries its commands out as drops. The walk limit stays as a second guard.
+     - ``chain``
+   * - 6
+     - A core reset of the block alone lets commands in flight from the match-action stage bind to packets written after the reset, and the queue manager keeps descriptors whose cells are now free.
+     - serious
+     - ``rst_n`` is the slice reset, shared with the parser, match-action stage, queue manager and traffic manager.
+     - ``reset_core``, with the neighbour models reset too
+   * - 7
+     - An earlier multicast copy with a prepend would change H, or needs two new cells where one was allocated.
+     - minor
+     - Such a copy allocates N and a second cell for the remaining bytes and never writes H.
+     - ``multicast``, message model
+   * - 8
+     - Queued write-backs granted last can wait a whole readout, stall the rewrite unit and, with a stalled read, hang the read port.
+     - serious
+     - A write-back that a read hits, or whose queue is full, is granted second. Reads of a queued cell are served from the queue, and the writer and new cells avoid banks with queued write-backs.
+     - ``backpressure``, scheduling model
+   * - 9
+     - The double-allocation checker cannot be reached from the ports, and a second read of a freed copy fires the reference-count checker instead.
+     - minor
+     - Each checker has an APB error-injection control, and the specification states which checker each protocol error reaches.
+     - ``inject``, ``underflow``
+   * - 10
+     - Multi-bit counts and the first-failure code had no crossing scheme, and per-bit synchronisers can read a count passing from 7 to 8 as 15 or 0.
+     - minor
+     - Counts and the first-failure code stay in the core domain and are read as a held snapshot through the request and acknowledge handshake.
+     - ``inject``, ``reset_apb``
+   * - 11
+     - Nothing limited the cells that the kit update bans. At the 35% SLVT ceiling, the swaps alone can use the whole 15% change allowance of the ECO.
+     - serious
+     - Every run reports the would-be-banned instances, held to 4% of the standard cells at closure, and a what-if timing run with the updated RC sizes the setup margin.
+     - the flow's kit-update report of would-be-banned instances, the what-if timing run
+   * - 12
+     - IR drop was planned at the typical corner, while the specification's targets stand at SS, 0.63 V, where the same current is a larger share of a lower supply.
+     - minor
+     - IR drop is measured at SS.
+     - IR-drop analysis at SS
+   * - 13
+     - The layout allowance of about 7,000 cells was too low for the hold, port, shift and clock cells (about 11,000), and the early macro clock was aimed at the data macros, whose inputs are driven from far away, instead of the link and template macros.
+     - minor
+     - The estimate is 47,000 instances at synthesis plus about 11,000 in layout. Each macro group's clock arrival is set from the first hold report.
+     - synthesis cell count
+
+Later changes to the architecture get the same review, and their findings are added to this table.

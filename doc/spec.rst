@@ -1,0 +1,570 @@
+Cullera-PB specification
+========================
+
+Cullera-PB is the packet buffer slice of the router network processor, one slice for each 400 Gb/s port and eight on the chip. It stores packets as chains of 64-byte cells in four banks of SRAM, rewrites the head cell of each copy of a packet from an edit command, and returns a head descriptor to the queue manager. The traffic manager then reads each copy back out by its head pointer. The block is closed flat in ASAP7 at 1.0 GHz with 22 SRAM macros and about 50,000 instances, and is then carried through a late kit update by an ECO on the closed database.
+
+What is seen at the ports and registers, with the outcome wherever two requests meet, is given in Cullera-PB interface. This specification gives the structure behind it, the physical plan and the targets.
+
+Function
+--------
+
+Cells arrive from the parser on the ``wr_`` port, one a cycle, and each packet is stored as a chain of cells linked by next pointers. A packet that has received its last cell enters the packet queue (32 entries) and waits there for its edit commands, one for each of its ``wr_copies``. Commands from the match-action stage bind to packets in arrival order. For each command the rewrite unit applies the byte edits, the TTL decrement with its incremental checksum update and the prepend of up to 64 template bytes, writes the result into the buffer and returns a 48-bit descriptor on ``hd_``. The traffic manager sends each copy's head pointer back on ``rq_`` and receives the copy's cells on ``rd_``. A cell is freed once every copy that can reach it has been read or dropped.
+
+The sustained rate is one cell in and one cell out every cycle and one command every two cycles. A 400 Gb/s port with 25% header growth needs 500 Gb/s, which is 977 million 512-bit cells a second, so the 1.0 GHz clock leaves 2.4%. A command slot may be lost to bank conflicts in at most 5% of slots, so the rewrite rate is at least 0.5 x 0.95 = 0.475 commands a cycle.
+
+Cell storage and reference counts
+---------------------------------
+
+A cell address is ``{bank[1:0], index[7:0]}``. Each of the four banks holds 256 cells in four ``fakeram_256x128`` data macros, one for each 128-bit lane, so a cell is read or written in all four macros of its bank at the same index. Each bank also has one ``fakeregfile_128x64`` link macro, which holds two 32-bit link entries in each 64-bit word and is written under a bit mask, and a 256-bit free bitmap in flip-flops. The template store is two ``fakeram7_64x256`` macros, one for bytes 0 to 31 and one for bytes 32 to 63 of each of the 64 templates. The block therefore has 16 + 4 + 2 = 22 macros.
+
+.. list-table:: Link entry
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - bits
+     - meaning
+   * - next
+     - 9:0
+     - address of the next cell of the chain
+   * - bytes
+     - 16:10
+     - valid bytes in the cell, 1 to 64
+   * - end
+     - 17
+     - last cell of the chain
+   * - refs
+     - 21:18
+     - copies that still have to pass the cell, 0 to 8
+   * - unused
+     - 31:22
+     - written as zero
+
+The writer allocates one cell for each arriving cell, steered to a bank as described under Bank scheduling, and writes its data. A cell's link entry is written when the packet's next cell has been allocated, or with the end flag at the packet's last cell. A packet that reaches its 64th cell is truncated, and its 63rd cell's entry is then written with the end flag. Every cell is written with ``refs`` equal to ``wr_copies``. The packet queue entry keeps the head cell H's address and H's link entry as written, the packet's cell and byte counts, its number of copies, the number of commands it has received and its truncated flag. A rewrite therefore needs no link read.
+
+Rewrite in place and copy-on-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result of a command is the edited head of ``B`` bytes behind ``L`` template bytes, as defined in Cullera-PB interface, section Edit commands. It fills one cell when ``B + L`` is at most 64, and otherwise a full cell N followed by a cell of ``B + L - 64`` bytes. Because a cell has no start offset, the bytes that spill out of N always start a cell of their own. The last copy of a packet works in place, while an earlier copy never changes H, so that H stays intact for the copies still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 30 28
+
+   * - copy
+     - result
+     - new cells
+     - H
+     - links written
+   * - last
+     - one cell
+     - none
+     - rewritten with the result
+     - H's byte count
+   * - last
+     - two cells
+     - N
+     - keeps the last ``B + L - 64`` bytes, moved to byte 0
+     - N to H, H's byte count
+   * - earlier
+     - one cell
+     - R
+     - unchanged, count decremented
+     - R to H's successor, or R marked last
+   * - earlier
+     - two cells
+     - N, S
+     - unchanged, count decremented
+     - N to S, S to H's successor, or S marked last
+   * - any, dropped
+     - none
+     - none
+     - count decremented by the drop walk
+     - none
+
+A command thus needs at most two new cells, and every new cell is written with a count of 1, because only its own copy can reach it. No write ever changes a cell that another copy can still reach. An earlier copy reads its own new cells and then H's successor, so H's data is read only by the last copy.
+
+H's count is changed in command order. It is set to ``wr_copies`` by the writer. Each earlier forwarded copy decrements it in cycle 8 of its command, through ``pb_link``. A dropped copy enters the read engine's request queue as a drop walk when its command issues, behind every request already queued, and the walk decrements every cell of the packet from H onwards. The last copy's own read or drop walk is issued after its command, so it always finds the earlier copies' decrements ahead of it, and H reaches zero only when the last copy passes it.
+
+Every link write carries a mask of the fields it changes. A count decrement writes only ``refs``, an in-place relink writes only ``bytes``, and only a new cell's entry is written whole. Because the link entry held in the packet queue has the count as written, the in-place relink must never write ``refs`` from it, and the mask guarantees that it cannot.
+
+A read or drop walk that brings a count to zero frees the cell. The cell returns to its bank's bitmap only when its last operation has retired (row 4 of the hazards table).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - function
+   * - ``pb_lane`` (4)
+     - one 128-bit lane: input and output registers beside the pins, the lane's four data macro wrappers, write steering from the writer and the rewrite unit, a 4:1 read mux to the read port, a second 4:1 read mux to the head buffer, and the lane's 128 bits of both head buffer entries
+   * - ``pb_write``
+     - cell assembly, allocation requests, link entry writes, cell count per packet, chain-length check at the 64th cell, truncation
+   * - ``pb_packet_queue``
+     - 32 packet entries, command binding, head buffer capture and prefetch control
+   * - ``pb_alloc``
+     - free bitmaps, one prefetched free index per bank, frees, reserve, double-allocation check
+   * - ``pb_bank_sched``
+     - grants of each bank's data and link ports every cycle, steering, write-back queues
+   * - ``pb_link`` (4)
+     - link macro wrapper and read-modify-write pipeline with same-entry forwarding, reference-count check
+   * - ``pb_read``
+     - request queue, chain walk, output sequencing, count decrements and frees, drop walks, walk-length check
+   * - ``pb_rewrite``
+     - command pipeline with ``pb_edit_engine`` (``EDIT_ENGINES`` instances), ``pb_ttl_csum``, ``pb_align_shift`` and ``pb_template_merge``, allocation, relink, descriptor
+   * - ``pb_template``
+     - template macro wrappers and the load path from APB
+   * - ``pb_hazard``
+     - scoreboard of cells with reads or writes in flight
+   * - ``pb_status``, ``pb_apb``
+     - checker flags, first-failure code, counts, APB registers and the clock-domain crossings
+   * - wrappers
+     - ``pb_sram_data``, ``pb_sram_link``, ``pb_sram_template``, ``pb_clock_gate``, ``pb_sync``, ``pb_reset_sync``
+
+Rewrite pipeline
+~~~~~~~~~~~~~~~~
+
+A command moves through the rewrite unit in the following cycles, counted from the cycle in which it is accepted. The edit stage holds each command for two cycles, so one command enters every two cycles and up to five are in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 0
+     - command accepted into the command register
+   * - 1
+     - decode, packet queue entry read (and released with the last copy), head buffer entry selected, template read issued to both template macros
+   * - 2
+     - edit engines, first pass: edits 0 to ``EDIT_ENGINES - 1``
+   * - 3
+     - edit engines, second pass: the remaining edits
+   * - 4
+     - TTL decrement and incremental checksum
+   * - 5, 6
+     - alignment shifter, which moves the edited head by ``L`` bytes over two cycles
+   * - 7
+     - template merge, which forms N or the one-cell result and the remainder kept by H
+   * - 8
+     - allocation, cell writes and write-back issued, link writes, H's count decrement or the drop walk queued
+   * - 9
+     - descriptor register
+   * - 10
+     - ``hd_valid`` high
+
+The bound is 12 cycles, so two cycles remain for a head that is not in the head buffer. Such a head is read from its bank in cycles 1 and 2 and every later stage moves two cycles on, so ``hd_valid`` rises in cycle 12.
+
+TTL, checksum, shift and merge are applied once, after the last edit pass. ``EDIT_ENGINES`` sets the edits applied in each pass, and a slot has two passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - ``EDIT_ENGINES``
+     - edits in one slot
+     - commands with more edits
+   * - 2
+     - 4
+     - five or six edits recirculate once in the edit stage and take a second slot, so ``hd_valid`` rises in cycle 12
+   * - 3 to 6
+     - 6 or more
+     - none
+
+At 2 engines a six-edit command meets the 12-cycle bound only with its head in the head buffer, since both spare cycles go to the recirculation. A slot taken by recirculation is not counted as lost, but it lowers the rate, to 0.5 / (1 + f) commands a cycle where f is the share of commands with five or six edits. The rate of 0.475 then allows f up to 5.3% before any slot is lost to bank conflicts.
+
+Timing loops
+~~~~~~~~~~~~
+
+Three loops must close within one cycle, and everything else is pipelined:
+
+- the link read-modify-write, whose forwarding compare and mux feed a write in one bank to an operation on the same entry in the next cycle;
+- the chain walk, from the link macro's next pointer to the next cell's link and data addresses;
+- the bitmap update and the next prefetched free index of each bank.
+
+The four link macros therefore sit together beside ``pb_read`` and ``pb_alloc``.
+
+Bank scheduling
+---------------
+
+Each bank has three ports a cycle: the data port, which reads or writes one cell in the bank's four data macros, and the link macro's read and write ports. The read engine issues a cell's data read and link read in the same cycle, so it holds one bank a cycle. ``pb_bank_sched`` grants each bank's ports every cycle in this order:
+
+1. the read engine;
+2. a queued write-back whose cell the read engine reads in this cycle, or whose queue is full;
+3. the writer;
+4. the rewrite unit, with its new cells, its other write-backs and the head read of a command whose head is not in the head buffer;
+5. head prefetches.
+
+A read of a cell with a queued write-back is served from the queue, which leaves that bank's data port free, and the write-back drains on it in the same cycle. Link operations of a bank (entry writes, count decrements and byte-count updates) pass through its ``pb_link`` pipeline, which accepts one a cycle.
+
+New cells of the writer and of the rewrite unit are steered to a bank that has a free cell and a free data port in that cycle and is not the bank of a cell that the new cell links to or from. Consecutive cells of a chain therefore lie in different banks, which spreads the walk and the writes over the banks. Among the banks left, one without a queued write-back or a pending head prefetch is preferred, and each of the two agents searches from the bank after the one it last used. The scheduling model (``model/pb_schedule.py``) and the RTL use the same search.
+
+Write-back queues
+~~~~~~~~~~~~~~~~~
+
+The in-place write of H enters the two-entry write-back queue of H's bank in cycle 8 and drains when the bank's data port is free, at priority 4, or at priority 2 when a read hits it or the queue is full. A new cell is written directly in the cycle in which it is allocated, and the rewrite unit allocates it only where a steered bank has a free port. A command slot is lost when the command in cycle 8 cannot queue its write-back or write its new cells within its two-cycle slot, or when the command in cycle 1 has no head. The whole pipeline then holds for one slot.
+
+Head buffer
+~~~~~~~~~~~
+
+The head buffer holds the heads of the two oldest packets in the packet queue that still lack commands. A packet's head is captured from the write path when the buffer has room as its first cell is written. Otherwise it is prefetched from its bank, at priority 5, once an entry frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
+
+Reserve of free cells
+~~~~~~~~~~~~~~~~~~~~~
+
+The writer is granted a cell only when, after every allocation of that cycle, at least four cells are still free and the free cells lie in at least two banks. ``wr_ready`` is also low while the packet queue holds 32 complete packets. The rewrite unit allocates from the reserve without limit.
+
+This prevents the deadlock of a full buffer. A command needs at most two new cells, and they must lie in different banks from each other and from the cells they link to, which two banks with free cells always allow. Apart from the writer, cells are taken only by commands whose descriptors have left or are about to leave, and the read of each such copy returns every cell its command took, to the same banks. The rewrite unit can therefore always complete the next command, either at once or after the traffic manager has read copies already described, and no wait depends on the writer. A full buffer back-pressures the parser and never stops the commands that drain it.
+
+The grant is checked after the allocation because a check before it is not enough. With four free cells, three in one bank and one in another, the writer can take the single cell when its previous cell lies in the first bank. This leaves three cells in one bank, where an earlier copy with a two-cell result cannot place N and S, and with commands held back no read is pending that could free a cell.
+
+The scheduling model measures lost slots for this policy, with packet boundaries included, and the workload run measures them on the RTL against the limit of 5%.
+
+Hazards
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 38 29
+
+   * - row
+     - ordering
+     - case
+     - enforced by
+   * - 1
+     - a read of a cell after a pending in-place write of that cell returns the written data
+     - the traffic manager requests a rewritten copy before the write-back of H has reached its bank
+     - ``pb_hazard`` marks the cell, and ``pb_bank_sched`` serves the read from the write-back queue
+   * - 2
+     - a write-back does not pass an earlier read of the same cell that has not issued
+     - a head read or prefetch of H has not issued when a write-back of H is queued. The in-order pipeline already keeps this from happening, and the scoreboard guards it.
+     - ``pb_hazard`` holds the write-back in its queue until the read has issued
+   * - 3
+     - count updates of one entry are applied one at a time
+     - an earlier copy's decrement of H and the last copy's read or drop walk decrement of H, or a decrement and a byte-count update
+     - ``pb_link``, which accepts one operation a cycle and forwards a write in flight to the next operation on the same entry
+   * - 4
+     - a freed cell is not reused while an operation on it is in flight
+     - a read frees H while H's write-back is still queued
+     - ``pb_hazard`` and ``pb_alloc``, which return the cell to the bitmap only when its last operation retires
+
+Model checking
+~~~~~~~~~~~~~~
+
+The link protocol and the ``pb_link`` pipeline are model-checked in Murphi, and ``make model`` runs both outside CI. The message model (``model/link_protocol.m``) covers the writer, the rewrite in place and by copy-on-write, read walks, drop walks, frees and allocation at two packets, two copies and four cells. It checks that no reachable cell is free, that each cell's count equals the copies still to pass it, that H's count changes in command order, that every read returns its own copy's data, that no write-back meets a free cell, and that every packet is eventually freed. It has no banks and scales the reserve to the two cells that one command needs, so the bank half of the reserve rule rests on the argument above. The pipeline model (``model/link_pipeline.m``) steps one bank's ``pb_link`` pipeline cycle by cycle with its forwarding, and checks that every update reaches its entry in order and none is lost. Each counterexample that a model finds becomes a testbench run, and a model that runs past five minutes is cut down, with the cut stated here.
+
+Checkers
+--------
+
+Three checkers stay in silicon: chain length (code 1 in FIRST), double allocation (2) and reference count (3). Their conditions and register fields are given in Cullera-PB interface, section Registers. The chain-length condition comes from ``pb_write`` and ``pb_read``, the double-allocation condition from ``pb_alloc`` and the reference-count condition from ``pb_link``. Each checker fires at most once a cycle, whatever number of its conditions hold.
+
+Each checker has a transition detector in the ``clk`` domain. Its first firing sets its flag, and a firing while the flag is set only increments its 8-bit count, which saturates at 255. FIRST takes the code of the first checker to fire while it reads 0, and where two fire first in the same cycle, the lower code wins. A clear and a firing of the same checker in one cycle count as a first firing, which leaves the flag set, the count at zero and FIRST naming the checker if it read 0. A decrement that would take a count below zero fires the reference-count checker and changes nothing, so it frees no cell and cannot also fire the double-allocation checker.
+
+An INJECT write makes one firing of each checker named, in the ``clk`` domain, without any effect on traffic. The neighbours reach two checkers by breaking their protocol:
+
+- a packet of more than 63 cells from the parser fires the chain-length checker at its 64th cell;
+- a second read of a copy, or a read of a pointer that is not a live head, fires the reference-count checker where the walk meets a count of zero;
+- nothing at the ports reaches the double-allocation checker, so INJECT is its only test.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 GHz) clocks everything except the APB registers, the template staging and the APB side of the crossings, which run on ``apb_clk`` (100 MHz). The two clocks are asynchronous. Every crossing uses one of the schemes below, and no other signal crosses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - signals
+     - direction
+     - scheme
+   * - checker flags, core-in-reset status
+     - ``clk`` to ``apb_clk``
+     - two-stage synchroniser for each bit
+   * - CLEAR, INJECT, TEMPLATE_LOAD with the 256 staged bits
+     - ``apb_clk`` to ``clk``
+     - four-phase request and acknowledge, data held by the sender until the acknowledge
+   * - FIRST and COUNTS snapshot, error status
+     - ``clk`` to ``apb_clk``
+     - returned with the acknowledge, held until the request falls
+   * - ``rst_n``, ``apb_rst_n``
+     - pin to domain
+     - reset synchroniser in each domain
+
+Each reset is synchronised in its own domain by ``pb_reset_sync``, with asynchronous assertion and release after two clock edges. Its output is then distributed to the logic as a synchronous reset through registered copies, because the kit's scan flip-flops have no reset pin. The logic thus enters reset on the clock edges that follow the assertion and leaves it together, and the ready outputs are released from the last copy, so that no port accepts a transfer while any register behind it is in reset. The data macros, link macros and template macros are not reset. No cell or link entry is read before it has been written after a reset, and template contents are kept.
+
+A core reset alone discards every packet, command and descriptor, marks every cell free, and clears the checker flags, counts and FIRST. ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low from the first edge of the reset until at least three ``clk`` cycles after ``rst_n`` rises. The APB domain keeps running. Core-side accesses end with ``apb_pslverr``, and STATUS shows the core in reset and the cleared flags within three ``apb_clk`` cycles. A core reset shorter than about two ``apb_clk`` cycles can pass without showing in STATUS, but it still ends any access that it meets with ``apb_pslverr``, by the handshake rule below. Because ``rst_n`` is the slice reset, the neighbours are reset with the block, and arrival-order binding restarts with the first packet written afterwards.
+
+An APB reset alone resets the APB registers, IRQ_ENABLE, the template staging and the APB side of every crossing, and holds ``irq`` and ``apb_pready`` low. The ``clk`` domain, its traffic and the checker state are not affected, so STATUS shows the flags again within three ``apb_clk`` cycles of the release.
+
+Both sides of a handshake are reset with their own domain, and a reset on either side leaves the handshake able to run again:
+
+- The APB side ends an access with ``apb_pslverr`` when the core-in-reset status is set, and also when the acknowledge carries the error status.
+- The core side leaves reset in a state in which it acknowledges a request still high from before the reset with the error status and without acting on it.
+- After an APB reset the request is low. The core side completes any operation whose request it had already taken, then drops its acknowledge when it sees the request low, and the APB side raises no new request until it sees the acknowledge low. Whether the core-side effect of the abandoned access took place is not defined.
+
+In ``test_mode`` each reset synchroniser is bypassed from its pin, so that the tester controls both resets directly. The two flip-flops of each reset synchroniser are the kit's flip-flop with asynchronous reset, which has no scan input, and these four are the only flip-flops outside the scan chains.
+
+Test
+----
+
+The block has full scan with 16 chains, from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched by location after global placement with an OpenDB script of the flow, and their lengths lie within 5% of each other, that is, the longest chain has at most 1.05 times the flip-flops of the shortest. The flip-flop count comes from the synthesis, and each chain takes about a sixteenth of it. A chain that holds ``apb_clk`` flip-flops takes them first, and where it passes to ``clk`` flip-flops a lockup latch, transparent while ``apb_clk`` is low, holds the last ``apb_clk`` bit for half a cycle against the skew between the two trees. No chain ends on a synchroniser's first stage, since the last element drives the wire to its ``scan_out`` pin and a first stage must drive only its second stage.
+
+``pb_clock_gate`` is the kit's integrated clock gate with ``scan_en`` on its SE input, so every gated register receives the clock during shift. The shift mode runs both clocks at 200 MHz (5.000 ns) from the tester with ``scan_en`` and ``test_mode`` high. At 5 ns the shift paths have ample setup margin, and their hold is fixed with buffers in layout.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1 at a starting utilisation of 54%, counted as OpenROAD counts it, as the area of standard cells and macros over the core area. The macro area follows from the LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 10 17 17
+
+   * - macro
+     - size (um)
+     - count
+     - area each (um2)
+     - area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 16
+     - 1,404.48
+     - 22,471.68
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4
+     - 280.90
+     - 1,123.58
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - 1,556.10
+     - 3,112.20
+   * - total
+     -
+     - 22
+     -
+     - 26,707.46
+
+With the planned 7,500 um2 of standard cells, the core is (7,500 + 26,707) / 0.54 = 63,347 um2. At 1.6:1 its width is the square root of 1.6 x 63,347, or 318.4 um, and its height is 199.0 um, which is 737 rows of 0.27 um. The first synthesis corrects the cell area, and the core is then recomputed by the same rule. The macros take 42% of the core, and the cells start at 20.5% of the area outside them (7,500 of 36,640 um2), which leaves room for the cells that layout adds.
+
+Macros
+~~~~~~
+
+The 16 data macros stand in one row along the north edge, without rotation, in lane-major order from west to east: lane 0 banks 0 to 3, then lanes 1, 2 and 3. They form eight back-to-back pairs, in which the western macro is placed R0 and the eastern one mirrored (MY), so that each pair's pin edges face outwards. Each macro has its pins on M4 along the left edge of its LEF, and they are reached from M5 over the macros, which block only M1 to M4. The row is 16 x 16.72 = 267.5 um long and 84 um deep, which leaves 50.9 um of the core width for the seven narrow gaps between pairs and the two ends. The gaps carry hard placement blockages, so that no cell is stranded in them.
+
+The two template macros sit side by side south of the row at the centre (66.5 x 46.8 um), and the four link macros south of them (33.4 x 33.6 um) beside ``pb_read`` and ``pb_alloc``. This centre column reaches 84 + 46.8 + 33.6 = 164.4 um below the north edge, which leaves 34.6 um above the south edge. The band below the row is taken by the rewrite unit on either side of the centre column, because its shifter spans all four lanes, and each lane's registers, read muxes and write steering sit along the south edge in front of that lane's pins.
+
+Pins
+~~~~
+
+The south edge carries the four wide interfaces in this order from west to east:
+
+1. lane 0: ``wr_data`` and ``rd_data`` bits 0 to 127, interleaved by bit;
+2. lane 1: bits 128 to 255, interleaved in the same way;
+3. the narrow signals: ``wr_`` control, ``rd_`` control, ``rq_``, ``cmd_`` and ``hd_``;
+4. lane 2: bits 256 to 383;
+5. lane 3: bits 384 to 511.
+
+The exact order is recorded at RTL freeze as the neighbour's order, and the layout is checked against it. The south edge has 1,242 pins: 1,024 data bits and 218 narrow signals (15 of ``wr_`` control, 11 of ``rd_`` control, 12 of ``rq_``, 130 of ``cmd_`` and 50 of ``hd_``). Over the 318.4 um edge this allows an average pitch of 0.256 um. On M5, with its 0.048 um tracks, the pins are placed one every five tracks (0.240 um) and take 298.1 um, which leaves 20.3 um of the edge. A lane's 256 pins then span 61.4 um, against the 66.9 um of its four macros, and the narrow signals 52.3 um at the centre.
+
+The north edge carries the 120 remaining pins: the APB port with ``apb_clk`` and ``apb_rst_n`` (83), ``irq``, ``clk`` at the centre, ``rst_n``, and the 34 scan and test pins. Their wires cross the macro row on M5 to M7.
+
+Power grid
+----------
+
+Signals are routed on M1 to M7, and M8 and M9 carry the chip grid. The block's grid has M1 and M2 rails along the rows, M5, M6 and M7 straps, and M8 and M9 straps at the chip grid's pitch, with the VDD and VSS pins on M9. The macros' supply pins are M4 stripes across each macro, which the M5 straps over the macros cross and join.
+
+The static IR drop must stay within 2% of the supply on each rail at the SS corner, that is 12.6 mV of 0.63 V, with the workload's activity and the macro power figures of the specification. Those figures (4 mW for each data macro and 1.5 mW for each link or template macro at 1.0 GHz) are estimates, not characterised values, and every drop figure that uses them is an estimate as well.
+
+.. list-table:: Current budget at 0.63 V
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - load
+     - power (mW)
+     - current (mA)
+   * - 16 data macros
+     - 64.0
+     - 101.6
+   * - 4 link macros
+     - 6.0
+     - 9.5
+   * - 2 template macros
+     - 3.0
+     - 4.8
+   * - standard cells, estimate
+     - 45.0
+     - 71.4
+   * - total
+     - 118.0
+     - 187.3
+
+The standard-cell figure assumes about 0.78 uW an instance at 1.0 GHz over the 58,000 instances expected after layout, and the workload's power analysis replaces it. At 187 mA the grid must keep the effective resistance from the M9 pins to the worst cell below 12.6 mV / 187 mA = 67 mOhm on each rail. The data macros draw 54% of the current from the north row alone, which makes the row the critical area for drop.
+
+Clock tree
+----------
+
+``clk`` has one tree from its pin at the centre of the north edge, with a trunk over the macro row to the centre band and on to the south logic. The macros' clock pins are left off the tree while it is built and are then hung on the register tree, so that no separate macro tree runs early. The data macros' 2,208 signal inputs are driven from 100 um or more away, while the link and template macros' 1,104 inputs are driven from beside them. The arrival of each macro group is therefore set from the first hold report, with the link and template macros clocked earlier than the registers that drive them, to keep hold buffers few. The register groups that hold 512-bit cells (lane registers, head buffer, write-back queues and rewrite pipeline stages) are gated by ``pb_clock_gate``. ``apb_clk`` has its own small tree in the APB logic beside the template macros.
+
+Port budgets count from the mean clock arrival at the block's registers, so the insertion delay of the tree is not charged to them, and the registers on port paths are balanced to that mean.
+
+Timing constraints
+------------------
+
+.. list-table:: Clocks and settings by mode
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 1.000 ns
+     - 5.000 ns from the tester
+   * - ``apb_clk``
+     - 10.000 ns, asynchronous to ``clk``
+     - 5.000 ns from the tester, in phase with ``clk``
+   * - ``scan_en``, ``test_mode``
+     - 0
+     - 1
+   * - uncertainty, setup and hold
+     - 30 ps and 8 ps
+     - 30 ps and 8 ps
+   * - port budgets
+     - by interface, below
+     - 2.0 ns in and out on every port
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation, early and late, on cells and nets. The macros have only a typical timing view, so they carry a derate of 10%, and every timing figure that rests on them is an estimate. Crossings between ``clk`` and ``apb_clk`` are bounded by ``set_max_delay`` of at most 1.0 ns without clock latency and are excluded from hold, and so is the path from each reset pin into its synchroniser (``apb_rst_n`` also falls under the APB budget). Every exception has a written reason in the constraints.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+   :widths: 18 22 14 14 14 18
+
+   * - interface
+     - ports
+     - input delay
+     - output delay
+     - clock
+     - left inside
+   * - write
+     - ``wr_*``
+     - 400 ps
+     - 400 ps
+     - ``clk``
+     - 570 ps
+   * - read
+     - ``rd_*``, ``rq_*``
+     - 450 ps
+     - 450 ps
+     - ``clk``
+     - 520 ps
+   * - command
+     - ``cmd_*``
+     - 500 ps
+     - 500 ps
+     - ``clk``
+     - 470 ps
+   * - descriptor
+     - ``hd_*``
+     - 400 ps
+     - 400 ps
+     - ``clk``
+     - 570 ps
+   * - APB
+     - ``apb_*``, ``irq``
+     - 5.0 ns
+     - 5.0 ns
+     - ``apb_clk``
+     - 4.97 ns
+   * - test
+     - ``scan_*``, ``test_mode``
+     - 500 ps
+     - 500 ps
+     - ``clk``
+     - 470 ps
+
+The share left inside is the period less the outside delay and the setup uncertainty. It must hold the port buffer, the wire and the register's setup or clock-to-output time, under the 5% derate. The minimum input and output delays are 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` (``BUFx4_ASAP7_75t_R`` on the clocks), and every output drives 5 fF.
+
+Kit update and ECO
+------------------
+
+The kit update arrives after routed closure and changes two things. It bans every SLVT cell of xp33 drive (30 cells, such as ``NAND2xp33_ASAP7_75t_SL``) and the SLVT XOR and XNOR gates (``XOR2*`` and ``XNOR2*`` with the ``_SL`` suffix). It raises wire capacitance by 10% on M1 to M3 and by 15% on M4 to M7. A script of the flow writes the updated don't-use list, layer RC and extraction rules at build time. The closed database is built with the original cell lists, which allow every drive and flavour that is not excluded for a recorded reason, and SLVT cells stay at most 35% of the standard cells for the chip's leakage budget.
+
+Closure keeps margin for the update. Every run reports the instances that the update would ban, held to 4% of the standard cells, and a what-if timing run on the closed database with the updated RC measures the setup margin left. With the estimate of 58,000 instances after layout, 15% allows 8,700 changed or moved instances and 4% is 2,320, so the swaps use at most 4/15 of the ECO's allowance and about 6,400 instances remain for timing repair.
+
+The ECO starts from the closed database without re-synthesis. It swaps each banned instance for the LVT cell of the same function and drive, which has the same footprint, repairs timing under the new RC and routes incrementally. The outline, macros and pins stay fixed, and at most 15% of the standard-cell instances may change or move, counted against the closed database. The ECO's sign-off uses the same limits on the updated kit, with a frozen comparison against the closed database.
+
+Sizes
+-----
+
+.. list-table:: Estimate at synthesis, 4 edit engines
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - instances
+   * - lanes, both read muxes included
+     - 13,500
+   * - head buffer
+     - 1,200
+   * - rewrite unit
+     - 13,000
+   * - allocator
+     - 5,000
+   * - read engine
+     - 2,500
+   * - link pipelines
+     - 2,000
+   * - hazard scoreboard
+     - 1,500
+   * - packet queue
+     - 3,000
+   * - bank scheduler
+     - 1,000
+   * - template store logic
+     - 1,000
+   * - status and APB
+     - 3,500
+   * - total
+     - 47,200
+
+Each edit engine is about 900 instances. Layout adds about 11,000 more: hold buffers on the macro inputs and the shift paths, a buffer at each of the 1,360 signal ports, and the clock tree. These are estimates. The first synthesis gives the cell count, and ``EDIT_ENGINES`` is then set once, within 2 to 6, to the value whose synthesised instance count lies nearest 50,000, counting each engine at the per-engine figure of that synthesis. The synthesised count is the size that sign-off holds to the specification.
+
+Verification
+------------
+
+The Python reference model (``model/pb_model.py``) gives the expected results, and the scheduling model estimates lost rewrite slots for the policy above. The self-checking testbench is written from this specification and Cullera-PB interface. Each run is selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - ``workload``
+     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure.
+   * - ``latency``
+     - single commands without contention, a six-edit command and a prepend included. It prints ``FIGURE rewrite_latency_max``.
+   * - ``multicast``
+     - multicast packets with a prepend on every copy
+   * - ``drop``
+     - dropped copies, earlier and last
+   * - ``backpressure``
+     - ``rd_ready`` and ``hd_ready`` held low at times in mid-traffic, so that reads stall while write-backs are queued
+   * - ``full``
+     - the buffer filled with commands held back, then an eight-copy command with a prepend
+   * - ``chain``
+     - a packet of more than 63 cells
+   * - ``underflow``
+     - a second read of a copy
+   * - ``inject``
+     - each checker fired through INJECT, with FIRST, COUNTS, CLEAR and ``irq``
+   * - ``reset_core``
+     - a core reset alone in mid-traffic, with the neighbour models reset too, and an access in the first cycle after it ends
+   * - ``reset_apb``
+     - an APB reset alone in mid-traffic, and an access in the first ``apb_clk`` cycle after it ends
