@@ -116,9 +116,9 @@ Writing packets
 
 A packet is a run of cells from a cell with ``wr_sop`` to the next cell with ``wr_eop``. Every cell is stored with its own ``wr_bytes``, so cells other than the last normally carry 64. ``wr_copies`` is read from the first cell and gives the number of edit commands, and of reads, that the packet will receive. A ``wr_copies`` outside 1 to 8, a cell without ``wr_sop`` outside a packet, and a ``wr_sop`` inside an open packet are protocol errors, with an undefined result.
 
-A packet is complete when its last cell has been transferred. A packet of at most 63 cells is stored whole. The 64th cell of a packet fires the chain-length checker, whatever its ``wr_eop``. That cell and every later cell up to ``wr_eop`` are accepted and discarded, and the packet is marked truncated. The first 63 cells stay stored until the packet's commands, which are carried out as drops, free them.
+A packet is complete when its last cell has been transferred. A packet of at most 63 cells is stored whole. The 64th cell of a packet fires the chain-length checker, whatever its ``wr_eop``. That cell and every later cell up to ``wr_eop`` are accepted and discarded, and the packet is marked truncated. The first 63 cells stay stored, with the 63rd marked last, until the packet's commands, which are carried out as drops, free them.
 
-``wr_ready`` is low while fewer than four cells, or cells in fewer than two banks, are free. These cells are kept for the rewrite unit, so that a full buffer back-pressures the parser and never blocks the commands that drain it. ``wr_ready`` can also fall for a cycle when no bank port is free for the writer.
+``wr_ready`` is low while fewer than four cells, or cells in fewer than two banks, are free. These cells are kept for the rewrite unit, so that a full buffer back-pressures the parser and never blocks the commands that drain it. ``wr_ready`` is also low while the packet queue holds 32 complete packets that still lack commands, and it can fall for a cycle when no bank port is free for the writer.
 
 Edit commands
 -------------
@@ -213,7 +213,7 @@ Latency and rate
 
 With ``hd_ready`` held high and no other command in flight, ``hd_valid`` rises at most 12 cycles after the cycle in which the command is accepted (counted as cycle 0), whatever the command's edit count and encapsulation length. The design reaches cycle 10 where the head cell is in the head buffer, which holds the heads of the two oldest packets that still lack commands.
 
-At the sustained rate the block accepts one cell on ``wr_``, sends one cell on ``rd_`` and accepts one command every two cycles. A command slot is lost only when bank ports are not free for the command's writes in its slot. Commands wait, and ``cmd_ready`` stays low, while ``hd_ready`` holds back descriptors.
+At the sustained rate the block accepts one cell on ``wr_``, sends one cell on ``rd_`` and accepts one command every two cycles. A command slot is lost when the head cell is not in the head buffer in time, or when bank ports are not free for the command's writes in its slot. Commands wait, and ``cmd_ready`` stays low, while ``hd_ready`` holds back descriptors.
 
 Reading packets
 ---------------
@@ -282,7 +282,7 @@ The registers are 32 bits wide at word addresses of ``apb_paddr``. Reserved bits
    * - 0x010
      - FIRST
      - RO, core-side
-     - bits 1:0 first checker to fire since its flag was last clear (0 none, 1 chain length, 2 double allocation, 3 reference count)
+     - bits 1:0 the checker whose firing set a flag while FIRST was 0 (0 none, 1 chain length, 2 double allocation, 3 reference count), the lower checker where two fire in one cycle. It returns to 0 when CLEAR clears the flag of the checker it names
    * - 0x014
      - COUNTS
      - RO, core-side
