@@ -253,7 +253,7 @@ Requests that meet
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses of ``apb_paddr``. Reserved bits read 0 and ignore writes. An access to an unmapped address ends with ``apb_pslverr`` and has no effect. Registers marked core-side are reached through a request and acknowledge handshake to the ``clk`` domain, so their access holds ``apb_pready`` low for a few ``clk`` and ``apb_clk`` cycles. Every other access completes with ``apb_pready`` high in its first access cycle.
+The registers are 32 bits wide at word addresses of ``apb_paddr``. Reserved bits read 0 and ignore writes. An access to an unmapped or unaligned address ends with ``apb_pslverr`` and has no effect. A read of a write-only register returns 0, and a write to a read-only register is ignored, both without error. Registers marked core-side are reached through a request and acknowledge handshake to the ``clk`` domain, so their access holds ``apb_pready`` low for a few ``clk`` and ``apb_clk`` cycles. Every other access completes with ``apb_pready`` high in its first access cycle.
 
 .. list-table::
    :header-rows: 1
@@ -318,9 +318,9 @@ From the ports, a packet over 63 cells reaches the chain-length checker and a se
 Resets
 ------
 
-``rst_n`` resets the slice, and the parser, match-action stage, queue manager and traffic manager of the slice are reset with it. A core reset discards every stored packet, pending command and descriptor, frees every cell, and clears the checker flags, counts and first-failure code. Template contents are kept. While the core is in reset, ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low. They stay so for at least the first three ``clk`` cycles after ``rst_n`` rises, and the block then accepts transfers as usual. APB accesses to core-side registers end with ``apb_pslverr`` while the core is in reset, and STATUS bit 3 is set.
+``rst_n`` resets the slice, and the parser, match-action stage, queue manager and traffic manager of the slice are reset with it. A core reset discards every stored packet, pending command and descriptor, frees every cell, and clears the checker flags, counts and first-failure code. Template contents are kept. While the core is in reset, ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low. They stay so for at least the first three ``clk`` cycles after ``rst_n`` rises, and the block then accepts transfers as usual. APB accesses to core-side registers end with ``apb_pslverr`` while the core is in reset, and STATUS bit 3 is set. Because the reset status is synchronised, this lasts until STATUS bit 3 reads 0, up to three ``apb_clk`` cycles after ``rst_n`` rises. A core-side access that is cut by a core reset ends with ``apb_pslverr``, and a TEMPLATE_LOAD that had already written its half keeps it.
 
-``apb_rst_n`` resets the APB registers, IRQ_ENABLE, the template staging and the APB side of the crossings, and holds ``irq`` low. Traffic on the ``clk`` ports is not affected. A core-side access in flight is abandoned, and the checker state in the ``clk`` domain is kept, so STATUS shows the flags again within three ``apb_clk`` cycles of the reset's end. An access can start in the first ``apb_clk`` cycle after ``apb_rst_n`` rises.
+``apb_rst_n`` resets the APB registers, IRQ_ENABLE, the template staging and the APB side of the crossings, and holds ``irq`` low. Traffic on the ``clk`` ports is not affected. A core-side access in flight ends with ``apb_pslverr`` after the reset, and its action may or may not have been taken. The checker state in the ``clk`` domain is kept, so STATUS shows the flags again within three ``apb_clk`` cycles of the reset's end. An access can start in the first ``apb_clk`` cycle after ``apb_rst_n`` rises, and it is held with wait states until the synchronised reset has ended.
 
 Both resets are synchronised inside the block. ``rst_n`` and ``apb_rst_n`` may assert at any time and release at any time.
 
