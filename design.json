@@ -29,14 +29,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cullera_pb_tb",
-    "files": ["tb/cullera_pb_tb.sv"],
+    "files": [
+      "tb/pb_tb_pkg.sv",
+      "tb/cullera_pb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -51,14 +72,30 @@
       "+test=underflow",
       "+test=inject",
       "+test=reset_core",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/pb_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/cullera_pb_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/cullera_pb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

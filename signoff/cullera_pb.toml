@@ -33,3 +33,5 @@ reason = "scan chains are stitched in the layout, and scan_out is tied low in th
 
 [power]
 workload = "test=workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"

@@ -1,0 +1,1777 @@
+`timescale 1ns/1ps
+
+module cullera_pb_tb;
+  import pb_tb_pkg::*;
+
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam int FULL_MIN_CELLS = 1012;
+  localparam int FULL_MAX_CELLS = BUFFER_CELLS - 3;
+  localparam int LATENCY_LIMIT = 12;
+  localparam int LATENCY_HEAD_BUFFERED = 10;
+  localparam int WINDOW_CYCLES = 2000;
+  localparam int ERROR_LIMIT = 10;
+
+  real period_ns = 1.0;
+  string test_name = "workload";
+  int seed = 1;
+  longint watchdog_cycles = 100000;
+
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+
+  logic wr_valid = 1'b0;
+  logic wr_ready;
+  logic [511:0] wr_data = '0;
+  logic wr_sop = 1'b0;
+  logic wr_eop = 1'b0;
+  logic [6:0] wr_bytes = '0;
+  logic [3:0] wr_copies = '0;
+  logic rd_valid;
+  logic rd_ready = 1'b0;
+  logic [511:0] rd_data;
+  logic rd_sop;
+  logic rd_eop;
+  logic [6:0] rd_bytes;
+  logic rq_valid = 1'b0;
+  logic rq_ready;
+  logic [9:0] rq_head = '0;
+  logic cmd_valid = 1'b0;
+  logic cmd_ready;
+  logic [127:0] cmd_data = '0;
+  logic hd_valid;
+  logic hd_ready = 1'b0;
+  logic [47:0] hd_data;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic irq;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic test_mode = 1'b0;
+
+  cullera_pb dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .wr_valid(wr_valid),
+    .wr_ready(wr_ready),
+    .wr_data(wr_data),
+    .wr_sop(wr_sop),
+    .wr_eop(wr_eop),
+    .wr_bytes(wr_bytes),
+    .wr_copies(wr_copies),
+    .rd_valid(rd_valid),
+    .rd_ready(rd_ready),
+    .rd_data(rd_data),
+    .rd_sop(rd_sop),
+    .rd_eop(rd_eop),
+    .rd_bytes(rd_bytes),
+    .rq_valid(rq_valid),
+    .rq_ready(rq_ready),
+    .rq_head(rq_head),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .hd_valid(hd_valid),
+    .hd_ready(hd_ready),
+    .hd_data(hd_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .test_mode(test_mode)
+  );
+
+  rng_c gen = new(1);
+  rng_c jitter = new(2);
+
+  // error reporting
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %t: %s", $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL stopping after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void abort(string message);
+    errors++;
+    $display("BENCH FAIL %t: %s", $realtime, message);
+    $finish;
+  endfunction
+
+  // traffic content
+  int drop_pct = 0;
+  int encap_pct = 0;
+  int encap_min = 1;
+  int encap_max = CELL_BYTES;
+  bit encap_no_growth = 0;
+  int ttl_pct = 30;
+  int edit_pct = 60;
+  int short_cell_pct = 0;
+  int multicast_pct = 0;
+  int max_copies = 8;
+  int max_cells = 4;
+  int long_pct = 0;
+
+  // neighbour behaviour
+  int wr_gap_pct = 0;
+  int cmd_gap_pct = 0;
+  int rq_gap_pct = 0;
+  int rd_stall_pct = 0;
+  int hd_stall_pct = 0;
+  bit scramble_idle = 0;
+  bit command_hold = 0;
+  bit reader_hold = 0;
+  bit reader_random = 0;
+  int reader_batch = 1;
+  bit filling = 0;
+  bit measure_latency = 0;
+  int latency_limit = LATENCY_LIMIT;
+
+  // templates as the bench loaded them
+  logic [511:0] templates [64];
+  bit template_half_known [64][2];
+  bit template_busy [64];
+  int loaded_templates[$];
+  logic [255:0] staging = '0;
+  bit staging_known = 0;
+
+  // scoreboard
+  packet_c open_packet = null;
+  packet_c waiting_packets[$];
+  copy_c expected_descriptors[$];
+  copy_c live_copies[$];
+  copy_c pending_reads[$];
+  copy_c finished_reads[$];
+  int read_position = 0;
+  int next_packet_id = 0;
+  int bogus_requests[$];
+  int bogus_lengths[$];
+
+  // parser, match-action and traffic manager models
+  packet_spec_c parser_queue[$];
+  packet_spec_c parser_current = null;
+  int parser_index = 0;
+  logic [127:0] command_queue[$];
+  copy_c reader_pick = null;
+
+  // checker state as the bench expects it
+  bit [2:0] flags = '0;
+  int first_code = 0;
+  int counts [3] = '{0, 0, 0};
+  bit first_unknown = 0;
+  bit [2:0] irq_enable = '0;
+  bit core_in_reset = 1;
+
+  // monitor state
+  longint cycle = 0;
+  int core_reset_edges = 0;
+  int release_edges = 0;
+  int quiet_edges = 0;
+  int stall_edges = 0;
+  longint last_command_cycle = -100;
+  longint last_wr_cycle = 0;
+  bit wr_fire = 0;
+  bit cmd_fire = 0;
+  bit rq_fire = 0;
+  bit hd_fire = 0;
+  bit rd_fire = 0;
+  bit rd_held = 0;
+  bit hd_held = 0;
+  logic [511:0] held_rd_data = '0;
+  logic [6:0] held_rd_bytes = '0;
+  logic held_rd_sop = 1'b0;
+  logic held_rd_eop = 1'b0;
+  logic [47:0] held_hd_data = '0;
+  longint cells_written = 0;
+  longint cells_read = 0;
+  longint commands_accepted = 0;
+  longint descriptors_seen = 0;
+  int latency_max = 0;
+
+  // workload window
+  bit window_active = 0;
+  int window_edges = 0;
+  int window_cells_in = 0;
+  int window_cells_out = 0;
+  int window_commands = 0;
+  int window_lost_slots = 0;
+  bit slot_offered = 0;
+  bit slot_taken = 0;
+  realtime window_start_ns = 0;
+  realtime window_end_ns = 0;
+
+  // checker model
+  function automatic void checker_fired(int number);
+    if (!flags[number]) begin
+      flags[number] = 1'b1;
+      if (first_code == 0) first_code = number + 1;
+    end else begin
+      if (first_code == 0) first_unknown = 1;
+      if (counts[number] < 255) counts[number]++;
+    end
+  endfunction
+
+  function automatic void checkers_cleared(bit [2:0] mask);
+    for (int n = 0; n < 3; n++) begin
+      if (mask[n]) begin
+        flags[n] = 1'b0;
+        counts[n] = 0;
+        if (first_code == n + 1) first_code = 0;
+      end
+    end
+    if (flags == 3'b000) first_unknown = 0;
+  endfunction
+
+  function automatic void checkers_reset();
+    flags = '0;
+    first_code = 0;
+    counts = '{0, 0, 0};
+    first_unknown = 0;
+  endfunction
+
+  // null comparisons stand alone because Verilator 5.046 drops them from long && chains
+  function automatic bit drained();
+    if (parser_current != null || open_packet != null || reader_pick != null) return 0;
+    return parser_queue.size() == 0 && !wr_valid && waiting_packets.size() == 0 && command_queue.size() == 0 &&
+           !cmd_valid && expected_descriptors.size() == 0 && live_copies.size() == 0 &&
+           pending_reads.size() == 0 && bogus_requests.size() == 0;
+  endfunction
+
+  function automatic bit drained_but_waiting();
+    if (reader_pick != null) return 0;
+    return command_queue.size() == 0 && !cmd_valid && expected_descriptors.size() == 0 &&
+           live_copies.size() == 0 && pending_reads.size() == 0;
+  endfunction
+
+  function automatic string traffic_state();
+    return $sformatf("parser %0d queued%s, %0d packets waiting for commands, %0d commands queued, %0d descriptors due, %0d copies unread, %0d reads due",
+                     parser_queue.size(), parser_current != null ? " and one in progress" : "",
+                     waiting_packets.size(), command_queue.size() + (cmd_valid ? 1 : 0),
+                     expected_descriptors.size(), live_copies.size() + (reader_pick != null ? 1 : 0),
+                     pending_reads.size());
+  endfunction
+
+  // the slice neighbours are reset with the core, so every expectation goes
+  function automatic void neighbours_reset();
+    wr_valid = 1'b0;
+    cmd_valid = 1'b0;
+    rq_valid = 1'b0;
+    rd_ready = 1'b0;
+    hd_ready = 1'b0;
+    parser_queue.delete();
+    parser_current = null;
+    parser_index = 0;
+    command_queue.delete();
+    reader_pick = null;
+    bogus_requests.delete();
+    bogus_lengths.delete();
+    open_packet = null;
+    waiting_packets.delete();
+    expected_descriptors.delete();
+    live_copies.delete();
+    pending_reads.delete();
+    finished_reads.delete();
+    read_position = 0;
+    rd_held = 0;
+    hd_held = 0;
+    checkers_reset();
+  endfunction
+
+  // monitor: samples every port at the rising edge of clk
+  function automatic void check_port_quiet(string when);
+    if (wr_ready || rq_ready || cmd_ready || rd_valid || hd_valid)
+      fail($sformatf("%s: wr_ready %b rq_ready %b cmd_ready %b rd_valid %b hd_valid %b, all must be low",
+                     when, wr_ready, rq_ready, cmd_ready, rd_valid, hd_valid));
+  endfunction
+
+  function automatic void check_held();
+    if (rd_held) begin
+      if (!rd_valid)
+        fail("rd_valid fell before the cell was taken");
+      else if (rd_sop != held_rd_sop || rd_eop != held_rd_eop || rd_bytes != held_rd_bytes ||
+               first_difference(rd_data, held_rd_data, int'(rd_bytes)) >= 0)
+        fail("rd_ payload changed while rd_ready was low");
+    end
+    if (hd_held) begin
+      if (!hd_valid)
+        fail("hd_valid fell before the descriptor was taken");
+      else if (hd_data != held_hd_data)
+        fail($sformatf("hd_data changed from %h to %h while hd_ready was low", held_hd_data, hd_data));
+    end
+    rd_held = rd_valid && !rd_ready;
+    held_rd_data = rd_data;
+    held_rd_bytes = rd_bytes;
+    held_rd_sop = rd_sop;
+    held_rd_eop = rd_eop;
+    hd_held = hd_valid && !hd_ready;
+    held_hd_data = hd_data;
+  endfunction
+
+  function automatic void read_cell();
+    copy_c copy;
+    cell_t expected;
+    bit last;
+    int difference;
+    cells_read++;
+    if (pending_reads.size() == 0) begin
+      fail($sformatf("a cell left on rd_ with no read outstanding (sop %b eop %b bytes %0d)", rd_sop, rd_eop, rd_bytes));
+      return;
+    end
+    copy = pending_reads[0];
+    if (rd_sop != (read_position == 0))
+      fail($sformatf("rd_sop is %b on cell %0d of the read of head %h", rd_sop, read_position, copy.head));
+    if (copy.unchecked) begin
+      read_position++;
+      if (rd_eop) begin
+        if (read_position != copy.length)
+          fail($sformatf("the repeated read of head %h returned %0d cells, the copy had %0d", copy.head, read_position, copy.length));
+        void'(pending_reads.pop_front());
+        read_position = 0;
+      end else if (read_position >= 64) begin
+        fail($sformatf("the repeated read of head %h passed 64 cells without rd_eop", copy.head));
+        void'(pending_reads.pop_front());
+        read_position = 0;
+      end
+      return;
+    end
+    expected = copy.cells[read_position];
+    last = read_position == copy.cells.size() - 1;
+    if (rd_eop != last)
+      fail($sformatf("rd_eop is %b on cell %0d of %0d, packet %0d copy %0d", rd_eop, read_position,
+                     copy.cells.size(), copy.packet_id, copy.copy));
+    if (int'(rd_bytes) != expected.bytes)
+      fail($sformatf("rd_bytes %0d, expected %0d, cell %0d of packet %0d copy %0d", rd_bytes, expected.bytes,
+                     read_position, copy.packet_id, copy.copy));
+    difference = first_difference(rd_data, expected.data, expected.bytes);
+    if (difference >= 0)
+      fail($sformatf("rd_data byte %0d is %h, expected %h, cell %0d of packet %0d copy %0d", difference,
+                     rd_data[8 * difference +: 8], expected.data[8 * difference +: 8], read_position,
+                     copy.packet_id, copy.copy));
+    read_position++;
+    if (last || rd_eop) begin
+      void'(pending_reads.pop_front());
+      finished_reads.push_back(copy);
+      if (finished_reads.size() > 16) void'(finished_reads.pop_front());
+      read_position = 0;
+    end
+  endfunction
+
+  function automatic void descriptor_seen();
+    copy_c copy;
+    int head;
+    int queue;
+    int bytes;
+    int cells;
+    bit drop;
+    bit truncated;
+    int copy_index;
+    int latency;
+    head = int'(hd_data[9:0]);
+    queue = int'(hd_data[17:10]);
+    bytes = int'(hd_data[30:18]);
+    cells = int'(hd_data[37:31]);
+    drop = hd_data[38];
+    truncated = hd_data[39];
+    copy_index = int'(hd_data[42:40]);
+    descriptors_seen++;
+    if (expected_descriptors.size() == 0) begin
+      fail($sformatf("descriptor %h arrived with no command outstanding", hd_data));
+      return;
+    end
+    copy = expected_descriptors.pop_front();
+    latency = int'(cycle - copy.accepted);
+    if (measure_latency) begin
+      $display("latency: packet %0d copy %0d, hd_valid in cycle %0d after acceptance", copy.packet_id, copy.copy, latency);
+      if (latency > latency_max) latency_max = latency;
+      if (latency > latency_limit)
+        fail($sformatf("descriptor of packet %0d copy %0d came %0d cycles after its command, the limit is %0d",
+                       copy.packet_id, copy.copy, latency, latency_limit));
+    end
+    if (queue != copy.queue || drop != copy.drop || truncated != copy.truncated || copy_index != copy.copy ||
+        hd_data[47:43] != 5'b0 || bytes != (copy.drop ? 0 : copy.bytes) ||
+        cells != (copy.drop ? 0 : copy.cells.size()) || (copy.drop && head != 0))
+      fail($sformatf("descriptor of packet %0d copy %0d: head %h queue %0d bytes %0d cells %0d drop %b truncated %b copy %0d reserved %h, expected queue %0d bytes %0d cells %0d drop %b truncated %b copy %0d",
+                     copy.packet_id, copy.copy, head, queue, bytes, cells, drop, truncated, copy_index,
+                     hd_data[47:43], copy.queue, copy.drop ? 0 : copy.bytes,
+                     copy.drop ? 0 : copy.cells.size(), copy.drop, copy.truncated, copy.copy));
+    if (copy.drop) return;
+    foreach (live_copies[i])
+      if (live_copies[i].head == head)
+        fail($sformatf("descriptor of packet %0d copy %0d reuses head %h of unread packet %0d copy %0d",
+                       copy.packet_id, copy.copy, head, live_copies[i].packet_id, live_copies[i].copy));
+    if (reader_pick != null) begin
+      if (!reader_pick.unchecked && reader_pick.head == head)
+        fail($sformatf("descriptor of packet %0d copy %0d reuses head %h of unread packet %0d copy %0d",
+                       copy.packet_id, copy.copy, head, reader_pick.packet_id, reader_pick.copy));
+    end
+    copy.head = head;
+    live_copies.push_back(copy);
+  endfunction
+
+  function automatic void request_accepted();
+    if (reader_pick == null) abort("bench: a request was accepted with none offered");
+    else pending_reads.push_back(reader_pick);
+  endfunction
+
+  function automatic void command_accepted();
+    packet_c packet;
+    copy_c copy;
+    command_c command;
+    cell_t first;
+    cell_t second;
+    int count;
+    commands_accepted++;
+    if (cycle - last_command_cycle < 2)
+      fail("commands were accepted in two consecutive cycles");
+    last_command_cycle = cycle;
+    if (waiting_packets.size() == 0) begin
+      fail("a command was accepted with no complete packet lacking commands");
+      return;
+    end
+    packet = waiting_packets[0];
+    command = new();
+    command.decode(cmd_data);
+    copy = new();
+    copy.packet_id = packet.id;
+    copy.copy = packet.bound;
+    copy.queue = command.queue;
+    copy.truncated = packet.truncated;
+    copy.drop = command.drop || packet.truncated;
+    copy.accepted = cycle;
+    packet.bound++;
+    if (packet.bound == packet.copies) void'(waiting_packets.pop_front());
+    if (!copy.drop) begin
+      if (command.encap > 0 && !(template_half_known[command.template_index][0] &&
+                                 (command.encap <= 32 || template_half_known[command.template_index][1])))
+        abort($sformatf("bench: template %0d used before it was loaded", command.template_index));
+      count = build_head(packet.cells[0], command, templates[command.template_index], first, second);
+      copy.cells.push_back(first);
+      if (count == 2) copy.cells.push_back(second);
+      for (int i = 1; i < packet.cells.size(); i++) copy.cells.push_back(packet.cells[i]);
+      copy.bytes = 0;
+      foreach (copy.cells[i]) copy.bytes += copy.cells[i].bytes;
+      copy.length = copy.cells.size();
+    end
+    expected_descriptors.push_back(copy);
+  endfunction
+
+  function automatic void cell_written();
+    cell_t entry;
+    cells_written++;
+    last_wr_cycle = cycle;
+    if (open_packet == null) begin
+      if (!wr_sop) abort("bench: cell without wr_sop outside a packet");
+      open_packet = new();
+      open_packet.id = next_packet_id++;
+      open_packet.copies = int'(wr_copies);
+    end
+    open_packet.received++;
+    if (open_packet.received <= STORED_CELLS_MAX) begin
+      entry.data = wr_data;
+      entry.bytes = int'(wr_bytes);
+      open_packet.cells.push_back(entry);
+    end else if (open_packet.received == STORED_CELLS_MAX + 1) begin
+      open_packet.truncated = 1;
+      checker_fired(CHECK_CHAIN);
+    end
+    if (wr_eop) begin
+      waiting_packets.push_back(open_packet);
+      open_packet = null;
+    end
+  endfunction
+
+  function automatic void window_edge();
+    int offset;
+    if (!window_active) return;
+    offset = window_edges;
+    if (offset % 2 == 0) begin
+      slot_offered = 0;
+      slot_taken = 0;
+    end
+    if (cmd_valid) slot_offered = 1;
+    if (cmd_fire) slot_taken = 1;
+    if (offset % 2 == 1 && slot_offered && !slot_taken) window_lost_slots++;
+    if (wr_fire) window_cells_in++;
+    if (rd_fire) window_cells_out++;
+    if (cmd_fire) window_commands++;
+    window_edges++;
+    if (window_edges == WINDOW_CYCLES) begin
+      window_active = 0;
+      window_end_ns = $realtime;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    wr_fire = 0;
+    cmd_fire = 0;
+    rq_fire = 0;
+    hd_fire = 0;
+    rd_fire = 0;
+    if (!rst_n) begin
+      core_reset_edges++;
+      release_edges = 0;
+      quiet_edges = 0;
+      stall_edges = 0;
+      // the reset synchroniser takes a few edges to act
+      if (core_reset_edges >= 5) check_port_quiet("while the core is in reset");
+    end else begin
+      core_reset_edges = 0;
+      release_edges++;
+      if (release_edges <= 3) check_port_quiet($sformatf("in cycle %0d after the core reset", release_edges));
+      check_held();
+      rd_fire = rd_valid && rd_ready;
+      hd_fire = hd_valid && hd_ready;
+      rq_fire = rq_valid && rq_ready;
+      cmd_fire = cmd_valid && cmd_ready;
+      wr_fire = wr_valid && wr_ready;
+      if (cmd_ready && waiting_packets.size() == 0)
+        fail("cmd_ready is high with no complete packet lacking commands");
+      if (rd_fire) read_cell();
+      if (hd_fire) descriptor_seen();
+      if (rq_fire) request_accepted();
+      if (cmd_fire) command_accepted();
+      if (wr_fire) cell_written();
+      window_edge();
+      stall_edges = (wr_valid && !wr_ready) ? stall_edges + 1 : 0;
+      if (rd_fire || hd_fire || rq_fire || cmd_fire || wr_fire || drained() || filling || command_hold || reader_hold)
+        quiet_edges = 0;
+      else
+        quiet_edges++;
+      if (quiet_edges == 4000) abort($sformatf("no transfer for 4000 cycles: %s", traffic_state()));
+    end
+    if (cycle == watchdog_cycles) abort($sformatf("watchdog: run still going after %0d cycles: %s", cycle, traffic_state()));
+  end
+
+  // neighbours: drive at the falling edge of clk
+  function automatic void drive_parser();
+    cell_t entry;
+    bit idle;
+    if (wr_valid) begin
+      if (!wr_fire) return;
+      parser_index++;
+      if (parser_index == parser_current.cells.size()) parser_current = null;
+    end
+    wr_valid = 1'b0;
+    if (parser_current == null) begin
+      if (parser_queue.size() > 0) begin
+        parser_current = parser_queue.pop_front();
+        parser_index = 0;
+      end
+    end
+    idle = parser_current == null;
+    if (idle || jitter.chance(wr_gap_pct)) begin
+      if (scramble_idle) begin
+        wr_data = gen.cell_data();
+        wr_sop = jitter.chance(50);
+        wr_eop = jitter.chance(50);
+        wr_bytes = 7'(jitter.range(0, 127));
+        wr_copies = 4'(jitter.range(0, 15));
+      end
+      return;
+    end
+    entry = parser_current.cells[parser_index];
+    wr_valid = 1'b1;
+    wr_data = entry.data;
+    wr_bytes = 7'(entry.bytes);
+    wr_sop = parser_index == 0;
+    wr_eop = parser_index == parser_current.cells.size() - 1;
+    // copies count only on the first cell
+    wr_copies = parser_index == 0 ? 4'(parser_current.copies) : 4'(jitter.range(0, 15));
+  endfunction
+
+  function automatic void drive_commands();
+    if (cmd_valid && !cmd_fire) return;
+    cmd_valid = 1'b0;
+    if (command_queue.size() == 0 || command_hold || jitter.chance(cmd_gap_pct) ||
+        template_busy[command_queue[0][14:9]]) begin
+      if (scramble_idle) cmd_data = {jitter.next(), jitter.next(), jitter.next(), jitter.next()};
+      return;
+    end
+    cmd_data = command_queue.pop_front();
+    cmd_valid = 1'b1;
+  endfunction
+
+  function automatic void drive_requests();
+    int index;
+    copy_c copy;
+    if (rq_valid) begin
+      if (!rq_fire) return;
+      reader_pick = null;
+    end
+    rq_valid = 1'b0;
+    if (bogus_requests.size() > 0) begin
+      copy = new();
+      copy.unchecked = 1;
+      copy.head = bogus_requests.pop_front();
+      copy.length = bogus_lengths.pop_front();
+      reader_pick = copy;
+      rq_valid = 1'b1;
+      rq_head = 10'(copy.head);
+      return;
+    end
+    if (live_copies.size() == 0 || reader_hold || jitter.chance(rq_gap_pct) ||
+        (live_copies.size() < reader_batch && (expected_descriptors.size() > 0 || command_queue.size() > 0 || cmd_valid))) begin
+      if (scramble_idle) rq_head = 10'(jitter.range(0, 1023));
+      return;
+    end
+    index = reader_random ? jitter.range(0, live_copies.size() - 1) : 0;
+    reader_pick = live_copies[index];
+    live_copies.delete(index);
+    rq_valid = 1'b1;
+    rq_head = 10'(reader_pick.head);
+  endfunction
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      wr_valid = 1'b0;
+      cmd_valid = 1'b0;
+      rq_valid = 1'b0;
+      rd_ready = 1'b0;
+      hd_ready = 1'b0;
+    end else begin
+      drive_parser();
+      drive_commands();
+      drive_requests();
+      rd_ready = !jitter.chance(rd_stall_pct);
+      hd_ready = !jitter.chance(hd_stall_pct);
+    end
+  end
+
+  // APB master
+  int apb_resets = 0;
+
+  function automatic bit core_side(logic [11:0] address);
+    return address == REG_CLEAR || address == REG_INJECT || address == REG_FIRST || address == REG_COUNTS ||
+           address == REG_TEMPLATE_LOAD;
+  endfunction
+
+  function automatic bit mapped(logic [11:0] address);
+    return address <= REG_COUNTS || (address >= REG_TEMPLATE_DATA && address <= REG_TEMPLATE_LOAD);
+  endfunction
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, output int waits,
+                            output bit aborted);
+    int resets;
+    read_data = '0;
+    error = 0;
+    waits = 0;
+    aborted = 0;
+    @(negedge apb_clk);
+    resets = apb_resets;
+    if (!apb_rst_n) begin
+      aborted = 1;
+      return;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? write_data : jitter.next();
+    @(negedge apb_clk);
+    if (apb_resets != resets) begin
+      aborted = 1;
+      return;
+    end
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_resets != resets || !apb_rst_n) begin
+        aborted = 1;
+        return;
+      end
+      if (apb_pready) break;
+      waits++;
+      if (waits == 200) abort($sformatf("APB access to %h held apb_pready low for 200 cycles", address));
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                 output logic [31:0] read_data, input bit expect_error);
+    bit error;
+    int waits;
+    bit aborted;
+    apb_access(write, address, write_data, read_data, error, waits, aborted);
+    if (aborted) begin
+      fail($sformatf("APB %s of %h was cut short by the APB reset", write ? "write" : "read", address));
+      return;
+    end
+    if (error != expect_error)
+      fail($sformatf("APB %s of %h ended with apb_pslverr %b, expected %b", write ? "write" : "read", address,
+                     error, expect_error));
+    if (!core_side(address) && waits != 0)
+      fail($sformatf("APB %s of %h took %0d wait states, expected none", write ? "write" : "read", address, waits));
+    if (core_side(address) && !expect_error && waits == 0)
+      fail($sformatf("APB %s of core-side register %h completed without wait states", write ? "write" : "read", address));
+  endtask
+
+  task automatic register_write(logic [11:0] address, logic [31:0] data, bit expect_error = 0);
+    logic [31:0] unused;
+    register_access(1, address, data, unused, expect_error);
+  endtask
+
+  task automatic register_read(logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
+    register_access(0, address, '0, data, expect_error);
+  endtask
+
+  task automatic register_expect(logic [11:0] address, logic [31:0] expected, string where);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value != expected) fail($sformatf("%s: register %h reads %h, expected %h", where, address, value, expected));
+  endtask
+
+  task automatic inject(bit [2:0] mask);
+    register_write(REG_INJECT, {29'b0, mask});
+    for (int n = 0; n < 3; n++) if (mask[n]) checker_fired(n);
+  endtask
+
+  task automatic clear(bit [2:0] mask);
+    register_write(REG_CLEAR, {29'b0, mask});
+    checkers_cleared(mask);
+  endtask
+
+  task automatic set_irq_enable(bit [2:0] mask);
+    register_write(REG_IRQ_ENABLE, {29'b0, mask});
+    irq_enable = mask;
+  endtask
+
+  task automatic stage_template(logic [255:0] half_data);
+    for (int k = 0; k < 8; k++) register_write(REG_TEMPLATE_DATA + 12'(4 * k), half_data[32 * k +: 32]);
+    staging = half_data;
+    staging_known = 1;
+  endtask
+
+  // reserved bits of TEMPLATE_LOAD may be set to check that they are ignored
+  task automatic load_template(int index, logic [511:0] data, logic [31:0] reserved_bits = '0);
+    bit added;
+    for (int half = 0; half < 2; half++) begin
+      stage_template(data[256 * half +: 256]);
+      register_write(REG_TEMPLATE_LOAD, (reserved_bits & 32'hFFFF_FEC0) | (32'(half) << 8) | 32'(index));
+      templates[index][256 * half +: 256] = data[256 * half +: 256];
+      template_half_known[index][half] = 1;
+    end
+    added = 0;
+    foreach (loaded_templates[i]) if (loaded_templates[i] == index) added = 1;
+    if (!added) loaded_templates.push_back(index);
+  endtask
+
+  // reload a template while commands run: the match-action model holds back commands that name it
+  task automatic reload_template_live(int index, logic [511:0] data);
+    template_busy[index] = 1;
+    do @(posedge clk); while (cmd_valid && cmd_data[14:9] == 6'(index));
+    repeat (2) @(posedge clk);
+    load_template(index, data);
+    template_busy[index] = 0;
+  endtask
+
+  // irq may be registered, so it is sampled a few cycles after the change
+  task automatic check_irq(string where);
+    repeat (3) @(posedge apb_clk);
+    if (irq !== |(flags & irq_enable))
+      fail($sformatf("%s: irq is %b with flags %b enabled %b", where, irq, flags, irq_enable));
+  endtask
+
+  task automatic check_registers(string where);
+    logic [31:0] value;
+    repeat (30) @(posedge clk);
+    repeat (4) @(posedge apb_clk);
+    register_expect(REG_STATUS, {28'b0, core_in_reset, flags}, {where, ", STATUS"});
+    if (!first_unknown) register_expect(REG_FIRST, 32'(first_code), {where, ", FIRST"});
+    register_expect(REG_COUNTS, {8'b0, 8'(counts[2]), 8'(counts[1]), 8'(counts[0])}, {where, ", COUNTS"});
+    check_irq(where);
+  endtask
+
+  // traffic generation
+  function automatic packet_spec_c new_packet(int cells, int copies, int head_bytes = 0, int last_bytes = 0);
+    packet_spec_c spec;
+    cell_t entry;
+    spec = new();
+    spec.copies = copies;
+    for (int i = 0; i < cells; i++) begin
+      entry.data = gen.cell_data();
+      if (i == 0 && head_bytes > 0) entry.bytes = head_bytes;
+      else if (i == cells - 1) entry.bytes = last_bytes > 0 ? last_bytes : gen.range(1, CELL_BYTES);
+      else if (gen.chance(short_cell_pct)) entry.bytes = gen.range(1, CELL_BYTES - 1);
+      else entry.bytes = CELL_BYTES;
+      spec.cells.push_back(entry);
+    end
+    for (int k = 0; k < copies; k++) spec.commands.push_back(new_command(spec));
+    return spec;
+  endfunction
+
+  function automatic logic [127:0] new_command(packet_spec_c spec);
+    command_c command;
+    int head_bytes;
+    int limit;
+    int words;
+    int ttl_word;
+    int index;
+    command = new();
+    head_bytes = spec.cells[0].bytes;
+    command.drop = gen.chance(drop_pct);
+    command.queue = gen.range(0, 255);
+    command.template_index = gen.range(0, 63);
+    command.encap = 0;
+    if (loaded_templates.size() > 0 && gen.chance(encap_pct)) begin
+      command.template_index = loaded_templates[gen.range(0, loaded_templates.size() - 1)];
+      limit = encap_no_growth ? CELL_BYTES - head_bytes : encap_max;
+      if (limit > encap_max) limit = encap_max;
+      if (limit >= encap_min) command.encap = gen.chance(20) ? limit : gen.range(encap_min, limit);
+    end
+    command.ttl_enable = 0;
+    command.ttl_offset = gen.range(0, 63);
+    command.checksum_word = gen.range(0, 31);
+    if (head_bytes >= 4 && gen.chance(ttl_pct)) begin
+      words = head_bytes / 2;
+      ttl_word = gen.range(0, words - 1);
+      command.checksum_word = gen.range(0, words - 2);
+      if (command.checksum_word >= ttl_word) command.checksum_word++;
+      command.ttl_enable = 1;
+      command.ttl_offset = 2 * ttl_word + gen.range(0, 1);
+    end
+    command.edit_count = gen.chance(edit_pct) ? gen.range(1, 7) : 0;
+    for (int i = 0; i < MAX_EDITS; i++) begin
+      command.edit_offset[i] = gen.chance(80) ? gen.range(0, head_bytes - 1) : gen.range(0, 63);
+      if (i > 0 && gen.chance(15)) command.edit_offset[i] = command.edit_offset[gen.range(0, i - 1)];
+      command.edit_value[i] = gen.range(0, 255);
+    end
+    // a TTL of zero or one after the edits
+    if (command.ttl_enable && command.edits() > 0 && gen.chance(30)) begin
+      index = gen.range(0, command.edits() - 1);
+      command.edit_offset[index] = command.ttl_offset;
+      command.edit_value[index] = gen.range(0, 1);
+    end
+    command.reserved = gen.range(0, 127);
+    return command.encode();
+  endfunction
+
+  function automatic packet_spec_c random_packet();
+    int copies;
+    int cells;
+    copies = gen.chance(multicast_pct) ? gen.range(2, max_copies) : 1;
+    cells = gen.chance(long_pct) ? gen.range(5, STORED_CELLS_MAX) : gen.range(1, max_cells);
+    return new_packet(cells, copies);
+  endfunction
+
+  function automatic void send(packet_spec_c spec, bit with_commands = 1);
+    parser_queue.push_back(spec);
+    if (with_commands) send_commands(spec);
+  endfunction
+
+  function automatic void send_commands(packet_spec_c spec);
+    foreach (spec.commands[i]) command_queue.push_back(spec.commands[i]);
+  endfunction
+
+  function automatic void quiet_ports();
+    wr_gap_pct = 0;
+    cmd_gap_pct = 0;
+    rq_gap_pct = 0;
+    rd_stall_pct = 0;
+    hd_stall_pct = 0;
+    reader_hold = 0;
+    command_hold = 0;
+    reader_batch = 1;
+  endfunction
+
+  task automatic wait_drained(string where, int limit = 30000);
+    int waited;
+    waited = 0;
+    while (!drained()) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) abort($sformatf("%s: traffic did not drain in %0d cycles: %s", where, limit, traffic_state()));
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // fill with commands held back until wr_ready stays low, then drain
+  task automatic fill_and_drain(string where, int stored_before = 0, packet_spec_c first = null);
+    packet_spec_c specs[$];
+    packet_spec_c spec;
+    longint start;
+    int stored;
+    start = cells_written;
+    filling = 1;
+    command_hold = 0;
+    while (stall_edges < 48) begin
+      if (parser_queue.size() == 0) begin
+        spec = new_packet(48, 1, CELL_BYTES);
+        specs.push_back(spec);
+        parser_queue.push_back(spec);
+      end
+      @(posedge clk);
+      if (cycle - last_wr_cycle > 2000) abort($sformatf("%s: the buffer stopped taking cells before it was full", where));
+    end
+    stored = stored_before + int'(cells_written - start);
+    $display("%s: wr_ready stayed low with %0d cells stored", where, stored);
+    if (stored < FULL_MIN_CELLS || stored > FULL_MAX_CELLS)
+      fail($sformatf("%s: the buffer took %0d cells before wr_ready stayed low, expected %0d to %0d",
+                     where, stored, FULL_MIN_CELLS, FULL_MAX_CELLS));
+    if (parser_queue.size() > 0) begin
+      void'(specs.pop_back());
+      parser_queue.delete();
+    end
+    if (first != null) send_commands(first);
+    foreach (specs[i]) send_commands(specs[i]);
+    filling = 0;
+    wait_drained(where);
+  endtask
+
+  function automatic logic [511:0] random_template();
+    return gen.cell_data();
+  endfunction
+
+  task automatic load_some_templates(int count);
+    int index;
+    for (int i = 0; i < count; i++) begin
+      index = (i * 37 + 5) % 64;
+      load_template(index, random_template());
+    end
+  endtask
+
+  // reset sequences
+  task automatic reset_at_start();
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    core_in_reset = 1;
+    repeat (24) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    core_in_reset = 0;
+    repeat (3) @(posedge apb_clk);
+    #2.0;
+    apb_rst_n = 1'b1;
+    repeat (6) @(posedge apb_clk);
+  endtask
+
+  // asserted mid-cycle, released a quarter cycle after an edge
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    core_in_reset = 1;
+    neighbours_reset();
+    $display("debug: core reset at %t", $realtime);
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(period_ns * 0.25);
+    rst_n = 1'b1;
+    core_in_reset = 0;
+    $display("debug: core reset release at %t", $realtime);
+  endtask
+
+  task automatic apb_reset_assert();
+    #1.3;
+    apb_rst_n = 1'b0;
+    apb_resets++;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    irq_enable = '0;
+    staging_known = 0;
+  endtask
+
+  task automatic apb_reset_release();
+    @(posedge apb_clk);
+    #2.0;
+    apb_rst_n = 1'b1;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    packet_spec_c spec;
+    int sizes [8] = '{1, 3, 2, 2, 1, 2, 3, 2};
+    int next_size;
+    longint stop_cycle;
+    watchdog_cycles = 40000;
+    load_template(12, random_template());
+    load_template(51, random_template());
+    encap_pct = 40;
+    encap_min = 1;
+    encap_no_growth = 1;
+    ttl_pct = 50;
+    edit_pct = 70;
+
+    // warm-up builds a backlog of packets and of copies to read
+    next_size = 0;
+    command_hold = 1;
+    reader_hold = 1;
+    stop_cycle = 0;
+    fork
+      begin
+        while (stop_cycle == 0 || cycle < stop_cycle) begin
+          while (parser_queue.size() < 4) begin
+            spec = new_packet(sizes[next_size % 8], 1, 0, 0);
+            next_size++;
+            send(spec);
+          end
+          @(posedge clk);
+        end
+      end
+      begin
+        while (waiting_packets.size() < 6) @(posedge clk);
+        command_hold = 0;
+        while (live_copies.size() < 8) @(posedge clk);
+        reader_hold = 0;
+        wait_cycles(400);
+        @(negedge clk);
+        window_start_ns = $realtime;
+        window_active = 1;
+        while (window_active) @(posedge clk);
+        stop_cycle = cycle + 50;
+      end
+    join
+    wait_drained("workload");
+    $display("FIGURE cells_in_per_cycle %0.4f", real'(window_cells_in) / WINDOW_CYCLES);
+    $display("FIGURE cells_out_per_cycle %0.4f", real'(window_cells_out) / WINDOW_CYCLES);
+    $display("FIGURE rewrites_per_cycle %0.4f", real'(window_commands) / WINDOW_CYCLES);
+    $display("FIGURE rewrite_slots_lost_pct %0.2f", 100.0 * window_lost_slots / (WINDOW_CYCLES / 2));
+    if (window_cells_in < WINDOW_CYCLES || window_cells_out < WINDOW_CYCLES ||
+        window_commands * 40 < WINDOW_CYCLES * 19 || window_lost_slots * 20 > WINDOW_CYCLES / 2)
+      fail($sformatf("the sustained rate misses the specification's goals: %0d cells in, %0d cells out, %0d commands and %0d lost slots in %0d cycles",
+                     window_cells_in, window_cells_out, window_commands, window_lost_slots, WINDOW_CYCLES));
+    $display("FIGURE power_window_start_ns %0.1f", window_start_ns);
+    $display("FIGURE power_window_end_ns %0.1f", window_end_ns);
+  endtask
+
+  // a packet that has waited idle has its head in the head buffer, which gives cycle 10
+  task automatic latency_case(packet_spec_c spec, string name, bit early = 0);
+    if (early) begin
+      latency_limit = LATENCY_LIMIT;
+      send(spec);
+    end else begin
+      latency_limit = LATENCY_HEAD_BUFFERED;
+      send(spec, 0);
+      while (waiting_packets.size() == 0) @(posedge clk);
+      for (int k = 0; k < spec.copies; k++) begin
+        wait_cycles(20);
+        command_queue.push_back(spec.commands[k]);
+        while (!drained_but_waiting()) @(posedge clk);
+      end
+    end
+    wait_drained(name);
+    $display("latency: %s done", name);
+  endtask
+
+  function automatic command_c plain_command();
+    command_c command;
+    command = new();
+    command.queue = gen.range(0, 255);
+    command.template_index = gen.range(0, 63);
+    command.ttl_offset = gen.range(0, 63);
+    command.checksum_word = gen.range(0, 31);
+    for (int i = 0; i < MAX_EDITS; i++) begin
+      command.edit_offset[i] = gen.range(0, 63);
+      command.edit_value[i] = gen.range(0, 255);
+    end
+    return command;
+  endfunction
+
+  function automatic packet_spec_c latency_packet(int cells, int copies, int head_bytes, command_c command);
+    packet_spec_c spec;
+    spec = new_packet(cells, copies, head_bytes);
+    spec.commands.delete();
+    for (int k = 0; k < copies; k++) spec.commands.push_back(command.encode());
+    return spec;
+  endfunction
+
+  task automatic run_latency();
+    command_c command;
+    packet_spec_c spec;
+    logic [159:0] ipv4;
+    watchdog_cycles = 40000;
+    measure_latency = 1;
+    load_template(5, random_template(), 32'hFFFF_FEC0);
+    load_template(63, random_template());
+
+    command = plain_command();
+    latency_case(latency_packet(1, 1, 64, command), "one cell, no edit");
+
+    command = plain_command();
+    command.edit_count = 6;
+    command.edit_offset = '{3, 17, 47, 50, 3, 63};
+    latency_case(latency_packet(1, 1, 48, command), "six edits");
+
+    command = plain_command();
+    command.edit_count = 7;
+    latency_case(latency_packet(2, 1, 64, command), "edit count 7");
+
+    command = plain_command();
+    command.template_index = 5;
+    command.encap = 1;
+    latency_case(latency_packet(3, 1, 64, command), "prepend 1");
+
+    command.encap = 17;
+    latency_case(latency_packet(1, 1, 30, command), "prepend 17 into one cell");
+
+    command.template_index = 63;
+    command.encap = 32;
+    latency_case(latency_packet(4, 1, 64, command), "prepend 32");
+
+    command.encap = 48;
+    latency_case(latency_packet(1, 1, 16, command), "prepend 48 filling one cell");
+
+    command.encap = 64;
+    latency_case(latency_packet(1, 1, 1, command), "prepend 64 before one byte");
+
+    command.template_index = 5;
+    latency_case(latency_packet(3, 1, 64, command), "prepend 64");
+
+    command = plain_command();
+    command.ttl_enable = 1;
+    command.ttl_offset = 8;
+    command.checksum_word = 5;
+    spec = latency_packet(1, 1, 40, command);
+    ipv4 = 160'h4500_0073_0000_4000_4011_b861_c0a8_0001_c0a8_00c7;
+    for (int k = 0; k < 20; k++) spec.cells[0].data[8 * k +: 8] = ipv4[159 - 8 * k -: 8];
+    latency_case(spec, "TTL and checksum");
+
+    command.edit_count = 1;
+    command.edit_offset[0] = 8;
+    command.edit_value[0] = 0;
+    latency_case(latency_packet(2, 1, 64, command), "TTL of zero");
+
+    command = plain_command();
+    command.edit_count = 6;
+    command.ttl_enable = 1;
+    command.ttl_offset = 23;
+    command.checksum_word = 2;
+    command.template_index = 63;
+    command.encap = 64;
+    latency_case(latency_packet(2, 1, 64, command), "six edits, TTL and prepend 64");
+
+    command = plain_command();
+    command.drop = 1;
+    latency_case(latency_packet(3, 1, 64, command), "drop");
+
+    spec = new_packet(2, 4, 64);
+    spec.commands.delete();
+    for (int k = 0; k < 4; k++) begin
+      command = plain_command();
+      command.edit_count = 6;
+      command.ttl_enable = 1;
+      command.ttl_offset = 9 + 2 * k;
+      command.checksum_word = 12;
+      command.template_index = k % 2 == 0 ? 5 : 63;
+      command.encap = 64 - 7 * k;
+      spec.commands.push_back(command.encode());
+    end
+    latency_case(spec, "four copies with prepends");
+
+    command = plain_command();
+    command.edit_count = 6;
+    command.template_index = 63;
+    command.encap = 64;
+    latency_case(latency_packet(2, 1, 64, command), "command waiting for its packet", 1);
+
+    command.encap = 33;
+    latency_case(latency_packet(STORED_CELLS_MAX, 1, 64, command), "63 cells with prepend");
+
+    $display("FIGURE rewrite_latency_max %0d", latency_max);
+  endtask
+
+  task automatic run_multicast();
+    packet_spec_c spec;
+    watchdog_cycles = 60000;
+    load_some_templates(3);
+    encap_pct = 100;
+    encap_min = 1;
+    encap_max = 64;
+    ttl_pct = 40;
+    short_cell_pct = 10;
+    reader_random = 1;
+
+    // reads start before later copies have their commands
+    cmd_gap_pct = 60;
+    hd_stall_pct = 10;
+    for (int i = 0; i < 28; i++) begin
+      spec = new_packet(gen.range(1, 4), 2 + i % 7);
+      send(spec);
+    end
+    spec = new_packet(STORED_CELLS_MAX, 3);
+    send(spec);
+    wait_drained("multicast, reads as descriptors arrive");
+
+    // reads held back and taken in random order
+    cmd_gap_pct = 0;
+    reader_batch = 12;
+    rd_stall_pct = 20;
+    hd_stall_pct = 20;
+    for (int i = 0; i < 28; i++) begin
+      spec = new_packet(gen.range(1, 5), gen.range(2, 8));
+      send(spec);
+    end
+    wait_drained("multicast, reads in random order");
+    quiet_ports();
+    fill_and_drain("multicast refill");
+  endtask
+
+  task automatic run_drop();
+    packet_spec_c spec;
+    command_c command;
+    watchdog_cycles = 60000;
+    load_some_templates(2);
+    encap_pct = 50;
+    reader_random = 1;
+    drop_pct = 50;
+    for (int i = 0; i < 30; i++) send(new_packet(gen.range(1, 5), 1));
+    drop_pct = 35;
+    for (int i = 0; i < 24; i++) send(new_packet(gen.range(1, 4), gen.range(2, 8)));
+    wait_drained("drops");
+
+    // every copy dropped, only the last, only the first
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      drop_pct = 0;
+      spec = new_packet(3, 5, 64);
+      for (int k = 0; k < 5; k++) begin
+        command = new();
+        command.decode(spec.commands[k]);
+        command.drop = pattern == 0 || (pattern == 1 && k == 4) || (pattern == 2 && k == 0);
+        spec.commands[k] = command.encode();
+      end
+      send(spec);
+    end
+    wait_drained("drop patterns");
+    fill_and_drain("drop refill");
+  endtask
+
+  task automatic run_backpressure();
+    int phase_gap [4] = '{30, 10, 70, 20};
+    int phase_stall [4] = '{30, 70, 10, 50};
+    watchdog_cycles = 80000;
+    load_some_templates(3);
+    encap_pct = 40;
+    drop_pct = 10;
+    multicast_pct = 30;
+    max_copies = 4;
+    short_cell_pct = 10;
+    scramble_idle = 1;
+    reader_random = 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      wr_gap_pct = phase_gap[phase];
+      cmd_gap_pct = phase_gap[(phase + 1) % 4];
+      rq_gap_pct = phase_gap[(phase + 2) % 4];
+      rd_stall_pct = phase_stall[phase];
+      hd_stall_pct = phase_stall[(phase + 3) % 4];
+      reader_batch = phase == 3 ? 6 : 1;
+      for (int i = 0; i < 80; i++) send(random_packet());
+      wait_drained($sformatf("back-pressure phase %0d", phase));
+    end
+
+    // long stalls of the read and descriptor ports
+    wr_gap_pct = 0;
+    cmd_gap_pct = 0;
+    rq_gap_pct = 0;
+    rd_stall_pct = 0;
+    hd_stall_pct = 0;
+    for (int i = 0; i < 40; i++) send(random_packet());
+    while (!drained()) begin
+      rd_stall_pct = 100;
+      wait_cycles(gen.range(20, 60));
+      rd_stall_pct = 0;
+      hd_stall_pct = 100;
+      wait_cycles(gen.range(20, 60));
+      hd_stall_pct = 0;
+      wait_cycles(gen.range(5, 30));
+    end
+    wait_drained("long stalls");
+  endtask
+
+  task automatic run_full();
+    packet_spec_c spec;
+    command_c command;
+    watchdog_cycles = 60000;
+    load_some_templates(2);
+    ttl_pct = 50;
+    encap_pct = 30;
+    for (int round = 0; round < 2; round++) begin
+      // an eight-copy packet with a prepend on every copy, then a full buffer behind it
+      spec = new_packet(round == 0 ? 2 : 1, 8, round == 0 ? 64 : 20);
+      for (int k = 0; k < 8; k++) begin
+        command = new();
+        command.decode(spec.commands[k]);
+        command.drop = 0;
+        command.template_index = loaded_templates[k % 2];
+        command.encap = round == 0 ? 64 : 50 + k;
+        spec.commands[k] = command.encode();
+      end
+      reader_random = round == 1;
+      send(spec, 0);
+      wait_cycles(10);
+      fill_and_drain($sformatf("full buffer round %0d", round), spec.cells.size(), spec);
+    end
+    reader_random = 0;
+    fill_and_drain("full refill");
+  endtask
+
+  task automatic run_chain();
+    packet_spec_c spec;
+    watchdog_cycles = 60000;
+    load_some_templates(2);
+    set_irq_enable(3'b001);
+    encap_pct = 50;
+
+    // 63 cells is the longest packet stored whole, and a prepend makes a 64-cell copy
+    encap_pct = 100;
+    encap_min = 64;
+    send(new_packet(STORED_CELLS_MAX, 2, 64));
+    encap_min = 1;
+    encap_pct = 50;
+    wait_drained("63-cell packet");
+    check_registers("after a 63-cell packet");
+
+    for (int i = 0; i < 6; i++) send(new_packet(gen.range(1, 4), gen.range(1, 3)));
+    send(new_packet(64, 1, 64));
+    for (int i = 0; i < 6; i++) send(new_packet(gen.range(1, 4), gen.range(1, 3)));
+    wait_drained("64-cell packet");
+    check_registers("after a 64-cell packet");
+
+    send(new_packet(90, 3, 64));
+    multicast_pct = 30;
+    for (int i = 0; i < 10; i++) send(random_packet());
+    send(new_packet(70, 2, 64));
+    wait_drained("long packets");
+    check_registers("after three truncated packets");
+
+    clear(3'b001);
+    check_registers("after CLEAR");
+    fill_and_drain("chain refill");
+    check_registers("after refill");
+  endtask
+
+  task automatic bogus_read(int head, int length);
+    bogus_requests.push_back(head);
+    bogus_lengths.push_back(length);
+    wait_drained("repeated read");
+  endtask
+
+  task automatic read_twice(packet_spec_c spec, int copy_to_repeat);
+    copy_c copy;
+    copy = null;
+    send(spec);
+    wait_drained("first read");
+    foreach (finished_reads[i])
+      if (finished_reads[i].copy == copy_to_repeat && finished_reads[i].packet_id == next_packet_id - 1)
+        copy = finished_reads[i];
+    if (copy == null) begin
+      abort("bench: the copy to read again was not read");
+      return;
+    end
+    bogus_read(copy.head, copy.length);
+    for (int i = 0; i < copy.length; i++) checker_fired(CHECK_UNDERFLOW);
+  endtask
+
+  task automatic run_underflow();
+    packet_spec_c spec;
+    copy_c copy;
+    copy_c last_copy;
+    watchdog_cycles = 60000;
+    load_some_templates(2);
+    set_irq_enable(3'b100);
+    encap_pct = 40;
+    multicast_pct = 30;
+    for (int i = 0; i < 20; i++) send(random_packet());
+    wait_drained("traffic before");
+
+    encap_pct = 0;
+    drop_pct = 0;
+    read_twice(new_packet(1, 1), 0);
+    check_registers("after a second read");
+    read_twice(new_packet(1, 1), 0);
+    check_registers("after another second read");
+    read_twice(new_packet(3, 1, 64), 0);
+    check_registers("after a second read of three cells");
+
+    // an earlier copy read twice, then the last copy read once
+    spec = new_packet(1, 2, 30);
+    reader_hold = 1;
+    send(spec);
+    while (live_copies.size() < 2) @(posedge clk);
+    last_copy = live_copies.pop_back();
+    reader_hold = 0;
+    wait_drained("earlier copy read");
+    copy = finished_reads[finished_reads.size() - 1];
+    bogus_read(copy.head, copy.length);
+    checker_fired(CHECK_UNDERFLOW);
+    live_copies.push_back(last_copy);
+    wait_drained("last copy read");
+    check_registers("after a second read of an earlier copy");
+
+    clear(3'b100);
+    check_registers("after CLEAR");
+    read_twice(new_packet(1, 1), 0);
+    check_registers("after a second read following CLEAR");
+    clear(3'b100);
+    encap_pct = 40;
+    for (int i = 0; i < 20; i++) send(random_packet());
+    wait_drained("traffic after");
+    fill_and_drain("underflow refill");
+  endtask
+
+  task automatic run_inject();
+    logic [31:0] value;
+    logic [11:0] unmapped [8] = '{12'h018, 12'h01C, 12'h044, 12'h048, 12'h080, 12'h100, 12'h7FC, 12'hFFC};
+    watchdog_cycles = 120000;
+    check_registers("after reset");
+
+    // plain registers
+    register_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    register_expect(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE reserved bits");
+    register_write(REG_IRQ_ENABLE, 32'h5);
+    register_expect(REG_IRQ_ENABLE, 32'h5, "IRQ_ENABLE");
+    register_write(REG_IRQ_ENABLE, 32'h0);
+    for (int k = 0; k < 8; k++) register_write(REG_TEMPLATE_DATA + 12'(4 * k), 32'h1357_9BDF ^ (32'h0101_0101 << k));
+    for (int k = 0; k < 8; k++)
+      register_expect(REG_TEMPLATE_DATA + 12'(4 * k), 32'h1357_9BDF ^ (32'h0101_0101 << k), "TEMPLATE_DATA");
+
+    // unmapped addresses, including aliases of mapped ones
+    foreach (unmapped[i]) begin
+      register_read(unmapped[i], value, 1);
+      register_write(unmapped[i], 32'hFFFF_FFFF, 1);
+    end
+    register_write(12'h104, 32'h7, 1);
+    register_write(12'h420, 32'h0, 1);
+    register_write(12'h80C, 32'h7, 1);
+    register_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after unmapped writes");
+    register_expect(REG_TEMPLATE_DATA, 32'h1357_9BDF ^ 32'h0101_0101, "TEMPLATE_DATA0 after unmapped writes");
+    check_registers("after unmapped writes");
+
+    // each checker alone, with and without its interrupt, while traffic runs
+    multicast_pct = 30;
+    for (int i = 0; i < 30; i++) send(random_packet());
+    for (int n = 0; n < 3; n++) begin
+      inject(3'(1 << n));
+      check_registers($sformatf("after INJECT of checker %0d", n));
+      set_irq_enable(3'(1 << n));
+      check_irq($sformatf("checker %0d enabled", n));
+      set_irq_enable(3'(~(1 << n)));
+      check_irq($sformatf("checker %0d masked", n));
+      set_irq_enable(3'b000);
+      inject(3'(1 << n));
+      inject(3'(1 << n));
+      check_registers($sformatf("after three INJECTs of checker %0d", n));
+      clear(3'(1 << n));
+      check_registers($sformatf("after CLEAR of checker %0d", n));
+    end
+    wait_drained("traffic during INJECT");
+
+    // first failure kept while others fire
+    set_irq_enable(3'b111);
+    inject(3'b010);
+    inject(3'b001);
+    inject(3'b100);
+    check_registers("after INJECT of 1, 0, 2");
+    inject(3'b111);
+    check_registers("after INJECT of all three");
+    clear(3'b001);
+    check_registers("after CLEAR of checker 0");
+    clear(3'b010);
+    check_registers("after CLEAR of the first failure");
+    inject(3'b001);
+    check_registers("after a new first failure");
+    clear(3'b111);
+    check_registers("after CLEAR of all");
+    clear(3'b111);
+    check_registers("after CLEAR with no flag set");
+
+    // counts saturate at 255, flags set one at a time so that FIRST is defined
+    inject(3'b100);
+    inject(3'b001);
+    inject(3'b010);
+    for (int i = 0; i < 254; i++) inject(3'b111);
+    check_registers("after 255 INJECTs of each checker");
+    inject(3'b111);
+    check_registers("after 256 INJECTs of each checker");
+    inject(3'b101);
+    check_registers("after 257 INJECTs");
+    clear(3'b010);
+    check_registers("after CLEAR of a saturated count");
+    clear(3'b101);
+    set_irq_enable(3'b000);
+    check_registers("at the end");
+  endtask
+
+  task automatic run_reset_core();
+    packet_spec_c spec;
+    logic [31:0] value;
+    logic [511:0] kept_template;
+    longint released;
+    watchdog_cycles = 80000;
+    load_template(9, random_template());
+    load_template(50, random_template());
+    encap_pct = 60;
+    multicast_pct = 40;
+    drop_pct = 10;
+    rd_stall_pct = 20;
+    hd_stall_pct = 20;
+    reader_random = 1;
+    inject(3'b010);
+    inject(3'b010);
+    inject(3'b100);
+
+    // reset in mid-traffic, with template staging that must not be loaded
+    for (int i = 0; i < 60; i++) send(random_packet());
+    for (int i = 0; i < 2000 && (pending_reads.size() == 0 || expected_descriptors.size() == 0); i++) @(posedge clk);
+    wait_cycles(20);
+    kept_template = templates[9];
+    stage_template(~kept_template[255:0]);
+    core_reset_assert();
+    repeat (5) @(posedge apb_clk);
+    register_expect(REG_STATUS, 32'h8, "STATUS in core reset");
+    register_write(REG_TEMPLATE_LOAD, 32'd9, 1);
+    register_read(REG_FIRST, value, 1);
+    register_read(REG_COUNTS, value, 1);
+    register_write(REG_INJECT, 32'h7, 1);
+    register_write(REG_CLEAR, 32'h7, 1);
+
+    // first cycle after the reset: valid held until ready
+    spec = new_packet(2, 2);
+    send(spec);
+    send(new_packet(1, 1));
+    core_reset_release();
+    released = cycle;
+    while (last_wr_cycle <= released) begin
+      @(posedge clk);
+      if (cycle - released > 16) abort("wr_ready did not rise within 16 cycles of the core reset");
+    end
+    wait_drained("after the core reset");
+    check_registers("after the core reset");
+
+    // templates survive, the refused load changed nothing
+    encap_pct = 100;
+    for (int i = 0; i < 20; i++) send(random_packet());
+    wait_drained("templates after the core reset");
+    encap_pct = 60;
+
+    // a short pulse in mid-traffic
+    for (int i = 0; i < 60; i++) send(random_packet());
+    while (pending_reads.size() == 0) @(posedge clk);
+    wait_cycles(30);
+    core_reset_assert();
+    wait_cycles(1);
+    core_reset_release();
+    for (int i = 0; i < 20; i++) send(random_packet());
+    wait_drained("after a short core reset");
+
+    // a core reset that meets a template load
+    kept_template = templates[50];
+    stage_template(~kept_template[255:0]);
+    fork
+      register_write(REG_TEMPLATE_LOAD, 32'd50, 1);
+      begin
+        @(posedge apb_psel);
+        #1.1;
+        rst_n = 1'b0;
+        core_in_reset = 1;
+        neighbours_reset();
+      end
+    join
+    wait_cycles(20);
+    core_reset_release();
+    wait_cycles(10);
+    encap_pct = 100;
+    for (int i = 0; i < 20; i++) send(random_packet());
+    wait_drained("templates after a reset during a load");
+    quiet_ports();
+    check_registers("after the last core reset");
+    fill_and_drain("core reset refill");
+  endtask
+
+  task automatic run_reset_apb();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    bit aborted;
+    watchdog_cycles = 60000;
+    load_template(17, random_template());
+    load_template(40, random_template());
+    encap_pct = 60;
+    multicast_pct = 40;
+    rd_stall_pct = 20;
+    hd_stall_pct = 20;
+    reader_random = 1;
+    set_irq_enable(3'b111);
+    inject(3'b001);
+    inject(3'b001);
+    check_registers("before the APB reset");
+
+    for (int i = 0; i < 80; i++) send(random_packet());
+    while (pending_reads.size() == 0) @(posedge clk);
+
+    // a core-side access cut short by the reset
+    fork
+      begin
+        apb_access(0, REG_COUNTS, '0, value, error, waits, aborted);
+        if (!aborted) fail("the COUNTS read finished although the APB reset came during it");
+      end
+      begin
+        @(posedge apb_penable);
+        @(posedge apb_clk);
+        apb_reset_assert();
+      end
+    join
+    for (int i = 0; i < 4; i++) begin
+      @(posedge apb_clk);
+      if (i >= 1 && irq !== 1'b0) fail("irq is high during the APB reset");
+    end
+    apb_reset_release();
+
+    // an access in the first cycle after the reset
+    register_expect(REG_COUNTS, 32'h0000_0001, "COUNTS right after the APB reset");
+    register_expect(REG_FIRST, 32'h1, "FIRST after the APB reset");
+    register_expect(REG_STATUS, 32'h1, "STATUS after the APB reset");
+    register_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the APB reset");
+    check_irq("after the APB reset");
+    set_irq_enable(3'b001);
+    check_irq("enabled after the APB reset");
+
+    // staging was reset, so a new template is staged whole
+    load_template(3, random_template());
+    for (int i = 0; i < 30; i++) send(random_packet());
+    wait_drained("traffic across the APB reset");
+
+    // a second reset with no access in flight, then a write in the first cycle
+    for (int i = 0; i < 40; i++) send(random_packet());
+    wait_cycles(200);
+    @(posedge apb_clk);
+    apb_reset_assert();
+    repeat (3) @(posedge apb_clk);
+    apb_reset_release();
+    set_irq_enable(3'b011);
+    register_expect(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE written in the first cycle");
+    wait_drained("traffic across the second APB reset");
+    check_registers("after the second APB reset");
+    clear(3'b001);
+  endtask
+
+  task automatic run_random();
+    int phases;
+    watchdog_cycles = 100000;
+    load_some_templates(4);
+    set_irq_enable(3'b001);
+    scramble_idle = 1;
+    reader_random = 1;
+    phases = 8;
+    for (int phase = 0; phase < phases; phase++) begin
+      encap_pct = gen.range(0, 100);
+      drop_pct = gen.range(0, 30);
+      ttl_pct = gen.range(0, 100);
+      edit_pct = gen.range(0, 100);
+      short_cell_pct = gen.range(0, 20);
+      multicast_pct = gen.range(0, 60);
+      max_cells = gen.range(1, 6);
+      long_pct = gen.range(0, 4);
+      wr_gap_pct = gen.range(0, 50);
+      cmd_gap_pct = gen.range(0, 50);
+      rq_gap_pct = gen.range(0, 50);
+      rd_stall_pct = gen.range(0, 50);
+      hd_stall_pct = gen.range(0, 50);
+      reader_batch = gen.range(1, 8);
+      for (int i = 0; i < 50; i++) send(random_packet());
+      if (phase % 2 == 1) send(new_packet(gen.range(64, 80), gen.range(1, 4), 64));
+      for (int i = 0; i < 20; i++) send(random_packet());
+      wait_cycles(gen.range(50, 300));
+      reload_template_live(loaded_templates[phase % loaded_templates.size()], random_template());
+      wait_drained($sformatf("random phase %0d", phase));
+    end
+  endtask
+
+  task automatic finish_run();
+    quiet_ports();
+    wait_drained("end of run");
+    repeat (20) @(posedge clk);
+    for (int i = 0; i < 20; i++) begin
+      @(posedge clk);
+      if (!wr_ready) fail("wr_ready is low with the buffer empty and idle");
+    end
+    check_registers("end of run");
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic run_test();
+    for (int t = 0; t < 64; t++) begin
+      templates[t] = '0;
+      template_half_known[t] = '{0, 0};
+      template_busy[t] = 0;
+    end
+    reset_at_start();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "multicast": run_multicast();
+      "drop": run_drop();
+      "backpressure": run_backpressure();
+      "full": run_full();
+      "chain": run_chain();
+      "underflow": run_underflow();
+      "inject": run_inject();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "random": run_random();
+      default: abort($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    gen = new(longint'(seed));
+    jitter = new(longint'(seed) + 64'd1000);
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    if (reference_self_test(1) != 0) abort("the reference functions fail their hand-worked cases");
+    run_test();
+  end
+
+  initial begin
+    real half_period;
+    if (!$value$plusargs("period_ns=%f", half_period)) half_period = 1.0;
+    half_period = half_period / 2.0;
+    forever #(half_period) clk = ~clk;
+  end
+
+  // unrelated phase to clk
+  initial begin
+    #3.7;
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+  end
+
+endmodule
