@@ -1,0 +1,26 @@
+# both clocks come from the tester at 200 MHz with the same edges
+create_clock -name clk -period 5000 [get_ports clk]
+create_clock -name apb_clk -period 5000 [get_ports apb_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk apb_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk apb_clk}]
+
+# shift selects the scan inputs of every flop and opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+# test mode takes both resets straight from their pins, past the synchronisers
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/cullera_pb_common.tcl
+
+# every pin at 2 ns from the tester, resets included
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set registers [at_mean_arrival apb_clk]
+foreach ports [list $write_inputs $read_inputs $request_inputs $command_inputs $head_inputs \
+                 [get_ports {rst_n scan_in[*]}]] {
+  set_port_budget input $core $ports 2000
+}
+foreach ports [list $write_outputs $read_outputs $request_outputs $command_outputs $head_outputs $test_outputs] {
+  set_port_budget output $core $ports 2000
+}
+set_port_budget input $registers [concat $apb_inputs [get_ports apb_rst_n]] 2000
+set_port_budget output $registers $apb_outputs 2000

@@ -1,0 +1,37 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_lefs
+read_views
+read_verilog $build/synth.v
+link_design $::env(DESIGN)
+read_constraints $::env(SDC_FUNC)
+
+# core from the synthesised cell and macro area
+set block [ord::get_db_block]
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set core_area [expr {$area / ($::env(CORE_UTILISATION) / 100.0)}]
+
+# The height is a whole number of row pairs times four (2.16 um), so that the core top, where
+# the data macros stand, falls on the M4 track grid. The width steps by 0.432 um, common to the
+# site and to the M5 tracks.
+set row_step 2.16
+set column_step 0.432
+set height [expr {round(sqrt($core_area / $::env(ASPECT_RATIO)) / $row_step) * $row_step}]
+set width [expr {round($core_area / $height / $column_step) * $column_step}]
+set margin $::env(CORE_MARGIN)
+initialize_floorplan \
+  -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]] \
+  -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set file [open $reports/floorplan.txt w]
+puts $file [format "instance area %.1f um2, core %.3f x %.3f um, utilisation %.1f%%" \
+  $area $width $height [expr {100.0 * $area / ($width * $height)}]]
+close $file
+
+write_db $build/2_1_floorplan.odb

@@ -1,0 +1,140 @@
+DESIGN ?= cullera_pb
+BUILD_DIR ?= build/$(DESIGN)
+THREADS ?= 8
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+LOG_DIR := $(BUILD_DIR)/logs
+REPORT_DIR := $(BUILD_DIR)/reports
+
+# sources, as design.json lists them
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/pb_pkg.sv $(filter-out rtl/pb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+RTL_INCLUDES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))'))
+SDC_FUNC := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/$(DESIGN)_common.tcl)
+
+# kit views at the slow corner
+cell_libs = $(foreach vt,$(1),$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+MACROS := fakeram_256x128 fakeregfile_128x64 fakeram7_64x256
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+MACRO_LEFS := $(MACROS:%=$(LEF_DIR)/%.lef)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# synthesis maps to LVT and RVT only, and leaves SLVT to timing repair
+SYNTH_LIBS := $(call cell_libs,LVT RVT)
+DFF_LIB := $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_2*.lib)
+CELL_LIBS := $(call cell_libs,LVT RVT SLVT)
+ABC_PERIOD_PS ?= 1000
+TIE_CELLS ?= TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L
+SYNTH_BUFFER ?= BUFx2_ASAP7_75t_L
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and scan replacement swaps them for SDFH.
+# The HB delay cells are slow by design and are left to hold repair.
+DONT_USE ?= DFFHQx4_ASAP7_75t_* HB*_ASAP7_75t_*
+
+# floorplan
+CORE_UTILISATION ?= 54
+ASPECT_RATIO ?= 1.6
+CORE_MARGIN ?= 2.16
+MACRO_HALO ?= 2.0
+TAP_CELL ?= TAPCELL_ASAP7_75t_R
+PIN_ORDER ?= $(wildcard flow/$(DESIGN).pins)
+
+# placement
+PLACE_DENSITY ?= 0.55
+# Timing-driven global placement took 24 minutes at 78,000 cells against 80 seconds
+# without, and gained 0.4 ns of the 2.6 ns worst slack, so it is left to full runs.
+GPL_TIMING_DRIVEN ?= 0
+SETUP_MARGIN ?= 0
+MAX_SLVT_PERCENT ?= 35
+
+export DESIGN BUILD_DIR THREADS FLOW_DIR PLATFORM_DIR LOG_DIR REPORT_DIR RTL_FILES RTL_INCLUDES SDC_FUNC SDC_SHIFT
+export MACROS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS SYNTH_LIBS DFF_LIB CELL_LIBS ABC_PERIOD_PS TIE_CELLS SYNTH_BUFFER DONT_USE
+export CORE_UTILISATION ASPECT_RATIO CORE_MARGIN MACRO_HALO TAP_CELL PIN_ORDER PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_MARGIN MAX_SLVT_PERCENT
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON := openroad -no_splash -exit -python
+
+# A stage's hash file is rewritten only when the hash of its inputs and settings changes,
+# so its stage reruns after a change of content and not after a mere touch.
+define hash_inputs
+	@mkdir -p $(@D) $(LOG_DIR) $(REPORT_DIR)
+	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# a failing step prints the end of its log and removes the stage's output
+define run_logged
+	@echo "$(2)"
+	@$(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(2).log; echo "$(2) failed, see $(LOG_DIR)/$(2).log"; rm -f $@; exit 1; }
+endef
+
+.PHONY: synth floorplan grid scan global_place place flow-ci flow-clean FORCE
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+grid: $(BUILD_DIR)/3_grid.odb
+scan: $(BUILD_DIR)/4_scan.odb
+global_place: $(BUILD_DIR)/5_global_place.odb
+place: $(BUILD_DIR)/6_place.odb
+FORCE:
+
+# synthesis
+$(BUILD_DIR)/synth.hash: FORCE
+	$(call hash_inputs,$(RTL_FILES) $(FLOW_DIR)/synth.tcl,RTL_FILES RTL_INCLUDES SYNTH_LIBS DFF_LIB MACRO_LIBS ABC_PERIOD_PS TIE_CELLS SYNTH_BUFFER DONT_USE)
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
+	$(call run_logged,yosys -c $(FLOW_DIR)/synth.tcl,1_synth)
+	@mv $(BUILD_DIR)/synth.tmp.v $@
+	@grep -A3 "Chip area" $(REPORT_DIR)/synth_stat.txt | head -n 2
+
+# floorplan: outline, macros, rows, taps and pins
+$(BUILD_DIR)/2_floorplan.hash: $(BUILD_DIR)/synth.v FORCE
+	$(call hash_inputs,$< $(SDC_FILES) $(PIN_ORDER) $(addprefix $(FLOW_DIR)/,common.tcl floorplan.tcl floorplan.py pins.py),CORE_UTILISATION ASPECT_RATIO CORE_MARGIN MACRO_HALO TAP_CELL CELL_LIBS DONT_USE)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash
+	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl,2_1_floorplan)
+	$(call run_logged,$(OPENROAD_PYTHON) $(FLOW_DIR)/floorplan.py,2_2_macros)
+	$(call run_logged,$(OPENROAD_PYTHON) $(FLOW_DIR)/pins.py,2_3_pins)
+	@mv $(BUILD_DIR)/2_3_pins.odb $@
+
+# power grid
+$(BUILD_DIR)/3_grid.hash: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call hash_inputs,$< $(addprefix $(FLOW_DIR)/,common.tcl pdn.tcl),)
+
+$(BUILD_DIR)/3_grid.odb: $(BUILD_DIR)/3_grid.hash
+	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/pdn.tcl,3_grid)
+
+# scan replacement
+$(BUILD_DIR)/4_scan.hash: $(BUILD_DIR)/3_grid.odb FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/scan_replace.py,)
+
+$(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/4_scan.hash
+	$(call run_logged,$(OPENROAD_PYTHON) $(FLOW_DIR)/scan_replace.py,4_scan)
+
+# placement
+$(BUILD_DIR)/5_global_place.hash: $(BUILD_DIR)/4_scan.odb FORCE
+	$(call hash_inputs,$< $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl global_place.tcl),CELL_LIBS MACRO_LIBS DONT_USE PLACE_DENSITY GPL_TIMING_DRIVEN)
+
+$(BUILD_DIR)/5_global_place.odb: $(BUILD_DIR)/5_global_place.hash
+	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/global_place.tcl,5_global_place)
+
+$(BUILD_DIR)/6_place.hash: $(BUILD_DIR)/5_global_place.odb FORCE
+	$(call hash_inputs,$< $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl scan_enable_tree.py place.tcl),CELL_LIBS MACRO_LIBS DONT_USE SETUP_MARGIN MAX_SLVT_PERCENT)
+
+$(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/6_place.hash
+	$(call run_logged,$(OPENROAD_PYTHON) $(FLOW_DIR)/scan_enable_tree.py,6_1_scan_enable)
+	$(call run_logged,env QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/place.tcl,6_place)
+	@cat $(REPORT_DIR)/place_summary.txt
+
+# both modes' constraints are read strictly on the globally placed design
+flow-ci: $(BUILD_DIR)/5_global_place.odb
+	$(call run_logged,env SDC_MODE=func $(OPENROAD) $(FLOW_DIR)/check_sdc.tcl,5_check_func)
+	$(call run_logged,env SDC_MODE=shift $(OPENROAD) $(FLOW_DIR)/check_sdc.tcl,5_check_shift)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)
+
+flow-clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,45 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $build/2_floorplan.odb
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid: rails on M1 and M2, then straps on M5 to M7 that widen and spread
+# upwards, and the chip grid on M8 and M9, where the supply pins are. VDD and VSS straps
+# alternate at half the pitch.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen packs V6 cuts at 34 nm, under the deck's 45 nm spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+# V8 arrays need the wider pitch to stream clean
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# The SRAMs block M1 to M4 only, so the core straps cross them, and their M4 supply
+# rails are tied to the M5 straps above.
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name macros -macro -cells [lsort -unique $masters] -orient {R0 MY} \
+  -halo {0 0 0 0} -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+check_supplies
+write_db $build/3_grid.odb
