@@ -4,6 +4,10 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk apb_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk apb_clk}]
 
+# test_mode is held low in functional operation, and only the shift mode times its bypass of
+# the reset synchronisers
+set_case_analysis 0 [get_ports test_mode]
+
 source constraints/cullera_pb_common.tcl
 
 # port budgets from the mean clock arrival at the registers

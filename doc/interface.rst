@@ -211,9 +211,11 @@ Every command returns one descriptor, in command order. A descriptor is valid fo
 Latency and rate
 ~~~~~~~~~~~~~~~~
 
-With ``hd_ready`` held high and no other command in flight, ``hd_valid`` rises at most 12 cycles after the cycle in which the command is accepted (counted as cycle 0), whatever the command's edit count and encapsulation length. The design reaches cycle 10 where the head cell is in the head buffer, which holds the heads of the two oldest packets that still lack commands.
+The edit stage applies ``EDIT_ENGINES`` edits a pass (a build option of the block, 2 to 6, set in ``pb_pkg``) and makes two passes in a command slot of two cycles. A command with more than ``2 * EDIT_ENGINES`` edits recirculates and takes a second slot.
 
-At the sustained rate the block accepts one cell on ``wr_``, sends one cell on ``rd_`` and accepts one command every two cycles. A command slot is lost when the head cell is not in the head buffer in time, or when bank ports are not free for the command's writes in its slot. Commands wait, and ``cmd_ready`` stays low, while ``hd_ready`` holds back descriptors.
+With ``hd_ready`` held high and no other command in flight, ``hd_valid`` rises at most 12 cycles after the cycle in which the command is accepted (counted as cycle 0), whatever the command's edit count and encapsulation length. A command whose edits fit one slot gives ``hd_valid`` in cycle 10 where its head cell is in the head buffer, which holds the heads of the two oldest packets that still lack commands. A command that recirculates gives it two cycles later.
+
+At the sustained rate the block accepts one cell on ``wr_``, sends one cell on ``rd_`` and accepts one command every two cycles, for commands whose edits fit one slot. A command slot is lost when the head cell is not in the head buffer in time, or when bank ports are not free for the command's writes in its slot. Commands wait, and ``cmd_ready`` stays low, while ``hd_ready`` holds back descriptors.
 
 Reading packets
 ---------------

@@ -99,7 +99,7 @@ module cullera_pb_tb;
     .test_mode(test_mode)
   );
 
-  rng_c gen = new(1);
+  rng_c content = new(1);
   rng_c jitter = new(2);
 
   // error reporting
@@ -152,10 +152,10 @@ module cullera_pb_tb;
   // templates as the bench loaded them
   logic [511:0] templates [64];
   bit template_half_known [64][2];
-  bit template_busy [64];
+  int loading_template = -1;
+  int loading_half = 0;
+  logic [255:0] loading_data = '0;
   int loaded_templates[$];
-  logic [255:0] staging = '0;
-  bit staging_known = 0;
 
   // scoreboard
   packet_c open_packet = null;
@@ -166,8 +166,8 @@ module cullera_pb_tb;
   copy_c finished_reads[$];
   int read_position = 0;
   int next_packet_id = 0;
-  int bogus_requests[$];
-  int bogus_lengths[$];
+  int repeat_requests[$];
+  int repeat_lengths[$];
 
   // parser, match-action and traffic manager models
   packet_spec_c parser_queue[$];
@@ -256,10 +256,10 @@ module cullera_pb_tb;
     if (parser_current != null || open_packet != null || reader_pick != null) return 0;
     return parser_queue.size() == 0 && !wr_valid && waiting_packets.size() == 0 && command_queue.size() == 0 &&
            !cmd_valid && expected_descriptors.size() == 0 && live_copies.size() == 0 &&
-           pending_reads.size() == 0 && bogus_requests.size() == 0;
+           pending_reads.size() == 0 && repeat_requests.size() == 0;
   endfunction
 
-  function automatic bit drained_but_waiting();
+  function automatic bit copies_idle();
     if (reader_pick != null) return 0;
     return command_queue.size() == 0 && !cmd_valid && expected_descriptors.size() == 0 &&
            live_copies.size() == 0 && pending_reads.size() == 0;
@@ -285,8 +285,8 @@ module cullera_pb_tb;
     parser_index = 0;
     command_queue.delete();
     reader_pick = null;
-    bogus_requests.delete();
-    bogus_lengths.delete();
+    repeat_requests.delete();
+    repeat_lengths.delete();
     open_packet = null;
     waiting_packets.delete();
     expected_descriptors.delete();
@@ -355,6 +355,12 @@ module cullera_pb_tb;
         read_position = 0;
       end
       return;
+    end
+    // a template loaded while the command was taken gives the head one of two forms
+    if (read_position == 0 && copy.alternative.size() > 0) begin
+      if (first_difference(rd_data, copy.cells[0].data, copy.cells[0].bytes) >= 0 &&
+          first_difference(rd_data, copy.alternative[0].data, copy.alternative[0].bytes) < 0)
+        copy.cells[0] = copy.alternative[0];
     end
     expected = copy.cells[read_position];
     last = read_position == copy.cells.size() - 1;
@@ -442,6 +448,7 @@ module cullera_pb_tb;
     cell_t first;
     cell_t second;
     int count;
+    logic [511:0] template_data;
     commands_accepted++;
     if (cycle - last_command_cycle < 2)
       fail("commands were accepted in two consecutive cycles");
@@ -469,6 +476,12 @@ module cullera_pb_tb;
       count = build_head(packet.cells[0], command, templates[command.template_index], first, second);
       copy.cells.push_back(first);
       if (count == 2) copy.cells.push_back(second);
+      if (command.encap > 0 && command.template_index == loading_template && (loading_half == 0 || command.encap > 32)) begin
+        template_data = templates[command.template_index];
+        template_data[256 * loading_half +: 256] = loading_data;
+        void'(build_head(packet.cells[0], command, template_data, first, second));
+        copy.alternative.push_back(first);
+      end
       for (int i = 1; i < packet.cells.size(); i++) copy.cells.push_back(packet.cells[i]);
       copy.bytes = 0;
       foreach (copy.cells[i]) copy.bytes += copy.cells[i].bytes;
@@ -584,7 +597,7 @@ module cullera_pb_tb;
     idle = parser_current == null;
     if (idle || jitter.chance(wr_gap_pct)) begin
       if (scramble_idle) begin
-        wr_data = gen.cell_data();
+        wr_data = content.cell_data();
         wr_sop = jitter.chance(50);
         wr_eop = jitter.chance(50);
         wr_bytes = 7'(jitter.range(0, 127));
@@ -605,8 +618,7 @@ module cullera_pb_tb;
   function automatic void drive_commands();
     if (cmd_valid && !cmd_fire) return;
     cmd_valid = 1'b0;
-    if (command_queue.size() == 0 || command_hold || jitter.chance(cmd_gap_pct) ||
-        template_busy[command_queue[0][14:9]]) begin
+    if (command_queue.size() == 0 || command_hold || jitter.chance(cmd_gap_pct)) begin
       if (scramble_idle) cmd_data = {jitter.next(), jitter.next(), jitter.next(), jitter.next()};
       return;
     end
@@ -622,11 +634,11 @@ module cullera_pb_tb;
       reader_pick = null;
     end
     rq_valid = 1'b0;
-    if (bogus_requests.size() > 0) begin
+    if (repeat_requests.size() > 0) begin
       copy = new();
       copy.unchecked = 1;
-      copy.head = bogus_requests.pop_front();
-      copy.length = bogus_lengths.pop_front();
+      copy.head = repeat_requests.pop_front();
+      copy.length = repeat_lengths.pop_front();
       reader_pick = copy;
       rq_valid = 1'b1;
       rq_head = 10'(copy.head);
@@ -666,10 +678,6 @@ module cullera_pb_tb;
   function automatic bit core_side(logic [11:0] address);
     return address == REG_CLEAR || address == REG_INJECT || address == REG_FIRST || address == REG_COUNTS ||
            address == REG_TEMPLATE_LOAD;
-  endfunction
-
-  function automatic bit mapped(logic [11:0] address);
-    return address <= REG_COUNTS || (address >= REG_TEMPLATE_DATA && address <= REG_TEMPLATE_LOAD);
   endfunction
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
@@ -765,8 +773,6 @@ module cullera_pb_tb;
 
   task automatic stage_template(logic [255:0] half_data);
     for (int k = 0; k < 8; k++) register_write(REG_TEMPLATE_DATA + 12'(4 * k), half_data[32 * k +: 32]);
-    staging = half_data;
-    staging_known = 1;
   endtask
 
   // reserved bits of TEMPLATE_LOAD may be set to check that they are ignored
@@ -774,22 +780,17 @@ module cullera_pb_tb;
     bit added;
     for (int half = 0; half < 2; half++) begin
       stage_template(data[256 * half +: 256]);
+      loading_template = index;
+      loading_half = half;
+      loading_data = data[256 * half +: 256];
       register_write(REG_TEMPLATE_LOAD, (reserved_bits & 32'hFFFF_FEC0) | (32'(half) << 8) | 32'(index));
       templates[index][256 * half +: 256] = data[256 * half +: 256];
       template_half_known[index][half] = 1;
+      loading_template = -1;
     end
     added = 0;
     foreach (loaded_templates[i]) if (loaded_templates[i] == index) added = 1;
     if (!added) loaded_templates.push_back(index);
-  endtask
-
-  // reload a template while commands run: the match-action model holds back commands that name it
-  task automatic reload_template_live(int index, logic [511:0] data);
-    template_busy[index] = 1;
-    do @(posedge clk); while (cmd_valid && cmd_data[14:9] == 6'(index));
-    repeat (2) @(posedge clk);
-    load_template(index, data);
-    template_busy[index] = 0;
   endtask
 
   // irq may be registered, so it is sampled a few cycles after the change
@@ -816,10 +817,10 @@ module cullera_pb_tb;
     spec = new();
     spec.copies = copies;
     for (int i = 0; i < cells; i++) begin
-      entry.data = gen.cell_data();
+      entry.data = content.cell_data();
       if (i == 0 && head_bytes > 0) entry.bytes = head_bytes;
-      else if (i == cells - 1) entry.bytes = last_bytes > 0 ? last_bytes : gen.range(1, CELL_BYTES);
-      else if (gen.chance(short_cell_pct)) entry.bytes = gen.range(1, CELL_BYTES - 1);
+      else if (i == cells - 1) entry.bytes = last_bytes > 0 ? last_bytes : content.range(1, CELL_BYTES);
+      else if (content.chance(short_cell_pct)) entry.bytes = content.range(1, CELL_BYTES - 1);
       else entry.bytes = CELL_BYTES;
       spec.cells.push_back(entry);
     end
@@ -836,48 +837,48 @@ module cullera_pb_tb;
     int index;
     command = new();
     head_bytes = spec.cells[0].bytes;
-    command.drop = gen.chance(drop_pct);
-    command.queue = gen.range(0, 255);
-    command.template_index = gen.range(0, 63);
+    command.drop = content.chance(drop_pct);
+    command.queue = content.range(0, 255);
+    command.template_index = content.range(0, 63);
     command.encap = 0;
-    if (loaded_templates.size() > 0 && gen.chance(encap_pct)) begin
-      command.template_index = loaded_templates[gen.range(0, loaded_templates.size() - 1)];
+    if (loaded_templates.size() > 0 && content.chance(encap_pct)) begin
+      command.template_index = loaded_templates[content.range(0, loaded_templates.size() - 1)];
       limit = encap_no_growth ? CELL_BYTES - head_bytes : encap_max;
       if (limit > encap_max) limit = encap_max;
-      if (limit >= encap_min) command.encap = gen.chance(20) ? limit : gen.range(encap_min, limit);
+      if (limit >= encap_min) command.encap = content.chance(20) ? limit : content.range(encap_min, limit);
     end
     command.ttl_enable = 0;
-    command.ttl_offset = gen.range(0, 63);
-    command.checksum_word = gen.range(0, 31);
-    if (head_bytes >= 4 && gen.chance(ttl_pct)) begin
+    command.ttl_offset = content.range(0, 63);
+    command.checksum_word = content.range(0, 31);
+    if (head_bytes >= 4 && content.chance(ttl_pct)) begin
       words = head_bytes / 2;
-      ttl_word = gen.range(0, words - 1);
-      command.checksum_word = gen.range(0, words - 2);
+      ttl_word = content.range(0, words - 1);
+      command.checksum_word = content.range(0, words - 2);
       if (command.checksum_word >= ttl_word) command.checksum_word++;
       command.ttl_enable = 1;
-      command.ttl_offset = 2 * ttl_word + gen.range(0, 1);
+      command.ttl_offset = 2 * ttl_word + content.range(0, 1);
     end
-    command.edit_count = gen.chance(edit_pct) ? gen.range(1, 7) : 0;
+    command.edit_count = content.chance(edit_pct) ? content.range(1, 7) : 0;
     for (int i = 0; i < MAX_EDITS; i++) begin
-      command.edit_offset[i] = gen.chance(80) ? gen.range(0, head_bytes - 1) : gen.range(0, 63);
-      if (i > 0 && gen.chance(15)) command.edit_offset[i] = command.edit_offset[gen.range(0, i - 1)];
-      command.edit_value[i] = gen.range(0, 255);
+      command.edit_offset[i] = content.chance(80) ? content.range(0, head_bytes - 1) : content.range(0, 63);
+      if (i > 0 && content.chance(15)) command.edit_offset[i] = command.edit_offset[content.range(0, i - 1)];
+      command.edit_value[i] = content.range(0, 255);
     end
     // a TTL of zero or one after the edits
-    if (command.ttl_enable && command.edits() > 0 && gen.chance(30)) begin
-      index = gen.range(0, command.edits() - 1);
+    if (command.ttl_enable && command.edits() > 0 && content.chance(30)) begin
+      index = content.range(0, command.edits() - 1);
       command.edit_offset[index] = command.ttl_offset;
-      command.edit_value[index] = gen.range(0, 1);
+      command.edit_value[index] = content.range(0, 1);
     end
-    command.reserved = gen.range(0, 127);
+    command.reserved = content.range(0, 127);
     return command.encode();
   endfunction
 
   function automatic packet_spec_c random_packet();
     int copies;
     int cells;
-    copies = gen.chance(multicast_pct) ? gen.range(2, max_copies) : 1;
-    cells = gen.chance(long_pct) ? gen.range(5, STORED_CELLS_MAX) : gen.range(1, max_cells);
+    copies = content.chance(multicast_pct) ? content.range(2, max_copies) : 1;
+    cells = content.chance(long_pct) ? content.range(5, STORED_CELLS_MAX) : content.range(1, max_cells);
     return new_packet(cells, copies);
   endfunction
 
@@ -950,7 +951,7 @@ module cullera_pb_tb;
   endtask
 
   function automatic logic [511:0] random_template();
-    return gen.cell_data();
+    return content.cell_data();
   endfunction
 
   task automatic load_some_templates(int count);
@@ -983,7 +984,6 @@ module cullera_pb_tb;
     rst_n = 1'b0;
     core_in_reset = 1;
     neighbours_reset();
-    $display("debug: core reset at %t", $realtime);
   endtask
 
   task automatic core_reset_release();
@@ -991,7 +991,6 @@ module cullera_pb_tb;
     #(period_ns * 0.25);
     rst_n = 1'b1;
     core_in_reset = 0;
-    $display("debug: core reset release at %t", $realtime);
   endtask
 
   task automatic apb_reset_assert();
@@ -1001,7 +1000,6 @@ module cullera_pb_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     irq_enable = '0;
-    staging_known = 0;
   endtask
 
   task automatic apb_reset_release();
@@ -1079,7 +1077,7 @@ module cullera_pb_tb;
       for (int k = 0; k < spec.copies; k++) begin
         wait_cycles(20);
         command_queue.push_back(spec.commands[k]);
-        while (!drained_but_waiting()) @(posedge clk);
+        while (!copies_idle()) @(posedge clk);
       end
     end
     wait_drained(name);
@@ -1089,13 +1087,13 @@ module cullera_pb_tb;
   function automatic command_c plain_command();
     command_c command;
     command = new();
-    command.queue = gen.range(0, 255);
-    command.template_index = gen.range(0, 63);
-    command.ttl_offset = gen.range(0, 63);
-    command.checksum_word = gen.range(0, 31);
+    command.queue = content.range(0, 255);
+    command.template_index = content.range(0, 63);
+    command.ttl_offset = content.range(0, 63);
+    command.checksum_word = content.range(0, 31);
     for (int i = 0; i < MAX_EDITS; i++) begin
-      command.edit_offset[i] = gen.range(0, 63);
-      command.edit_value[i] = gen.range(0, 255);
+      command.edit_offset[i] = content.range(0, 63);
+      command.edit_value[i] = content.range(0, 255);
     end
     return command;
   endfunction
@@ -1218,7 +1216,7 @@ module cullera_pb_tb;
     cmd_gap_pct = 60;
     hd_stall_pct = 10;
     for (int i = 0; i < 28; i++) begin
-      spec = new_packet(gen.range(1, 4), 2 + i % 7);
+      spec = new_packet(content.range(1, 4), 2 + i % 7);
       send(spec);
     end
     spec = new_packet(STORED_CELLS_MAX, 3);
@@ -1231,7 +1229,7 @@ module cullera_pb_tb;
     rd_stall_pct = 20;
     hd_stall_pct = 20;
     for (int i = 0; i < 28; i++) begin
-      spec = new_packet(gen.range(1, 5), gen.range(2, 8));
+      spec = new_packet(content.range(1, 5), content.range(2, 8));
       send(spec);
     end
     wait_drained("multicast, reads in random order");
@@ -1247,9 +1245,9 @@ module cullera_pb_tb;
     encap_pct = 50;
     reader_random = 1;
     drop_pct = 50;
-    for (int i = 0; i < 30; i++) send(new_packet(gen.range(1, 5), 1));
+    for (int i = 0; i < 30; i++) send(new_packet(content.range(1, 5), 1));
     drop_pct = 35;
-    for (int i = 0; i < 24; i++) send(new_packet(gen.range(1, 4), gen.range(2, 8)));
+    for (int i = 0; i < 24; i++) send(new_packet(content.range(1, 4), content.range(2, 8)));
     wait_drained("drops");
 
     // every copy dropped, only the last, only the first
@@ -1300,12 +1298,12 @@ module cullera_pb_tb;
     for (int i = 0; i < 40; i++) send(random_packet());
     while (!drained()) begin
       rd_stall_pct = 100;
-      wait_cycles(gen.range(20, 60));
+      wait_cycles(content.range(20, 60));
       rd_stall_pct = 0;
       hd_stall_pct = 100;
-      wait_cycles(gen.range(20, 60));
+      wait_cycles(content.range(20, 60));
       hd_stall_pct = 0;
-      wait_cycles(gen.range(5, 30));
+      wait_cycles(content.range(5, 30));
     end
     wait_drained("long stalls");
   endtask
@@ -1344,18 +1342,18 @@ module cullera_pb_tb;
     set_irq_enable(3'b001);
     encap_pct = 50;
 
-    // 63 cells is the longest packet stored whole, and a prepend makes a 64-cell copy
+    // 63 cells is the longest packet stored whole, and a prepend of 64 makes a copy of 64 cells and 4096 bytes
     encap_pct = 100;
     encap_min = 64;
-    send(new_packet(STORED_CELLS_MAX, 2, 64));
+    send(new_packet(STORED_CELLS_MAX, 2, 64, 64));
     encap_min = 1;
     encap_pct = 50;
     wait_drained("63-cell packet");
     check_registers("after a 63-cell packet");
 
-    for (int i = 0; i < 6; i++) send(new_packet(gen.range(1, 4), gen.range(1, 3)));
+    for (int i = 0; i < 6; i++) send(new_packet(content.range(1, 4), content.range(1, 3)));
     send(new_packet(64, 1, 64));
-    for (int i = 0; i < 6; i++) send(new_packet(gen.range(1, 4), gen.range(1, 3)));
+    for (int i = 0; i < 6; i++) send(new_packet(content.range(1, 4), content.range(1, 3)));
     wait_drained("64-cell packet");
     check_registers("after a 64-cell packet");
 
@@ -1372,9 +1370,9 @@ module cullera_pb_tb;
     check_registers("after refill");
   endtask
 
-  task automatic bogus_read(int head, int length);
-    bogus_requests.push_back(head);
-    bogus_lengths.push_back(length);
+  task automatic read_again(int head, int length);
+    repeat_requests.push_back(head);
+    repeat_lengths.push_back(length);
     wait_drained("repeated read");
   endtask
 
@@ -1390,7 +1388,7 @@ module cullera_pb_tb;
       abort("bench: the copy to read again was not read");
       return;
     end
-    bogus_read(copy.head, copy.length);
+    read_again(copy.head, copy.length);
     for (int i = 0; i < copy.length; i++) checker_fired(CHECK_UNDERFLOW);
   endtask
 
@@ -1424,7 +1422,7 @@ module cullera_pb_tb;
     reader_hold = 0;
     wait_drained("earlier copy read");
     copy = finished_reads[finished_reads.size() - 1];
-    bogus_read(copy.head, copy.length);
+    read_again(copy.head, copy.length);
     checker_fired(CHECK_UNDERFLOW);
     live_copies.push_back(last_copy);
     wait_drained("last copy read");
@@ -1448,6 +1446,7 @@ module cullera_pb_tb;
     check_registers("after reset");
 
     // plain registers
+    register_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after reset");
     register_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     register_expect(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE reserved bits");
     register_write(REG_IRQ_ENABLE, 32'h5);
@@ -1487,6 +1486,14 @@ module cullera_pb_tb;
       check_registers($sformatf("after CLEAR of checker %0d", n));
     end
     wait_drained("traffic during INJECT");
+
+    // reserved bits of INJECT and CLEAR do nothing
+    register_write(REG_INJECT, 32'hFFFF_FFF8);
+    check_registers("after INJECT of reserved bits");
+    inject(3'b100);
+    register_write(REG_CLEAR, 32'hFFFF_FFF8);
+    check_registers("after CLEAR of reserved bits");
+    clear(3'b100);
 
     // first failure kept while others fire
     set_irq_enable(3'b111);
@@ -1678,33 +1685,37 @@ module cullera_pb_tb;
   endtask
 
   task automatic run_random();
-    int phases;
-    watchdog_cycles = 100000;
+    bit full_rate;
+    watchdog_cycles = 150000;
     load_some_templates(4);
     set_irq_enable(3'b001);
     scramble_idle = 1;
-    reader_random = 1;
-    phases = 8;
-    for (int phase = 0; phase < phases; phase++) begin
-      encap_pct = gen.range(0, 100);
-      drop_pct = gen.range(0, 30);
-      ttl_pct = gen.range(0, 100);
-      edit_pct = gen.range(0, 100);
-      short_cell_pct = gen.range(0, 20);
-      multicast_pct = gen.range(0, 60);
-      max_cells = gen.range(1, 6);
-      long_pct = gen.range(0, 4);
-      wr_gap_pct = gen.range(0, 50);
-      cmd_gap_pct = gen.range(0, 50);
-      rq_gap_pct = gen.range(0, 50);
-      rd_stall_pct = gen.range(0, 50);
-      hd_stall_pct = gen.range(0, 50);
-      reader_batch = gen.range(1, 8);
+    for (int phase = 0; phase < 12; phase++) begin
+      encap_pct = content.range(0, 100);
+      drop_pct = content.range(0, 30);
+      ttl_pct = content.range(0, 100);
+      edit_pct = content.range(0, 100);
+      short_cell_pct = content.range(0, 20);
+      multicast_pct = content.range(0, 60);
+      max_cells = content.range(1, 6);
+      long_pct = content.range(0, 4);
+
+      // every other phase runs at full rate with reads requested at once
+      full_rate = phase % 2 == 0;
+      wr_gap_pct = full_rate ? 0 : content.range(0, 50);
+      cmd_gap_pct = full_rate ? 0 : content.range(0, 50);
+      rq_gap_pct = full_rate ? 0 : content.range(0, 50);
+      rd_stall_pct = full_rate ? 0 : content.range(0, 50);
+      hd_stall_pct = full_rate ? 0 : content.range(0, 50);
+      reader_batch = full_rate ? 1 : content.range(1, 8);
+      reader_random = !full_rate;
+
       for (int i = 0; i < 50; i++) send(random_packet());
-      if (phase % 2 == 1) send(new_packet(gen.range(64, 80), gen.range(1, 4), 64));
+      if (phase % 4 == 1) send(new_packet(content.range(64, 80), content.range(1, 4), 64));
       for (int i = 0; i < 20; i++) send(random_packet());
-      wait_cycles(gen.range(50, 300));
-      reload_template_live(loaded_templates[phase % loaded_templates.size()], random_template());
+      wait_cycles(content.range(50, 300));
+      // commands that meet the load see each half old or new
+      load_template(loaded_templates[phase % loaded_templates.size()], random_template());
       wait_drained($sformatf("random phase %0d", phase));
     end
   endtask
@@ -1718,6 +1729,8 @@ module cullera_pb_tb;
       if (!wr_ready) fail("wr_ready is low with the buffer empty and idle");
     end
     check_registers("end of run");
+    $display("traffic: %0d cells written, %0d cells read, %0d commands, %0d descriptors",
+             cells_written, cells_read, commands_accepted, descriptors_seen);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
@@ -1728,7 +1741,6 @@ module cullera_pb_tb;
     for (int t = 0; t < 64; t++) begin
       templates[t] = '0;
       template_half_known[t] = '{0, 0};
-      template_busy[t] = 0;
     end
     reset_at_start();
     case (test_name)
@@ -1754,7 +1766,7 @@ module cullera_pb_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    gen = new(longint'(seed));
+    content = new(longint'(seed));
     jitter = new(longint'(seed) + 64'd1000);
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     if (reference_self_test(1) != 0) abort("the reference functions fail their hand-worked cases");

@@ -15,9 +15,8 @@ package pb_tb_pkg;
   localparam logic [11:0] REG_TEMPLATE_DATA = 12'h020;
   localparam logic [11:0] REG_TEMPLATE_LOAD = 12'h040;
 
-  // checker numbers
+  // checker numbers, double allocation being 1
   localparam int CHECK_CHAIN = 0;
-  localparam int CHECK_DOUBLE_ALLOC = 1;
   localparam int CHECK_UNDERFLOW = 2;
 
   typedef struct {
@@ -135,6 +134,7 @@ package pb_tb_pkg;
     int length = 0;
     longint accepted = 0;
     cell_t cells[$];
+    cell_t alternative[$];
   endclass
 
   class packet_spec_c;
