@@ -1,7 +1,7 @@
 package pb_pkg;
 
   // build options
-  localparam int EDIT_ENGINES = 4;
+  localparam int EDIT_ENGINES = 2;
 
   // cell storage
   localparam int BANKS = 4;
