@@ -195,8 +195,8 @@ Each bank has three ports a cycle: the data port, which reads or writes one cell
 1. the read engine;
 2. a queued write-back whose cell the read engine reads in this cycle, or whose queue is full;
 3. the writer;
-4. the rewrite unit, with its new cells, its other write-backs and the head read of a command whose head is not in the head buffer;
-5. head prefetches.
+4. head prefetches;
+5. the rewrite unit, with its new cells and its other write-backs.
 
 A read of a cell with a queued write-back is served from the queue, which leaves that bank's data port free, and the write-back drains on it in the same cycle. Link operations of a bank (entry writes, count decrements and byte-count updates) pass through its ``pb_link`` pipeline, which accepts one a cycle.
 
@@ -205,12 +205,12 @@ New cells of the writer and of the rewrite unit are steered to a bank that has a
 Write-back queues
 ~~~~~~~~~~~~~~~~~
 
-The in-place write of H enters the two-entry write-back queue of H's bank in cycle 8 and drains when the bank's data port is free, at priority 4, or at priority 2 when a read hits it or the queue is full. A new cell is written directly in the cycle in which it is allocated, and the rewrite unit allocates it only where a steered bank has a free port. A command slot is lost when the command in cycle 8 cannot queue its write-back or write its new cells within its two-cycle slot, or when the command in cycle 1 has no head. The whole pipeline then holds for one slot.
+The in-place write of H enters the two-entry write-back queue of H's bank in cycle 8 and drains when the bank's data port is free, at priority 5, or at priority 2 when a read hits it or the queue is full. A new cell is written directly in the cycle in which it is allocated, and the rewrite unit allocates it only where a steered bank has a free port. A command slot is lost when the command in cycle 8 cannot queue its write-back or write its new cells within its two-cycle slot, or when the command in cycle 1 has no head. The whole pipeline then holds for one slot.
 
 Head buffer
 ~~~~~~~~~~~
 
-The head buffer holds the heads of the two oldest packets in the packet queue that still lack commands. A packet's head is captured from the write path when the buffer has room as its first cell is written. Otherwise it is prefetched from its bank, at priority 5, once an entry frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
+The head buffer holds the heads of the two oldest packets in the packet queue that still lack commands. A packet's head is captured from the write path when the buffer has room as its first cell is written. Otherwise it is prefetched from its bank, at priority 4, once an entry frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
 
 Reserve of free cells
 ~~~~~~~~~~~~~~~~~~~~~
@@ -222,6 +222,34 @@ This prevents the deadlock of a full buffer. A command needs at most two new cel
 The grant is checked after the allocation because a check before it is not enough. With four free cells, three in one bank and one in another, the writer can take the single cell when its previous cell lies in the first bank. This leaves three cells in one bank, where an earlier copy with a two-cell result cannot place N and S, and with commands held back no read is pending that could free a cell.
 
 The scheduling model measures lost slots for this policy, with packet boundaries included, and the workload run measures them on the RTL against the limit of 5%.
+
+.. list-table:: Lost slots in the scheduling model (``python3 model/pb_schedule.py``)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - policy
+     - two-cell unicast, worst of 256 alignments
+     - workload mix, 40,000 cycles
+   * - prefetch at priority 5, write-back queue of 2
+     - 0.00%
+     - 6.10%
+   * - prefetch at priority 5, new cells steered around a pending prefetch
+     - 3.75%
+     - 0.59%
+   * - oldest head's prefetch raised to priority 2
+     - 0.00%
+     - 0.22%
+   * - both, write-back queue of 2
+     - 0.00%
+     - 0.05%
+   * - both, write-back queue of 1
+     - 1.25%
+     - 0.16%
+   * - no head buffer, head read by the rewrite unit
+     - 20.70%
+     - 11.76%
+
+Nearly every lost slot in the model is a head that is not in the head buffer in time, not a write that cannot issue. With the prefetch left at the lowest priority, bursts of short packets leave more than two packets waiting, and the prefetch loses the head's bank to the reader, the writer and the write-backs. The design therefore steers the writer's new cells away from a bank with a pending prefetch and grants the prefetch ahead of the rewrite unit's writes, and the write-back queues hold two entries. The workload run of the testbench measures the lost slots of the RTL itself. In every case of the table the writer and the reader keep exactly one cell a cycle, so lost slots are the only cost. The model leaves out back-pressure, latency and recirculation.
 
 Hazards
 -------
@@ -534,6 +562,8 @@ Sizes
      - 47,200
 
 Each edit engine is about 900 instances. Layout adds about 11,000 more: hold buffers on the macro inputs and the shift paths, a buffer at each of the 1,360 signal ports, and the clock tree. These are estimates. The first synthesis gives the cell count, and ``EDIT_ENGINES`` is then set once, within 2 to 6, to the value whose synthesised instance count lies nearest 50,000, counting each engine at the per-engine figure of that synthesis. The synthesised count is the size that sign-off holds to the specification.
+
+The first synthesis of the whole block, with four engines, gave 81,035 cells (9,300 um2 of standard cells), 72% above the estimate. Flip-flops are 18,344 of them: the ten 512-bit stage registers of the rewrite datapath, and in each lane the input, skid, bank write, output and head-buffer registers. The rewrite datapath alone synthesises to 26,009 cells at four engines, 26,269 at six and 23,336 at two, so the engine count moves the block by about 3% rather than most, and two engines come nearest 50,000. ``EDIT_ENGINES`` is therefore 2. A command with five or six edits then takes a second slot, which the specification accepts for packets that need more edits than a pass applies.
 
 Verification
 ------------
