@@ -230,10 +230,10 @@ The scheduling model measures lost slots for this policy, with packet boundaries
    * - policy
      - two-cell unicast, worst of 256 alignments
      - workload mix, 40,000 cycles
-   * - prefetch at priority 5, write-back queue of 2
+   * - prefetch at the lowest priority, write-back queue of 2
      - 0.00%
      - 6.10%
-   * - prefetch at priority 5, new cells steered around a pending prefetch
+   * - prefetch at the lowest priority, new cells steered around a pending prefetch
      - 3.75%
      - 0.59%
    * - oldest head's prefetch raised to priority 2
