@@ -110,7 +110,7 @@ for west, east in zip(edges[0::2], edges[1::2]):
 
 # Template macros: back to back at the centre, below the data row.
 row_gap = 10.0
-template = {index: None for index in ("low", "high")}
+template = {"low": None, "high": None}
 for inst in find_macros("fakeram7_64x256"):
     match = re.search(r"u_template\.u_(low|high)\.", inst.getName().replace("\\", ""))
     if not match:
@@ -153,10 +153,10 @@ design.evalTclString(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
 tap = os.environ["TAP_CELL"]
 design.evalTclString(f"tapcell -distance 25 -tapcell_master {tap} -endcap_master {tap}")
 
-# Every macro must lie inside the core, on the manufacturing grid, apart from the others,
-# unrotated, and with its signal pins on the M4 tracks.
+# Every macro must lie inside the core, on the site grid, apart from the others, unrotated,
+# and with its signal pins on the M4 tracks.
 errors = []
-grid = block.getTech().getManufacturingGrid()
+site = block.getRows()[0].getSite().getWidth()
 tracks = block.findTrackGrid(block.getTech().findLayer("M4"))
 track_y = set(tracks.getGridY())
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -167,8 +167,8 @@ for inst in macros:
     name = inst.getName()
     if not (core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()):
         errors.append(f"{name} lies outside the core")
-    if box.xMin() % grid or box.yMin() % grid:
-        errors.append(f"{name} is off the manufacturing grid")
+    if (box.xMin() - core.xMin()) % site:
+        errors.append(f"{name} is off the site grid")
     if inst.getOrient() not in ("R0", "MY"):
         errors.append(f"{name} is oriented {inst.getOrient()}")
     for iterm in inst.getITerms():

@@ -6,6 +6,12 @@ read_verilog $build/synth.v
 link_design $::env(DESIGN)
 read_constraints $::env(SDC_FUNC)
 
+# one tie cell for each constant input, placed later beside its load
+foreach cell $::env(TIE_CELLS) port {H L} {
+  set lib [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $lib/$cell/$port
+}
+
 # core from the synthesised cell and macro area
 set block [ord::get_db_block]
 set area 0.0

@@ -93,7 +93,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
 
 # floorplan: outline, macros, rows, taps and pins
 $(BUILD_DIR)/2_floorplan.hash: $(BUILD_DIR)/synth.v FORCE
-	$(call hash_inputs,$< $(SDC_FILES) $(PIN_ORDER) $(addprefix $(FLOW_DIR)/,common.tcl floorplan.tcl floorplan.py pins.py),CORE_UTILISATION ASPECT_RATIO CORE_MARGIN MACRO_HALO TAP_CELL CELL_LIBS DONT_USE)
+	$(call hash_inputs,$< $(SDC_FILES) $(PIN_ORDER) $(addprefix $(FLOW_DIR)/,common.tcl floorplan.tcl floorplan.py pins.py),CORE_UTILISATION ASPECT_RATIO CORE_MARGIN MACRO_HALO TAP_CELL TIE_CELLS CELL_LIBS)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash
 	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl,2_1_floorplan)

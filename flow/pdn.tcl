@@ -41,5 +41,5 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-check_supplies
+check_supplies -floorplanning
 write_db $build/3_grid.odb

@@ -17,6 +17,10 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+set_dont_use *_ASAP7_75t_SL
+repair_design
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $::env(DONT_USE)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -69,10 +73,11 @@ puts $file [format "cell area %.0f um2, macro area %.0f um2, core %.0f um2, util
   $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 close $file
 
-# layout picture, without the power grid
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.25 $reports/place.png
+# congestion estimate from a trial global route with the platform's layer adjustment, which
+# is not written
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 
-# congestion estimate from a trial global route, which is not kept
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+# Layout picture without the power grid, last because the picture hands the log to the
+# viewer. Cells show only at 0.12 um a pixel or finer.
+save_image -resolution 0.12 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/place.png

@@ -68,22 +68,22 @@ module cullera_pb
   logic                   apb_reset;
 
   // lanes
-  logic                                    input_load;
-  logic                                    input_from_skid;
-  logic                                    skid_load;
+  logic [1:0]                              input_load;
+  logic                                    input_head;
+  logic                                    writer_load;
   logic [BANKS-1:0]                        bank_enable;
   logic [BANKS-1:0]                        bank_write;
   logic [BANKS-1:0][INDEX_BITS-1:0]        bank_address;
-  logic [BANKS-1:0]                        bank_data_load;
-  logic [BANKS-1:0][1:0]                   bank_data_select;
+  logic [BANKS-1:0]                        bank_from_writeback;
+  logic [BANKS-1:0]                        writeback_load;
+  logic [BANKS-1:0]                        writeback_second;
   logic                                    read_arrive;
-  logic [1:0]                              read_bank;
-  logic                                    read_pop;
+  logic [1:0]                              arrive_bank;
   logic                                    head_capture;
   logic [1:0]                              head_capture_slot;
   logic                                    head_arrive;
   logic [1:0]                              head_arrive_slot;
-  logic [1:0]                              head_bank;
+  logic [1:0]                              head_read_bank;
   logic [1:0]                              head_select;
   logic [CELL_BITS-1:0]                    head_cell;
   logic [CELL_BITS-1:0]                    rewrite_first;
@@ -143,7 +143,6 @@ module cullera_pb
   logic [11:0]                             push_total;
   logic                                    push_truncated;
   logic                                    push_room;
-  logic [5:0]                              packet_count;
   logic                                    start_valid;
   logic [5:0]                              start_sequence;
   logic                                    accept;
@@ -262,8 +261,9 @@ module cullera_pb
   assign apb_reset = !apb_reset_n;
 
   // Ports are closed as soon as the synchronised reset asserts, two cycles
-  // before the registered copies reach the units, and the units see no
-  // transfer in between.
+  // before the registered copies reach the units, and the units take no
+  // transfer in between. A pop the neighbour did not see in those cycles is
+  // wiped by the reset that follows.
   assign wr_ready = write_ready && core_reset_n;
   assign rq_ready = read_ready && core_reset_n;
   assign cmd_ready = command_ready && core_reset_n;
@@ -285,24 +285,25 @@ module cullera_pb
       .scan_en           (scan_en),
       .write_data        (wr_data[LANE_BITS*l +: LANE_BITS]),
       .input_load        (input_load),
-      .input_from_skid   (input_from_skid),
-      .skid_load         (skid_load),
+      .input_head        (input_head),
+      .writer_load       (writer_load),
       .bank_enable       (bank_enable),
       .bank_write        (bank_write),
       .bank_address      (bank_address),
-      .bank_data_load    (bank_data_load),
-      .bank_data_select  (bank_data_select),
+      .bank_from_writeback (bank_from_writeback),
+      .writeback_load    (writeback_load),
+      .writeback_second  (writeback_second),
       .rewrite_first     (rewrite_first[LANE_BITS*l +: LANE_BITS]),
       .rewrite_second    (rewrite_second[LANE_BITS*l +: LANE_BITS]),
       .read_arrive       (read_arrive),
-      .read_bank         (read_bank),
-      .read_pop          (read_pop),
+      .arrive_bank       (arrive_bank),
+      .read_ready        (rd_ready),
       .read_data         (rd_data[LANE_BITS*l +: LANE_BITS]),
       .head_capture      (head_capture),
       .head_capture_slot (head_capture_slot),
       .head_arrive       (head_arrive),
       .head_arrive_slot  (head_arrive_slot),
-      .head_bank         (head_bank),
+      .head_read_bank    (head_read_bank),
       .head_select       (head_select),
       .head_data         (head_cell[LANE_BITS*l +: LANE_BITS])
     );
@@ -363,8 +364,8 @@ module cullera_pb
     .wr_bytes           (wr_bytes),
     .wr_copies          (wr_copies),
     .input_load         (input_load),
-    .input_from_skid    (input_from_skid),
-    .skid_load          (skid_load),
+    .input_head         (input_head),
+    .writer_load        (writer_load),
     .place_request      (place_request),
     .place_first        (place_first),
     .place_allowed      (place_allowed),
@@ -397,7 +398,7 @@ module cullera_pb
     .push_total         (push_total),
     .push_truncated     (push_truncated),
     .push_room          (push_room),
-    .packet_count       (packet_count),
+    .command_closes     (accept && bind_last),
     .start_valid        (start_valid),
     .start_sequence     (start_sequence),
     .chain_length       (writer_chain_length)
@@ -417,7 +418,6 @@ module cullera_pb
     .push_total        (push_total),
     .push_truncated    (push_truncated),
     .push_room         (push_room),
-    .packet_count      (packet_count),
     .start_valid       (start_valid),
     .start_sequence    (start_sequence),
     .head_capture      (head_capture),
@@ -440,7 +440,7 @@ module cullera_pb
     .prefetch_grant    (prefetch_grant),
     .head_arrive       (head_arrive),
     .head_arrive_slot  (head_arrive_slot),
-    .head_bank         (head_bank)
+    .head_read_bank    (head_read_bank)
   );
 
   pb_alloc u_alloc (
@@ -487,8 +487,9 @@ module cullera_pb
     .bank_enable             (bank_enable),
     .bank_write              (bank_write),
     .bank_address            (bank_address),
-    .bank_data_load          (bank_data_load),
-    .bank_data_select        (bank_data_select),
+    .bank_from_writeback     (bank_from_writeback),
+    .writeback_load          (writeback_load),
+    .writeback_second        (writeback_second),
     .writeback_valid         (writeback_valid),
     .writeback_tag           (writeback_tag),
     .writeback_stalled       (writeback_stalled)
@@ -520,10 +521,9 @@ module cullera_pb
     .data_bank         (data_bank),
     .data_index        (data_index),
     .read_arrive       (read_arrive),
-    .read_bank         (read_bank),
-    .read_pop          (read_pop),
+    .arrive_bank       (arrive_bank),
     .rd_valid          (read_valid),
-    .rd_ready          (rd_ready && core_reset_n),
+    .rd_ready          (rd_ready),
     .rd_sop            (rd_sop),
     .rd_eop            (rd_eop),
     .rd_bytes          (rd_bytes),
@@ -561,7 +561,7 @@ module cullera_pb
     .cmd_ready              (command_ready),
     .cmd_data               (cmd_data),
     .hd_valid               (descriptor_valid),
-    .hd_ready               (hd_ready && core_reset_n),
+    .hd_ready               (hd_ready),
     .hd_data                (hd_data),
     .accept                 (accept),
     .bind_ready             (bind_ready),

@@ -134,8 +134,9 @@ module pb_alloc
 
     assign taken_any[b] = taken;
 
-    // both counts are ready before the take is known
-    assign freed = free_valid[b] && !already_free;
+    // Both counts are ready before the take is known. A free of a free cell
+    // only fires the checker, so the count leaves the check out.
+    assign freed = free_valid[b];
     assign count_kept = freed ? free_count[b] + 9'd1 : free_count[b];
     assign count_taken = freed ? free_count[b] : free_count[b] - 9'd1;
 

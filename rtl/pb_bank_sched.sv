@@ -39,10 +39,11 @@ module pb_bank_sched
   output logic [BANKS-1:0]                 bank_enable,
   output logic [BANKS-1:0]                 bank_write,
   output logic [BANKS-1:0][INDEX_BITS-1:0] bank_address,
-  output logic [BANKS-1:0]                 bank_data_load,
-  output logic [BANKS-1:0][1:0]            bank_data_select,
+  output logic [BANKS-1:0]                 bank_from_writeback,
 
   // write-backs held in the bank data registers
+  output logic [BANKS-1:0]                 writeback_load,
+  output logic [BANKS-1:0]                 writeback_second,
   output logic [BANKS-1:0]                 writeback_valid,
   output logic [BANKS-1:0][2:0]            writeback_tag,
   output logic                             writeback_stalled
@@ -127,14 +128,21 @@ module pb_bank_sched
   assign prefetch_taken = prefetch_onehot & ~reader_next & ~(writeback_valid & ~writeback_issuing) & ~writer_onehot;
   assign prefetch_grant = |prefetch_taken;
 
+  // The data registers of planned banks are loaded whether or not the plan
+  // issues; only an issued plan makes them write-backs.
+  assign writeback_load = rewrite_reserved & loadable;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_select
+    assign writeback_second[b] = rewrite_select[b] == 2'd2;
+  end
+
   // port order: read engine, waiting write-back, writer, prefetch, rewrite
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_enable[b] = 1'b1;
       bank_write[b] = 1'b1;
       bank_address[b] = candidate_index[b];
-      bank_data_load[b] = writer_onehot[b] || (rewrite_reserved[b] && loadable[b]);
-      bank_data_select[b] = rewrite_reserved[b] ? rewrite_select[b] : 2'd0;
+      bank_from_writeback[b] = !writer_onehot[b];
       if (reader_next[b]) begin
         bank_write[b] = 1'b0;
         bank_address[b] = reader_index;

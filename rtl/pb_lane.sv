@@ -7,16 +7,19 @@ module pb_lane
 
   // cells from the parser
   input  logic [LANE_BITS-1:0] write_data,
-  input  logic                 input_load,
-  input  logic                 input_from_skid,
-  input  logic                 skid_load,
+  input  logic [1:0]           input_load,
+  input  logic                 input_head,
+  input  logic                 writer_load,
 
   // bank port operations for the next cycle
   input  logic [BANKS-1:0]                 bank_enable,
   input  logic [BANKS-1:0]                 bank_write,
   input  logic [BANKS-1:0][INDEX_BITS-1:0] bank_address,
-  input  logic [BANKS-1:0]                 bank_data_load,
-  input  logic [BANKS-1:0][1:0]            bank_data_select,
+  input  logic [BANKS-1:0]                 bank_from_writeback,
+
+  // write-backs held in the bank data registers
+  input  logic [BANKS-1:0]                 writeback_load,
+  input  logic [BANKS-1:0]                 writeback_second,
 
   // rewrite results
   input  logic [LANE_BITS-1:0] rewrite_first,
@@ -24,8 +27,8 @@ module pb_lane
 
   // read port
   input  logic                 read_arrive,
-  input  logic [1:0]           read_bank,
-  input  logic                 read_pop,
+  input  logic [1:0]           arrive_bank,
+  input  logic                 read_ready,
   output logic [LANE_BITS-1:0] read_data,
 
   // head buffer
@@ -33,7 +36,7 @@ module pb_lane
   input  logic [1:0]           head_capture_slot,
   input  logic                 head_arrive,
   input  logic [1:0]           head_arrive_slot,
-  input  logic [1:0]           head_bank,
+  input  logic [1:0]           head_read_bank,
   input  logic [1:0]           head_select,
   output logic [LANE_BITS-1:0] head_data
 );
@@ -41,20 +44,24 @@ module pb_lane
   localparam int OUTPUT_DEPTH = 5;
   localparam int HEAD_SLOTS = 3;
 
-  logic                 input_clk;
-  logic                 skid_clk;
-  logic [LANE_BITS-1:0] input_cell;
-  logic [LANE_BITS-1:0] skid_cell;
+  logic [1:0][LANE_BITS-1:0]  input_cell;
+  logic                       writer_clk;
+  logic [LANE_BITS-1:0]       writer_cell;
 
   logic [BANKS-1:0]                 enable_q;
   logic [BANKS-1:0]                 write_q;
   logic [BANKS-1:0][INDEX_BITS-1:0] address_q;
-  logic [BANKS-1:0][LANE_BITS-1:0]  bank_cell;
+  logic [BANKS-1:0]                 from_writeback_q;
+  logic [BANKS-1:0][LANE_BITS-1:0]  writeback_cell;
   logic [BANKS-1:0][LANE_BITS-1:0]  bank_read;
 
+  logic [1:0]           read_bank;
+  logic [1:0]           head_bank;
   logic [LANE_BITS-1:0] read_mux;
   logic [LANE_BITS-1:0] head_mux;
 
+  logic [2:0]                             output_count;
+  logic                                   read_pop;
   logic [OUTPUT_DEPTH-1:0]                output_write_pointer;
   logic [OUTPUT_DEPTH-1:0]                output_read_pointer;
   logic [OUTPUT_DEPTH-1:0][LANE_BITS-1:0] output_cell;
@@ -62,27 +69,34 @@ module pb_lane
   logic [HEAD_SLOTS-1:0]                head_load;
   logic [HEAD_SLOTS-1:0][LANE_BITS-1:0] head_cell;
 
-  // input register and skid entry
-  pb_clock_gate u_input_clock_gate (
-    .clk       (clk),
-    .enable    (input_load),
-    .scan_en   (scan_en),
-    .gated_clk (input_clk)
-  );
+  // two-entry input queue, then the writer register in front of the banks
+  for (genvar e = 0; e < 2; e++) begin : g_input
+    logic                 input_clk;
+    logic [LANE_BITS-1:0] stored;
 
-  always_ff @(posedge input_clk) begin
-    input_cell <= input_from_skid ? skid_cell : write_data;
+    pb_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (input_load[e]),
+      .scan_en   (scan_en),
+      .gated_clk (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      stored <= write_data;
+    end
+
+    assign input_cell[e] = stored;
   end
 
-  pb_clock_gate u_skid_clock_gate (
+  pb_clock_gate u_writer_clock_gate (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (writer_load),
     .scan_en   (scan_en),
-    .gated_clk (skid_clk)
+    .gated_clk (writer_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid_cell <= write_data;
+  always_ff @(posedge writer_clk) begin
+    writer_cell <= input_cell[input_head];
   end
 
   // bank port registers and macros
@@ -98,6 +112,7 @@ module pb_lane
 
   always_ff @(posedge clk) begin
     address_q <= bank_address;
+    from_writeback_q <= bank_from_writeback;
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -105,7 +120,7 @@ module pb_lane
 
     pb_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (bank_data_load[b]),
+      .enable    (writeback_load[b]),
       .scan_en   (scan_en),
       .gated_clk (bank_clk)
     );
@@ -113,34 +128,42 @@ module pb_lane
     logic [LANE_BITS-1:0] stored;
 
     always_ff @(posedge bank_clk) begin
-      case (bank_data_select[b])
-        2'd1:    stored <= rewrite_first;
-        2'd2:    stored <= rewrite_second;
-        default: stored <= input_cell;
-      endcase
+      stored <= writeback_second[b] ? rewrite_second : rewrite_first;
     end
 
-    assign bank_cell[b] = stored;
+    assign writeback_cell[b] = stored;
 
     pb_sram_data u_data (
       .clk        (clk),
       .enable     (enable_q[b]),
       .write      (write_q[b]),
       .address    (address_q[b]),
-      .write_data (bank_cell[b]),
+      .write_data (from_writeback_q[b] ? writeback_cell[b] : writer_cell),
       .read_data  (bank_read[b])
     );
+  end
+
+  // read mux selects, registered in the lane so that they fan out locally
+  always_ff @(posedge clk) begin
+    read_bank <= arrive_bank;
+    head_bank <= head_read_bank;
   end
 
   assign read_mux = bank_read[read_bank];
   assign head_mux = bank_read[head_bank];
 
-  // output buffer, its head drives the read port
+  // Output buffer, its head drives the read port. Each lane keeps its own
+  // count of the buffer, the same as the read engine's, so that rd_ready
+  // runs from its pin to the lane and no further.
+  assign read_pop = output_count != '0 && read_ready;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      output_count <= '0;
       output_write_pointer <= OUTPUT_DEPTH'(1);
       output_read_pointer <= OUTPUT_DEPTH'(1);
     end else begin
+      output_count <= output_count + 3'(read_arrive) - 3'(read_pop);
       if (read_arrive) begin
         output_write_pointer <= {output_write_pointer[OUTPUT_DEPTH-2:0], output_write_pointer[OUTPUT_DEPTH-1]};
       end
@@ -192,7 +215,7 @@ module pb_lane
     logic [LANE_BITS-1:0] stored;
 
     always_ff @(posedge head_clk) begin
-      stored <= (head_capture && head_capture_slot == 2'(s)) ? input_cell : head_mux;
+      stored <= (head_capture && head_capture_slot == 2'(s)) ? writer_cell : head_mux;
     end
 
     assign head_cell[s] = stored;

@@ -16,7 +16,6 @@ module pb_packet_queue
   input  logic [11:0]           push_total,
   input  logic                  push_truncated,
   output logic                  push_room,
-  output logic [5:0]            packet_count,
 
   // first cell of a packet leaving the writer
   input  logic                  start_valid,
@@ -47,7 +46,7 @@ module pb_packet_queue
   input  logic                  prefetch_grant,
   output logic                  head_arrive,
   output logic [1:0]            head_arrive_slot,
-  output logic [1:0]            head_bank
+  output logic [1:0]            head_read_bank
 );
 
   localparam int DEPTH = PACKET_QUEUE_DEPTH;
@@ -68,6 +67,7 @@ module pb_packet_queue
   logic [DEPTH-1:0][11:0]           entry_total;
   logic [DEPTH-1:0]                 entry_truncated;
 
+  logic [5:0] packet_count;
   logic [5:0] write_pointer;
   logic [5:0] bind_pointer;
   logic [5:0] release_pointer;
@@ -84,10 +84,6 @@ module pb_packet_queue
   logic [1:0]            bind_offset;
   logic [5:0]            capture_offset;
   logic [5:0]            arrive_offset;
-  logic                  capture_kept;
-  logic                  capture_moved;
-  logic                  arrive_kept;
-  logic                  arrive_moved;
   logic                  oldest_leaving;
 
   logic                  target_valid;
@@ -205,12 +201,11 @@ module pb_packet_queue
 
   assign release_slot_next = release_head ? slot_of(release_slot, 2'd1) : release_slot;
 
-  // Ownership and slot of a capture or arrival are worked out for both
-  // outcomes of this cycle's release, which is the latest signal here.
+  // A capture or arrival goes by the owners before this cycle's release,
+  // which keeps the take off the head slot clock gates. A head that only the
+  // release would let in is read again.
   assign capture_offset = start_sequence - release_pointer;
-  assign capture_kept = capture_offset < 6'(HEAD_SLOTS);
-  assign capture_moved = capture_offset != '0 && capture_offset <= 6'(HEAD_SLOTS);
-  assign head_capture = start_valid && (release_head ? capture_moved : capture_kept);
+  assign head_capture = start_valid && capture_offset < 6'(HEAD_SLOTS);
   assign head_capture_slot = slot_of(release_slot, capture_offset[1:0]);
 
   always_comb begin
@@ -288,15 +283,12 @@ module pb_packet_queue
       read_bank <= prefetch_cell[ADDR_BITS-1 -: 2];
     end
     arrive_sequence <= read_sequence;
-    head_bank <= read_bank;
   end
 
   assign prefetch_valid = request_valid;
+  assign head_read_bank = read_bank;
   assign arrive_offset = arrive_sequence - release_pointer;
-  assign arrive_kept = arrive_offset < 6'(HEAD_SLOTS) && !filled[head_arrive_slot];
-  assign arrive_moved = arrive_offset != '0 && arrive_offset <= 6'(HEAD_SLOTS)
-                        && (!filled[head_arrive_slot] || release_slot == head_arrive_slot);
   assign head_arrive_slot = slot_of(release_slot, arrive_offset[1:0]);
-  assign head_arrive = arrive_valid && (release_head ? arrive_moved : arrive_kept);
+  assign head_arrive = arrive_valid && arrive_offset < 6'(HEAD_SLOTS) && !filled[head_arrive_slot];
 
 endmodule

@@ -38,8 +38,7 @@ module pb_read
 
   // lanes
   output logic                        read_arrive,
-  output logic [1:0]                  read_bank,
-  output logic                        read_pop,
+  output logic [1:0]                  arrive_bank,
 
   // read port sideband
   output logic                        rd_valid,
@@ -103,6 +102,7 @@ module pb_read
   logic                  third_valid;
   logic                  third_first;
   logic                  third_last;
+  logic                  read_pop;
   logic [6:0]            third_bytes;
 
   // output buffer sideband
@@ -251,13 +251,14 @@ module pb_read
     second_first <= walk_first;
     second_last <= walk_last;
     second_bytes <= walk_bytes;
-    read_bank <= second_bank;
     third_first <= second_first;
     third_last <= second_last;
     third_bytes <= second_bytes;
   end
 
+  // the lanes keep their own copy of the bank select one cycle on
   assign read_arrive = third_valid;
+  assign arrive_bank = second_bank;
 
   // output buffer, credits taken at issue and returned at the port
   assign rd_valid = output_count != '0;

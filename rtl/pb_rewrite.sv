@@ -192,6 +192,8 @@ module pb_rewrite
   logic [1:0]           tail_bank;
   logic [1:0]           lead_bank;
   logic [BANKS-1:0]     tail_onehot;
+  logic [BANKS-1:0]     reserved_next;
+  logic [BANKS-1:0][1:0] select_next;
   logic [BANKS-1:0]     lead_onehot;
   logic                 cells_ready;
   logic                 issue;
@@ -408,7 +410,37 @@ module pb_rewrite
 
   assign tail_onehot = (new_cells != '0) ? (BANKS'(1) << tail_bank) : '0;
   assign lead_onehot = (new_cells == 2'd2) ? (BANKS'(1) << lead_bank) : '0;
-  assign reserved = pending ? ((plan_fit ? (tail_onehot | lead_onehot) : '0) | (in_place ? head_onehot : '0)) : '0;
+
+  // the planned banks and their data selects go out of registers, since they
+  // reach the data register clock gates of every lane
+  assign reserved_next = (plan_fits ? ((new_cells != '0 ? (BANKS'(1) << tail_pick) : '0)
+                                       | (new_cells == 2'd2 ? (BANKS'(1) << lead_pick) : '0)) : '0)
+                         | (in_place ? head_onehot : '0);
+
+  always_comb begin
+    select_next = '0;
+    if (in_place) begin
+      select_next[head_bank] = result_two_cells ? 2'd2 : 2'd1;
+    end
+    if (new_cells != '0) begin
+      select_next[tail_pick] = (!result_last && result_two_cells) ? 2'd2 : 2'd1;
+    end
+    if (new_cells == 2'd2) begin
+      select_next[lead_pick] = 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved <= '0;
+    end else begin
+      reserved <= ((result_valid || pending) && !issue) ? reserved_next : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    plan_select <= select_next;
+  end
 
   // the plan still holds if its banks can take the cells now
   assign cells_ready = plan_fit
@@ -441,23 +473,16 @@ module pb_rewrite
   // cell writes and allocations
   assign write_tag = {1'b1, open_slot};
 
-  // The data registers of planned banks are loaded whether or not the plan
-  // issues, which keeps the issue decision off their clock gates. Only an
-  // issued plan makes them write-backs.
   always_comb begin
-    plan_select = '0;
     write_address = candidate_index;
     write_take = '0;
     if (in_place) begin
       write_address[head_bank] = result_head[INDEX_BITS-1:0];
-      plan_select[head_bank] = result_two_cells ? 2'd2 : 2'd1;
     end
     if (new_cells != '0) begin
-      plan_select[tail_bank] = (!result_last && result_two_cells) ? 2'd2 : 2'd1;
       write_take[tail_bank] = issue;
     end
     if (new_cells == 2'd2) begin
-      plan_select[lead_bank] = 2'd1;
       write_take[lead_bank] = issue;
     end
   end

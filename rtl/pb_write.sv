@@ -13,10 +13,10 @@ module pb_write
   input  logic [6:0]                       wr_bytes,
   input  logic [3:0]                       wr_copies,
 
-  // lane input registers
-  output logic                             input_load,
-  output logic                             input_from_skid,
-  output logic                             skid_load,
+  // lane input queue and writer register
+  output logic [1:0]                       input_load,
+  output logic                             input_head,
+  output logic                             writer_load,
 
   // placement
   output logic                             place_request,
@@ -55,7 +55,7 @@ module pb_write
   output logic [11:0]                      push_total,
   output logic                             push_truncated,
   input  logic                             push_room,
-  input  logic [5:0]                       packet_count,
+  input  logic                             command_closes,
   output logic                             start_valid,
   output logic [5:0]                       start_sequence,
 
@@ -73,21 +73,21 @@ module pb_write
     link_value[LINK_REFS_LSB +: 4] = refs;
   endfunction
 
-  // input register and skid entry
+  // input queue, two entries
   logic       input_valid;
   logic       input_sop;
   logic       input_eop;
   logic [6:0] input_bytes;
   logic [3:0] input_copies;
-  logic       skid_valid;
-  logic       skid_sop;
-  logic       skid_eop;
-  logic [6:0] skid_bytes;
-  logic [3:0] skid_copies;
+  logic [1:0] queue_sop;
+  logic [1:0] queue_eop;
+  logic [1:0][6:0] queue_bytes;
+  logic [1:0][3:0] queue_copies;
+  logic [1:0] queue_count;
+  logic [1:0] queue_count_next;
+  logic       queue_write;
+  logic       queue_read;
   logic       accept;
-  logic       input_free;
-  logic       input_valid_next;
-  logic       skid_valid_next;
 
   // open packet
   logic [3:0]           packet_copies;
@@ -117,6 +117,8 @@ module pb_write
   logic [11:0]          free_base;
   logic [1:0]           late_takes;
   logic [3:0]           free_enough;
+  logic [5:0]           waiting_packets;
+  logic [5:0]           waiting_next;
 
   // completions waiting for their link entries
   logic [COMPLETION_DEPTH-1:0][ADDR_BITS-1:0] done_head;
@@ -148,37 +150,42 @@ module pb_write
   logic [1:0]            second_bank;
   logic [INDEX_BITS-1:0] second_index;
 
-  // skid
+  // Input queue: a cell is written at the write pointer whatever the writer
+  // does this cycle, and every cell at the head is copied to the lanes'
+  // writer registers, so no lane clock gate waits for the bank choice.
   assign accept = wr_valid && wr_ready;
-  assign input_free = !input_valid || go;
-  assign input_load = input_free && (skid_valid || accept);
-  assign input_from_skid = skid_valid;
-  assign skid_load = accept && !input_free;
-  assign input_valid_next = input_valid ? (!go || skid_valid || accept) : (skid_valid || accept);
-  assign skid_valid_next = skid_valid ? !input_free : (accept && !input_free);
+  assign input_valid = queue_count != '0;
+  assign input_head = queue_read;
+  assign writer_load = input_valid;
+  assign queue_count_next = queue_count + 2'(accept) - 2'(go);
+
+  for (genvar e = 0; e < 2; e++) begin : g_input
+    assign input_load[e] = accept && queue_write == e[0];
+  end
+
+  assign input_sop = queue_sop[queue_read];
+  assign input_eop = queue_eop[queue_read];
+  assign input_bytes = queue_bytes[queue_read];
+  assign input_copies = queue_copies[queue_read];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      input_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      queue_count <= '0;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
     end else begin
-      input_valid <= input_valid_next;
-      skid_valid <= skid_valid_next;
+      queue_count <= queue_count_next;
+      queue_write <= queue_write ^ accept;
+      queue_read <= queue_read ^ go;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (input_load) begin
-      input_sop <= skid_valid ? skid_sop : wr_sop;
-      input_eop <= skid_valid ? skid_eop : wr_eop;
-      input_bytes <= skid_valid ? skid_bytes : wr_bytes;
-      input_copies <= skid_valid ? skid_copies : wr_copies;
-    end
-    if (skid_load) begin
-      skid_sop <= wr_sop;
-      skid_eop <= wr_eop;
-      skid_bytes <= wr_bytes;
-      skid_copies <= wr_copies;
+    if (accept) begin
+      queue_sop[queue_write] <= wr_sop;
+      queue_eop[queue_write] <= wr_eop;
+      queue_bytes[queue_write] <= wr_bytes;
+      queue_copies[queue_write] <= wr_copies;
     end
   end
 
@@ -186,12 +193,23 @@ module pb_write
   // already taken in are placed. Placing a cell leaves that count as it is,
   // so only this cycle's accept and rewrite allocations come late, and they
   // pick one of four precomputed thresholds. Frees are left out.
-  assign free_base = 12'(free_total) - 12'(recent_takes) - 12'(input_valid) - 12'(skid_valid);
+  assign free_base = 12'(free_total) - 12'(recent_takes) - 12'(queue_count);
 
   always_comb begin
     late_takes = 2'(accept);
     for (int b = 0; b < BANKS; b++) begin
       late_takes = late_takes + 2'(rewrite_take[b]);
+    end
+  end
+
+  // complete packets that still lack commands, counted at the ports
+  assign waiting_next = waiting_packets + 6'(accept && wr_eop) - 6'(command_closes);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting_packets <= '0;
+    end else begin
+      waiting_packets <= waiting_next;
     end
   end
 
@@ -203,12 +221,12 @@ module pb_write
     if (reset) begin
       wr_ready <= 1'b0;
     end else begin
-      wr_ready <= !skid_valid_next && free_enough[late_takes] && free_banks >= 3'd2
-                  && 7'(packet_count) + 7'(done_count) < 7'(PACKET_QUEUE_DEPTH);
+      wr_ready <= queue_count_next != 2'd2 && free_enough[late_takes] && free_banks >= 3'd2
+                  && waiting_next < 6'(PACKET_QUEUE_DEPTH);
     end
   end
 
-  // placement of the cell in the input register
+  // placement of the cell at the head of the input queue
   assign copies = input_sop ? input_copies : packet_copies;
   assign discard = !input_sop && (packet_truncated || packet_cells == 6'(MAX_CELLS - 1));
   assign truncate = !input_sop && !packet_truncated && packet_cells == 6'(MAX_CELLS - 1);
@@ -230,8 +248,18 @@ module pb_write
   assign go = input_valid && (discard ? (!truncate || link_room[last_bank]) : place_grant && place_request);
   assign placed_cell = {place_bank, candidate_index[place_bank]};
 
-  assign start_valid = place && input_sop;
-  assign start_sequence = sequence_counter;
+  // the head is captured from the writer register in the next cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= place && input_sop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_sequence <= sequence_counter;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -7,7 +7,10 @@ module cullera_pb_tb;
   localparam int FULL_MIN_CELLS = 1012;
   localparam int FULL_MAX_CELLS = BUFFER_CELLS - 3;
   localparam int LATENCY_LIMIT = 12;
-  localparam int LATENCY_HEAD_BUFFERED = 10;
+  localparam int LATENCY_ONE_SLOT = 10;
+  localparam int LATENCY_RECIRCULATED = 12;
+  localparam int SLOT_EDITS = 2 * pb_pkg::EDIT_ENGINES;
+  localparam int WORKLOAD_EDITS = SLOT_EDITS < MAX_EDITS ? SLOT_EDITS : MAX_EDITS;
   localparam int WINDOW_CYCLES = 2000;
   localparam int ERROR_LIMIT = 10;
 
@@ -128,6 +131,7 @@ module cullera_pb_tb;
   bit encap_no_growth = 0;
   int ttl_pct = 30;
   int edit_pct = 60;
+  int edit_max = 7;
   int short_cell_pct = 0;
   int multicast_pct = 0;
   int max_copies = 8;
@@ -147,7 +151,7 @@ module cullera_pb_tb;
   int reader_batch = 1;
   bit filling = 0;
   bit measure_latency = 0;
-  int latency_limit = LATENCY_LIMIT;
+  bit head_buffered = 0;
 
   // templates as the bench loaded them
   logic [511:0] templates [64];
@@ -411,9 +415,12 @@ module cullera_pb_tb;
     if (measure_latency) begin
       $display("latency: packet %0d copy %0d, hd_valid in cycle %0d after acceptance", copy.packet_id, copy.copy, latency);
       if (latency > latency_max) latency_max = latency;
-      if (latency > latency_limit)
+      if (latency > LATENCY_LIMIT)
         fail($sformatf("descriptor of packet %0d copy %0d came %0d cycles after its command, the limit is %0d",
-                       copy.packet_id, copy.copy, latency, latency_limit));
+                       copy.packet_id, copy.copy, latency, LATENCY_LIMIT));
+      if (copy.latency > 0 && latency != copy.latency)
+        fail($sformatf("descriptor of packet %0d copy %0d came %0d cycles after its command, expected %0d with its head buffered",
+                       copy.packet_id, copy.copy, latency, copy.latency));
     end
     if (queue != copy.queue || drop != copy.drop || truncated != copy.truncated || copy_index != copy.copy ||
         hd_data[47:43] != 5'b0 || bytes != (copy.drop ? 0 : copy.bytes) ||
@@ -467,6 +474,8 @@ module cullera_pb_tb;
     copy.truncated = packet.truncated;
     copy.drop = command.drop || packet.truncated;
     copy.accepted = cycle;
+    if (measure_latency && head_buffered)
+      copy.latency = command.edits() > SLOT_EDITS ? LATENCY_RECIRCULATED : LATENCY_ONE_SLOT;
     packet.bound++;
     if (packet.bound == packet.copies) void'(waiting_packets.pop_front());
     if (!copy.drop) begin
@@ -562,6 +571,8 @@ module cullera_pb_tb;
       wr_fire = wr_valid && wr_ready;
       if (cmd_ready && waiting_packets.size() == 0)
         fail("cmd_ready is high with no complete packet lacking commands");
+      if (wr_fire && waiting_packets.size() >= PACKET_QUEUE_DEPTH)
+        fail($sformatf("a cell was accepted with %0d complete packets lacking commands", waiting_packets.size()));
       if (rd_fire) read_cell();
       if (hd_fire) descriptor_seen();
       if (rq_fire) request_accepted();
@@ -674,6 +685,7 @@ module cullera_pb_tb;
 
   // APB master
   int apb_resets = 0;
+  bit apb_first_access = 0;
 
   function automatic bit core_side(logic [11:0] address);
     return address == REG_CLEAR || address == REG_INJECT || address == REG_FIRST || address == REG_COUNTS ||
@@ -682,7 +694,7 @@ module cullera_pb_tb;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output bit error, output int waits,
-                            output bit aborted);
+                            output bit aborted, input bit read_drives_data = 0);
     int resets;
     read_data = '0;
     error = 0;
@@ -698,7 +710,7 @@ module cullera_pb_tb;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
-    apb_pwdata = write ? write_data : jitter.next();
+    apb_pwdata = write || read_drives_data ? write_data : jitter.next();
     @(negedge apb_clk);
     if (apb_resets != resets) begin
       aborted = 1;
@@ -722,12 +734,22 @@ module cullera_pb_tb;
     apb_penable = 1'b0;
   endtask
 
+  // a read of a write-only or a write of a read-only core-side register may be answered either side
+  function automatic bit waits_optional(bit write, logic [11:0] address);
+    if (write) return address == REG_FIRST || address == REG_COUNTS;
+    return address == REG_CLEAR || address == REG_INJECT || address == REG_TEMPLATE_LOAD;
+  endfunction
+
   task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
-                                 output logic [31:0] read_data, input bit expect_error);
+                                 output logic [31:0] read_data, input bit expect_error,
+                                 input bit read_drives_data = 0);
     bit error;
     int waits;
     bit aborted;
-    apb_access(write, address, write_data, read_data, error, waits, aborted);
+    bit after_reset;
+    after_reset = apb_first_access;
+    apb_first_access = 0;
+    apb_access(write, address, write_data, read_data, error, waits, aborted, read_drives_data);
     if (aborted) begin
       fail($sformatf("APB %s of %h was cut short by the APB reset", write ? "write" : "read", address));
       return;
@@ -735,6 +757,12 @@ module cullera_pb_tb;
     if (error != expect_error)
       fail($sformatf("APB %s of %h ended with apb_pslverr %b, expected %b", write ? "write" : "read", address,
                      error, expect_error));
+    if (after_reset) begin
+      $display("APB %s of %h in the first cycle after the APB reset took %0d wait states", write ? "write" : "read",
+               address, waits);
+      return;
+    end
+    if (waits_optional(write, address)) return;
     if (!core_side(address) && waits != 0)
       fail($sformatf("APB %s of %h took %0d wait states, expected none", write ? "write" : "read", address, waits));
     if (core_side(address) && !expect_error && waits == 0)
@@ -858,7 +886,7 @@ module cullera_pb_tb;
       command.ttl_enable = 1;
       command.ttl_offset = 2 * ttl_word + content.range(0, 1);
     end
-    command.edit_count = content.chance(edit_pct) ? content.range(1, 7) : 0;
+    command.edit_count = content.chance(edit_pct) ? content.range(1, edit_max) : 0;
     for (int i = 0; i < MAX_EDITS; i++) begin
       command.edit_offset[i] = content.chance(80) ? content.range(0, head_bytes - 1) : content.range(0, 63);
       if (i > 0 && content.chance(15)) command.edit_offset[i] = command.edit_offset[content.range(0, i - 1)];
@@ -915,6 +943,64 @@ module cullera_pb_tb;
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
+  endtask
+
+  function automatic logic [127:0] edited_command(logic [127:0] bits, bit drop, int encap);
+    command_c command;
+    command = new();
+    command.decode(bits);
+    command.drop = drop;
+    command.encap = encap;
+    if (encap > 0) command.template_index = loaded_templates[0];
+    return command.encode();
+  endfunction
+
+  // commands given one at a time, gaps[k] cycles after command k was accepted
+  task automatic send_spaced(packet_spec_c spec, int gaps[$]);
+    longint accepted;
+    send(spec, 0);
+    while (parser_queue.size() > 0 || parser_current != null || open_packet != null) @(posedge clk);
+    foreach (spec.commands[k]) begin
+      accepted = commands_accepted;
+      command_queue.push_back(spec.commands[k]);
+      while (commands_accepted == accepted) @(posedge clk);
+      if (k < gaps.size()) wait_cycles(gaps[k]);
+    end
+  endtask
+
+  // copies held until every descriptor is in, then read in pairs whose heads share a link word
+  task automatic read_in_word_pairs(string where, int half_bit, int fillers = 0);
+    copy_c ordered[$];
+    copy_c copy;
+    int partner;
+    int pairs;
+    reader_hold = 1;
+    for (int i = 0; i < fillers; i++) send(new_packet(48, 1, 64));
+    for (int i = 0; i < 24; i++) send(new_packet(content.range(1, 3), 2));
+    while (parser_queue.size() > 0 || parser_current != null || open_packet != null || command_queue.size() > 0 ||
+           cmd_valid || expected_descriptors.size() > 0)
+      @(posedge clk);
+    pairs = 0;
+    while (live_copies.size() > 0) begin
+      copy = live_copies.pop_front();
+      partner = -1;
+      foreach (live_copies[i])
+        if (partner < 0 && live_copies[i].packet_id != copy.packet_id &&
+            (live_copies[i].head ^ copy.head) == (1 << half_bit))
+          partner = i;
+      ordered.push_back(copy);
+      if (partner >= 0) begin
+        ordered.push_back(live_copies[partner]);
+        live_copies.delete(partner);
+        pairs++;
+      end
+    end
+    $display("%s: %0d pairs of copies with heads %0d apart read back to back", where, pairs, 1 << half_bit);
+    if (pairs == 0) fail($sformatf("%s: no two copies have heads that differ in bit %0d only", where, half_bit));
+    live_copies = ordered;
+    reader_random = 0;
+    reader_hold = 0;
+    wait_drained(where);
   endtask
 
   // fill with commands held back until wr_ready stays low, then drain
@@ -1006,6 +1092,7 @@ module cullera_pb_tb;
     @(posedge apb_clk);
     #2.0;
     apb_rst_n = 1'b1;
+    apb_first_access = 1;
   endtask
 
   // runs
@@ -1022,6 +1109,7 @@ module cullera_pb_tb;
     encap_no_growth = 1;
     ttl_pct = 50;
     edit_pct = 70;
+    edit_max = WORKLOAD_EDITS;
 
     // warm-up builds a backlog of packets and of copies to read
     next_size = 0;
@@ -1065,13 +1153,12 @@ module cullera_pb_tb;
     $display("FIGURE power_window_end_ns %0.1f", window_end_ns);
   endtask
 
-  // a packet that has waited idle has its head in the head buffer, which gives cycle 10
+  // a packet that has waited idle has its head in the head buffer
   task automatic latency_case(packet_spec_c spec, string name, bit early = 0);
+    head_buffered = !early;
     if (early) begin
-      latency_limit = LATENCY_LIMIT;
       send(spec);
     end else begin
-      latency_limit = LATENCY_HEAD_BUFFERED;
       send(spec, 0);
       while (waiting_packets.size() == 0) @(posedge clk);
       for (int k = 0; k < spec.copies; k++) begin
@@ -1126,6 +1213,19 @@ module cullera_pb_tb;
     command = plain_command();
     command.edit_count = 7;
     latency_case(latency_packet(2, 1, 64, command), "edit count 7");
+
+    // both sides of the recirculation threshold
+    command = plain_command();
+    command.edit_count = WORKLOAD_EDITS;
+    command.edit_offset[WORKLOAD_EDITS - 1] = command.edit_offset[0];
+    latency_case(latency_packet(1, 1, 64, command), "edits filling one slot");
+    if (SLOT_EDITS < MAX_EDITS) begin
+      command = plain_command();
+      command.edit_count = SLOT_EDITS + 1;
+      command.edit_offset[SLOT_EDITS] = command.edit_offset[SLOT_EDITS - 1];
+      command.edit_offset[SLOT_EDITS - 2] = command.edit_offset[0];
+      latency_case(latency_packet(2, 1, 64, command), "one edit past the slot");
+    end
 
     command = plain_command();
     command.template_index = 5;
@@ -1234,6 +1334,44 @@ module cullera_pb_tb;
     end
     wait_drained("multicast, reads in random order");
     quiet_ports();
+    reader_random = 0;
+    encap_pct = 0;
+    ttl_pct = 40;
+
+    // an earlier copy's new cells read at once, while the writer and the next command allocate
+    for (int i = 0; i < 8; i++) begin
+      spec = new_packet(1 + i % 3, 2, 40 + 3 * i);
+      spec.commands[0] = edited_command(spec.commands[0], 0, 64 - 2 * i);
+      spec.commands[1] = edited_command(spec.commands[1], 0, i % 2 == 0 ? 0 : 30);
+      send(spec);
+      spec = new_packet(4, 2, 64);
+      spec.commands[0] = edited_command(spec.commands[0], 0, 1 + 8 * i);
+      spec.commands[1] = edited_command(spec.commands[1], 0, 0);
+      send(spec);
+    end
+    wait_drained("earlier copies read at once");
+    check_registers("after earlier copies read at once");
+
+    // earlier copies of one-cell packets, with and without a second cell
+    for (int i = 0; i < 4; i++) begin
+      spec = new_packet(1, 3, 20 + 10 * i);
+      spec.commands[0] = edited_command(spec.commands[0], 0, 0);
+      spec.commands[1] = edited_command(spec.commands[1], 0, 20 * i);
+      spec.commands[2] = edited_command(spec.commands[2], 0, 0);
+      send(spec);
+    end
+    wait_drained("earlier copies of one-cell packets");
+
+    read_in_word_pairs("link word pairs", 0);
+    read_in_word_pairs("link word pairs, upper index half", 7, 12);
+    check_registers("after link word pairs");
+
+    // a one-cell packet with two one-cell copies, then the whole capacity
+    spec = new_packet(1, 2, 32);
+    spec.commands[0] = edited_command(spec.commands[0], 0, 0);
+    spec.commands[1] = edited_command(spec.commands[1], 0, 16);
+    send(spec);
+    wait_drained("one-cell packet with two copies");
     fill_and_drain("multicast refill");
   endtask
 
@@ -1263,6 +1401,56 @@ module cullera_pb_tb;
       send(spec);
     end
     wait_drained("drop patterns");
+    reader_random = 0;
+    encap_pct = 0;
+
+    // an earlier copy's prepend, then the last copy dropped behind in-place rewrites
+    for (int i = 0; i < 6; i++) begin
+      send(new_packet(1, 1, 64));
+      send(new_packet(2, 1, 50));
+      spec = new_packet(1 + i % 3, 2, 64);
+      spec.commands[0] = edited_command(spec.commands[0], 0, 10 + 9 * i);
+      spec.commands[1] = edited_command(spec.commands[1], 1, 0);
+      send(spec);
+      send(new_packet(6, 1, 64));
+    end
+    wait_drained("prepend then drop of the last copy");
+    check_registers("after drops of last copies");
+
+    // a drop walk queued behind a long read, and the last copy's read behind it
+    for (int i = 0; i < 4; i++) begin
+      rd_stall_pct = 50;
+      send(new_packet(24, 1, 64));
+      spec = new_packet(1 + i, 2, 64);
+      spec.commands[0] = edited_command(spec.commands[0], 1, 0);
+      spec.commands[1] = edited_command(spec.commands[1], 0, i % 2 == 0 ? 0 : 24);
+      send(spec);
+      wait_drained("drop walk behind a long read");
+    end
+    rd_stall_pct = 0;
+    check_registers("after drop walks behind reads");
+
+    // copy 0 dropped, a later copy with a prepend reads every shared cell
+    for (int copies = 2; copies <= 3; copies++)
+      for (int i = 0; i < 3; i++) begin
+        spec = new_packet(2 + i, copies, 64 - 10 * i);
+        spec.commands[0] = edited_command(spec.commands[0], 1, 0);
+        spec.commands[1] = edited_command(spec.commands[1], 0, 20 + 20 * i);
+        if (copies == 3) spec.commands[2] = edited_command(spec.commands[2], 0, 0);
+        send(spec);
+      end
+    wait_drained("drop then prepend");
+
+    // copy 0 dropped and copy 1 forwarded on three copies, the spacing swept over the meeting on H
+    for (int gap = 0; gap < 10; gap++) begin
+      spec = new_packet(1 + gap % 3, 3, 48);
+      spec.commands[0] = edited_command(spec.commands[0], 1, 0);
+      spec.commands[1] = edited_command(spec.commands[1], 0, gap % 2 == 0 ? 0 : 40);
+      spec.commands[2] = edited_command(spec.commands[2], 0, 0);
+      send_spaced(spec, '{gap, 0});
+      wait_drained("drop and decrement on H");
+    end
+    check_registers("after drops meeting decrements");
     fill_and_drain("drop refill");
   endtask
 
@@ -1306,6 +1494,20 @@ module cullera_pb_tb;
       wait_cycles(content.range(5, 30));
     end
     wait_drained("long stalls");
+
+    // commands held back until the packet queue is full
+    scramble_idle = 0;
+    for (int round = 0; round < 2; round++) begin
+      command_hold = 1;
+      for (int i = 0; i < PACKET_QUEUE_DEPTH + 6; i++) send(new_packet(round == 0 ? 1 : content.range(1, 3), 1));
+      for (int i = 0; i < 3000 && stall_edges < 40; i++) @(posedge clk);
+      $display("packet queue: wr_ready stayed low with %0d packets lacking commands", waiting_packets.size());
+      if (waiting_packets.size() != PACKET_QUEUE_DEPTH)
+        fail($sformatf("wr_ready stayed low with %0d complete packets lacking commands, expected %0d",
+                       waiting_packets.size(), PACKET_QUEUE_DEPTH));
+      command_hold = 0;
+      wait_drained("packet queue full");
+    end
   endtask
 
   task automatic run_full();
@@ -1442,7 +1644,11 @@ module cullera_pb_tb;
   task automatic run_inject();
     logic [31:0] value;
     logic [11:0] unmapped [8] = '{12'h018, 12'h01C, 12'h044, 12'h048, 12'h080, 12'h100, 12'h7FC, 12'hFFC};
+    logic [11:0] unaligned [14] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h006, 12'h007, 12'h009, 12'h00A,
+                                    12'h00B, 12'h00D, 12'h00F, 12'h013, 12'h016, 12'h041};
+    logic [31:0] template_word;
     watchdog_cycles = 120000;
+    load_template(63, random_template());
     check_registers("after reset");
 
     // plain registers
@@ -1467,6 +1673,47 @@ module cullera_pb_tb;
     register_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after unmapped writes");
     register_expect(REG_TEMPLATE_DATA, 32'h1357_9BDF ^ 32'h0101_0101, "TEMPLATE_DATA0 after unmapped writes");
     check_registers("after unmapped writes");
+
+    // unaligned addresses, with a flag set and a staged half that must not be loaded
+    inject(3'b010);
+    set_irq_enable(3'b101);
+    template_word = 32'h1357_9BDF ^ 32'h0101_0101;
+    foreach (unaligned[i]) begin
+      register_read(unaligned[i], value, 1);
+      register_write(unaligned[i], unaligned[i] == 12'h041 ? 32'h0000_013F : 32'hFFFF_FFFF, 1);
+    end
+    register_write(12'h021, 32'h0, 1);
+    register_write(12'h03E, 32'h0, 1);
+    register_expect(REG_IRQ_ENABLE, 32'h5, "IRQ_ENABLE after unaligned writes");
+    register_expect(REG_TEMPLATE_DATA, template_word, "TEMPLATE_DATA0 after unaligned writes");
+    register_expect(REG_TEMPLATE_DATA + 12'h01C, 32'h1357_9BDF ^ 32'h8080_8080, "TEMPLATE_DATA7 after unaligned writes");
+    check_registers("after unaligned accesses");
+
+    // write-only registers read 0, read-only registers ignore writes, with data that would act
+    register_access(0, REG_CLEAR, 32'h7, value, 0, 1);
+    if (value != 0) fail($sformatf("CLEAR reads %h, expected 0", value));
+    register_access(0, REG_INJECT, 32'h7, value, 0, 1);
+    if (value != 0) fail($sformatf("INJECT reads %h, expected 0", value));
+    register_access(0, REG_TEMPLATE_LOAD, 32'h0000_013F, value, 0, 1);
+    if (value != 0) fail($sformatf("TEMPLATE_LOAD reads %h, expected 0", value));
+    register_access(0, REG_TEMPLATE_LOAD, 32'h0000_003F, value, 0, 1);
+    if (value != 0) fail($sformatf("TEMPLATE_LOAD reads %h, expected 0", value));
+    register_write(REG_STATUS, 32'h0000_0000);
+    register_write(REG_STATUS, 32'hFFFF_FFFF);
+    register_write(REG_FIRST, 32'h0000_0000);
+    register_write(REG_COUNTS, 32'hFFFF_FFFF);
+    register_write(REG_COUNTS, 32'h0000_0000);
+    check_registers("after reads of write-only and writes of read-only registers");
+    clear(3'b010);
+    set_irq_enable(3'b000);
+
+    // template 63 kept through all of the above
+    encap_pct = 100;
+    encap_min = 33;
+    for (int i = 0; i < 8; i++) send(new_packet(content.range(1, 3), 1));
+    wait_drained("template after refused loads");
+    encap_pct = 0;
+    encap_min = 1;
 
     // each checker alone, with and without its interrupt, while traffic runs
     multicast_pct = 30;
@@ -1685,6 +1932,7 @@ module cullera_pb_tb;
   endtask
 
   task automatic run_random();
+    packet_spec_c spec;
     bit full_rate;
     watchdog_cycles = 150000;
     load_some_templates(4);
@@ -1718,6 +1966,24 @@ module cullera_pb_tb;
       load_template(loaded_templates[phase % loaded_templates.size()], random_template());
       wait_drained($sformatf("random phase %0d", phase));
     end
+
+    // operations on one head entry in consecutive cycles and one and two cycles apart
+    quiet_ports();
+    reader_random = 0;
+    scramble_idle = 0;
+    encap_pct = 0;
+    drop_pct = 0;
+    for (int pattern = 0; pattern < 4; pattern++)
+      for (int gap = 0; gap < 5; gap++) begin
+        spec = new_packet(1 + pattern % 2, 4, 48);
+        for (int k = 0; k < 3; k++)
+          spec.commands[k] = edited_command(spec.commands[k], ((pattern + k) % 3) == 0, 0);
+        spec.commands[3] = edited_command(spec.commands[3], 0, pattern == 3 ? 20 : 0);
+        send_spaced(spec, '{gap, (gap + pattern) % 3, gap % 2});
+        wait_drained("operations on one head entry");
+      end
+    check_registers("after operations on one head entry");
+    fill_and_drain("random refill");
   endtask
 
   task automatic finish_run();

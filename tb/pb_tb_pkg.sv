@@ -3,6 +3,7 @@ package pb_tb_pkg;
   localparam int CELL_BYTES = 64;
   localparam int STORED_CELLS_MAX = 63;
   localparam int BUFFER_CELLS = 1024;
+  localparam int PACKET_QUEUE_DEPTH = 32;
   localparam int MAX_EDITS = 6;
 
   // register map
@@ -133,6 +134,7 @@ package pb_tb_pkg;
     int head = 0;
     int length = 0;
     longint accepted = 0;
+    int latency = 0;
     cell_t cells[$];
     cell_t alternative[$];
   endclass
