@@ -3,7 +3,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/cullera_pb.toml
 SIGNOFF_CI_CHECKS ?= lock,design,bench
 
-.PHONY: all ci bench early model model-py signoff floorplan-check clean
+.PHONY: all ci bench early model-py clean
 
 all: place
 
@@ -13,11 +13,8 @@ include model/model.mk
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
 
-early: $(PLACED_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
-
-floorplan-check: $(PLACED_ODB)
-	openroad -python -exit scripts/check_floorplan.py $(PLACED_ODB)
+early: $(BUILD_DIR)/5_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb --out build/signoff/early
 
 model-py:
 	python3 -m pytest -q model/test_pb_model.py

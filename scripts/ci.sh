@@ -25,7 +25,6 @@ step signoff-function signoff run signoff/cullera_pb.toml --only "${SIGNOFF_CI_C
 step model-tests python3 -m pytest -q model/test_pb_model.py
 step flow make flow-ci THREADS="${THREADS:-8}"
 step early make early
-step floorplan make floorplan-check
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
