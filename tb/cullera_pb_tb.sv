@@ -1003,6 +1003,21 @@ module cullera_pb_tb;
     wait_drained(where);
   endtask
 
+  // one-cell copies held until every descriptor is in, then ordered by the bank of their heads
+  task automatic stream_reads_by_bank(int count);
+    copy_c ordered[$];
+    reader_hold = 1;
+    for (int i = 0; i < count; i++) send(new_packet(1, 1, 64));
+    while (parser_queue.size() > 0 || parser_current != null || open_packet != null || command_queue.size() > 0 ||
+           cmd_valid || expected_descriptors.size() > 0)
+      @(posedge clk);
+    for (int bank = 0; bank < 4; bank++)
+      foreach (live_copies[i])
+        if (live_copies[i].head >> 8 == bank) ordered.push_back(live_copies[i]);
+    live_copies = ordered;
+    reader_random = 0;
+  endtask
+
   // fill with commands held back until wr_ready stays low, then drain
   task automatic fill_and_drain(string where, int stored_before = 0, packet_spec_c first = null);
     packet_spec_c specs[$];
@@ -1451,6 +1466,22 @@ module cullera_pb_tb;
       wait_drained("drop and decrement on H");
     end
     check_registers("after drops meeting decrements");
+
+    // reads streamed through one bank at a time while packets with dropped copies complete
+    for (int round = 0; round < 4; round++) begin
+      stream_reads_by_bank(48);
+      for (int i = 0; i < 16; i++) begin
+        spec = new_packet(1 + (i + round) % 3, 2, 64);
+        spec.commands[0] = edited_command(spec.commands[0], 1, 0);
+        spec.commands[1] = edited_command(spec.commands[1], i % 2 == 1, 0);
+        send(spec);
+        send(new_packet(1, 1, 40));
+      end
+      wait_cycles(round);
+      reader_hold = 0;
+      wait_drained("reads streamed by bank");
+    end
+    check_registers("after reads streamed by bank");
     fill_and_drain("drop refill");
   endtask
 
@@ -1646,7 +1677,6 @@ module cullera_pb_tb;
     logic [11:0] unmapped [8] = '{12'h018, 12'h01C, 12'h044, 12'h048, 12'h080, 12'h100, 12'h7FC, 12'hFFC};
     logic [11:0] unaligned [14] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h006, 12'h007, 12'h009, 12'h00A,
                                     12'h00B, 12'h00D, 12'h00F, 12'h013, 12'h016, 12'h041};
-    logic [31:0] template_word;
     watchdog_cycles = 120000;
     load_template(63, random_template());
     check_registers("after reset");
@@ -1677,7 +1707,6 @@ module cullera_pb_tb;
     // unaligned addresses, with a flag set and a staged half that must not be loaded
     inject(3'b010);
     set_irq_enable(3'b101);
-    template_word = 32'h1357_9BDF ^ 32'h0101_0101;
     foreach (unaligned[i]) begin
       register_read(unaligned[i], value, 1);
       register_write(unaligned[i], unaligned[i] == 12'h041 ? 32'h0000_013F : 32'hFFFF_FFFF, 1);
@@ -1685,7 +1714,7 @@ module cullera_pb_tb;
     register_write(12'h021, 32'h0, 1);
     register_write(12'h03E, 32'h0, 1);
     register_expect(REG_IRQ_ENABLE, 32'h5, "IRQ_ENABLE after unaligned writes");
-    register_expect(REG_TEMPLATE_DATA, template_word, "TEMPLATE_DATA0 after unaligned writes");
+    register_expect(REG_TEMPLATE_DATA, 32'h1357_9BDF ^ 32'h0101_0101, "TEMPLATE_DATA0 after unaligned writes");
     register_expect(REG_TEMPLATE_DATA + 12'h01C, 32'h1357_9BDF ^ 32'h8080_8080, "TEMPLATE_DATA7 after unaligned writes");
     check_registers("after unaligned accesses");
 
