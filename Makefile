@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/cullera_pb.toml
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: all ci bench early model-py clean
 
