@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/cullera_pb/synth.v"
-odb = "build/cullera_pb/3_place.odb"
+odb = "build/cullera_pb/6_place.odb"
 
 [[mode]]
 name = "func"
