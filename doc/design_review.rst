@@ -77,5 +77,25 @@ The architecture was reviewed before design work began by working concrete cases
      - minor
      - The estimate is 47,000 instances at synthesis plus about 11,000 in layout. Each macro group's clock arrival is set from the first hold report.
      - synthesis cell count
+   * - 14
+     - With head prefetches at the lowest port priority, the workload mix (one to four cells, some multicast and prepends) loses 6.1% of command slots, because bursts of short packets leave more than two packets waiting and the prefetch loses the head's bank every cycle of its slot.
+     - serious
+     - The writer's new cells are steered away from a bank with a pending prefetch, and the prefetch is granted ahead of the rewrite unit's writes. In the model, the steering alone loses 0.59% and the steering with the oldest head's prefetch raised to priority 2 loses 0.05%.
+     - scheduling model, ``workload`` (0.00% lost on the RTL)
+   * - 15
+     - In the link pipeline with the write-back in the cycle after the read data, an operation two cycles behind a write to its entry reads the old value with the single forward of the plan.
+     - serious
+     - A second compare forwards the entry written at the last edge, with the write under way taking precedence, compared on word and half.
+     - pipeline model (``model/link_pipeline.m``)
+   * - 16
+     - With four free cells split three and one between two banks, the writer can take the single cell, leaving three cells in one bank where an earlier copy with a two-cell result cannot place its cells, and with commands held back nothing frees a cell.
+     - serious
+     - The reserve is checked after every allocation of the cycle, so that at least four free cells in at least two banks remain.
+     - ``full``, message model
+   * - 17
+     - The engine count was expected to move the size most, but the first synthesis gave 81,035 cells at four engines, and the rewrite datapath alone moves by about 2,700 cells from four engines to two.
+     - minor
+     - ``EDIT_ENGINES`` is set to 2, nearest 50,000, and commands with five or six edits recirculate once. The size above the estimate stays an open item of the specification.
+     - synthesis cell count, ``latency``, ``workload``
 
 Later changes to the architecture get the same review, and their findings are added to this table.
