@@ -25,3 +25,8 @@ ci:
 
 clean:
 	rm -rf build/cullera_pb build/signoff build/model
+
+# the layout picture in runs/, from the placed database
+runs/layout_place.png: $(BUILD_DIR)/6_place.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD_DIR) openroad -no_init -no_splash -exit flow/picture.tcl
+	convert $(BUILD_DIR)/picture.png -resize 1200x -colors 64 $@
