@@ -116,9 +116,9 @@ Writing packets
 
 A packet is a run of cells from a cell with ``wr_sop`` to the next cell with ``wr_eop``. Every cell is stored with its own ``wr_bytes``, so cells other than the last normally carry 64. ``wr_copies`` is read from the first cell and gives the number of edit commands, and of reads, that the packet will receive. A ``wr_copies`` outside 1 to 8, a cell without ``wr_sop`` outside a packet, and a ``wr_sop`` inside an open packet are protocol errors, with an undefined result.
 
-A packet is complete when its last cell has been transferred. A packet of at most 63 cells is stored whole. The 64th cell of a packet fires the chain-length checker, whatever its ``wr_eop``. That cell and every later cell up to ``wr_eop`` are accepted and discarded, and the packet is marked truncated. The first 63 cells stay stored, with the 63rd marked last, until the packet's commands, which are carried out as drops, free them.
+A packet is complete when its last cell has been transferred. A packet of at most 63 cells is stored whole. The 64th cell of a packet fires the chain-length checker, whatever its ``wr_eop``. That cell and every later cell up to ``wr_eop`` are accepted and discarded, and the packet is marked truncated. The first 63 cells stay stored, with the 63rd marked last, until the packet's commands, which are carried out as drops, free them. A packet of exactly 64 cells is therefore truncated as well, so a stored chain has at most 63 cells and a copy with a prepend at most 64.
 
-``wr_ready`` is low while fewer than four cells, or cells in fewer than two banks, are free. These cells are kept for the rewrite unit, so that a full buffer back-pressures the parser and never blocks the commands that drain it. ``wr_ready`` is also low while the packet queue holds 32 complete packets that still lack commands, and it can fall for a cycle when no bank port is free for the writer.
+``wr_ready`` is low while fewer than four cells would stay free after the next cell, counting the cells already accepted and the cells being allocated, or while fewer than two banks have four or more free cells. These cells are kept for the rewrite unit, so that a full buffer back-pressures the parser and never blocks the commands that drain it. ``wr_ready`` is also low while the packet queue holds 32 complete packets that still lack commands, and it can fall for a cycle when no bank port is free for the writer.
 
 Edit commands
 -------------
@@ -213,7 +213,7 @@ Latency and rate
 
 The edit stage applies ``EDIT_ENGINES`` edits a pass (a build option of the block, 2 to 6, set in ``pb_pkg``) and makes two passes in a command slot of two cycles. A command with more than ``2 * EDIT_ENGINES`` edits recirculates and takes a second slot.
 
-With ``hd_ready`` held high and no other command in flight, ``hd_valid`` rises at most 12 cycles after the cycle in which the command is accepted (counted as cycle 0), whatever the command's edit count and encapsulation length. A command whose edits fit one slot gives ``hd_valid`` in cycle 10 where its head cell is in the head buffer, which holds the heads of the two oldest packets that still lack commands. A command that recirculates gives it two cycles later.
+With ``hd_ready`` held high and no other command in flight, ``hd_valid`` rises at most 12 cycles after the cycle in which the command is accepted (counted as cycle 0), whatever the command's edit count and encapsulation length. A command whose edits fit one slot gives ``hd_valid`` in cycle 10 where its head cell is in the head buffer, which holds the heads of the three oldest packets that still lack commands. A command that recirculates gives it two cycles later.
 
 At the sustained rate the block accepts one cell on ``wr_``, sends one cell on ``rd_`` and accepts one command every two cycles, for commands whose edits fit one slot. A command slot is lost when the head cell is not in the head buffer in time, or when bank ports are not free for the command's writes in its slot. Commands wait, and ``cmd_ready`` stays low, while ``hd_ready`` holds back descriptors.
 
@@ -320,9 +320,9 @@ From the ports, a packet over 63 cells reaches the chain-length checker and a se
 Resets
 ------
 
-``rst_n`` resets the slice, and the parser, match-action stage, queue manager and traffic manager of the slice are reset with it. A core reset discards every stored packet, pending command and descriptor, frees every cell, and clears the checker flags, counts and first-failure code. Template contents are kept. While the core is in reset, ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low. They stay so for at least the first three ``clk`` cycles after ``rst_n`` rises, and the block then accepts transfers as usual. APB accesses to core-side registers end with ``apb_pslverr`` while the core is in reset, and STATUS bit 3 is set. Because the reset status is synchronised, this lasts until STATUS bit 3 reads 0, up to three ``apb_clk`` cycles after ``rst_n`` rises. A core-side access that is cut by a core reset ends with ``apb_pslverr``, and a TEMPLATE_LOAD that had already written its half keeps it.
+``rst_n`` resets the slice, and the parser, match-action stage, queue manager and traffic manager of the slice are reset with it. A core reset discards every stored packet, pending command and descriptor, frees every cell, and clears the checker flags, counts and first-failure code. Template contents are kept. From the assertion of ``rst_n``, ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low. They stay so up to and including the sixth ``clk`` edge after ``rst_n`` rises, and the block then accepts transfers as usual. APB accesses to core-side registers end with ``apb_pslverr`` while the core is in reset, and STATUS bit 3 is set. Because the reset status is synchronised, this lasts until STATUS bit 3 reads 0, up to three ``apb_clk`` cycles after ``rst_n`` rises. A core-side access that is cut by a core reset ends with ``apb_pslverr``, and a TEMPLATE_LOAD that had already written its half keeps it.
 
-``apb_rst_n`` resets the APB registers, IRQ_ENABLE, the template staging and the APB side of the crossings, and holds ``irq`` low. Traffic on the ``clk`` ports is not affected. A core-side access in flight ends with ``apb_pslverr`` after the reset, and its action may or may not have been taken. The checker state in the ``clk`` domain is kept, so STATUS shows the flags again within three ``apb_clk`` cycles of the reset's end. An access can start in the first ``apb_clk`` cycle after ``apb_rst_n`` rises, and it is held with wait states until the synchronised reset has ended.
+``apb_rst_n`` resets the APB registers, IRQ_ENABLE, the template staging and the APB side of the crossings. ``irq``, ``apb_pready`` and ``apb_pslverr`` are low from its assertion up to and including the fifth ``apb_clk`` edge after it rises, so no access completes in that time. Traffic on the ``clk`` ports is not affected. An access that has not completed when ``apb_rst_n`` asserts and is still held after the reset ends with ``apb_pslverr``, and the action of a core-side access may or may not have been taken. The checker state in the ``clk`` domain is kept, so STATUS shows the flags again within three ``apb_clk`` cycles of the reset's end. An access can start in the first ``apb_clk`` cycle after ``apb_rst_n`` rises, and it is held with wait states until the register unit has left reset.
 
 Both resets are synchronised inside the block. ``rst_n`` and ``apb_rst_n`` may assert at any time and release at any time.
 

@@ -36,11 +36,14 @@ A cell address is ``{bank[1:0], index[7:0]}``. Each of the four banks holds 256 
    * - refs
      - 21:18
      - copies that still have to pass the cell, 0 to 8
+   * - drops
+     - 24:22
+     - in a head rewritten in place, the packet's earlier copies that were dropped, 0 to 7
    * - unused
-     - 31:22
+     - 31:25
      - written as zero
 
-The writer allocates one cell for each arriving cell, steered to a bank as described under Bank scheduling, and writes its data. A cell's link entry is written when the packet's next cell has been allocated, or with the end flag at the packet's last cell. A packet that reaches its 64th cell is truncated, and its 63rd cell's entry is then written with the end flag. Every cell is written with ``refs`` equal to ``wr_copies``. The packet queue entry keeps the head cell H's address and H's link entry as written, the packet's cell and byte counts, its number of copies, the number of commands it has received and its truncated flag. A rewrite therefore needs no link read.
+The writer allocates one cell for each arriving cell, steered to a bank as described under Bank scheduling, and writes its data. A cell's link entry is written when the packet's next cell has been allocated, or with the end flag at the packet's last cell. The writer counts the cells it has stored for the open packet. The 64th cell, whether or not it carries ``wr_eop``, fires the chain-length checker, is not stored, and marks the packet truncated. Its 63rd cell's entry is then written with the end flag, and every later cell up to ``wr_eop`` is discarded without a further firing. Every command of a truncated packet is carried out as a drop, so a stored chain has at most 63 cells and a copy with a prepend at most 64. Every cell is written with ``refs`` equal to ``wr_copies``. The packet queue entry keeps the head cell H's address and H's link entry as written, the packet's cell and byte counts, its number of copies, the number of commands it has received and its truncated flag. A rewrite therefore needs no link read.
 
 Rewrite in place and copy-on-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,17 +79,27 @@ The result of a command is the edited head of ``B`` bytes behind ``L`` template 
      - N, S
      - unchanged, count decremented
      - N to S, S to H's successor, or S marked last
-   * - any, dropped
+   * - earlier, dropped
      - none
      - none
-     - count decremented by the drop walk
+     - unchanged, count decremented
      - none
+   * - last, dropped
+     - none
+     - none
+     - count decremented
+     - none, and a drop walk from H's successor
 
 A command thus needs at most two new cells, and every new cell is written with a count of 1, because only its own copy can reach it. No write ever changes a cell that another copy can still reach. An earlier copy reads its own new cells and then H's successor, so H's data is read only by the last copy.
 
-H's count is changed in command order. It is set to ``wr_copies`` by the writer. Each earlier forwarded copy decrements it in cycle 8 of its command, through ``pb_link``. A dropped copy enters the read engine's request queue as a drop walk when its command issues, behind every request already queued, and the walk decrements every cell of the packet from H onwards. The last copy's own read or drop walk is issued after its command, so it always finds the earlier copies' decrements ahead of it, and H reaches zero only when the last copy passes it.
+H's count is changed in command order. It is set to ``wr_copies`` by the writer. Every earlier copy, forwarded or dropped, decrements H's count by one when its command issues in cycle 9, through the decrement queue of the rewrite unit and ``pb_link``. A dropped earlier copy touches no other cell. The rewrite unit counts these drops, and the packet's last command takes them down the rest of the chain together with its own copy, so that every cell after H is decremented by 1 plus the number of dropped earlier copies:
 
-Every link write carries a mask of the fields it changes. A count decrement writes only ``refs``, an in-place relink writes only ``bytes``, and only a new cell's entry is written whole. Because the link entry held in the packet queue has the count as written, the in-place relink must never write ``refs`` from it, and the mask guarantees that it cannot.
+- a forwarded last copy writes the drop count into the ``drops`` field of H's entry with its in-place relink, and its read walk decrements each cell after H by 1 plus the ``drops`` it has met;
+- a dropped last copy decrements H through the decrement queue and enters a drop walk, which starts at H's successor and decrements each cell by 1 plus the drop count.
+
+The drop walk waits in the read engine's drop queue and uses the link read ports that the read walks, the count decrements and the queued entry writes leave free. The last copy's read or drop walk always starts after its command has issued, so it finds the earlier copies' decrements ahead of it, and H reaches zero only when the last copy passes it. The drop count has three bits, which covers the seven earlier copies of an eight-copy packet.
+
+Every link write carries a mask of the fields it changes. A count decrement writes only ``refs``, an in-place relink writes only ``bytes`` and ``drops``, and only a new cell's entry is written whole. Because the link entry held in the packet queue has the count as written, the in-place relink must never write ``refs`` from it, and the mask guarantees that it cannot.
 
 A read or drop walk that brings a count to zero frees the cell. The cell returns to its bank's bitmap only when its last operation has retired (row 4 of the hazards table).
 
@@ -100,7 +113,7 @@ Units
    * - unit
      - function
    * - ``pb_lane`` (4)
-     - one 128-bit lane: input and output registers beside the pins, the lane's four data macro wrappers, write steering from the writer and the rewrite unit, a 4:1 read mux to the read port, a second 4:1 read mux to the head buffer, and the lane's 128 bits of both head buffer entries
+     - one 128-bit lane: input and output registers beside the pins, the lane's four data macro wrappers, write steering from the writer and the rewrite unit, a 4:1 read mux to the read port, a second 4:1 read mux to the head buffer, and the lane's 128 bits of the three head buffer entries
    * - ``pb_write``
      - cell assembly, allocation requests, link entry writes, cell count per packet, chain-length check at the 64th cell, truncation
    * - ``pb_packet_queue``
@@ -108,7 +121,7 @@ Units
    * - ``pb_alloc``
      - free bitmaps, one prefetched free index per bank, frees, reserve, double-allocation check
    * - ``pb_bank_sched``
-     - grants of each bank's data and link ports every cycle, steering, write-back queues
+     - grants of each bank's data port every cycle, steering, write-back control
    * - ``pb_link`` (4)
      - link macro wrapper and read-modify-write pipeline with same-entry forwarding, reference-count check
    * - ``pb_read``
@@ -150,11 +163,13 @@ A command moves through the rewrite unit in the following cycles, counted from t
    * - 7
      - template merge, which forms N or the one-cell result and the remainder kept by H
    * - 8
-     - allocation, cell writes and write-back issued, link writes, H's count decrement or the drop walk queued
+     - result in the datapath output registers, cells planned: banks chosen for the new cells and the write of H
    * - 9
-     - descriptor register
+     - allocation and cell writes issued, link writes staged, H's count decrement or the drop walk queued, descriptor written into the descriptor queue
    * - 10
-     - ``hd_valid`` high
+     - link writes pushed to ``pb_link``, ``hd_valid`` high
+
+The plan is made from registers in cycle 8 and carried out in cycle 9 while the datapath output registers still hold the result, so the datapath leaves a bubble after each result. If the planned banks cannot take the cells in cycle 9, the result is held and planned again, and the pipeline behind it waits.
 
 The bound is 12 cycles, so two cycles remain for a head that is not in the head buffer. Such a head is read from its bank in cycles 1 and 2 and every later stage moves two cycles on, so ``hd_valid`` rises in cycle 12.
 
@@ -190,36 +205,38 @@ The four link macros therefore sit together beside ``pb_read`` and ``pb_alloc``.
 Bank scheduling
 ---------------
 
-Each bank has three ports a cycle: the data port, which reads or writes one cell in the bank's four data macros, and the link macro's read and write ports. The read engine issues a cell's data read and link read in the same cycle, so it holds one bank a cycle. ``pb_bank_sched`` grants each bank's ports every cycle in this order:
+Each bank has three ports a cycle: the data port, which reads or writes one cell in the bank's four data macros, and the link macro's read and write ports. The read engine issues a cell's data read and link read in the same cycle, so it holds one bank a cycle. ``pb_bank_sched`` grants each bank's data port every cycle in this order:
 
 1. the read engine;
-2. a queued write-back whose cell the read engine reads in this cycle, or whose queue is full;
+2. a rewrite write that was loaded into the bank's write-back register and did not issue in that cycle;
 3. the writer;
-4. head prefetches;
-5. the rewrite unit, with its new cells and its other write-backs.
+4. the head prefetch;
+5. the rewrite unit's writes loaded in this cycle, new cells and the in-place write of H.
 
-A read of a cell with a queued write-back is served from the queue, which leaves that bank's data port free, and the write-back drains on it in the same cycle. Link operations of a bank (entry writes, count decrements and byte-count updates) pass through its ``pb_link`` pipeline, which accepts one a cycle.
+The link ports are granted in ``pb_link``. The read port takes the read engine's walk first, then a count decrement of the rewrite unit, then a step of a drop walk. A decrement or a drop walk step is held while entry writes are queued for the bank. The write port takes the count write of a decrement in flight first and otherwise drains the bank's four-entry queue of entry writes, in which the writer's entry goes ahead of the rewrite unit's when both arrive in one cycle.
 
-New cells of the writer and of the rewrite unit are steered to a bank that has a free cell and a free data port in that cycle and is not the bank of a cell that the new cell links to or from. Consecutive cells of a chain therefore lie in different banks, which spreads the walk and the writes over the banks. Among the banks left, one without a queued write-back or a pending head prefetch is preferred, and each of the two agents searches from the bank after the one it last used. The scheduling model (``model/pb_schedule.py``) and the RTL use the same search.
+New cells of the writer and of the rewrite unit are steered to a bank that has a free cell and a free data port in that cycle and is not the bank of a cell that the new cell links to or from. Consecutive cells of a chain therefore lie in different banks, which spreads the walk and the writes over the banks. The writer also avoids the banks that the rewrite unit has planned for the cycle and any bank with a waiting write-back. Among the banks left it prefers one without a pending head prefetch and searches from the bank after the one it last used, with first cells of packets searching on their own so that heads spread over every bank. The rewrite unit takes the lowest eligible bank, preferring one that the read engine does not use in the next cycle.
 
-Write-back queues
-~~~~~~~~~~~~~~~~~
+Write-back
+~~~~~~~~~~
 
-The in-place write of H enters the two-entry write-back queue of H's bank in cycle 8 and drains when the bank's data port is free, at priority 5, or at priority 2 when a read hits it or the queue is full. A new cell is written directly in the cycle in which it is allocated, and the rewrite unit allocates it only where a steered bank has a free port. A command slot is lost when the command in cycle 8 cannot queue its write-back or write its new cells within its two-cycle slot, or when the command in cycle 1 has no head. The whole pipeline then holds for one slot.
+Each bank has one write-back register in every lane, which holds a cell of the rewrite result from the plan until it is written. The register is loaded as the command issues in cycle 9, and the write normally reaches the bank in the next cycle. A read or a head prefetch granted the bank's port in cycle 9 delays the write, which then waits at priority 2 and keeps the writer off the bank. A write that waits three cycles behind reads pauses the read engine until it has issued. The rewrite unit plans a bank only where the write-back register is free or is writing in that cycle. A command slot is lost when the command in cycle 9 cannot issue its cells within its two-cycle slot, or when the command in cycle 1 has no head. The whole pipeline then holds for one slot.
 
 Head buffer
 ~~~~~~~~~~~
 
-The head buffer holds the heads of the two oldest packets in the packet queue that still lack commands. A packet's head is captured from the write path when the buffer has room as its first cell is written. Otherwise it is prefetched from its bank, at priority 4, once an entry frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
+The head buffer holds the heads of the three oldest packets in the packet queue that still lack commands, one slot each in turn. A packet's head is captured from the writer register as its first cell is written, when its slot is free. Otherwise it is prefetched from its bank, at priority 4, once the slot frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
 
 Reserve of free cells
 ~~~~~~~~~~~~~~~~~~~~~
 
-The writer is granted a cell only when, after every allocation of that cycle, at least four cells are still free and the free cells lie in at least two banks. ``wr_ready`` is also low while the packet queue holds 32 complete packets. The rewrite unit allocates from the reserve without limit.
+The writer accepts a cell only while at least four cells stay free after it once every allocation in flight is counted: the cells accepted and not yet placed, the cell accepted in the same cycle and the rewrite unit's allocations of that cycle. At least two banks must also have four or more free cells (``OPEN_BANK_CELLS``), counted a cycle earlier. ``wr_ready`` is also low while the packet queue holds 32 complete packets. The rewrite unit allocates from the reserve without limit.
+
+The bank half of the rule is applied again when the cell is placed. The writer takes the last free cell of a bank only while three other banks each had at least two free cells in the previous cycle. Since a bank loses at most one cell a cycle, each of them still has one, and the writer on its own never leaves fewer than three banks with free cells. Where no bank is allowed, the cell waits in the writer's input queue, which also holds ``wr_ready`` low, until a free or a read makes a bank allowed.
 
 This prevents the deadlock of a full buffer. A command needs at most two new cells, and they must lie in different banks from each other and from the cells they link to, which two banks with free cells always allow. Apart from the writer, cells are taken only by commands whose descriptors have left or are about to leave, and the read of each such copy returns every cell its command took, to the same banks. The rewrite unit can therefore always complete the next command, either at once or after the traffic manager has read copies already described, and no wait depends on the writer. A full buffer back-pressures the parser and never stops the commands that drain it.
 
-The grant is checked after the allocation because a check before it is not enough. With four free cells, three in one bank and one in another, the writer can take the single cell when its previous cell lies in the first bank. This leaves three cells in one bank, where an earlier copy with a two-cell result cannot place N and S, and with commands held back no read is pending that could free a cell.
+The bank rule must hold after the allocation, because a check of the free banks before it is not enough. Take six free cells, five in bank 0 and one in bank 1, with every stored packet waiting for commands. The writer places a cell in bank 0, and four cells would still be free after the next one, so the next cell is accepted. If that cell follows one in bank 0 it can go only to bank 1, and taking bank 1's last cell would leave four free cells, all in bank 0. A last copy whose prepend gives a two-cell result, with H in bank 0, then cannot place N, and no read is pending that could free a cell. The placement rule refuses bank 1, because only bank 0 has two free cells, so the cell waits and bank 1 keeps its cell for N. A cell that waits so is already accepted, and it waits until a read frees a cell in another bank. The traffic manager may hold the copies stored in the other banks, so the wait has no bound, and the packet that the cell belongs to can never complete. The acceptance rule therefore also asks for two banks with at least four free cells each. One of them is never the predecessor's bank, and with one take per bank a cycle it keeps at least two free cells through the cycle of the registered count, the cell ahead in the input queue and one command's allocations. A cell that waits longer for a bank port while further commands allocate from the same two banks is not covered by this argument, and the testbench's reserve rounds are its only evidence. The rule costs at most eight cells of capacity when the banks fill evenly.
 
 The scheduling model measures lost slots for this policy, with packet boundaries included, and the workload run measures them on the RTL against the limit of 5%.
 
@@ -249,7 +266,7 @@ The scheduling model measures lost slots for this policy, with packet boundaries
      - 20.70%
      - 11.76%
 
-Nearly every lost slot in the model is a head that is not in the head buffer in time, not a write that cannot issue. With the prefetch left at the lowest priority, bursts of short packets leave more than two packets waiting, and the prefetch loses the head's bank to the reader, the writer and the write-backs. The design therefore steers the writer's new cells away from a bank with a pending prefetch and grants the prefetch ahead of the rewrite unit's writes, and the write-back queues hold two entries. The workload run of the testbench measures the lost slots of the RTL itself. In every case of the table the writer and the reader keep exactly one cell a cycle, so lost slots are the only cost. The model leaves out back-pressure, latency and recirculation.
+Nearly every lost slot in the model is a head that is not in the head buffer in time, not a write that cannot issue. With the prefetch left at the lowest priority, bursts of short packets leave more than two packets waiting, and the prefetch loses the head's bank to the reader, the writer and the write-backs. The design therefore steers the writer's new cells away from a bank with a pending prefetch and grants the prefetch ahead of the rewrite unit's writes. The RTL has one write-back register a bank. The workload run of the testbench measures the lost slots of the RTL itself. In every case of the table the writer and the reader keep exactly one cell a cycle, so lost slots are the only cost. The model leaves out back-pressure, latency and recirculation.
 
 Hazards
 -------
@@ -265,7 +282,7 @@ Hazards
    * - 1
      - a read of a cell after a pending in-place write of that cell returns the written data
      - the traffic manager requests a rewritten copy before the write-back of H has reached its bank
-     - ``pb_hazard`` marks the cell, and ``pb_bank_sched`` serves the read from the write-back queue
+     - ``pb_hazard`` keeps the copy's head marked until every data and link write of its result has reached the banks, and the read engine holds a request for a marked head
    * - 2
      - a write-back does not pass an earlier read of the same cell that has not issued
      - a head read or prefetch of H has not issued when a write-back of H is queued. The in-order pipeline already keeps this from happening, and the scoreboard guards it.
@@ -322,16 +339,38 @@ Clocks and resets
      - pin to domain
      - reset synchroniser in each domain
 
-Each reset is synchronised in its own domain by ``pb_reset_sync``, with asynchronous assertion and release after two clock edges. Its output is then distributed to the logic as a synchronous reset through registered copies, because the kit's scan flip-flops have no reset pin. The logic thus enters reset on the clock edges that follow the assertion and leaves it together, and the ready outputs are released from the last copy, so that no port accepts a transfer while any register behind it is in reset. The data macros, link macros and template macros are not reset. No cell or link entry is read before it has been written after a reset, and template contents are kept.
+Each reset is synchronised in its own domain by ``pb_reset_sync``, with asynchronous assertion and release after two clock edges. The synchroniser output can assert at any point in a cycle, so exactly one flip-flop samples it, and a second one settles that sample before any other register sees it. The two are a ``pb_sync`` with its reset tied off. Copies that sampled the synchroniser output directly could enter reset a cycle apart, for example with held load data already cleared while its request is still set. The settled reset is distributed to the logic as a synchronous reset, because the kit's scan flip-flops have no reset pin. In the ``clk`` domain it feeds 17 registered copies, one for each of nine units, four lanes and four link pipelines, and in the ``apb_clk`` domain it drives the register unit directly.
 
-A core reset alone discards every packet, command and descriptor, marks every cell free, and clears the checker flags, counts and FIRST. ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low from the first edge of the reset until at least three ``clk`` cycles after ``rst_n`` rises. The APB domain keeps running. Core-side accesses end with ``apb_pslverr``, and STATUS shows the core in reset and the cleared flags within three ``apb_clk`` cycles. A core reset shorter than about two ``apb_clk`` cycles can pass without showing in STATUS, but it still ends any access that it meets with ``apb_pslverr``, by the handshake rule below. Because ``rst_n`` is the slice reset, the neighbours are reset with the block, and arrival-order binding restarts with the first packet written afterwards.
+Every register of a domain therefore enters reset on one edge and leaves it on one edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - event
+     - ``clk`` domain
+     - ``apb_clk`` domain
+   * - synchroniser output asserts
+     - at the pin's assertion
+     - at the pin's assertion
+   * - first edge that resets the logic
+     - fourth after the assertion
+     - third after the assertion
+   * - first edge at which the logic runs
+     - sixth after the pin rises
+     - fifth after the pin rises
+
+The ports are closed for the whole of this time. The synchroniser output forces ``wr_ready``, ``rq_ready``, ``cmd_ready``, ``rd_valid`` and ``hd_valid`` low in the ``clk`` domain, and ``apb_pready``, ``apb_pslverr`` and ``irq`` low in the ``apb_clk`` domain, from the assertion until it releases. Each of these outputs is also a register that its own unit's reset holds low, so it stays low until the logic behind it has left reset. The core's valid inputs are closed from the settled reset, and anything a unit takes or pops in the cycles before its copy arrives is cleared by that reset. The data macros, link macros and template macros are not reset. No cell or link entry is read before it has been written after a reset, and template contents are kept.
+
+A core reset alone discards every packet, command and descriptor, marks every cell free, and clears the checker flags, counts and FIRST. ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low from the assertion of ``rst_n`` until the sixth ``clk`` edge after it rises, as in the table above. The APB domain keeps running. Core-side accesses end with ``apb_pslverr``, and STATUS shows the core in reset and the cleared flags within three ``apb_clk`` cycles. A core reset shorter than about two ``apb_clk`` cycles can pass without showing in STATUS, but it still ends any access that it meets with ``apb_pslverr``, by the handshake rule below. Because ``rst_n`` is the slice reset, the neighbours are reset with the block, and arrival-order binding restarts with the first packet written afterwards.
 
 An APB reset alone resets the APB registers, IRQ_ENABLE, the template staging and the APB side of every crossing, and holds ``irq`` and ``apb_pready`` low. The ``clk`` domain, its traffic and the checker state are not affected, so STATUS shows the flags again within three ``apb_clk`` cycles of the release.
 
 Both sides of a handshake are reset with their own domain, and a reset on either side leaves the handshake able to run again:
 
-- The APB side ends an access with ``apb_pslverr`` when the core-in-reset status is set, and also when the acknowledge carries the error status.
-- The core side leaves reset in a state in which it acknowledges a request still high from before the reset with the error status and without acting on it.
+- The APB side refuses a core-side access with ``apb_pslverr`` while the core-in-reset status is set. An access already waiting for its acknowledge ends with ``apb_pslverr`` when the status is seen set after the first eight ``apb_clk`` cycles of the wait, or after 31 cycles without an acknowledge.
+- The core side leaves reset with its previous-request register set, so a request still high from before the reset is neither acted on nor acknowledged.
+- An access whose access phase is under way when the APB reset reaches the register unit, or whose response was hidden by the forced-low ``apb_pready``, ends with ``apb_pslverr`` after the reset and is not served again.
 - After an APB reset the request is low. The core side completes any operation whose request it had already taken, then drops its acknowledge when it sees the request low, and the APB side raises no new request until it sees the acknowledge low. Whether the core-side effect of the abandoned access took place is not defined.
 
 In ``test_mode`` each reset synchroniser is bypassed from its pin, so that the tester controls both resets directly. The two flip-flops of each reset synchroniser are the kit's flip-flop with asynchronous reset, which has no scan input, and these four are the only flip-flops outside the scan chains.
@@ -437,7 +476,7 @@ The standard-cell figure assumes about 0.78 uW an instance at 1.0 GHz over the 5
 Clock tree
 ----------
 
-``clk`` has one tree from its pin at the centre of the north edge, with a trunk over the macro row to the centre band and on to the south logic. The macros' clock pins are left off the tree while it is built and are then hung on the register tree, so that no separate macro tree runs early. The data macros' 2,208 signal inputs are driven from 100 um or more away, while the link and template macros' 1,104 inputs are driven from beside them. The arrival of each macro group is therefore set from the first hold report, with the link and template macros clocked earlier than the registers that drive them, to keep hold buffers few. The register groups that hold 512-bit cells (lane registers, head buffer, write-back queues and rewrite pipeline stages) are gated by ``pb_clock_gate``. ``apb_clk`` has its own small tree in the APB logic beside the template macros.
+``clk`` has one tree from its pin at the centre of the north edge, with a trunk over the macro row to the centre band and on to the south logic. The macros' clock pins are left off the tree while it is built and are then hung on the register tree, so that no separate macro tree runs early. The data macros' 2,208 signal inputs are driven from 100 um or more away, while the link and template macros' 1,104 inputs are driven from beside them. The arrival of each macro group is therefore set from the first hold report, with the link and template macros clocked earlier than the registers that drive them, to keep hold buffers few. The register groups that hold 512-bit cells (lane registers, head buffer, write-back registers and rewrite pipeline stages) are gated by ``pb_clock_gate``. ``apb_clk`` has its own small tree in the APB logic beside the template macros.
 
 Port budgets count from the mean clock arrival at the block's registers, so the insertion delay of the tree is not charged to them, and the registers on port paths are balanced to that mean.
 

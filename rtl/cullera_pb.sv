@@ -84,7 +84,7 @@ module cullera_pb
   logic                                    head_arrive;
   logic [1:0]                              head_arrive_slot;
   logic [1:0]                              head_read_bank;
-  logic [1:0]                              head_select;
+  logic [LANES-1:0][1:0]                   head_select;
   logic [CELL_BITS-1:0]                    head_cell;
   logic [CELL_BITS-1:0]                    rewrite_first;
   logic [CELL_BITS-1:0]                    rewrite_second;
@@ -124,8 +124,8 @@ module cullera_pb
   logic [BANKS-1:0]                        writer_link_push;
   logic [BANKS-1:0]                        writer_link_push_next;
   logic [BANKS-1:0][INDEX_BITS-1:0]        writer_link_index;
-  logic [LINK_REFS_LSB+6:0]                writer_entry_first;
-  logic [LINK_REFS_LSB+6:0]                writer_entry_second;
+  logic [LINK_ENTRY_BITS-1:0]              writer_entry_first;
+  logic [LINK_ENTRY_BITS-1:0]              writer_entry_second;
   logic [BANKS-1:0]                        writer_select_second;
   logic [1:0]                              writer_stage_valid;
   logic [2:0]                              writer_stage_tag;
@@ -170,7 +170,7 @@ module cullera_pb
   logic [BANKS-1:0][8:0]                   free_count;
   logic [10:0]                             free_total;
   logic [2:0]                              recent_takes;
-  logic [2:0]                              free_banks;
+  logic [2:0]                              open_banks;
   logic [2:0]                              wide_banks;
   logic                                    double_allocation;
 
@@ -204,8 +204,8 @@ module cullera_pb
   logic [BANKS-1:0]                        rewrite_link_push;
   logic [BANKS-1:0]                        rewrite_link_push_next;
   logic [BANKS-1:0][INDEX_BITS-1:0]        rewrite_link_index;
-  logic [LINK_REFS_LSB+6:0]                rewrite_entry_first;
-  logic [LINK_REFS_LSB+6:0]                rewrite_entry_second;
+  logic [LINK_ENTRY_BITS-1:0]              rewrite_entry_first;
+  logic [LINK_ENTRY_BITS-1:0]              rewrite_entry_second;
   logic [BANKS-1:0]                        rewrite_select_second;
   logic                                    rewrite_head_second;
   logic [1:0]                              rewrite_stage_valid;
@@ -233,6 +233,9 @@ module cullera_pb
   logic                                    load_half;
   logic [255:0]                            load_data;
   logic                                    load_acknowledge;
+  logic                                    register_ready;
+  logic                                    register_error;
+  logic                                    register_irq;
 
   // Each domain's reset is synchronised, then fanned out through registered
   // copies so that no single flip-flop drives every reset load.
@@ -250,20 +253,53 @@ module cullera_pb
     .reset_n_out (apb_reset_n)
   );
 
-  always_ff @(posedge clk) begin
-    core_reset_root <= !core_reset_n;
-    unit_reset <= {UNIT_RESETS{core_reset_root}};
-    lane_reset <= {LANES{core_reset_root}};
-    link_reset <= {BANKS{core_reset_root}};
+  // The synchroniser output asserts at any time, so it is sampled by one
+  // flip-flop and settled by a second before any copy takes it. Copies that
+  // sampled it directly could enter reset a cycle apart.
+  pb_sync u_core_reset_settle_sync (
+    .clk   (clk),
+    .reset (1'b0),
+    .d     (!core_reset_n),
+    .q     (core_reset_root)
+  );
+
+  // the copies are kept, as synthesis would otherwise merge them into one
+  for (genvar u = 0; u < UNIT_RESETS; u++) begin : g_unit_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      unit_reset[u] <= core_reset_root;
+    end
   end
 
-  // the register unit is small, so it takes the synchroniser output directly
-  assign apb_reset = !apb_reset_n;
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_reset[l] <= core_reset_root;
+    end
+  end
 
-  // Ports are closed as soon as the synchronised reset asserts, two cycles
-  // before the registered copies reach the units, and the units take no
-  // transfer in between. A pop the neighbour did not see in those cycles is
-  // wiped by the reset that follows.
+  for (genvar b = 0; b < BANKS; b++) begin : g_link_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      link_reset[b] <= core_reset_root;
+    end
+  end
+
+  // the register unit is small, so the settled reset drives it directly
+  pb_sync u_apb_reset_settle_sync (
+    .clk   (apb_clk),
+    .reset (1'b0),
+    .d     (!apb_reset_n),
+    .q     (apb_reset)
+  );
+
+  // Ports are closed as soon as the synchronised reset asserts, three cycles
+  // before the registered copies reach the units. The inputs are closed two
+  // cycles later from the settled reset to keep the synchroniser off the
+  // input paths, and whatever the units take or pop in those cycles is
+  // wiped by the reset that follows. On release every ready and valid is a
+  // register that its unit's reset holds low, so the ports open only once
+  // the copies have released.
   assign wr_ready = write_ready && core_reset_n;
   assign rq_ready = read_ready && core_reset_n;
   assign cmd_ready = command_ready && core_reset_n;
@@ -304,7 +340,7 @@ module cullera_pb
       .head_arrive       (head_arrive),
       .head_arrive_slot  (head_arrive_slot),
       .head_read_bank    (head_read_bank),
-      .head_select       (head_select),
+      .head_select       (head_select[l]),
       .head_data         (head_cell[LANE_BITS*l +: LANE_BITS])
     );
   end
@@ -357,7 +393,7 @@ module cullera_pb
     .clk                (clk),
     .reset              (unit_reset[0]),
     .scan_en            (scan_en),
-    .wr_valid           (wr_valid && core_reset_n),
+    .wr_valid           (wr_valid && !core_reset_root),
     .wr_ready           (write_ready),
     .wr_sop             (wr_sop),
     .wr_eop             (wr_eop),
@@ -375,7 +411,7 @@ module cullera_pb
     .free_count         (free_count),
     .free_total         (free_total),
     .recent_takes       (recent_takes),
-    .free_banks         (free_banks),
+    .open_banks         (open_banks),
     .wide_banks         (wide_banks),
     .rewrite_take       (rewrite_take),
     .link_room          (link_room),
@@ -455,7 +491,7 @@ module cullera_pb
     .free_count        (free_count),
     .free_total        (free_total),
     .recent_takes      (recent_takes),
-    .free_banks        (free_banks),
+    .open_banks        (open_banks),
     .wide_banks        (wide_banks),
     .double_allocation (double_allocation)
   );
@@ -498,7 +534,7 @@ module cullera_pb
   pb_read u_read (
     .clk               (clk),
     .reset             (unit_reset[4]),
-    .rq_valid          (rq_valid && core_reset_n),
+    .rq_valid          (rq_valid && !core_reset_root),
     .rq_ready          (read_ready),
     .rq_head           (rq_head),
     .link_drop         (link_drop),
@@ -557,7 +593,7 @@ module cullera_pb
     .clk                    (clk),
     .reset                  (unit_reset[6]),
     .scan_en                (scan_en),
-    .cmd_valid              (cmd_valid && core_reset_n),
+    .cmd_valid              (cmd_valid && !core_reset_root),
     .cmd_ready              (command_ready),
     .cmd_data               (cmd_data),
     .hd_valid               (descriptor_valid),
@@ -647,6 +683,11 @@ module cullera_pb
     .snapshot     (snapshot)
   );
 
+  // the APB outputs fall with the synchronised reset, like the core's ports
+  assign apb_pready = register_ready && apb_reset_n;
+  assign apb_pslverr = register_error && apb_reset_n;
+  assign irq = register_irq && apb_reset_n;
+
   pb_apb u_apb (
     .apb_clk          (apb_clk),
     .reset            (apb_reset),
@@ -656,9 +697,9 @@ module cullera_pb
     .apb_paddr        (apb_paddr),
     .apb_pwdata       (apb_pwdata),
     .apb_prdata       (apb_prdata),
-    .apb_pready       (apb_pready),
-    .apb_pslverr      (apb_pslverr),
-    .irq              (irq),
+    .apb_pready       (register_ready),
+    .apb_pslverr      (register_error),
+    .irq              (register_irq),
     .flags            (flags),
     .core_reset       (!core_reset_n),
     .request          (status_request),

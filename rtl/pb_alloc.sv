@@ -19,7 +19,7 @@ module pb_alloc
   output logic [BANKS-1:0][8:0]            free_count,
   output logic [10:0]                      free_total,
   output logic [2:0]                       recent_takes,
-  output logic [2:0]                       free_banks,
+  output logic [2:0]                       open_banks,
   output logic [2:0]                       wide_banks,
 
   output logic                             double_allocation
@@ -49,14 +49,31 @@ module pb_alloc
     end
   endfunction
 
-  logic [BANKS-1:0]      fault;
-  logic [BANKS-1:0]      taken_any;
+  logic [BANKS-1:0]                 fault;
+  logic [BANKS-1:0]                 fault_seen;
+  logic [BANKS-1:0]                 taken_any;
+  logic [BANKS-1:0]                 release_valid;
+  logic [BANKS-1:0][INDEX_BITS-1:0] release_index;
+
+  // Frees are registered here first, because the link pipelines that send
+  // them sit far from the maps.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_valid <= '0;
+    end else begin
+      release_valid <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_index <= free_index;
+  end
 
   // Each bank keeps two cells out of the map: the candidate handed out and a
   // spare behind it. A take moves the spare up, and the map refills the
   // spare in a loop of map, lowest free bit and map update that a register
   // selects, so the take itself drives only the candidate registers. A freed
-  // cell joins the search in the cycle after its free.
+  // cell joins the search two cycles after its free.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [CELLS_PER_BANK-1:0]  free_map;
     logic [CELLS_PER_BANK-1:0]  released;
@@ -81,9 +98,9 @@ module pb_alloc
     assign take = writer_take[b] || rewrite_take[b];
     assign taken = take && candidate_valid[b];
     assign refill = !spare_valid;
-    assign released = free_valid[b] ? (CELLS_PER_BANK'(1) << free_index[b]) : '0;
-    assign already_free = free_valid[b] && (free_map[free_index[b]] || (candidate_valid[b] && candidate_index[b] == free_index[b])
-                                            || (spare_valid && spare_index == free_index[b]));
+    assign released = release_valid[b] ? (CELLS_PER_BANK'(1) << release_index[b]) : '0;
+    assign already_free = release_valid[b] && (free_map[release_index[b]] || (candidate_valid[b] && candidate_index[b] == release_index[b])
+                                               || (spare_valid && spare_index == release_index[b]));
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       assign group_any[g] = |free_map[16*g +: 16];
@@ -136,7 +153,7 @@ module pb_alloc
 
     // Both counts are ready before the take is known. A free of a free cell
     // only fires the checker, so the count leaves the check out.
-    assign freed = free_valid[b];
+    assign freed = release_valid[b];
     assign count_kept = freed ? free_count[b] + 9'd1 : free_count[b];
     assign count_taken = freed ? free_count[b] : free_count[b] - 9'd1;
 
@@ -159,25 +176,23 @@ module pb_alloc
       free_total <= 11'(BANKS * CELLS_PER_BANK);
       recent_takes <= '0;
       wide_banks <= 3'(BANKS);
+      open_banks <= 3'(BANKS);
     end else begin
       wide_banks <= 3'(free_count[0] >= 9'd2) + 3'(free_count[1] >= 9'd2) + 3'(free_count[2] >= 9'd2) + 3'(free_count[3] >= 9'd2);
+      open_banks <= 3'(free_count[0] >= 9'(OPEN_BANK_CELLS)) + 3'(free_count[1] >= 9'(OPEN_BANK_CELLS))
+                    + 3'(free_count[2] >= 9'(OPEN_BANK_CELLS)) + 3'(free_count[3] >= 9'(OPEN_BANK_CELLS));
       free_total <= 11'(free_count[0]) + 11'(free_count[1]) + 11'(free_count[2]) + 11'(free_count[3]);
       recent_takes <= 3'(taken_any[0]) + 3'(taken_any[1]) + 3'(taken_any[2]) + 3'(taken_any[3]);
     end
   end
 
-  always_comb begin
-    free_banks = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      free_banks = free_banks + 3'(free_count[b] != '0);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
+      fault_seen <= '0;
       double_allocation <= 1'b0;
     end else begin
-      double_allocation <= |fault;
+      fault_seen <= fault;
+      double_allocation <= |fault_seen;
     end
   end
 

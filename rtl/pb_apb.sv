@@ -66,6 +66,7 @@ module pb_apb (
   logic        channel_acknowledge;
   logic        decoded_channel_busy;
   logic        stale;
+  logic        responded;
   logic        refused;
   logic        abandoned;
   logic [4:0]  request_age;
@@ -176,13 +177,24 @@ module pb_apb (
 
   assign abandoned = (core_reset_synced && request_age >= RESET_SEEN_AGE) || request_age == TIMEOUT_AGE;
 
-  // a transfer already in its access phase when an APB reset arrives gets
+  // A transfer already in its access phase when an APB reset arrives gets
   // pslverr once the reset ends, while one whose setup phase falls in the
-  // reset is served as usual
+  // reset is served as usual. apb_pready is forced low up to three edges
+  // before the reset reaches this unit, so a response in those cycles may
+  // never have been seen. A transfer still held in its access phase after
+  // its response is that case, and it is neither served again nor let go.
+  always_ff @(posedge apb_clk) begin
+    if (reset) begin
+      responded <= 1'b0;
+    end else begin
+      responded <= state == STATE_RESPOND || (responded && apb_psel && apb_penable);
+    end
+  end
+
   always_ff @(posedge apb_clk) begin
     if (!apb_psel || !apb_penable) begin
       stale <= 1'b0;
-    end else if (reset && state != STATE_IDLE) begin
+    end else if (reset && (state != STATE_IDLE || responded)) begin
       stale <= 1'b1;
     end
   end
@@ -203,7 +215,7 @@ module pb_apb (
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (apb_psel) begin
+          if (apb_psel && !(responded && apb_penable)) begin
             selected <= decoded;
             selected_write <= apb_pwrite;
             if (refused) begin

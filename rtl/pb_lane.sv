@@ -99,7 +99,10 @@ module pb_lane
     writer_cell <= input_cell[input_head];
   end
 
-  // bank port registers and macros
+  // Bank port registers and macros. The port, select and count registers
+  // below repeat in every lane, and are kept so that synthesis does not
+  // merge the four copies back into one register far from three of them.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       enable_q <= '0;
@@ -110,6 +113,7 @@ module pb_lane
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     address_q <= bank_address;
     from_writeback_q <= bank_from_writeback;
@@ -144,6 +148,7 @@ module pb_lane
   end
 
   // read mux selects, registered in the lane so that they fan out locally
+  (* keep *)
   always_ff @(posedge clk) begin
     read_bank <= arrive_bank;
     head_bank <= head_read_bank;
@@ -157,6 +162,7 @@ module pb_lane
   // runs from its pin to the lane and no further.
   assign read_pop = output_count != '0 && read_ready;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       output_count <= '0;

@@ -1,9 +1,5 @@
 module pb_link
   import pb_pkg::*;
-#(
-  parameter int DROPS_LSB = LINK_REFS_LSB + 4,
-  parameter int ENTRY_BITS = DROPS_LSB + 3
-)
 (
   input  logic                  clk,
   input  logic                  reset,
@@ -31,13 +27,13 @@ module pb_link
   // entry writes that need no read
   input  logic                  writer_push,
   input  logic [INDEX_BITS-1:0] writer_index,
-  input  logic [ENTRY_BITS-1:0] writer_entry,
+  input  logic [LINK_ENTRY_BITS-1:0] writer_entry,
   input  logic [2:0]            writer_tag,
   input  logic                  rewrite_push,
   input  logic                  writer_push_next,
   input  logic                  rewrite_push_next,
   input  logic [INDEX_BITS-1:0] rewrite_push_index,
-  input  logic [ENTRY_BITS-1:0] rewrite_push_entry,
+  input  logic [LINK_ENTRY_BITS-1:0] rewrite_push_entry,
   input  logic                  rewrite_push_head,
   input  logic [2:0]            rewrite_push_tag,
   output logic                  queue_room,
@@ -53,7 +49,7 @@ module pb_link
 
   localparam int QUEUE_DEPTH = 4;
   localparam logic [LINK_BITS-1:0] REFS_MASK = LINK_BITS'(4'hf) << LINK_REFS_LSB;
-  localparam logic [LINK_BITS-1:0] HEAD_MASK = (LINK_BITS'(7'h7f) << LINK_BYTES_LSB) | (LINK_BITS'(3'h7) << DROPS_LSB);
+  localparam logic [LINK_BITS-1:0] HEAD_MASK = (LINK_BITS'(7'h7f) << LINK_BYTES_LSB) | (LINK_BITS'(3'h7) << LINK_DROPS_LSB);
 
   logic                  read_enable;
   logic [INDEX_BITS-1:0] read_index;
@@ -81,7 +77,7 @@ module pb_link
   logic [INDEX_BITS-1:0]                    head_index;
   logic [2:0]                               queue_count;
   logic [QUEUE_DEPTH-1:0][INDEX_BITS-1:0]   queue_index;
-  logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0]   queue_entry;
+  logic [QUEUE_DEPTH-1:0][LINK_ENTRY_BITS-1:0] queue_entry;
   logic [QUEUE_DEPTH-1:0]                   queue_head_update;
   logic                                     queue_pop;
   logic [1:0]                               writer_slot;
@@ -154,7 +150,7 @@ module pb_link
   assign result_next = stage_entry[LINK_NEXT_LSB +: ADDR_BITS];
   assign result_bytes = stage_entry[LINK_BYTES_LSB +: 7];
   assign result_end = stage_entry[LINK_END_BIT];
-  assign result_drops = stage_entry[DROPS_LSB +: 3];
+  assign result_drops = stage_entry[LINK_DROPS_LSB +: 3];
 
   // Forward the count from the write under way and the one just done: the
   // macro returns the old word for a read in the cycle of a write.
@@ -226,7 +222,7 @@ module pb_link
     logic                  entry_clk;
     logic                  from_writer;
     logic [INDEX_BITS-1:0] index;
-    logic [ENTRY_BITS-1:0] entry;
+    logic [LINK_ENTRY_BITS-1:0] entry;
     logic                  head_update;
     logic [2:0]            tag;
 

@@ -14,6 +14,7 @@ package pb_pkg;
   localparam int MAX_CELLS = 64;
   localparam int PACKET_QUEUE_DEPTH = 32;
   localparam int RESERVE_CELLS = 4;
+  localparam int OPEN_BANK_CELLS = 4;
 
   // link entry, 32 bits, two per link macro word
   localparam int LINK_BITS = 32;
@@ -21,6 +22,8 @@ package pb_pkg;
   localparam int LINK_BYTES_LSB = 10;
   localparam int LINK_END_BIT = 17;
   localparam int LINK_REFS_LSB = 18;
+  localparam int LINK_DROPS_LSB = 22;
+  localparam int LINK_ENTRY_BITS = 25;
 
   // edit command, 128 bits
   localparam int CMD_DROP_BIT = 0;

@@ -112,6 +112,7 @@ module pb_read
   logic [2:0]                   output_write;
   logic [2:0]                   output_read;
   logic [2:0]                   output_count;
+  logic                         output_valid;
 
   // drop walk
   logic [DROP_DEPTH-1:0][ADDR_BITS-1:0] drop_queue;
@@ -122,9 +123,15 @@ module pb_read
   logic [2:0]            drop_count;
   logic                  drop_active;
   logic                  drop_waiting;
-  logic [ADDR_BITS-1:0]  drop_current;
+  logic [INDEX_BITS-1:0] drop_current;
+  logic [ADDR_BITS-1:0]  drop_next;
+  logic [ADDR_BITS-1:0]  drop_head;
   logic [5:0]            drop_position;
-  logic [1:0]            drop_bank;
+  logic [BANKS-1:0]      drop_select;
+  logic [BANKS-1:0]      drop_wait_select;
+  logic [BANKS-1:0]      drop_start_select;
+  logic [BANKS-1:0]      drop_next_select;
+  logic                  drop_end;
   logic                  drop_result;
   logic                  drop_last;
   logic                  drop_start;
@@ -227,7 +234,7 @@ module pb_read
     if (reset) begin
       chain_length <= 1'b0;
     end else begin
-      chain_length <= (walk_valid && walk_position == 6'(LAST_POSITION) && !walk_end) || (drop_result && drop_position == 6'(LAST_POSITION) && !link_end[drop_bank]);
+      chain_length <= (walk_valid && walk_position == 6'(LAST_POSITION) && !walk_end) || (drop_result && drop_position == 6'(LAST_POSITION) && !drop_end);
     end
   end
 
@@ -261,7 +268,7 @@ module pb_read
   assign arrive_bank = second_bank;
 
   // output buffer, credits taken at issue and returned at the port
-  assign rd_valid = output_count != '0;
+  assign rd_valid = output_valid;
   assign read_pop = rd_valid && rd_ready;
   assign rd_sop = output_first[output_read];
   assign rd_eop = output_last[output_read];
@@ -272,6 +279,7 @@ module pb_read
       output_write <= '0;
       output_read <= '0;
       output_count <= '0;
+      output_valid <= 1'b0;
       outstanding <= '0;
     end else begin
       if (third_valid) begin
@@ -281,6 +289,7 @@ module pb_read
         output_read <= (output_read == 3'(OUTPUT_DEPTH - 1)) ? '0 : output_read + 3'd1;
       end
       output_count <= output_count + 3'(third_valid) - 3'(read_pop);
+      output_valid <= third_valid || output_count > 3'd1 || (output_valid && !read_pop);
       outstanding <= outstanding + 3'(issue) - 3'(read_pop);
     end
   end
@@ -304,17 +313,28 @@ module pb_read
 
   // drop walks, one cell every other cycle in ports the read engine leaves free
   assign drop_room = drop_count < 3'(DROP_DEPTH);
-  assign drop_bank = drop_current[ADDR_BITS-1 -: 2];
-  assign drop_result = link_drop[drop_bank] && drop_waiting;
-  assign drop_last = link_end[drop_bank] || drop_position == 6'(LAST_POSITION);
+
+  // The walk keeps its bank one-hot, and a second copy only while it waits,
+  // so the link results are picked by an AND-OR with no decode.
+  assign drop_waiting = |drop_wait_select;
+  assign drop_result = |(link_drop & drop_wait_select);
+  assign drop_end = |(link_end & drop_wait_select);
+  assign drop_last = drop_end || drop_position == 6'(LAST_POSITION);
   assign drop_start = !drop_active && drop_count != '0;
-  assign drop_link_index = drop_current[INDEX_BITS-1:0];
+  assign drop_link_index = drop_current;
   assign drop_link_amount = drop_current_amount;
+  assign drop_link_valid = (drop_active && !drop_waiting) ? drop_select : '0;
 
   always_comb begin
-    drop_link_valid = '0;
-    drop_link_valid[drop_bank] = drop_active && !drop_waiting;
+    drop_next = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      drop_next = drop_next | (link_next[b] & {ADDR_BITS{drop_wait_select[b]}});
+    end
   end
+
+  assign drop_head = drop_queue[drop_read];
+  assign drop_start_select = BANKS'(1) << drop_head[ADDR_BITS-1 -: 2];
+  assign drop_next_select = BANKS'(1) << drop_next[ADDR_BITS-1 -: 2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -322,19 +342,19 @@ module pb_read
       drop_write <= '0;
       drop_count <= '0;
       drop_active <= 1'b0;
-      drop_waiting <= 1'b0;
+      drop_wait_select <= '0;
     end else begin
       drop_write <= drop_write + 2'(drop_push);
       drop_read <= drop_read + 2'(drop_start);
       drop_count <= drop_count + 3'(drop_push) - 3'(drop_start);
       if (drop_start) begin
         drop_active <= 1'b1;
-        drop_waiting <= 1'b0;
+        drop_wait_select <= '0;
       end else if (drop_result) begin
         drop_active <= !drop_last;
-        drop_waiting <= 1'b0;
+        drop_wait_select <= '0;
       end else if (|(drop_link_valid & drop_link_grant)) begin
-        drop_waiting <= 1'b1;
+        drop_wait_select <= drop_select;
       end
     end
   end
@@ -345,11 +365,13 @@ module pb_read
       drop_queue_amount[drop_write] <= drop_amount;
     end
     if (drop_start) begin
-      drop_current <= drop_queue[drop_read];
+      drop_current <= drop_head[INDEX_BITS-1:0];
+      drop_select <= drop_start_select;
       drop_current_amount <= drop_queue_amount[drop_read];
       drop_position <= '0;
     end else if (drop_result) begin
-      drop_current <= link_next[drop_bank];
+      drop_current <= drop_next[INDEX_BITS-1:0];
+      drop_select <= drop_next_select;
       drop_position <= drop_position + 6'd1;
     end
   end

@@ -1,9 +1,5 @@
 module pb_rewrite
   import pb_pkg::*;
-#(
-  parameter int DROPS_LSB = LINK_REFS_LSB + 4,
-  parameter int ENTRY_BITS = DROPS_LSB + 3
-)
 (
   input  logic                             clk,
   input  logic                             reset,
@@ -36,7 +32,7 @@ module pb_rewrite
   input  logic                             bind_last,
   input  logic [1:0]                       bind_slot,
   output logic                             release_head,
-  output logic [1:0]                       head_select,
+  output logic [LANES-1:0][1:0]            head_select,
 
   // template read
   output logic                             template_read,
@@ -65,8 +61,8 @@ module pb_rewrite
   output logic [BANKS-1:0]                 link_push,
   output logic [BANKS-1:0]                 link_push_next,
   output logic [BANKS-1:0][INDEX_BITS-1:0] link_index,
-  output logic [ENTRY_BITS-1:0]            link_entry_first,
-  output logic [ENTRY_BITS-1:0]            link_entry_second,
+  output logic [LINK_ENTRY_BITS-1:0]          link_entry_first,
+  output logic [LINK_ENTRY_BITS-1:0]          link_entry_second,
   output logic [BANKS-1:0]                 link_select_second,
   output logic                             link_head_second,
   output logic [1:0]                       stage_valid,
@@ -94,14 +90,14 @@ module pb_rewrite
   localparam int DECREMENT_DEPTH = 4;
   localparam int DESCRIPTOR_DEPTH = 4;
 
-  function automatic logic [ENTRY_BITS-1:0] link_value(input logic [ADDR_BITS-1:0] next, input logic [6:0] bytes,
+  function automatic logic [LINK_ENTRY_BITS-1:0] link_value(input logic [ADDR_BITS-1:0] next, input logic [6:0] bytes,
                                                       input logic last, input logic [2:0] drops);
     link_value = '0;
     link_value[LINK_NEXT_LSB +: ADDR_BITS] = next;
     link_value[LINK_BYTES_LSB +: 7] = bytes;
     link_value[LINK_END_BIT] = last;
     link_value[LINK_REFS_LSB +: 4] = 4'd1;
-    link_value[DROPS_LSB +: 3] = drops;
+    link_value[LINK_DROPS_LSB +: 3] = drops;
   endfunction
 
   function automatic logic [1:0] lowest_bank(input logic [BANKS-1:0] mask);
@@ -144,7 +140,6 @@ module pb_rewrite
   logic                 decode_truncated;
   logic [2:0]           decode_copy;
   logic                 decode_last;
-  logic [1:0]           decode_slot;
   logic                 take;
   logic [1:0]           take_tag;
 
@@ -263,12 +258,19 @@ module pb_rewrite
     decode_truncated <= bind_truncated;
     decode_copy <= bind_copy;
     decode_last <= bind_last;
-    decode_slot <= bind_slot;
+  end
+
+  // Each lane takes its own copy of the head slot select, kept apart in
+  // synthesis, because the select fans out to every bit of the lane's mux.
+  for (genvar l = 0; l < LANES; l++) begin : g_head_select
+    (* keep *)
+    always_ff @(posedge decode_clk) begin
+      head_select[l] <= bind_slot;
+    end
   end
 
   // decode, template read and datapath issue
   assign release_head = take && decode_last;
-  assign head_select = decode_slot;
   assign template_read = decode_valid;
   assign template_index = decode_command[CMD_TEMPLATE_LSB +: 6];
 

@@ -28,7 +28,7 @@ module pb_write
   input  logic [BANKS-1:0][8:0]            free_count,
   input  logic [10:0]                      free_total,
   input  logic [2:0]                       recent_takes,
-  input  logic [2:0]                       free_banks,
+  input  logic [2:0]                       open_banks,
   input  logic [2:0]                       wide_banks,
   input  logic [BANKS-1:0]                 rewrite_take,
 
@@ -37,8 +37,8 @@ module pb_write
   output logic [BANKS-1:0]                 link_push,
   output logic [BANKS-1:0]                 link_push_next,
   output logic [BANKS-1:0][INDEX_BITS-1:0] link_index,
-  output logic [LINK_REFS_LSB+6:0]         link_entry_first,
-  output logic [LINK_REFS_LSB+6:0]         link_entry_second,
+  output logic [LINK_ENTRY_BITS-1:0]       link_entry_first,
+  output logic [LINK_ENTRY_BITS-1:0]       link_entry_second,
   output logic [BANKS-1:0]                 link_select_second,
   output logic [1:0]                       stage_valid,
   output logic [2:0]                       stage_tag,
@@ -64,7 +64,7 @@ module pb_write
 
   localparam int COMPLETION_DEPTH = 4;
 
-  function automatic logic [LINK_REFS_LSB+6:0] link_value(input logic [ADDR_BITS-1:0] next, input logic [6:0] bytes,
+  function automatic logic [LINK_ENTRY_BITS-1:0] link_value(input logic [ADDR_BITS-1:0] next, input logic [6:0] bytes,
                                                       input logic last, input logic [3:0] refs);
     link_value = '0;
     link_value[LINK_NEXT_LSB +: ADDR_BITS] = next;
@@ -189,10 +189,10 @@ module pb_write
     end
   end
 
-  // Accept while at least four cells in two banks stay free once the cells
-  // already taken in are placed. Placing a cell leaves that count as it is,
-  // so only this cycle's accept and rewrite allocations come late, and they
-  // pick one of four precomputed thresholds. Frees are left out.
+  // Raise wr_ready only while four cells stay free after the next cell,
+  // once the cells already taken in are placed. Placing a cell leaves that
+  // count as it is, so only this cycle's accept and rewrite allocations come
+  // late, and they pick one of four precomputed thresholds. Frees are left out.
   assign free_base = 12'(free_total) - 12'(recent_takes) - 12'(queue_count);
 
   always_comb begin
@@ -213,15 +213,19 @@ module pb_write
     end
   end
 
+  // A continuation cell may not join its predecessor's bank, and taking a
+  // bank's last cell would strand the rewrite unit's reserve in one bank. Two
+  // banks with OPEN_BANK_CELLS free therefore stay open to every accepted cell
+  // after the cells and rewrite allocations still in flight.
   for (genvar k = 0; k < 4; k++) begin : g_threshold
-    assign free_enough[k] = !free_base[11] && free_base >= 12'(RESERVE_CELLS + k);
+    assign free_enough[k] = !free_base[11] && free_base >= 12'(RESERVE_CELLS + 1 + k);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       wr_ready <= 1'b0;
     end else begin
-      wr_ready <= queue_count_next != 2'd2 && free_enough[late_takes] && free_banks >= 3'd2
+      wr_ready <= queue_count_next != 2'd2 && free_enough[late_takes] && open_banks >= 3'd2
                   && waiting_next < 6'(PACKET_QUEUE_DEPTH);
     end
   end
