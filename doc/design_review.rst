@@ -97,5 +97,25 @@ The architecture was reviewed before design work began by working concrete cases
      - minor
      - ``EDIT_ENGINES`` is set to 2, nearest 50,000, and commands with five or six edits recirculate once. The size above the estimate stays an open item of the specification.
      - synthesis cell count, ``latency``, ``workload``
+   * - 18
+     - Bank 0 has four free cells and bank 1 one, every stored packet waits for commands and no descriptor is out. The writer takes a cell in bank 0, and its next cell, which must avoid bank 0, takes bank 1's last. The three free cells now lie in bank 0, where the oldest command, a unicast prepend with H in bank 0, cannot place N, so nothing is allocated, read or freed.
+     - serious
+     - A bank is open to the writer only if at least four cells in at least two banks stay free after the take, counting allocations in flight, so the second cell waits. The reference model still checked the reserve before the take and now checks it after, as row 16 requires of the RTL.
+     - reference model (four and one free cells), ``full``
+   * - 19
+     - With match-action latency keeping about ten two-cell packets queued, no head is captured and every head is prefetched. When the reader, the writer and the rewrite unit's writes all go ahead of the prefetch, each data port is 62.5% busy, and the scheduling model loses 13.06% of slots at the worst two-cell alignment and 5.48% in the workload mix with late commands, almost all for want of a head.
+     - serious
+     - None beyond the port order as built, with the prefetch ahead of the rewrite unit's writes, the writer steered around the pending prefetch and three head buffer entries. It loses no slot with the deep queue and 0.21% in the deep workload mix. A prefetch ahead of the writer with four entries loses 0.24% in the deep mix and takes cycles from the writer (0.9999 cells a cycle there, 0.9988 at the worst two-cell alignment without the deep queue), so it gains nothing. The model counts a slot as lost when the command lacks its head as well as when its writes cannot issue.
+     - scheduling model, deep-queue cases, and the deep-queue phase of ``workload``
+   * - 20
+     - A packet of exactly 64 cells that ends on its 64th cell sits on the truncation boundary. Stored whole it leaves a 64-cell chain, and truncated after the cell has been allocated it leaks that cell.
+     - minor
+     - The 64th written cell fires the chain-length checker whatever its ``wr_eop``, is discarded, and the packet's commands are carried out as drops. In the reference model a 63-cell packet is forwarded whole, while packets of 64 and 65 cells keep a 63-cell chain, fire the checker once and free every cell through their drops.
+     - reference model (63, 64 and 65 cells), ``chain``
+   * - 21
+     - In an APB reset alone, several registered reset copies sampled the synchroniser's asynchronously asserted output directly. One copy could then enter reset a cycle before another, and a template write could launch with its request set and its data already cleared.
+     - serious
+     - Each reset synchroniser is followed by two plain flip-flops, and every registered copy is taken from the second, so that all copies enter reset on the same edge. The reference model has no reset timing, so it is not changed.
+     - ``reset_apb``
 
 Later changes to the architecture get the same review, and their findings are added to this table.

@@ -377,15 +377,39 @@ class PacketBuffer:
 
     # write port
 
-    def write_ready(self, eop=False):
+    def reserve_kept(self, taken_bank=None):
+        counts = [len(cells) for cells in self.free]
+        if taken_bank is not None:
+            counts[taken_bank] -= 1
+        banks = sum(1 for count in counts if count)
+        return sum(counts) >= RESERVE_CELLS and banks >= RESERVE_BANKS
+
+    def stores_next(self, sop):
+        packet = self.open
+        return sop or packet is None or (not packet.truncated and packet.written + 1 < MAX_CELLS)
+
+    def writer_cell(self, sop):
+        # A bank is open to the writer only if the reserve still holds after
+        # the take. Checked before the take, four cells split three and one can
+        # lose their single cell and strand a two-cell result.
+        packet = self.open
+        avoid = set()
+        if not sop and packet is not None and packet.cells:
+            avoid.add(bank_of(packet.cells[-1]))
+        avoid |= {bank for bank in range(BANKS)
+                  if self.free[bank] and not self.reserve_kept(bank)}
+        return self.pick_cell(avoid, self.write_bank)
+
+    def write_ready(self, sop=False, eop=False):
         # a full packet queue holds back only the cell that would complete a packet
-        banks = sum(1 for cells in self.free if cells)
-        if self.free_cells() < RESERVE_CELLS or banks < RESERVE_BANKS:
+        if eop and len(self.packets) >= PACKET_QUEUE_DEPTH:
             return False
-        return not eop or len(self.packets) < PACKET_QUEUE_DEPTH
+        if self.stores_next(sop):
+            return self.writer_cell(sop) is not None
+        return self.reserve_kept()
 
     def write(self, data, nbytes, sop, eop, copies=1):
-        if not self.write_ready(eop):
+        if not self.write_ready(sop, eop):
             return False
         if not 1 <= nbytes <= CELL_BYTES:
             raise ProtocolError("cell byte count outside 1 to 64")
@@ -416,8 +440,7 @@ class PacketBuffer:
         return True
 
     def store(self, packet, data, nbytes):
-        avoid = {bank_of(packet.cells[-1])} if packet.cells else set()
-        address = self.pick_cell(avoid, self.write_bank)
+        address = self.writer_cell(not packet.cells)
         self.allocate(address)
         self.write_bank = (bank_of(address) + 1) % BANKS
         self.data[address] = data

@@ -19,6 +19,10 @@ LOST_LIMIT_PCT = 5.0
 
 FIXED_CYCLES = 1600
 FIXED_WARMUP = 800
+DEEP_DELAYS = range(18, 22)
+DEEP_MIX_DELAY = 26
+DEEP_CYCLES = 6000
+DEEP_WARMUP = 2000
 MIX_CYCLES = 40000
 MIX_WARMUP = 2000
 MIX_SEED = 7
@@ -34,6 +38,9 @@ class Policy:
     urgent_prefetch: bool = False
     head_read_priority: int = 4
     link_ahead: bool = False
+    head_entries: int = HEAD_ENTRIES
+    prefetch_ahead_of: str = None
+    single_request: bool = False
 
 
 PREFETCH_LAST = Policy("prefetch last, queue 2")
@@ -50,8 +57,25 @@ NO_HEAD_BUFFER_RAISED = Policy("no head buffer, head read at 2", head_buffer=Fal
 LINK_AHEAD = Policy("no head buffer, at 2, link read ahead", head_buffer=False,
                     head_read_priority=2, link_ahead=True)
 
+
+# One prefetch request at a time, for the oldest complete packet without its
+# head, as pb_packet_queue issues them.
+BEHIND_ALL = Policy("behind every other port, 3 heads", head_entries=3, single_request=True)
+AS_BUILT = Policy("as built, ahead of rewrite, 3 heads", head_entries=3,
+                  steer_around_prefetch=True, prefetch_ahead_of="rewrite", single_request=True)
+AS_BUILT_4 = Policy("ahead of rewrite, 4 heads", head_entries=4, steer_around_prefetch=True,
+                    prefetch_ahead_of="rewrite", single_request=True)
+AHEAD_OF_WRITER_3 = Policy("ahead of writer, 3 heads", head_entries=3,
+                           steer_around_prefetch=True, prefetch_ahead_of="writer",
+                           single_request=True)
+AHEAD_OF_WRITER = Policy("ahead of writer, 4 heads", head_entries=4, steer_around_prefetch=True,
+                         prefetch_ahead_of="writer", single_request=True)
+
 POLICIES = (PREFETCH_LAST, PREFETCH_LAST_QUEUE_1, STEERED, URGENT, STEERED_URGENT,
-            STEERED_URGENT_QUEUE_1, NO_HEAD_BUFFER, NO_HEAD_BUFFER_RAISED, LINK_AHEAD)
+            STEERED_URGENT_QUEUE_1, NO_HEAD_BUFFER, NO_HEAD_BUFFER_RAISED, LINK_AHEAD, AS_BUILT,
+            AHEAD_OF_WRITER)
+DEEP_POLICIES = (PREFETCH_LAST, BEHIND_ALL, AS_BUILT, AS_BUILT_4, AHEAD_OF_WRITER_3,
+                 AHEAD_OF_WRITER)
 
 
 # workload
@@ -63,6 +87,7 @@ class Packet:
     copies: list = field(default_factory=list)
     addresses: list = field(default_factory=list)
     head_ready: bool = False
+    complete: bool = False
 
 
 @dataclass
@@ -155,6 +180,11 @@ class Statistics:
     reader_idle: int = 0
     queue_max: int = 0
     link_max: int = 0
+    captured: int = 0
+    prefetched: int = 0
+    waiting_sum: int = 0
+    port_busy: int = 0
+    third_busy: int = 0
 
     @property
     def lost(self):
@@ -164,6 +194,18 @@ class Statistics:
     def lost_pct(self):
         used = self.commands + self.lost
         return 100.0 * self.lost / used if used else 0.0
+
+    @property
+    def waiting_mean(self):
+        return self.waiting_sum / self.cycles if self.cycles else 0.0
+
+    @property
+    def port_busy_pct(self):
+        return 100.0 * self.port_busy / (BANKS * self.cycles) if self.cycles else 0.0
+
+    @property
+    def third_busy_pct(self):
+        return 100.0 * self.third_busy / (BANKS * self.cycles) if self.cycles else 0.0
 
 
 def bank_of(address):
@@ -203,6 +245,8 @@ class BankScheduler:
         self.writer_pointer = 0
         self.rewrite_pointer = 0
         self.prefetch_banks = ()
+        self.request = None
+        self.busy_run = [0] * BANKS
 
         # packet queue and head buffer
         self.binding = deque()
@@ -232,27 +276,39 @@ class BankScheduler:
         served = [None] * BANKS
         if self.cycle % SLOT_CYCLES == 0:
             self.begin_slot()
-        if policy.steer_around_prefetch:
+        if policy.single_request:
+            self.prefetch_banks = ()
+            if policy.steer_around_prefetch and self.request is not None:
+                self.prefetch_banks = (bank_of(self.request.addresses[0]),)
+        elif policy.steer_around_prefetch:
             self.prefetch_banks = {bank_of(packet.addresses[0])
-                                   for packet in islice(self.head_order, HEAD_ENTRIES)
+                                   for packet in islice(self.head_order, policy.head_entries)
                                    if not packet.head_ready}
 
         # grants in priority order
+        prefetched = []
         self.read_cell(data_busy, link_busy, served)
         self.drain_writebacks(data_busy, served, urgent_only=True)
         if policy.head_buffer and policy.urgent_prefetch:
-            self.prefetch_head(data_busy, entries=1)
+            prefetched += self.prefetch_head(data_busy, entries=1)
         if not policy.head_buffer and policy.head_read_priority == 2:
             self.read_head(data_busy, link_busy)
+        if policy.prefetch_ahead_of == "writer":
+            prefetched += self.prefetch(data_busy)
         self.write_cell(data_busy)
         if not policy.head_buffer and policy.head_read_priority == 4:
             self.read_head(data_busy, link_busy)
+        if policy.prefetch_ahead_of == "rewrite":
+            prefetched += self.prefetch(data_busy)
         self.issue_rewrite(data_busy)
         self.drain_writebacks(data_busy, served, urgent_only=False)
-        if policy.head_buffer:
-            self.prefetch_head(data_busy, entries=HEAD_ENTRIES)
+        if policy.head_buffer and policy.prefetch_ahead_of is None:
+            prefetched += self.prefetch(data_busy)
         self.walk_drop(link_busy)
         self.retire_links()
+        if policy.single_request and self.request is None:
+            self.request = self.next_request()
+        self.count_busy(data_busy, prefetched)
 
         if self.cycle % SLOT_CYCLES == SLOT_CYCLES - 1:
             self.end_slot()
@@ -343,6 +399,19 @@ class BankScheduler:
         if self.counting:
             self.stats.cells_out += 1
 
+    # data ports taken by other work than head prefetches
+    def count_busy(self, data_busy, prefetched):
+        for bank in range(BANKS):
+            if data_busy[bank] and bank not in prefetched:
+                self.busy_run[bank] += 1
+            else:
+                self.busy_run[bank] = 0
+            if self.counting:
+                self.stats.port_busy += self.busy_run[bank] > 0
+                self.stats.third_busy += self.busy_run[bank] >= 3
+        if self.counting:
+            self.stats.waiting_sum += self.queued_packets
+
     # queued write-backs: priority 2 when a read hit them or the queue is full, else 4
 
     def drain_writebacks(self, data_busy, served, urgent_only):
@@ -381,12 +450,19 @@ class BankScheduler:
     # writer, priority 3
 
     def write_ready(self, eop):
-        if self.free_total < RESERVE_CELLS:
-            return False
-        if self.free_total <= CELLS_PER_BANK * (RESERVE_BANKS - 1):
-            if sum(1 for cells in self.free if cells) < RESERVE_BANKS:
-                return False
         return not eop or self.queued_packets < PACKET_QUEUE_DEPTH
+
+    def reserve_banks(self):
+        # banks whose take would leave fewer than four cells in two banks
+        if self.free_total > CELLS_PER_BANK + RESERVE_CELLS:
+            return ()
+        counts = [len(cells) for cells in self.free]
+        closed = []
+        for bank in range(BANKS):
+            banks = sum(1 for other in range(BANKS) if counts[other] > (other == bank))
+            if self.free_total - 1 < RESERVE_CELLS or banks < RESERVE_BANKS:
+                closed.append(bank)
+        return closed
 
     def write_cell(self, data_busy):
         if self.cycle < self.write_start:
@@ -400,7 +476,9 @@ class BankScheduler:
 
         bank = None
         if self.write_ready(eop):
-            avoid = () if sop else (bank_of(packet.addresses[-1]),)
+            avoid = list(self.reserve_banks())
+            if not sop:
+                avoid.append(bank_of(packet.addresses[-1]))
             bank = self.steer(data_busy, avoid, self.writer_pointer)
         if bank is None:
             if self.counting:
@@ -418,9 +496,12 @@ class BankScheduler:
 
         if sop:
             self.head_order.append(packet)
-            if self.policy.head_buffer and len(self.head_order) <= HEAD_ENTRIES:
+            if self.policy.head_buffer and len(self.head_order) <= self.policy.head_entries:
                 packet.head_ready = True
+                if self.counting:
+                    self.stats.captured += 1
         if eop:
+            packet.complete = True
             self.add_link_write(bank)
             self.queued_packets += 1
             for copy in packet.copies:
@@ -545,9 +626,15 @@ class BankScheduler:
             if self.head_order.popleft() is not front.copy.packet:
                 raise AssertionError("head buffer out of packet order")
 
-    # head prefetch, priority 5, or 2 for the oldest packet when urgent
+    # head prefetch, placed by the policy, or at 2 for the oldest packet when urgent
+
+    def prefetch(self, data_busy):
+        if self.policy.single_request:
+            return self.prefetch_request(data_busy)
+        return self.prefetch_head(data_busy, self.policy.head_entries)
 
     def prefetch_head(self, data_busy, entries):
+        granted = []
         for packet in islice(self.head_order, entries):
             if packet.head_ready:
                 continue
@@ -555,6 +642,37 @@ class BankScheduler:
             if not data_busy[bank]:
                 data_busy[bank] = True
                 packet.head_ready = True
+                granted.append(bank)
+                if self.counting:
+                    self.stats.prefetched += 1
+        return granted
+
+    def prefetch_request(self, data_busy):
+        packet = self.request
+        if packet is None:
+            return []
+        bank = bank_of(packet.addresses[0])
+        if data_busy[bank]:
+            return []
+        data_busy[bank] = True
+        packet.head_ready = True
+        self.request = None
+        if self.counting:
+            self.stats.prefetched += 1
+        return [bank]
+
+    def next_request(self):
+        # The packet behind the head slots is read early once the oldest
+        # packet's last command has been accepted.
+        entries = self.policy.head_entries
+        front = self.stages[0]
+        if (front is not None and front.copy.last and self.head_order
+                and front.copy.packet is self.head_order[0]):
+            entries += 1
+        for packet in islice(self.head_order, entries):
+            if packet.complete and not packet.head_ready:
+                return packet
+        return None
 
     # drop walks use link read ports that the reader leaves idle
 
@@ -605,6 +723,27 @@ def sweep_fixed(policy, pool, cycles=FIXED_CYCLES, warmup=FIXED_WARMUP):
 
 def run_mix(policy, cycles=MIX_CYCLES, warmup=MIX_WARMUP, seed=MIX_SEED):
     scheduler = BankScheduler(policy, mixed_traffic(seed), read_backlog=64, warmup=warmup)
+    return scheduler.run(cycles)
+
+
+# deep queue: commands late enough that about ten packets wait, so every
+# head is prefetched
+
+def run_deep(policy, write_phase, command_delay, read_offset, cycles=DEEP_CYCLES,
+             warmup=DEEP_WARMUP):
+    return run_fixed(policy, write_phase, command_delay, read_offset, cycles, warmup)
+
+
+def deep_alignments():
+    for write_phase in range(2):
+        for command_delay in DEEP_DELAYS:
+            for read_offset in range(8):
+                yield write_phase, command_delay, read_offset
+
+
+def run_deep_mix(policy, cycles=MIX_CYCLES, warmup=MIX_WARMUP, seed=MIX_SEED):
+    scheduler = BankScheduler(policy, mixed_traffic(seed), command_delay=DEEP_MIX_DELAY,
+                              read_backlog=64, warmup=warmup)
     return scheduler.run(cycles)
 
 
@@ -661,11 +800,57 @@ def print_mix(pool):
     print()
 
 
+def print_deep(pool):
+    alignments = list(deep_alignments())
+    print("Deep queue: two-cell unicast packets, commands late enough that about ten packets "
+          "wait, so heads are prefetched, not captured")
+    print(f"{len(alignments)} alignments (write phase 0-1, command delay "
+          f"{DEEP_DELAYS.start}-{DEEP_DELAYS.stop - 1}, read offset 0-7), {DEEP_CYCLES} cycles "
+          f"each, counted from cycle {DEEP_WARMUP}")
+    print("busy: data port taken by other work than prefetches, "
+          "third: busy in this cycle and the two before, both per bank cycle")
+    print()
+    print(f"{'policy':38} {'worst %':>7} {'mean %':>6} {'head':>5} {'write':>5} {'waiting':>7} "
+          f"{'captured':>8} {'busy %':>6} {'third %':>7} {'in/cycle':>9} {'out/cycle':>9} "
+          f"{'meets':>5}")
+    for policy in DEEP_POLICIES:
+        arguments = [(policy, *alignment) for alignment in alignments]
+        runs = pool.starmap(run_deep, arguments)
+        worst = max(runs, key=lambda stats: (stats.lost_pct, -stats.cells_out))
+        mean = sum(stats.lost_pct for stats in runs) / len(runs)
+        waiting = sum(stats.waiting_mean for stats in runs) / len(runs)
+        captured = sum(stats.captured for stats in runs)
+        busy = [stats.port_busy_pct for stats in runs]
+        third = [stats.third_busy_pct for stats in runs]
+        lowest_in = min(rate(stats.cells_in, stats.cycles) for stats in runs)
+        lowest_out = min(rate(stats.cells_out, stats.cycles) for stats in runs)
+        verdict = "yes" if all(meets(stats) for stats in runs) else "no"
+        print(f"{policy.name:38} {worst.lost_pct:7.2f} {mean:6.2f} {worst.lost_head:5} "
+              f"{worst.lost_write:5} {waiting:7.1f} {captured:8} {max(busy):6.1f} "
+              f"{max(third):7.1f} {lowest_in:9.4f} {lowest_out:9.4f} {verdict:>5}")
+    print()
+    print(f"Deep queue, workload mix as above with commands {DEEP_MIX_DELAY} cycles late, "
+          f"seed {MIX_SEED}, {MIX_CYCLES} cycles, counted from cycle {MIX_WARMUP}")
+    print()
+    print(f"{'policy':38} {'lost %':>7} {'head':>5} {'write':>5} {'waiting':>7} {'captured':>8} "
+          f"{'busy %':>6} {'third %':>7} {'in/cycle':>9} {'out/cycle':>9} {'cmd/cycle':>9} "
+          f"{'meets':>5}")
+    for policy, stats in zip(DEEP_POLICIES, pool.map(run_deep_mix, DEEP_POLICIES)):
+        verdict = "yes" if meets(stats) else "no"
+        print(f"{policy.name:38} {stats.lost_pct:7.2f} {stats.lost_head:5} {stats.lost_write:5} "
+              f"{stats.waiting_mean:7.1f} {stats.captured:8} {stats.port_busy_pct:6.1f} "
+              f"{stats.third_busy_pct:7.1f} {rate(stats.cells_in, stats.cycles):9.4f} "
+              f"{rate(stats.cells_out, stats.cycles):9.4f} "
+              f"{rate(stats.commands, stats.cycles):9.3f} {verdict:>5}")
+    print()
+
+
 def main():
     start = time.monotonic()
     with multiprocessing.Pool(WORKERS) as pool:
         print_fixed(pool)
         print_mix(pool)
+        print_deep(pool)
     print(f"lost-slot limit {LOST_LIMIT_PCT:.0f}%, meets: within the limit at exactly one cell "
           f"in and one cell out per cycle")
     print(f"run time {time.monotonic() - start:.1f} s")

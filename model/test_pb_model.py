@@ -243,6 +243,87 @@ def test_truncation(length):
     assert buffer.checkers.counts == [0, 0, 0]
 
 
+@pytest.mark.parametrize("length", [63, 64, 65])
+def test_chain_limit_boundary(length):
+    buffer = model.PacketBuffer()
+    cells = [(template_bytes(40 + i), 64) for i in range(length)]
+    write_packet(buffer, cells, copies=2)
+    stored = min(length, model.MAX_CELLS - 1)
+    assert buffer.open is None
+    assert model.CELLS - buffer.free_cells() == stored
+
+    address = buffer.packets[0].cells[0]
+    chain = 1
+    while not buffer.links[address].end:
+        address = buffer.links[address].next
+        chain += 1
+        assert chain < model.MAX_CELLS
+    assert chain == stored
+    assert buffer.checkers.flags == [length >= model.MAX_CELLS, False, False]
+
+    body = b"".join(data for data, _ in cells[:stored])
+    for copy in range(2):
+        descriptor = model.unpack_descriptor(buffer.command(Command(queue=5)))
+        if length < model.MAX_CELLS:
+            assert descriptor.cells == stored and not descriptor.drop
+            data, counts = read_bytes(buffer, descriptor.head)
+            assert data == body and len(counts) == stored
+        else:
+            assert descriptor == Descriptor(queue=5, drop=True, truncated=True, copy=copy)
+    assert buffer.free_cells() == model.CELLS
+    assert buffer.checkers.counts == [0, 0, 0]
+
+
+def hold_free_cells(buffer, keep):
+    # cells taken here stand for packets outside the case
+    for bank, count in enumerate(keep):
+        while len(buffer.free[bank]) > count:
+            buffer.allocate(max(buffer.free[bank]))
+
+
+def three_and_one(buffer):
+    template = template_bytes(13)
+    load(buffer, 3, template)
+    head = template_bytes(14)
+    write_packet(buffer, [(head, 64)])
+    write_packet(buffer, [(bytes(64), 64)] * 3)
+    assert model.bank_of(buffer.packets[0].cells[0]) == 0
+    hold_free_cells(buffer, (4, 1, 0, 0))
+    assert buffer.write(template_bytes(15), 64, True, False)
+    assert [len(cells) for cells in buffer.free] == [3, 1, 0, 0]
+    return template[:20] + head
+
+
+def test_writer_keeps_reserve_after_take():
+    buffer = model.PacketBuffer()
+    expected = three_and_one(buffer)
+    second = template_bytes(16)
+    assert not buffer.write(second, 64, False, True)
+    assert [len(cells) for cells in buffer.free] == [3, 1, 0, 0]
+
+    # the oldest prepend puts N in bank 1, away from H
+    descriptor = model.unpack_descriptor(buffer.command(Command(template=3, encapsulation=20)))
+    assert model.bank_of(descriptor.head) == 1
+    assert read_bytes(buffer, descriptor.head)[0] == expected
+    assert not buffer.write(second, 64, False, True)
+
+    padding = model.unpack_descriptor(buffer.command(Command()))
+    read_bytes(buffer, padding.head)
+    assert buffer.write(second, 64, False, True)
+    last = model.unpack_descriptor(buffer.command(Command()))
+    assert read_bytes(buffer, last.head)[0] == template_bytes(15) + second
+    assert buffer.free_cells() == 9
+    assert buffer.checkers.flags == [False] * model.CHECKERS
+
+
+def test_three_cells_in_one_bank_strand_prepend():
+    buffer = model.PacketBuffer()
+    three_and_one(buffer)
+    buffer.allocate(min(buffer.free[1]))
+    with pytest.raises(model.OutOfCells):
+        buffer.command(Command(template=3, encapsulation=20))
+
+
 def test_full_buffer_still_serves_commands():
     buffer = model.PacketBuffer()
     template = template_bytes(4)
@@ -250,8 +331,8 @@ def test_full_buffer_still_serves_commands():
     written = 0
     while buffer.write(bytes(64), 64, written % 60 == 0, written % 60 == 59, 8):
         written += 1
-    assert written == 1021
-    assert buffer.free_cells() == 3
+    assert written == 1020
+    assert buffer.free_cells() == model.RESERVE_CELLS
 
     heads = []
     for _ in range(8):
@@ -264,7 +345,7 @@ def test_full_buffer_still_serves_commands():
     for head in heads:
         data, counts = read_bytes(buffer, head)
         assert data == template + bytes(60 * 64) and len(counts) == 61
-    assert buffer.free_cells() == 63
+    assert buffer.free_cells() == model.RESERVE_CELLS + 60
 
 
 def test_packet_queue_full_holds_completion():
@@ -352,3 +433,21 @@ def test_schedule_meets_rate():
         stats = schedule.run_fixed(policy, *alignment, cycles=1600, warmup=600)
         assert stats.lost == 0
         assert stats.cells_in == stats.cells_out == stats.cycles
+
+
+def test_deep_queue_prefetch_keeps_slots():
+    # commands 20 cycles late keep about ten packets waiting, every head prefetched
+    behind = schedule.run_deep(schedule.BEHIND_ALL, 0, 20, 3, cycles=3000, warmup=1000)
+    assert behind.lost_head > 0 and behind.lost_pct > schedule.LOST_LIMIT_PCT
+    assert behind.captured == 0
+
+    for alignment in [(0, 20, 3), (0, 18, 1), (1, 21, 5)]:
+        stats = schedule.run_deep(schedule.AS_BUILT, *alignment, cycles=3000, warmup=1000)
+        assert stats.captured == 0 and stats.prefetched > 0
+        assert 9 <= stats.waiting_mean <= 12
+        assert stats.lost == 0
+        assert stats.cells_in == stats.cells_out == stats.cycles
+
+    stats = schedule.run_deep_mix(schedule.AS_BUILT, cycles=12000, warmup=2000)
+    assert stats.captured == 0
+    assert stats.lost_pct <= schedule.LOST_LIMIT_PCT
