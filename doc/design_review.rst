@@ -100,8 +100,8 @@ The architecture was reviewed before design work began by working concrete cases
    * - 18
      - Bank 0 has four free cells and bank 1 one, every stored packet waits for commands and no descriptor is out. The writer takes a cell in bank 0, and its next cell, which must avoid bank 0, takes bank 1's last. The three free cells now lie in bank 0, where the oldest command, a unicast prepend with H in bank 0, cannot place N, so nothing is allocated, read or freed.
      - serious
-     - A bank is open to the writer only if at least four cells in at least two banks stay free after the take, counting allocations in flight, so the second cell waits. The reference model still checked the reserve before the take and now checks it after, as row 16 requires of the RTL.
-     - reference model (four and one free cells), ``full``
+     - A bank's last free cell is never taken by the writer while fewer than three banks have two, so the second cell waits, and the reference model checks the reserve after the take. The testbench's reserve rounds then showed that a cell so refused was already accepted and could wait for a read without bound while the traffic manager held the copies in the other banks. ``wr_ready`` therefore also needs two banks with at least four free cells each, so that an accepted cell always has a bank.
+     - reference model (four and one free cells), ``full`` (reserve rounds)
    * - 19
      - With match-action latency keeping about ten two-cell packets queued, no head is captured and every head is prefetched. When the reader, the writer and the rewrite unit's writes all go ahead of the prefetch, each data port is 62.5% busy, and the scheduling model loses 13.06% of slots at the worst two-cell alignment and 5.48% in the workload mix with late commands, almost all for want of a head.
      - serious
