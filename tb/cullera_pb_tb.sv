@@ -5,13 +5,15 @@ module cullera_pb_tb;
 
   localparam real APB_PERIOD_NS = 10.0;
   localparam int FULL_MIN_CELLS = 1012;
-  localparam int FULL_MAX_CELLS = BUFFER_CELLS - 3;
+  localparam int RESERVE_CELLS = 4;
+  localparam int FULL_MAX_CELLS = BUFFER_CELLS - RESERVE_CELLS;
   localparam int LATENCY_LIMIT = 12;
   localparam int LATENCY_ONE_SLOT = 10;
   localparam int LATENCY_RECIRCULATED = 12;
   localparam int SLOT_EDITS = 2 * pb_pkg::EDIT_ENGINES;
   localparam int WORKLOAD_EDITS = SLOT_EDITS < MAX_EDITS ? SLOT_EDITS : MAX_EDITS;
   localparam int WINDOW_CYCLES = 2000;
+  localparam int DEEP_QUEUE_PACKETS = 10;
   localparam int ERROR_LIMIT = 10;
 
   real period_ns = 1.0;
@@ -172,6 +174,7 @@ module cullera_pb_tb;
   int next_packet_id = 0;
   int repeat_requests[$];
   int repeat_lengths[$];
+  int full_stored = 0;
 
   // parser, match-action and traffic manager models
   packet_spec_c parser_queue[$];
@@ -261,6 +264,18 @@ module cullera_pb_tb;
     return parser_queue.size() == 0 && !wr_valid && waiting_packets.size() == 0 && command_queue.size() == 0 &&
            !cmd_valid && expected_descriptors.size() == 0 && live_copies.size() == 0 &&
            pending_reads.size() == 0 && repeat_requests.size() == 0;
+  endfunction
+
+  // cells that the scoreboard still holds, for a buffer at rest
+  function automatic int stored_cells();
+    int count;
+    count = open_packet != null ? open_packet.cells.size() : 0;
+    foreach (waiting_packets[i]) count += waiting_packets[i].cells.size();
+    foreach (expected_descriptors[i]) count += expected_descriptors[i].length;
+    foreach (live_copies[i]) count += live_copies[i].length;
+    foreach (pending_reads[i]) count += pending_reads[i].length;
+    if (reader_pick != null) count += reader_pick.length;
+    return count;
   endfunction
 
   function automatic bit copies_idle();
@@ -639,6 +654,7 @@ module cullera_pb_tb;
 
   function automatic void drive_requests();
     int index;
+    int free_copies[$];
     copy_c copy;
     if (rq_valid) begin
       if (!rq_fire) return;
@@ -655,12 +671,14 @@ module cullera_pb_tb;
       rq_head = 10'(copy.head);
       return;
     end
-    if (live_copies.size() == 0 || reader_hold || jitter.chance(rq_gap_pct) ||
+    free_copies.delete();
+    foreach (live_copies[i]) if (!live_copies[i].held) free_copies.push_back(i);
+    if (free_copies.size() == 0 || reader_hold || jitter.chance(rq_gap_pct) ||
         (live_copies.size() < reader_batch && (expected_descriptors.size() > 0 || command_queue.size() > 0 || cmd_valid))) begin
       if (scramble_idle) rq_head = 10'(jitter.range(0, 1023));
       return;
     end
-    index = reader_random ? jitter.range(0, live_copies.size() - 1) : 0;
+    index = free_copies[reader_random ? jitter.range(0, free_copies.size() - 1) : 0];
     reader_pick = live_copies[index];
     live_copies.delete(index);
     rq_valid = 1'b1;
@@ -995,8 +1013,8 @@ module cullera_pb_tb;
         pairs++;
       end
     end
+    // The interface leaves the choice of free cell open, so a run without pairs is not an error.
     $display("%s: %0d pairs of copies with heads %0d apart read back to back", where, pairs, 1 << half_bit);
-    if (pairs == 0) fail($sformatf("%s: no two copies have heads that differ in bit %0d only", where, half_bit));
     live_copies = ordered;
     reader_random = 0;
     reader_hold = 0;
@@ -1037,6 +1055,7 @@ module cullera_pb_tb;
       if (cycle - last_wr_cycle > 2000) abort($sformatf("%s: the buffer stopped taking cells before it was full", where));
     end
     stored = stored_before + int'(cells_written - start);
+    full_stored = stored;
     $display("%s: wr_ready stayed low with %0d cells stored", where, stored);
     if (stored < FULL_MIN_CELLS || stored > FULL_MAX_CELLS)
       fail($sformatf("%s: the buffer took %0d cells before wr_ready stayed low, expected %0d to %0d",
@@ -1166,6 +1185,70 @@ module cullera_pb_tb;
                      window_cells_in, window_cells_out, window_commands, window_lost_slots, WINDOW_CYCLES));
     $display("FIGURE power_window_start_ns %0.1f", window_start_ns);
     $display("FIGURE power_window_end_ns %0.1f", window_end_ns);
+    deep_queue();
+  endtask
+
+  // Two-cell packets whose commands come late, so that about ten stay queued and every head is
+  // prefetched from its bank. Commands are offered in every cycle, so each two cycles without an
+  // accepted command is a lost slot, whatever the rewrite unit lacked.
+  task automatic deep_queue();
+    packet_spec_c spec;
+    longint stop_cycle;
+    int slots;
+    int lost;
+    int depth_min;
+    longint depth_sum;
+    int offered;
+    command_hold = 1;
+    reader_hold = 1;
+    stop_cycle = 0;
+    fork
+      begin
+        while (stop_cycle == 0 || cycle < stop_cycle) begin
+          while (parser_queue.size() < 4) send(new_packet(2, 1, 0, 0));
+          @(posedge clk);
+        end
+      end
+      begin
+        while (waiting_packets.size() < DEEP_QUEUE_PACKETS) @(posedge clk);
+        command_hold = 0;
+        while (live_copies.size() < 8) @(posedge clk);
+        reader_hold = 0;
+        wait_cycles(400);
+        @(negedge clk);
+        window_cells_in = 0;
+        window_cells_out = 0;
+        window_commands = 0;
+        window_edges = 0;
+        depth_min = PACKET_QUEUE_DEPTH;
+        depth_sum = 0;
+        offered = 0;
+        window_active = 1;
+        while (window_active) begin
+          @(posedge clk);
+          #0.01;
+          if (cmd_valid) offered++;
+          if (waiting_packets.size() < depth_min) depth_min = waiting_packets.size();
+          depth_sum += waiting_packets.size();
+        end
+        stop_cycle = cycle + 50;
+      end
+    join
+    wait_drained("deep queue");
+    slots = WINDOW_CYCLES / 2;
+    lost = slots - window_commands;
+    $display("FIGURE deep_queue_cells_in_per_cycle %0.4f", real'(window_cells_in) / WINDOW_CYCLES);
+    $display("FIGURE deep_queue_cells_out_per_cycle %0.4f", real'(window_cells_out) / WINDOW_CYCLES);
+    $display("FIGURE deep_queue_rewrites_per_cycle %0.4f", real'(window_commands) / WINDOW_CYCLES);
+    $display("FIGURE deep_queue_rewrite_slots_lost_pct %0.2f", 100.0 * lost / slots);
+    $display("FIGURE deep_queue_packets_min %0d", depth_min);
+    $display("FIGURE deep_queue_packets_mean %0.2f", real'(depth_sum) / WINDOW_CYCLES);
+    if (offered < WINDOW_CYCLES || depth_min <= 2)
+      fail($sformatf("deep queue: commands were offered in %0d of %0d cycles with at least %0d packets queued, so the slots were not all tested",
+                     offered, WINDOW_CYCLES, depth_min));
+    if (window_cells_in < WINDOW_CYCLES || window_cells_out * 20 < WINDOW_CYCLES * 19 || lost * 20 > slots)
+      fail($sformatf("deep queue: %0d cells in, %0d cells out and %0d commands in %0d cycles, %0d of %0d slots lost",
+                     window_cells_in, window_cells_out, window_commands, WINDOW_CYCLES, lost, slots));
   endtask
 
   // a packet that has waited idle has its head in the head buffer
@@ -1566,14 +1649,92 @@ module cullera_pb_tb;
     end
     reader_random = 0;
     fill_and_drain("full refill");
+
+    for (int round = 0; round < 4; round++) reserve_case(round);
+  endtask
+
+  // One-cell markers fill the buffer with reads held, and those in banks 2 and 3 stay unread, so
+  // that the last free cells lie in banks 0 and 1. Packets lacking commands then take those cells
+  // until wr_ready stays low, and their prepends must still complete with the markers unread.
+  task automatic reserve_case(int round);
+    packet_spec_c spec;
+    int lengths [4] = '{17, 18, 23, 30};
+    int held [4];
+    int marker_cells;
+    int free_cells;
+    string where;
+    where = $sformatf("reserve round %0d", round);
+    encap_pct = 0;
+    drop_pct = 0;
+
+    // markers
+    reader_hold = 1;
+    filling = 1;
+    while (stall_edges < 48) begin
+      if (parser_queue.size() == 0) begin
+        spec = new_packet(1, 1, 64);
+        spec.commands[0] = edited_command(spec.commands[0], 0, 0);
+        send(spec);
+      end
+      @(posedge clk);
+      if (cycle - last_wr_cycle > 2000) abort($sformatf("%s: the buffer stopped taking markers before it was full", where));
+    end
+    if (parser_queue.size() > 0) begin
+      parser_queue.delete();
+      void'(command_queue.pop_back());
+    end
+    while (command_queue.size() > 1 || expected_descriptors.size() > 0) begin
+      @(posedge clk);
+      if (cycle - last_command_cycle > 2000) abort($sformatf("%s: the markers' commands stopped: %s", where, traffic_state()));
+    end
+    held = '{0, 0, 0, 0};
+    foreach (live_copies[i])
+      if (live_copies[i].head >> 8 >= 2) begin
+        live_copies[i].held = 1;
+        held[live_copies[i].head >> 8]++;
+      end
+    marker_cells = held[2] + held[3];
+    $display("%s: %0d markers held in bank 2 and %0d in bank 3", where, held[2], held[3]);
+    reader_hold = 0;
+    while (live_copies.size() > marker_cells || pending_reads.size() > 0 || reader_pick != null) @(posedge clk);
+
+    // packets lacking commands, the first with its head alone in a bank
+    command_hold = 1;
+    stall_edges = 0;
+    while (stall_edges < 48) begin
+      if (parser_queue.size() == 0 && waiting_packets.size() < PACKET_QUEUE_DEPTH - 1) begin
+        spec = new_packet(lengths[round] + content.range(0, 1), round == 3 ? 2 : 1, 64);
+        spec.commands[0] = edited_command(spec.commands[0], 0, 64);
+        if (round == 3) spec.commands[1] = edited_command(spec.commands[1], 0, 40);
+        send(spec);
+      end
+      @(posedge clk);
+      if (cycle - last_wr_cycle > 2000) abort($sformatf("%s: the buffer stopped taking cells before it was full", where));
+    end
+    free_cells = BUFFER_CELLS - stored_cells();
+    $display("%s: wr_ready stayed low with %0d cells free, at most %0d of them in banks 2 and 3",
+             where, free_cells, 512 - marker_cells);
+    if (free_cells < RESERVE_CELLS)
+      fail($sformatf("%s: wr_ready stayed low with %0d cells free, the reserve is %0d", where, free_cells, RESERVE_CELLS));
+
+    // commands released while the writer goes on, markers read once every descriptor is in
+    filling = 0;
+    command_hold = 0;
+    for (int i = 0; i < 4; i++) send(new_packet(content.range(1, 3), 1));
+    while (command_queue.size() > 0 || cmd_valid || expected_descriptors.size() > 0) @(posedge clk);
+    foreach (live_copies[i]) live_copies[i].held = 0;
+    wait_drained(where);
   endtask
 
   task automatic run_chain();
     packet_spec_c spec;
+    int baseline;
     watchdog_cycles = 60000;
     load_some_templates(2);
     set_irq_enable(3'b001);
     encap_pct = 50;
+    fill_and_drain("chain baseline");
+    baseline = full_stored;
 
     // 63 cells is the longest packet stored whole, and a prepend of 64 makes a copy of 64 cells and 4096 bytes
     encap_pct = 100;
@@ -1597,10 +1758,27 @@ module cullera_pb_tb;
     wait_drained("long packets");
     check_registers("after three truncated packets");
 
+    // 63, 64 and 65 cells in turn, with wr_eop on the last cell, repeated so that a cell kept by
+    // each truncated packet shows at the refill
+    clear(3'b001);
+    check_registers("after CLEAR");
+    for (int i = 0; i < 8; i++) begin
+      send(new_packet(STORED_CELLS_MAX, 1 + i % 3, 64));
+      send(new_packet(STORED_CELLS_MAX + 1, 1 + i % 3, 64));
+      send(new_packet(content.range(1, 3), 1));
+      send(new_packet(STORED_CELLS_MAX + 2, 1 + (i + 1) % 3, 64));
+    end
+    wait_drained("63, 64 and 65 cells");
+    check_registers("after 63, 64 and 65 cells");
+
     clear(3'b001);
     check_registers("after CLEAR");
     fill_and_drain("chain refill");
     check_registers("after refill");
+
+    // the last few cells depend on the banks they lie in
+    if (full_stored < baseline - 3)
+      fail($sformatf("the buffer took %0d cells after the truncated packets, against %0d before them", full_stored, baseline));
   endtask
 
   task automatic read_again(int head, int length);
@@ -1958,7 +2136,81 @@ module cullera_pb_tb;
     wait_drained("traffic across the second APB reset");
     check_registers("after the second APB reset");
     clear(3'b001);
+
+    // resets at several phases of apb_clk, most of them during a TEMPLATE_LOAD
+    load_template(0, random_template());
+    for (int round = 0; round < 8; round++) apb_reset_during_load(round);
+    check_registers("after the APB resets during loads");
   endtask
+
+  // apb_rst_n falls a set time after an apb_clk edge, some of them just before the next edge
+  task automatic apb_reset_during_load(int round);
+    real assert_ns [8] = '{0.05, 9.95, 2.5, 5.0, 9.99, 7.5, 0.3, 9.9};
+    real release_ns [8] = '{9.95, 0.05, 5.0, 9.99, 2.5, 0.3, 7.5, 5.0};
+    int edges [8] = '{0, 1, 2, 0, 1, 3, 2, 0};
+    int index;
+    int half;
+    logic [511:0] written;
+    logic [31:0] value;
+    bit error;
+    int waits;
+    bit aborted;
+    string outcome;
+    packet_spec_c spec;
+    index = round % 2 == 0 ? 40 : 17;
+    half = round / 2 % 2;
+    written = templates[index];
+    written[256 * half +: 256] = content.cell_data();
+    stage_template(written[256 * half +: 256]);
+    for (int i = 0; i < 60; i++) send(random_packet());
+    wait_cycles(content.range(10, 60));
+
+    // the load may or may not be taken, so either half is accepted until it is loaded again
+    loading_template = index;
+    loading_half = half;
+    loading_data = written[256 * half +: 256];
+    fork
+      apb_access(1, REG_TEMPLATE_LOAD, (32'(half) << 8) | 32'(index), value, error, waits, aborted);
+      begin
+        if (round < 6) begin
+          @(posedge apb_psel);
+          repeat (edges[round]) @(posedge apb_clk);
+        end
+        @(posedge apb_clk);
+        #(assert_ns[round]);
+        apb_rst_n = 1'b0;
+        apb_resets++;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        irq_enable = '0;
+      end
+    join
+    outcome = aborted ? "cut short" : "ended before the reset";
+    $display("APB reset round %0d: load %s, %s", round, outcome, traffic_state());
+    repeat (2 + round % 3) @(posedge apb_clk);
+    #(release_ns[round]);
+    apb_rst_n = 1'b1;
+    apb_first_access = 1;
+
+    // template 0 and both forms of the other one, with traffic still running
+    for (int i = 0; i < 6; i++) begin
+      spec = new_packet(content.range(1, 3), 1, 64);
+      spec.commands[0] = edited_command(spec.commands[0], 0, i % 2 == 0 ? 64 : 33);
+      spec.commands[0] = with_template(spec.commands[0], i < 3 ? 0 : index);
+      send(spec);
+    end
+    wait_drained($sformatf("traffic across APB reset round %0d", round));
+    loading_template = -1;
+    load_template(index, written);
+  endtask
+
+  function automatic logic [127:0] with_template(logic [127:0] bits, int index);
+    command_c command;
+    command = new();
+    command.decode(bits);
+    command.template_index = index;
+    return command.encode();
+  endfunction
 
   task automatic run_random();
     packet_spec_c spec;

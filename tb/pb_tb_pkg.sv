@@ -130,6 +130,7 @@ package pb_tb_pkg;
     bit drop = 0;
     bit truncated = 0;
     bit unchecked = 0;
+    bit held = 0;
     int bytes = 0;
     int head = 0;
     int length = 0;
