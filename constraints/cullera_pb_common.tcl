@@ -15,9 +15,12 @@ set reset_inputs [get_ports {rst_n apb_rst_n}]
 set test_inputs [get_ports {scan_en scan_in[*] test_mode}]
 set test_outputs [get_ports {scan_out[*]}]
 
-# drivers and loads at the pins
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk apb_clk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Drivers and loads at the pins. The hand-off timing views are written without drivers,
+# because a driver's delay would enter every arc of the view and the chip times its own.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk apb_clk}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 5 [all_outputs]
 
 # on-chip variation

@@ -4,9 +4,10 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk apb_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk apb_clk}]
 
-# test_mode is held low in functional operation, and only the shift mode times its bypass of
-# the reset synchronisers
+# Both test pins are held low in functional operation. Shift mode times scan_en into the
+# scan enables and test_mode's bypass of the reset synchronisers.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 source constraints/cullera_pb_common.tcl
 

@@ -46,6 +46,7 @@ PIN_ORDER ?= $(wildcard flow/$(DESIGN).pins)
 
 # placement
 PLACE_DENSITY ?= 0.55
+TREE_PORTS ?= scan_en test_mode
 # Timing-driven global placement took 24 minutes at 78,000 cells against 80 seconds
 # without, and gained 0.4 ns of the 2.6 ns worst slack, so it is left to full runs.
 GPL_TIMING_DRIVEN ?= 0
@@ -54,7 +55,7 @@ MAX_SLVT_PERCENT ?= 35
 
 export DESIGN BUILD_DIR THREADS FLOW_DIR PLATFORM_DIR LOG_DIR REPORT_DIR RTL_FILES RTL_INCLUDES SDC_FUNC SDC_SHIFT
 export MACROS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS SYNTH_LIBS DFF_LIB CELL_LIBS ABC_PERIOD_PS TIE_CELLS SYNTH_BUFFER DONT_USE
-export CORE_UTILISATION ASPECT_RATIO CORE_MARGIN MACRO_HALO TAP_CELL PIN_ORDER PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_MARGIN MAX_SLVT_PERCENT
+export CORE_UTILISATION ASPECT_RATIO CORE_MARGIN MACRO_HALO TAP_CELL PIN_ORDER PLACE_DENSITY GPL_TIMING_DRIVEN TREE_PORTS SETUP_MARGIN MAX_SLVT_PERCENT
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON := openroad -no_splash -exit -python
@@ -117,16 +118,18 @@ $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/4_scan.hash
 
 # placement
 $(BUILD_DIR)/5_global_place.hash: $(BUILD_DIR)/4_scan.odb FORCE
-	$(call hash_inputs,$< $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl global_place.tcl),CELL_LIBS MACRO_LIBS DONT_USE PLACE_DENSITY GPL_TIMING_DRIVEN)
+	$(call hash_inputs,$< $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl global_place.tcl scan_stitch.py),CELL_LIBS MACRO_LIBS DONT_USE PLACE_DENSITY GPL_TIMING_DRIVEN TREE_PORTS)
 
+# the chains are stitched by location once the flops have their places
 $(BUILD_DIR)/5_global_place.odb: $(BUILD_DIR)/5_global_place.hash
-	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/global_place.tcl,5_global_place)
+	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/global_place.tcl,5_1_global_place)
+	$(call run_logged,$(OPENROAD_PYTHON) $(FLOW_DIR)/scan_stitch.py,5_2_scan_stitch)
 
 $(BUILD_DIR)/6_place.hash: $(BUILD_DIR)/5_global_place.odb FORCE
-	$(call hash_inputs,$< $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl scan_enable_tree.py place.tcl),CELL_LIBS MACRO_LIBS DONT_USE SETUP_MARGIN MAX_SLVT_PERCENT)
+	$(call hash_inputs,$< $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl port_trees.py place.tcl),CELL_LIBS MACRO_LIBS DONT_USE TREE_PORTS SETUP_MARGIN MAX_SLVT_PERCENT)
 
 $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/6_place.hash
-	$(call run_logged,$(OPENROAD_PYTHON) $(FLOW_DIR)/scan_enable_tree.py,6_1_scan_enable)
+	$(call run_logged,$(OPENROAD_PYTHON) $(FLOW_DIR)/port_trees.py,6_1_port_trees)
 	$(call run_logged,env QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/place.tcl,6_place)
 	@cat $(REPORT_DIR)/place_summary.txt
 
@@ -134,7 +137,10 @@ $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/6_place.hash
 flow-ci: $(BUILD_DIR)/5_global_place.odb
 	$(call run_logged,env SDC_MODE=func $(OPENROAD) $(FLOW_DIR)/check_sdc.tcl,5_check_func)
 	$(call run_logged,env SDC_MODE=shift $(OPENROAD) $(FLOW_DIR)/check_sdc.tcl,5_check_shift)
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR) --chains
+	$(OPENROAD_PYTHON) scripts/check_chains.py $(BUILD_DIR)/5_global_place.odb
 
 flow-clean:
 	rm -rf $(BUILD_DIR)
+
+include $(FLOW_DIR)/backend.mk

@@ -6,9 +6,11 @@ read_constraints $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE)
 set_parasitics_estimate
 
-# scan_en gets its own buffer tree once the cells are placed, so the placer's timing repair
-# leaves it alone
-set_dont_touch [get_nets scan_en]
+# scan_en and test_mode get their own buffer trees once the cells are placed, so the
+# placer's timing repair leaves them alone
+foreach port $::env(TREE_PORTS) {
+  set_dont_touch [get_nets $port]
+}
 
 set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 global_placement {*}$timing_driven -routability_driven -density $::env(PLACE_DENSITY)
@@ -28,4 +30,4 @@ check_supplies -floorplanning
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
-write_db $build/5_global_place.odb
+write_db $build/5_1_global_place.odb

@@ -1,22 +1,24 @@
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $build/6_1_scan_enable.odb
+read_db $build/6_1_port_trees.odb
 read_views
 read_constraints $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE)
 set_parasitics_estimate
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout are repaired with LVT and RVT buffers, and SLVT is left to
-# setup repair.
+# Every port gets its own buffer (the trees' roots serve scan_en and test_mode), and slew,
+# capacitance and fanout are repaired with LVT and RVT buffers, leaving SLVT to setup repair.
 set_dont_use *_ASAP7_75t_SL
+buffer_ports -inputs -outputs
 repair_design
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $::env(DONT_USE)
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# port buffers stay, so that no port drives a long wire
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 set_dont_use *_ASAP7_75t_SL
 repair_design
 unset_dont_use *_ASAP7_75t_SL
@@ -72,11 +74,6 @@ puts $file [format "standard cells %d, SLVT %.1f%% (at most %s%%), banned by the
 puts $file [format "cell area %.0f um2, macro area %.0f um2, core %.0f um2, utilisation %.1f%%" \
   $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 close $file
-
-# congestion estimate from a trial global route with the platform's layer adjustment, which
-# is not written
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 
 # Layout picture without the power grid, last because the picture hands the log to the
 # viewer. Cells show only at 0.12 um a pixel or finer.

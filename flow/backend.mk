@@ -1,0 +1,80 @@
+# clock tree
+CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
+CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+CTS_MACRO_BUFFER ?= BUFx8_ASAP7_75t_L
+CTS_MACRO_GROUP ?= 15
+CTS_MACRO_LEVEL ?= 2
+CTS_REPAIR_TNS ?= 100
+HOLD_MARGIN ?= 5
+CLOCK_REPORT_DB ?= 7_cts.odb
+
+# routing
+# A trial route of the placed design at 0.25 on every layer left 7 overflows on M4 and
+# M6 near the south edge, where the port buffers sit, so those two layers keep more of
+# their tracks.
+ROUTE_LAYER_ADJUSTMENT ?= M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25
+DRT_END_ITERATION ?= 64
+
+# finishing, with fill of each threshold voltage, since filler placement matches the
+# implant of the cells around each gap
+FILL_CELLS ?= $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5))
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fakeram.*|fakeregfile.*
+
+export CLOCK_REPORT_DB CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_GROUP CTS_MACRO_LEVEL CTS_REPAIR_TNS HOLD_MARGIN ROUTE_LAYER_ADJUSTMENT DRT_END_ITERATION
+export FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
+
+.PHONY: cts global_route route final clock_report
+cts: $(BUILD_DIR)/7_cts.odb
+global_route: $(BUILD_DIR)/8_global_route.odb
+route: $(BUILD_DIR)/9_route.odb
+final: $(BUILD_DIR)/$(DESIGN).gds
+clock_report: $(REPORT_DIR)/clock_ports.txt
+
+# clock tree, repair in the functional mode, then hold repair of the shift paths
+$(BUILD_DIR)/7_cts.hash: $(BUILD_DIR)/6_place.odb FORCE
+	$(call hash_inputs,$< $(SDC_FILES) /opt/signoff/sdc.tcl $(addprefix $(FLOW_DIR)/,common.tcl corners.tcl cts.tcl cts_shift_hold.tcl),CELL_LIBS MACRO_LIBS DONT_USE SETUP_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_GROUP CTS_MACRO_LEVEL CTS_REPAIR_TNS HOLD_MARGIN)
+
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.hash
+	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/cts.tcl,7_1_cts)
+	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/cts_shift_hold.tcl,7_2_shift_hold)
+	@cat $(REPORT_DIR)/cts_summary.txt
+
+$(REPORT_DIR)/clock_ports.txt: $(BUILD_DIR)/7_cts.odb $(FLOW_DIR)/clock_report.tcl
+	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/clock_report.tcl,7_3_clock_report)
+	@cat $@
+
+# global route
+$(BUILD_DIR)/8_global_route.hash: $(BUILD_DIR)/7_cts.odb FORCE
+	$(call hash_inputs,$< $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl corners.tcl global_route.tcl),CELL_LIBS MACRO_LIBS DONT_USE SETUP_MARGIN HOLD_MARGIN ROUTE_LAYER_ADJUSTMENT)
+
+$(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/8_global_route.hash
+	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/global_route.tcl,8_global_route)
+	@cat $(REPORT_DIR)/global_route_summary.txt
+
+# detailed route
+$(BUILD_DIR)/9_route.hash: $(BUILD_DIR)/8_global_route.odb FORCE
+	$(call hash_inputs,$< $(addprefix $(FLOW_DIR)/,common.tcl detail_route.tcl),DRT_END_ITERATION)
+
+$(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/9_route.hash
+	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl,9_route)
+	@cat $(REPORT_DIR)/route_summary.txt
+
+# fill, extraction, final timing in each mode, and the GDS
+$(BUILD_DIR)/10_final.hash: $(BUILD_DIR)/9_route.odb FORCE
+	$(call hash_inputs,$< $(SDC_FILES) $(RCX_RULES) $(addprefix $(FLOW_DIR)/,common.tcl corners.tcl finish.tcl final_timing.tcl),CELL_LIBS MACRO_LIBS FILL_CELLS)
+
+$(BUILD_DIR)/10_final.odb: $(BUILD_DIR)/10_final.hash
+	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/finish.tcl,10_1_finish)
+	$(call run_logged,env TIMING_MODE=func $(OPENROAD) $(FLOW_DIR)/final_timing.tcl,10_2_timing_func)
+	$(call run_logged,env TIMING_MODE=shift $(OPENROAD) $(FLOW_DIR)/final_timing.tcl,10_3_timing_shift)
+	@head -n 3 $(REPORT_DIR)/final_func.txt $(REPORT_DIR)/final_shift.txt
+
+# The LEF paths in a .lyt count from the DEF's folder, so the copy is written for it.
+$(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/10_final.odb $(KLAYOUT_TECH)
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(BUILD_DIR)/asap7.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(realpath $(BUILD_DIR)) --use-relative-paths
+	$(call run_logged,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/10_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/asap7.lyt -r $(FLOW_HOME)/util/def2stream.py,10_4_gds)
+	@grep -E "ERROR|WARNING" $(LOG_DIR)/10_4_gds.log | sort | uniq -c | sort -rn | head -n 20

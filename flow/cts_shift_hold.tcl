@@ -1,0 +1,37 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+# Hold repair of the shift paths, in a session that holds the shift constraints only,
+# since the functional mode ties scan_en low.
+read_db $build/7_1_cts.odb
+read_corner_views
+set_dont_use $::env(DONT_USE)
+set_parasitics_estimate
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+
+set_shift_on_flops
+
+puts "shift before repair: [corner_summary slow]"
+puts "shift before repair: [corner_summary fast]"
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+
+unset_dont_use HB*_ASAP7_75t_*
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(DONT_USE)
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+write_db $build/7_cts.odb
+
+set file [open $reports/cts_summary.txt a]
+puts $file "shift, after its hold repair"
+puts $file [corner_summary slow]
+puts $file [corner_summary fast]
+close $file
+report_checks -path_delay min -corner fast -group_path_count 10 -format end > $reports/cts_shift_paths.txt
+report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1 >> $reports/cts_shift_paths.txt

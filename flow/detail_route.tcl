@@ -1,0 +1,25 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $build/8_global_route.odb
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+file delete $reports/route_drc.rpt
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
+  -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+
+# the router writes its last violations to the report, so a missing report is a failure
+if {![file exists $reports/route_drc.rpt]} {
+  error "detailed route wrote no violation report"
+}
+set file [open $reports/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+
+set file [open $reports/route_summary.txt w]
+puts $file "detailed route violations $violations"
+close $file
+if {$violations > 0} {
+  write_db $build/9_route_failed.odb
+  error "detailed route left $violations violations, see $reports/route_drc.rpt"
+}
+write_db $build/9_route.odb

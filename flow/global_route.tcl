@@ -1,0 +1,51 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+read_db $build/7_cts.odb
+read_corner_views
+set_dont_use $::env(DONT_USE)
+set_parasitics_estimate
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# M1 is left to pin access, and M8 and M9 carry the grid
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/global_route_congestion.rpt
+
+# Without -allow_congestion the router stops the stage on any overflow that is left.
+# The kit's LEFs carry no antenna rules and the kit has no diode, so there is nothing
+# to repair.
+
+estimate_parasitics -global_routing
+puts "global route: [corner_summary slow]"
+puts "global route: [corner_summary fast]"
+
+# Repair moves and adds cells, and the router then mends its own guides.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) -skip_buffer_removal
+unset_dont_use HB*_ASAP7_75t_*
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(DONT_USE)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+write_db $build/8_global_route.odb
+
+set file [open $reports/global_route_summary.txt w]
+puts $file "func, global route parasitics"
+puts $file [corner_summary slow]
+puts $file [corner_summary fast]
+close $file
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $reports/global_route_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end >> $reports/global_route_paths.txt
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $reports/global_route_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.txt
