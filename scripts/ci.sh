@@ -21,7 +21,7 @@ step() {
   fi
 }
 
-step signoff-function signoff run signoff/cullera_pb.toml --only "${SIGNOFF_CI_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci
+step signoff-function signoff run signoff/cullera_pb.toml --only "${SIGNOFF_CI_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci
 step model-tests python3 -m pytest -q model/test_pb_model.py
 step flow make flow-ci THREADS="${THREADS:-8}"
 step early make early
