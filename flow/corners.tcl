@@ -1,4 +1,6 @@
-# The macros have one view, which serves both corners.
+# Slow and fast views in one session, for repair and reports at both corners. The fast
+# cell views have the slow ones' names with FF for SS, and the macros have one view,
+# which serves both corners.
 proc read_corner_views {} {
   suppress_message STA 1212
   define_corners slow fast
