@@ -82,7 +82,7 @@ All four wide interfaces are on the south edge, where the packet-processing pipe
 4. lane 2: bits 256 to 383;
 5. lane 3: bits 384 to 511.
 
-The south edge has 1,242 pins on M5, one every five tracks (0.240 um), which take 298.1 um of the 318.4 um edge. The exact order is recorded at RTL freeze as the neighbours' order and handed off with the views, and the layout is checked against it. A neighbour that abuts the block must place its pins in the same order.
+The south edge has 1,242 pins on M5, one every five tracks (0.240 um), which take 298.1 um of the 318.4 um edge. The order of both edges is recorded in ``flow/cullera_pb.pins``, one pin a line, which the floorplan reads and the layout check compares. It is handed off with the views. A neighbour that abuts the block must place its pins in the same order.
 
 The north edge carries the APB port with ``apb_clk`` and ``apb_rst_n``, ``irq``, ``clk`` at the centre, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` and ``test_mode``, 120 pins in all.
 

@@ -437,7 +437,7 @@ The south edge carries the four wide interfaces in this order from west to east:
 4. lane 2: bits 256 to 383;
 5. lane 3: bits 384 to 511.
 
-The exact order is recorded at RTL freeze as the neighbour's order, and the layout is checked against it. The south edge has 1,242 pins: 1,024 data bits and 218 narrow signals (15 of ``wr_`` control, 11 of ``rd_`` control, 12 of ``rq_``, 130 of ``cmd_`` and 50 of ``hd_``). Over the 318.4 um edge this allows an average pitch of 0.256 um. On M5, with its 0.048 um tracks, the pins are placed one every five tracks (0.240 um) and take 298.1 um, which leaves 20.3 um of the edge. A lane's 256 pins then span 61.4 um, against the 66.9 um of its four macros, and the narrow signals 52.3 um at the centre.
+The RTL is frozen at the revision that the first full pass of the flow built, and the order of both edges is recorded in ``flow/cullera_pb.pins`` as the neighbour's order. The pin script places the pins from that file, and ``scripts/check_layout.py`` compares the layout with it. The south edge has 1,242 pins: 1,024 data bits and 218 narrow signals (15 of ``wr_`` control, 11 of ``rd_`` control, 12 of ``rq_``, 130 of ``cmd_`` and 50 of ``hd_``). Over the 318.4 um edge this allows an average pitch of 0.256 um. On M5, with its 0.048 um tracks, the pins are placed one every five tracks (0.240 um) and take 298.1 um, which leaves 20.3 um of the edge. A lane's 256 pins then span 61.4 um, against the 66.9 um of its four macros, and the narrow signals 52.3 um at the centre.
 
 The north edge carries the 120 remaining pins: the APB port with ``apb_clk`` and ``apb_rst_n`` (83), ``irq``, ``clk`` at the centre, ``rst_n``, and the 34 scan and test pins. Their wires cross the macro row on M5 to M7.
 
@@ -616,7 +616,7 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
    * - run
      - content
    * - ``workload``
-     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure.
+     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure. A last phase holds commands back until ten two-cell packets wait, so that every head is prefetched, and fails if more than 5% of its rewrite slots pass without a command accepted.
    * - ``latency``
      - single commands without contention, a six-edit command and a prepend included. It prints ``FIGURE rewrite_latency_max``.
    * - ``multicast``
@@ -626,9 +626,9 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
    * - ``backpressure``
      - ``rd_ready`` and ``hd_ready`` held low at times in mid-traffic, so that reads stall while write-backs are queued
    * - ``full``
-     - the buffer filled with commands held back, then an eight-copy command with a prepend
+     - the buffer filled with commands held back, then an eight-copy command with a prepend, and four reserve rounds in which the copies stored in two banks stay unread while the last free cells are taken and the prepends must still complete
    * - ``chain``
-     - a packet of more than 63 cells
+     - packets of 63, 64 (ending on its 64th cell) and 65 cells or more, with the checker, the drops and the free cells checked after each
    * - ``underflow``
      - a second read of a copy
    * - ``inject``
@@ -636,4 +636,4 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
    * - ``reset_core``
      - a core reset alone in mid-traffic, with the neighbour models reset too, and an access in the first cycle after it ends
    * - ``reset_apb``
-     - an APB reset alone in mid-traffic, and an access in the first ``apb_clk`` cycle after it ends
+     - an APB reset alone in mid-traffic, and an access in the first ``apb_clk`` cycle after it ends, and APB resets at phases across the ``apb_clk`` period during template loads, after which template 0 must be intact
