@@ -1,9 +1,16 @@
 include = "signoff/cullera_pb.limits.toml"
 design = "design.json"
+# about 120,000 cells flat: every tool gets three times its usual time
+patience = 3
+
+# the database that the layout checks read; -D layout=8_global_route judges an unrouted one
+[vars]
+layout = "10_final"
 
 [files]
 synth = "build/cullera_pb/synth.v"
-odb = "build/cullera_pb/6_place.odb"
+odb = "build/cullera_pb/$layout.odb"
+gds = "build/cullera_pb/cullera_pb.gds"
 
 [[mode]]
 name = "func"
