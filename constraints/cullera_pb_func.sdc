@@ -33,11 +33,11 @@ set_port_budget output $core $head_outputs 400
 # test pins, held static in functional operation
 set_port_budget input $core $test_inputs 500
 set_port_budget output $core $test_outputs 500
-# Each scan_in reaches only the scan input of its chain's first flop, which is not
-# selected while scan_en is held at 0. The chain that starts in the apb_clk domain
-# would otherwise be timed from clk against the crossing bound. scripts/check_chains.py
-# checks that scan_in drives nothing else.
-set_false_path -from [get_ports {scan_in[*]}]
+# Each scan_in reaches only the scan input of its chain's first flop, which scan_en holds
+# unselected in functional operation, so its value is taken as 0. Timed, the chain that
+# starts in the apb_clk domain would meet the crossing bound from a clk budget.
+# scripts/check_chains.py checks that scan_in drives nothing else.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # register access
 set_port_budget input $registers $apb_inputs 5000
