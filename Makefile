@@ -26,9 +26,9 @@ ci:
 clean:
 	rm -rf build/cullera_pb build/signoff build/model
 
-# the layout picture in runs/, from the placed database
-runs/layout_place.png: $(BUILD_DIR)/6_place.odb flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD_DIR) openroad -no_init -no_splash -exit flow/picture.tcl
+# layout pictures in runs/, of a stage's database
+runs/layout_%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD_DIR) PICTURE_DB=$< openroad -no_init -no_splash -exit flow/picture.tcl
 	convert $(BUILD_DIR)/picture.png -resize 1200x -colors 64 $@
 
 # own checks of the final layout, netlist and kit update

@@ -16,6 +16,9 @@ set block [ord::get_db_block]
 set clock_loads [llength [[[$block findBTerm clk] getNet] getITerms]]
 set ::clock_tree_built [expr {$clock_loads <= 16}]
 read_constraints $::env(SDC_FUNC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # extraction once routed, estimates from placement before
 set routed 0

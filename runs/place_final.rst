@@ -33,4 +33,4 @@ Slew repair left 34 pins over the 320 ps limit, the worst at 645 ps, and ``test_
 
 Mutants drawn by ``signoff`` left five survivors, each noted in the run with its place: ``pb_hazard.sv:45`` (a queued link entry that always drains before the packet's first link read), ``pb_bank_sched.sv:176`` (the write-back age saturation, which only delays a write-back), ``pb_read.sv:353`` (the walk limit of drop walks, which never meet a chain over 63 cells), ``pb_link.sv:101`` (a drop-walk grant term that the order of operations makes redundant) and ``pb_apb.sv:298`` (the held template half, which the ``clk`` domain copies before it could change at the interface's clock ratio). No port-level test reaches them. Coverage from the bench is 98.8% of lines and 98.2% of branches.
 
-The layout picture ``runs/layout_place.png`` is this run's placed database, drawn by ``make runs/layout_place.png`` (OpenROAD's image at 0.12 um a pixel without the grid, reduced to 1,200 pixels with ImageMagick).
+The layout picture ``runs/layout_6_place.png`` is this run's placed database, drawn by the picture target of that commit (OpenROAD's image at 0.12 um a pixel without the grid, reduced to 1,200 pixels with ImageMagick).

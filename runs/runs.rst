@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run below is one pass of the flow. Runs without a commit were made on the working tree while the RTL changed and are kept for what they decided. WNS and TNS are setup slack at SS in ``func`` with ideal clocks and placement parasitics. Hold, global-route overflow and DRC count have no figure until the clock tree and routing exist.
+Each run below is one pass of the flow, with a row for each stage that it reached. Runs without a commit were made on the working tree while the RTL changed and are kept for what they decided. WNS and TNS are setup slack at SS in ``func``: with ideal clocks and placement parasitics up to placement, with the built tree after it, and with global-route parasitics at global route. Hold is the worst hold slack at FF in ``func``. Cells count standard cells without taps.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +61,58 @@ Each run below is one pass of the flow. Runs without a commit were made on the w
      - 96,673
      - 13,435
      - place_final.rst
+   * - place-sdc
+     - working tree before 43f6bdc
+     - placement, ``scan_en`` held at 0 in ``func``
+     - -58.4
+     - -1.1
+     - not measured
+     - not measured
+     - not measured
+     - 99,106
+     - 13,653
+     - full_pass.rst
+   * - full-1
+     - 43f6bdc (RTL), 808093f (flow)
+     - placement, chains stitched
+     - -76.2
+     - -1.3
+     - not measured
+     - not measured
+     - not measured
+     - 99,257
+     - 13,667
+     - full_pass.rst
+   * - full-1
+     - 43f6bdc, 808093f
+     - clock tree
+     - -119.9
+     - -2.9
+     - -55.1 (5.0 in ``shift``)
+     - not measured
+     - not measured
+     - not recorded
+     - not recorded
+     - full_pass.rst
+   * - full-1
+     - 43f6bdc, 808093f
+     - global route
+     - -117.7
+     - -17.3
+     - -21.8
+     - 0
+     - not measured
+     - 119,441
+     - 16,071
+     - full_pass.rst
+   * - full-1
+     - 43f6bdc, 808093f
+     - detailed route, stopped in the second iteration
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 68,302 after the first iteration
+     - 119,441
+     - 16,071
+     - full_pass.rst

@@ -2,30 +2,31 @@
 
 Cullera-PB is the packet buffer slice of a router network processor, one slice per 400 Gb/s port. It stores packets as chains of 64-byte cells in four banks of SRAM, rewrites the head cell of each copy of a packet from an edit command (byte edits, TTL decrement with incremental checksum, prepend of up to 64 template bytes), returns a 48-bit head descriptor to the queue manager, and reads each copy back out to the traffic manager. It is built flat in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
-![placed layout](runs/layout_place.png)
+![layout after global routing](runs/layout_8_global_route.png)
 
-All figures below come from commit c2b013d (the later commits change documents only): the testbench and mutants from `make ci` in a clean clone, synthesis and the floorplan from the same run, and placement from `make place` at that commit (run `place-final` in runs/). The design is not signed off: the flow ends at placement, and the first full pass (scan stitching, clock tree, routing, GDS and a whole sign-off run) is still open.
+The RTL is frozen at commit 43f6bdc, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The design is not signed off. The first full pass (run `full-1` in runs/, RTL of commit 43f6bdc, flow of commit 808093f) reached global routing without overflow. Its detailed routing left 68,302 violations after the first iteration and was stopped, so there is no routed database, GDS or extracted timing yet. Bench, coverage and mutant figures come from `signoff run` at commit 60da9f4; layout figures come from `full-1`.
 
 | target | specification | measured | state |
 | --- | --- | --- | --- |
 | cells in per cycle, sustained | at least 1.0 | 1.0000 | met (bench `workload`) |
 | cells out per cycle, sustained | at least 1.0 | 1.0000 | met (bench `workload`) |
 | rewrites per cycle, sustained | at least 0.475 | 0.5000 | met (bench `workload`) |
-| rewrite slots lost to bank conflicts | at most 5% | 0.00% | met (bench `workload`) |
+| rewrite slots lost to bank conflicts | at most 5% | 0.00%, and 0.00% with ten packets queued | met (bench `workload`) |
 | command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise | met (bench `latency`) |
-| size | about 50,000 instances | 81,498 cells at synthesis, 96,673 placed | open: 63% over the estimate at synthesis |
+| size | about 50,000 instances | 82,111 cells at synthesis, 119,441 after global route | open: 64% over the estimate at synthesis |
 | edit engines | 2 to 6 | 2, nearest 50,000 | chosen after the first synthesis |
-| core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -41.3 ps worst, -57.4 ns total, placed, ideal clocks | open: no clock tree or routing yet |
-| hold at SS and FF | no negative slack | not measured | open |
-| SLVT share | at most 35% | 1.5% placed | met at placement |
-| instances banned by the kit update | closure budget 4% | 553 (0.57%) placed | met at placement |
-| outline | about 1.6:1 at 54% starting utilisation | core 329.6 x 207.4 um (1.59:1), 54.4% at the floorplan, 58.7% placed | met |
-| south-edge pin order | as recorded | checked by `scripts/check_floorplan.py` against the order the pin script writes | met; the order file is recorded at RTL freeze |
-| scan | 16 chains within 5% | scan flops placed, chains not stitched | open |
-| static IR drop | at most 2% per rail at SS | not measured | open |
-| coverage | 90% of lines and branches | 98.8% and 98.2% | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | met (five survivors, listed in runs/) |
-| kit update and ECO | updated kit signs off | not started | open |
+| core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -117.7 ps worst, -17.3 ns total, global-route parasitics, propagated clocks | open: no routed database; lane output counters from `rd_ready` at -111 ps |
+| hold at SS and FF | no negative slack | -21.8 ps at FF in `func` after global route; 5.0 ps in `shift` after the tree | open |
+| SLVT share | at most 35% | 3.3% after global route | met (`scripts/check_layout.py`) |
+| instances banned by the kit update | closure budget 4% | 1,195 (1.00%) after global route | met (`scripts/check_layout.py`) |
+| outline | about 1.6:1 at 54% starting utilisation | core 329.6 x 207.4 um (1.59:1), 54.0% at the floorplan, 62.5% after global route | met |
+| south-edge pin order | as recorded | equal to `flow/cullera_pb.pins` on both edges | met (`scripts/check_layout.py`) |
+| scan | 16 chains within 5% | 16 chains of 1,196 or 1,197 flops, one lockup latch | met (`scripts/check_chains.py`); shift simulation on the placed database of the previous RTL only |
+| clock skew at port registers | within 30 ps of the mean (ASAP7) | up to 71 ps at SS after the tree (`flow/clock_report.tcl`) | open |
+| static IR drop | at most 2% per rail at SS | not measured on a routed database | open |
+| coverage | 90% of lines and branches | 98.9% and 98.2% | met |
+| mutants | 26 of 30, 14 of 20 in control | see runs/full_pass.rst | see the sign-off run |
+| kit update and ECO | updated kit signs off | update script written; what-if timing on the placed database only | open |
 
 ## Documents
 
@@ -44,9 +45,13 @@ The project needs the machine's EDA install: `signoff` (the project's sign-off c
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off of lock, design and bench, the model tests, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/cullera_pb/` |
+| `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the model tests, the flow through global placement with both modes' constraints read strictly, the floorplan and scan chain checks, and `signoff run --early` on the globally placed database |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final` | the flow stages, each saving a database under `build/cullera_pb/`; `final` adds fill, extraction and the GDS |
+| `make views` | the hand-off views: netlist, LEF abstract, Liberty at SS and FF, SDC, SPEF and GDS |
+| `make signoff` | the layout to the views, the whole `signoff run`, and the project's own checks (layout, chains, scan shift simulation, four-state simulation, what-if timing, bench invariants); a tally at the end |
+| `make kit-update`, `make what-if` | the kit update's don't-use list, layer RC and extraction rules, and setup timing under them |
 | `make bench` | the testbench runs through `signoff run --only design,bench` |
+| `make invariants` | the bench under the internal rules of the specification (reserve, reset copies) |
 | `make model` | the Murphi models (outside CI) |
 | `make model-py` | the Python reference model's tests and the lost-slot tables |
 
