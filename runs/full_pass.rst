@@ -148,6 +148,53 @@ The first iteration left 68,302 violations, most of them on M2 and M3:
 
 Memory grew to 40.8 GB of the machine's 48 GB in that iteration, and the second iteration covered a tenth of the die in 8 minutes, so the run was stopped. The global route allowed M2 a quarter less than its tracks while 119,441 cells stand at 62.5% of the core, and the violations sit where the cells' pins are reached. The next pass raises the M2 and M3 adjustments, so that global routing spreads the wires before the detailed router meets them, and must bring the cell count down toward the 50,000 planned.
 
+Own checks
+----------
+
+These ran on the global-routed database of ``full-1`` or the netlist written from it, after commit aa12764.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/check_layout.py``
+     - pass: 54.0% starting utilisation, 62.5% after global route; SLVT 3,969 of 119,441 cells (3.3%); 1,195 cells (1.00%) that the kit update would ban, 1,144 of them SLVT xp33 and 51 SLVT XOR2 and XNOR2; both edges equal to ``flow/cullera_pb.pins``
+   * - ``scripts/check_chains.py``
+     - pass: 16 chains, lengths within 0.1%, one lockup latch, each ``scan_in`` reaching only its first scan input (39 s)
+   * - ``scripts/scan_shift_sim.py``
+     - pass: a PRBS31 pattern shifted for 1,453 cycles through all 16 chains of the netlist, with hold buffers, and returned with no wrong bit
+   * - ``scripts/four_state_sim.py``
+     - pass on the RTL and on the synthesised netlist; fail on the global-routed netlist, where ``scan_out[0]`` to ``scan_out[14]`` stay unknown after reset, because those chains end on data flops without a reset. The 11 functional control outputs are known 60 cycles after reset
+   * - ``flow/what_if.tcl``
+     - setup at SS with propagated clocks and placement estimates: WNS -117.9 ps and TNS -3.0 ns on the original kit, -139.2 ps and -22.0 ns with the update's layer RC (1,028 failing endpoints against 104)
+   * - ``make invariants``
+     - 12 of 12 runs pass at commit 1485c86 (the reserve after every writer allocation, the reset copies at every edge)
+
+Sign-off run
+------------
+
+``signoff run signoff/cullera_pb.toml -D layout=8_global_route -j 7 --record`` at commit 60da9f4 judged the global-routed database. Everything that reads extracted parasitics or a GDS could not run, and stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, design, bench (16 of 16), coverage (98.9% of lines, 98.2% of branches), mutants (28 of 30, 16 of 20 in control), gatesim (24 of 24 on the synthesised and the global-routed netlists), equiv (6 of 6), structure, crossings (9 of 9), size, placement, macros, grid, antenna (the kit has no antenna rules)
+   * - open: no routed database
+     - routing (122,931 of 122,994 signal nets open), parasitics, corners, slack, clocks, electrical, power, ir, drc, lvs, and sdc, constrained and exceptions, which the whole run judges on extracted parasitics (``signoff run --early`` passes the three on the globally placed database)
+
+The placement, macros, grid and antenna rows of the pending list had nothing left under them and were removed. The mutants that survived, none of which the bench reaches yet:
+
+- ``pb_hazard.sv:45``, a queued entry of one link pipeline stuck invalid in the hazard scoreboard;
+- ``pb_apb.sv:178``, the APB request time-out never reached;
+- ``pb_bank_sched.sv:176``, the write-back age saturation;
+- ``pb_read.sv:375``, bit 0 of the drop walk's position;
+- ``pb_link.sv:97``, the drop walk's grant ignoring queued entry writes;
+- ``pb_apb.sv:310``, the template half latched inverted at the start of an access.
+
 What was not done
 -----------------
 

@@ -19,14 +19,16 @@ The RTL is frozen at commit 43f6bdc, and the pin order of both edges is recorded
 | hold at SS and FF | no negative slack | -21.8 ps at FF in `func` after global route; 5.0 ps in `shift` after the tree | open |
 | SLVT share | at most 35% | 3.3% after global route | met (`scripts/check_layout.py`) |
 | instances banned by the kit update | closure budget 4% | 1,195 (1.00%) after global route | met (`scripts/check_layout.py`) |
-| outline | about 1.6:1 at 54% starting utilisation | core 329.6 x 207.4 um (1.59:1), 54.0% at the floorplan, 62.5% after global route | met |
+| outline | about 1.6:1 at 54% starting utilisation | die 334.4 x 211.7 um (70,779 um2), core 330.0 x 207.4 um (1.59:1), 54.0% at the floorplan, 62.5% after global route | met |
 | south-edge pin order | as recorded | equal to `flow/cullera_pb.pins` on both edges | met (`scripts/check_layout.py`) |
 | scan | 16 chains within 5% | 16 chains of 1,196 or 1,197 flops, one lockup latch | met (`scripts/check_chains.py`); shift simulation on the placed database of the previous RTL only |
 | clock skew at port registers | within 30 ps of the mean (ASAP7) | up to 71 ps at SS after the tree (`flow/clock_report.tcl`) | open |
 | static IR drop | at most 2% per rail at SS | not measured on a routed database | open |
 | coverage | 90% of lines and branches | 98.9% and 98.2% | met |
-| mutants | 26 of 30, 14 of 20 in control | see runs/full_pass.rst | see the sign-off run |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | met (six survivors, listed in runs/full_pass.rst) |
 | kit update and ECO | updated kit signs off | update script written; what-if timing on the placed database only | open |
+
+The block is closed flat, one level with no hardened partition, so the flat timing of `signoff run` is the sign-off timing and no separate hierarchical timing run exists. The open items, each with its figure and cause, stand in `signoff/pending`: detailed routing (the first iteration's violations sit on M2 and M3, where 119,441 cells at 62.5% of the core reach their pins), and everything that reads a routed database (extracted timing, port skew, power, IR drop, DRC, LVS, the hand-off views), the size against the planned 50,000 instances, the `scan_out` bits that the four-state simulation finds unknown after reset, and the kit update's what-if timing on a routed database. The ECO has not started.
 
 ## Documents
 
