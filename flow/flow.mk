@@ -137,7 +137,7 @@ $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/6_place.hash
 flow-ci: $(BUILD_DIR)/5_global_place.odb
 	$(call run_logged,env SDC_MODE=func $(OPENROAD) $(FLOW_DIR)/check_sdc.tcl,5_check_func)
 	$(call run_logged,env SDC_MODE=shift $(OPENROAD) $(FLOW_DIR)/check_sdc.tcl,5_check_shift)
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR) --chains
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)
 	$(OPENROAD_PYTHON) scripts/check_chains.py $(BUILD_DIR)/5_global_place.odb
 
 flow-clean:

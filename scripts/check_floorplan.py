@@ -5,18 +5,15 @@ from pathlib import Path
 
 import odb
 
-USAGE = "usage: openroad -python -exit scripts/check_floorplan.py BUILD_DIR [PLACED_ODB] [--chains]"
+USAGE = "usage: openroad -python -exit scripts/check_floorplan.py BUILD_DIR [PLACED_ODB]"
 
 UTILISATION = 54.0
 UTILISATION_TOLERANCE = 1.5
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.05
 TOP_SIGNAL_LAYER = 7
-CHAINS = 16
-CHAIN_BALANCE = 0.05
 
 arguments = [word for word in sys.argv[1:] if not word.startswith("--")]
-chains_expected = "--chains" in sys.argv
 if not arguments:
     sys.exit(USAGE)
 build = Path(arguments[0])
@@ -192,38 +189,7 @@ scan_flops = [inst for inst in flops if inst.getMaster().getName().startswith("S
 loose = [inst.getName() for inst in scan_flops if driver(inst.findITerm("SE").getNet()) != "scan_en"]
 check(not loose, f"scan enable of every scan flop from scan_en{', not ' + ' '.join(loose[:4]) if loose else ''}")
 
-# chains run from scan_in[i] through QN to SI and end at scan_out[i]
-followers = {}
-for inst in scan_flops:
-    source = driver(inst.findITerm("SI").getNet(), r"(BUF|HB|DLL)")
-    if source is not None and source != inst.getName():
-        followers.setdefault(source, []).append(inst)
-stitched = any(followers.values())
-if not stitched:
-    print(("FAIL  " if chains_expected else "note  ") + "scan chains are not stitched yet")
-    if chains_expected:
-        failures.append("scan chains are not stitched yet")
-else:
-    lengths = []
-    ends = []
-    for index in range(CHAINS):
-        heads = followers.get(f"scan_in[{index}]", [])
-        length = 0
-        current = heads[0] if heads else None
-        tail = None
-        while current is not None and length <= len(scan_flops):
-            length += 1
-            tail = current.getName()
-            nexts = followers.get(tail, [])
-            current = nexts[0] if nexts else None
-        lengths.append(length)
-        output = block.findBTerm(f"scan_out[{index}]")
-        ends.append(tail is not None and output is not None and driver(output.getNet(), r"(BUF|HB|DLL)") == tail)
-    check(all(lengths), f"{CHAINS} chains start at scan_in")
-    check(all(ends), f"{sum(ends)} of {CHAINS} chains end at their scan_out")
-    spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 1.0
-    check(spread <= CHAIN_BALANCE, f"chain lengths {min(lengths)} to {max(lengths)}, within {100 * CHAIN_BALANCE:g}%")
-    check(sum(lengths) == len(scan_flops), f"chains hold {sum(lengths)} of {len(scan_flops)} scan flops")
+# the chains themselves are traced by scripts/check_chains.py
 
 print(f"{len(failures)} failures")
 # Leave at once: the OpenDB bindings report every rectangle that they copied as a leak at exit.
