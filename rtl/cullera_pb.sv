@@ -62,6 +62,7 @@ module cullera_pb
   logic                   core_reset_n;
   logic                   apb_reset_n;
   logic                   core_reset_root;
+  logic                   port_open;
   logic [UNIT_RESETS-1:0] unit_reset;
   logic [LANES-1:0]       lane_reset;
   logic [BANKS-1:0]       link_reset;
@@ -297,14 +298,16 @@ module cullera_pb
   // before the registered copies reach the units. The inputs are closed two
   // cycles later from the settled reset to keep the synchroniser off the
   // input paths, and whatever the units take or pop in those cycles is
-  // wiped by the reset that follows. On release every ready and valid is a
-  // register that its unit's reset holds low, so the ports open only once
-  // the copies have released.
-  assign wr_ready = write_ready && core_reset_n;
-  assign rq_ready = read_ready && core_reset_n;
-  assign cmd_ready = command_ready && core_reset_n;
-  assign rd_valid = read_valid && core_reset_n;
-  assign hd_valid = descriptor_valid && core_reset_n;
+  // wiped by the reset that follows. A reset pulse shorter than the copies'
+  // delay releases the synchroniser before the units' ready and valid
+  // registers are cleared, so the ports also stay closed while the settled
+  // reset or a copy of it is asserted.
+  assign port_open = core_reset_n && !core_reset_root && !unit_reset[0];
+  assign wr_ready = write_ready && port_open;
+  assign rq_ready = read_ready && port_open;
+  assign cmd_ready = command_ready && port_open;
+  assign rd_valid = read_valid && port_open;
+  assign hd_valid = descriptor_valid && port_open;
 
   // scan chains are stitched in the layout
   /* verilator lint_off UNUSEDSIGNAL */
