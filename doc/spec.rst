@@ -360,7 +360,7 @@ Every register of a domain therefore enters reset on one edge and leaves it on o
      - sixth after the pin rises
      - fifth after the pin rises
 
-The ports are closed for the whole of this time. The synchroniser output forces ``wr_ready``, ``rq_ready``, ``cmd_ready``, ``rd_valid`` and ``hd_valid`` low in the ``clk`` domain, and ``apb_pready``, ``apb_pslverr`` and ``irq`` low in the ``apb_clk`` domain, from the assertion until it releases. Each of these outputs is also a register that its own unit's reset holds low, so it stays low until the logic behind it has left reset. The core's valid inputs are closed from the settled reset, and anything a unit takes or pops in the cycles before its copy arrives is cleared by that reset. The data macros, link macros and template macros are not reset. No cell or link entry is read before it has been written after a reset, and template contents are kept.
+The ports are closed for the whole of this time. The synchroniser output forces ``apb_pready``, ``apb_pslverr`` and ``irq`` low in the ``apb_clk`` domain from the assertion until it releases. In the ``clk`` domain ``wr_ready``, ``rq_ready``, ``cmd_ready``, ``rd_valid`` and ``hd_valid`` are forced low while the synchroniser output, the settled reset or the first reset copy is asserted, because a ``rst_n`` pulse across a single ``clk`` edge releases the synchroniser before the copies have reached the units. Each of these outputs is also a register that its own unit's reset holds low, so it stays low until the logic behind it has left reset. The core's valid inputs are closed from the settled reset, and anything a unit takes or pops in the cycles before its copy arrives is cleared by that reset. The data macros, link macros and template macros are not reset. No cell or link entry is read before it has been written after a reset, and template contents are kept.
 
 A core reset alone discards every packet, command and descriptor, marks every cell free, and clears the checker flags, counts and FIRST. ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low from the assertion of ``rst_n`` until the sixth ``clk`` edge after it rises, as in the table above. The APB domain keeps running. Core-side accesses end with ``apb_pslverr``, and STATUS shows the core in reset and the cleared flags within three ``apb_clk`` cycles. A core reset shorter than about two ``apb_clk`` cycles can pass without showing in STATUS, but it still ends any access that it meets with ``apb_pslverr``, by the handshake rule below. Because ``rst_n`` is the slice reset, the neighbours are reset with the block, and arrival-order binding restarts with the first packet written afterwards.
 
