@@ -183,10 +183,12 @@ Sign-off run
      - checks
    * - pass
      - lock, design, bench (16 of 16), coverage (98.9% of lines, 98.2% of branches), mutants (28 of 30, 16 of 20 in control), gatesim (24 of 24 on the synthesised and the global-routed netlists), equiv (6 of 6), structure, crossings (9 of 9), size, placement, macros, grid, antenna (the kit has no antenna rules)
+   * - pass
+     - rtl: the global-routed netlist proved against the RTL of commit 43f6bdc, with ``scan_en`` and ``test_mode`` at 0 (3,641 s)
    * - open: no routed database
      - routing (122,931 of 122,994 signal nets open), parasitics, corners, slack, clocks, electrical, power, ir, drc, lvs, and sdc, constrained and exceptions, which the whole run judges on extracted parasitics (``signoff run --early`` passes the three on the globally placed database)
 
-The placement, macros, grid and antenna rows of the pending list had nothing left under them and were removed. The mutants that survived, none of which the bench reaches yet:
+The verdict was SIGNOFF FAIL: besides the open checks, the pending list still had rows for placement, macros, grid, antenna, rtl and record, under which nothing failed, and no rows for sdc, constrained and exceptions. The list was brought up to date after the run. ``--record`` wrote 19 figures to ``runs/signoff.csv``: the bench's, ``synth_cells`` 82,089, ``cell_area_um2`` 15,777.5, ``core_area_um2`` 68,438.8 and ``die_area_um2`` 70,779. The mutants that survived, none of which the bench reaches yet:
 
 - ``pb_hazard.sv:45``, a queued entry of one link pipeline stuck invalid in the hazard scoreboard;
 - ``pb_apb.sv:178``, the APB request time-out never reached;

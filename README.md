@@ -4,7 +4,7 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ![layout after global routing](runs/layout_8_global_route.png)
 
-The RTL is frozen at commit 43f6bdc, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The design is not signed off. The first full pass (run `full-1` in runs/, RTL of commit 43f6bdc, flow of commit 808093f) reached global routing without overflow. Its detailed routing left 68,302 violations after the first iteration and was stopped, so there is no routed database, GDS or extracted timing yet. Bench, coverage and mutant figures come from `signoff run` at commit 60da9f4; layout figures come from `full-1`.
+The RTL is frozen at commit 2f3675f, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The design is not signed off. The first full pass (run `full-1` in runs/, RTL of commit 43f6bdc, flow of commit 808093f) reached global routing without overflow; the frozen RTL differs from its RTL only in holding the core ports closed through the whole reset pipeline. Its detailed routing left 68,302 violations after the first iteration and was stopped, so there is no routed database, GDS or extracted timing yet. Bench, coverage and mutant figures come from `signoff run` at commit 60da9f4; layout figures come from `full-1`.
 
 | target | specification | measured | state |
 | --- | --- | --- | --- |
