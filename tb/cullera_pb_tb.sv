@@ -1850,6 +1850,55 @@ module cullera_pb_tb;
     fill_and_drain("underflow refill");
   endtask
 
+  // two writes of one register as back-to-back transfers, the second setup phase in the
+  // cycle after the first transfer ends
+  task automatic apb_write_pair(logic [11:0] address, logic [31:0] first_data, logic [31:0] second_data);
+    logic [31:0] data [2];
+    int waits;
+    data = '{first_data, second_data};
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    for (int k = 0; k < 2; k++) begin
+      apb_penable = 1'b0;
+      apb_pwdata = data[k];
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge apb_clk);
+        if (apb_pready) break;
+        waits++;
+        if (waits == 200) abort($sformatf("APB write %0d of a pair to %h held apb_pready low for 200 cycles", k, address));
+      end
+      if (apb_pslverr) fail($sformatf("APB write %0d of a pair to %h ended with apb_pslverr", k, address));
+      @(negedge apb_clk);
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // One staged half written to both halves of a template by two TEMPLATE_LOADs back to back,
+  // the second started while the first one's acknowledge is still on its way back, then read
+  // whole through a prepend of 64. The halves differed before, so a load that reaches the wrong
+  // half leaves an old half behind.
+  task automatic load_halves_in_a_row(int index, int first_half);
+    logic [511:0] staged;
+    packet_spec_c spec;
+    staged = content.cell_data();
+    stage_template(staged[255:0]);
+    apb_write_pair(REG_TEMPLATE_LOAD, (32'(first_half) << 8) | 32'(index), (32'(1 - first_half) << 8) | 32'(index));
+    templates[index] = {staged[255:0], staged[255:0]};
+    template_half_known[index] = '{1, 1};
+    for (int i = 0; i < 2; i++) begin
+      spec = new_packet(1 + i, 1, 64);
+      spec.commands[0] = with_template(edited_command(spec.commands[0], 0, 64), index);
+      send(spec);
+    end
+    wait_drained("template loads in a row");
+  endtask
+
   task automatic run_inject();
     logic [31:0] value;
     logic [11:0] unmapped [8] = '{12'h018, 12'h01C, 12'h044, 12'h048, 12'h080, 12'h100, 12'h7FC, 12'hFFC};
@@ -1922,6 +1971,12 @@ module cullera_pb_tb;
     encap_pct = 0;
     encap_min = 1;
 
+    // a load started while the previous load's acknowledge is still high
+    for (int half = 0; half < 2; half++) begin
+      load_halves_in_a_row(63, half);
+      load_template(63, random_template());
+    end
+
     // each checker alone, with and without its interrupt, while traffic runs
     multicast_pct = 30;
     for (int i = 0; i < 30; i++) send(random_packet());
@@ -1985,6 +2040,48 @@ module cullera_pb_tb;
     check_registers("at the end");
   endtask
 
+  // ports closed from a core reset pulse through the sixth clk edge after it ends
+  task automatic pulse_keeps_ports_closed(bit cover_edge, string where);
+    bit watching;
+    for (int i = 0; i < 60; i++) send(random_packet());
+    while (pending_reads.size() == 0) @(posedge clk);
+    wait_cycles(30);
+    if (cover_edge) begin
+      core_reset_assert();
+    end else begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      rst_n = 1'b0;
+      core_in_reset = 1;
+      neighbours_reset();
+    end
+    watching = 1;
+    fork
+      while (watching) begin
+        @(posedge wr_ready or posedge rq_ready or posedge cmd_ready or posedge rd_valid or posedge hd_valid);
+        if (watching) check_port_quiet({where, ", a port rose"});
+      end
+    join_none
+    #(period_ns * 0.05);
+    check_port_quiet({where, ", just after rst_n fell"});
+    if (cover_edge) begin
+      core_reset_release();
+    end else begin
+      #(period_ns * 0.25);
+      rst_n = 1'b1;
+      core_in_reset = 0;
+    end
+    // valid offered while the ports must stay closed
+    for (int i = 0; i < 20; i++) send(random_packet());
+    for (int edge_count = 1; edge_count <= 6; edge_count++) begin
+      @(posedge clk);
+      check_port_quiet($sformatf("%s, clk edge %0d after rst_n rose", where, edge_count));
+    end
+    watching = 0;
+    wait_drained(where);
+    check_registers(where);
+  endtask
+
   task automatic run_reset_core();
     packet_spec_c spec;
     logic [31:0] value;
@@ -2046,6 +2143,29 @@ module cullera_pb_tb;
     core_reset_release();
     for (int i = 0; i < 20; i++) send(random_packet());
     wait_drained("after a short core reset");
+
+    // A pulse just after the request rises is over before STATUS can show it, and the
+    // request is never acknowledged, so only the time-out ends the access.
+    for (int offset = 0; offset < 2; offset++) begin
+      fork
+        register_read(offset == 0 ? REG_COUNTS : REG_FIRST, value, 1);
+        begin
+          @(posedge apb_psel);
+          @(posedge apb_clk);
+          #(0.4 + 0.5 * offset);
+          rst_n = 1'b0;
+          core_in_reset = 1;
+          neighbours_reset();
+          @(posedge clk);
+          core_reset_release();
+        end
+      join
+    end
+    check_registers("after short core resets during core-side reads");
+
+    // pulses over one clk edge and over none
+    pulse_keeps_ports_closed(1, "after a pulse over one clk edge");
+    pulse_keeps_ports_closed(0, "after a pulse between clk edges");
 
     // a core reset that meets a template load
     kept_template = templates[50];
