@@ -197,6 +197,8 @@ The verdict was SIGNOFF FAIL: besides the open checks, the pending list still ha
 - ``pb_link.sv:97``, the drop walk's grant ignoring queued entry writes;
 - ``pb_apb.sv:310``, the template half latched inverted at the start of an access.
 
+The bench then gained two template loads back to back, whose second access meets the first one's acknowledge, and a core-side access that a core reset cuts so that only the time-out can end it. With them ``make ci`` at commit d8c6fee catches 29 of 30 and 17 of 20, and the last four above survive: none of them changes anything that the interface defines.
+
 What was not done
 -----------------
 

@@ -25,7 +25,7 @@ The RTL is frozen at commit 2f3675f, and the pin order of both edges is recorded
 | clock skew at port registers | within 30 ps of the mean (ASAP7) | up to 71 ps at SS after the tree (`flow/clock_report.tcl`) | open |
 | static IR drop | at most 2% per rail at SS | not measured on a routed database | open |
 | coverage | 90% of lines and branches | 98.9% and 98.2% | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | met (six survivors, listed in runs/full_pass.rst) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 at commit d8c6fee (`make ci`) | met (four survivors, listed in runs/full_pass.rst) |
 | kit update and ECO | updated kit signs off | update script written; what-if timing on the placed database only | open |
 
 The block is closed flat, one level with no hardened partition, so the flat timing of `signoff run` is the sign-off timing and no separate hierarchical timing run exists. The open items, each with its figure and cause, stand in `signoff/pending`: detailed routing (the first iteration's violations sit on M2 and M3, where 119,441 cells at 62.5% of the core reach their pins), and everything that reads a routed database (extracted timing, port skew, power, IR drop, DRC, LVS, the hand-off views), the size against the planned 50,000 instances, the `scan_out` bits that the four-state simulation finds unknown after reset, and the kit update's what-if timing on a routed database. The ECO has not started.
