@@ -24,7 +24,7 @@ step() {
 }
 
 step layout make views THREADS="$threads"
-step signoff signoff run signoff/cullera_pb.toml ${RECORD:+--record} --out build/signoff/cullera_pb
+step signoff signoff run signoff/cullera_pb.toml ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} ${RECORD:+--record} --out build/signoff/cullera_pb
 step check-floorplan make flow-ci THREADS="$threads"
 step check-layout make check-layout THREADS="$threads"
 step check-chains make check-chains THREADS="$threads"
