@@ -71,7 +71,7 @@ $(BUILD_DIR)/views/$(DESIGN).v: $(FINAL_DB) $(BUILD_DIR)/$(DESIGN).gds $(FLOW_DI
 
 views: $(BUILD_DIR)/views/$(DESIGN).v
 
-# From a clean checkout: the layout to GDS and views, the sign-off command, then the own
-# checks. Every step runs, and the tally says which failed.
+# From a clean checkout: the layout to GDS, then the sign-off command beside the views and
+# the own checks. Every step runs, and the tally says which failed.
 signoff:
 	bash scripts/signoff.sh

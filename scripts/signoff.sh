@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Each step runs even after an earlier one failed; the last line is the tally.
+# Each step runs even after an earlier one failed; the last line is the tally. The sign-off
+# command, which takes longest, runs beside the own checks once the GDS is there.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,8 +24,18 @@ step() {
   fi
 }
 
-step layout make views THREADS="$threads"
-step signoff signoff run signoff/cullera_pb.toml ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} ${RECORD:+--record} --out build/signoff/cullera_pb
+step layout make final THREADS="$threads"
+
+# sign-off command, in the background
+mkdir -p build
+signoff_log=build/signoff_run.log
+echo "=== signoff: running, log in $signoff_log"
+signoff_start=$SECONDS
+signoff run signoff/cullera_pb.toml ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} ${RECORD:+--record} \
+  --out build/signoff/cullera_pb > "$signoff_log" 2>&1 &
+signoff_pid=$!
+
+step views make views THREADS="$threads"
 step check-floorplan make flow-ci THREADS="$threads"
 step check-layout make check-layout THREADS="$threads"
 step check-chains make check-chains THREADS="$threads"
@@ -32,6 +43,16 @@ step scan-sim make scan-sim THREADS="$threads"
 step four-state make four-state THREADS="$threads"
 step what-if make what-if THREADS="$threads"
 step invariants make invariants
+
+if wait "$signoff_pid"; then
+  passed=$((passed + 1))
+  echo "=== signoff: passed in $((SECONDS - signoff_start)) s"
+else
+  failed=$((failed + 1))
+  failures+=("signoff")
+  echo "=== signoff: FAILED in $((SECONDS - signoff_start)) s"
+fi
+tail -n 40 "$signoff_log"
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
