@@ -193,3 +193,25 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 117,763
      - 16,169
      - second_pass.rst
+   * - full-2
+     - 2f3675f, 54a864a with ``DRT_END_ITERATION=0 ROUTE_KEEP_VIOLATIONS=1``
+     - detailed route (first iteration only), fill, extraction, GDS
+     - -198.4 (extracted)
+     - -1.3
+     - -12.2 (-19.0 in ``shift``)
+     - 0
+     - 31,269 in the router's report (35,854 at the iteration's end)
+     - 117,763
+     - 16,169
+     - second_pass.rst
+   * - next-1
+     - 2f3675f, 20ae1cf (chain ends, clock balancing)
+     - clock tree
+     - -212.1
+     - -0.6
+     - -13.4 (SS -6.7)
+     - not measured
+     - not measured
+     - not recorded
+     - not recorded
+     - clock_balance.rst

@@ -169,4 +169,35 @@ Detailed route
    Short                0   2150     77    753     26   1130     52    200      6     58      0      1
    eolKeepOut           0  12234      0    833      0   1353      0    138      0     27      0      0
 
-The first fifth of the router's work ended without a violation, and a third of the violations are end-of-line keep-out on M2 beside the cells' pins. Spreading the cells halved the count but did not remove the cause, which was not looked into further in this pass. The next pass maps the M2 violations against the cells beside them from the router's report, and gives the router all its iterations.
+The first fifth of the router's work ended without a violation, and a third of the violations are end-of-line keep-out on M2 beside the cells' pins. Spreading the cells halved the count but did not remove the cause, which was not looked into further in this pass. The attempts below map the violations and carry a routed database on.
+
+The same database was routed again in a later session (``make route final`` with ``ROUTE_KEEP_VIOLATIONS=1``, eight threads):
+
+- ``DRT_END_ITERATION=20``: the first iteration repeated the count above exactly (35,854, in 66 minutes with trial runs beside it). The second iteration reached a tenth of its work after 9 minutes 21 seconds, so twenty iterations would not have ended within the session, and the run was stopped.
+- ``DRT_END_ITERATION=1``: the router ends after the iteration of that number, counting from 0, so this too went on into a second iteration and was stopped.
+- ``DRT_END_ITERATION=0``: the first iteration alone, 66 minutes at a peak of 37.9 GB, 35,854 violations (the table above, again). After post-processing the router's report lists 31,269, which ``flow/detail_route.tcl`` writes to ``route_summary.txt``, and the routed database went on to fill, extraction and GDS.
+
+The report's 31,269 markers by location, in a grid of eighths of the die's width and fifths of its height, north at the top::
+
+       6     0     1    22     1     0     1     3
+      41    16    35    32    10     3    33    29
+    1041  1194  1538   189   238   888   879   931
+    1728  1599  2136   980   968  1805  1684  1345
+    1921  2069  1657  1104  1289  1542  1139  1172
+
+31,036 of them (99.3%) lie in the southern three fifths, where all the logic sits between the south edge and the row of data SRAMs; the middle columns hold fewer because the template and link SRAMs take part of them (``runs/layout_10_final.png``). By kind: end-of-line keep-out on M2 8,664, recheck markers on M2 4,728 and on M3 3,107, shorts on M2 2,150, end-of-line spacing on M2 2,000, metal spacing on M4 1,194, shorts on M4 1,130. The cause is the density of the logic region rather than any one cell or net: the standard cells fill the core's free area, nearly all of it south of the data SRAMs, to 62.6% after global routing, and M2 is held to half its tracks in global routing (``ROUTE_LAYER_ADJUSTMENT``) but still carries most pin connections. Fewer cells there (the hold buffers that clock balancing saves, ``runs/clock_balance.rst``) and a lower density are the next pass's remedies; neither was tried on a routed database.
+
+Fill, extraction and GDS
+------------------------
+
+``flow/finish.tcl`` placed fill of each threshold voltage, wrote ``10_final.odb`` and its DEF, and extracted 121,316 nets with the platform's rules. ``flow/final_timing.tcl`` then timed each mode on those parasitics, one session a mode with both corners loaded::
+
+   func, extracted
+   slow  setup WNS   -198.4  TNS    -1307.2  hold WNS    -1.0  TNS      -1.1
+   fast  setup WNS     46.6  TNS        0.0  hold WNS   -12.2  TNS    -210.8
+   shift, extracted
+   slow  setup WNS    278.0  TNS        0.0  hold WNS   -15.3  TNS     -20.8
+   fast  setup WNS    570.3  TNS        0.0  hold WNS   -19.0  TNS    -669.5
+
+Setup in ``func`` is 62 ps better than at global route (-260.7 ps). The worst paths are ``cmd_valid`` into ``u_write.wr_ready`` (-198.4 ps), the enable of the rewrite unit's decode clock gate (-153.8 ps), ``u_rewrite.u_datapath.edit_head[127]`` (-68.8 ps) and a link SRAM's read address (-60.0 ps). These figures rest on wires with 31,269 violations, shorts among them, so they are estimates of the routed design, not of a clean one. The GDS (180 MB) was streamed with the platform's layer map; the SRAMs have no layout and are left as empty cells (``GDS_ALLOW_EMPTY``).
+
