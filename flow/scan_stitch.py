@@ -144,7 +144,7 @@ for index in pin_order:
 # Each strip is swept down its west half and back up its east half, so that the chain
 # starts and ends at the north edge, where the scan pins are.
 synchroniser_first = re.compile(r"_sync\.first_stage")
-synchronous_reset = re.compile(r"\$_SDFFE?_")
+synchronous_reset = re.compile(r"\$_SDFFE_")
 chains = {}
 for index in range(chain_count):
     strip = sorted(strips[index], key=lambda flop: centre(flop)[0])
@@ -156,7 +156,9 @@ for index in range(chain_count):
 
 
 # A chain ends on a flop whose synchronous reset overrides its enable, so that scan_out is
-# known once the reset has been clocked, and never on a synchroniser's first stage. A strip
+# known once the reset has been clocked and stays so until the logic enables it; a flop with
+# a reset and no enable loads whatever its D reads in the next cycle, such as a macro's
+# unknown read data. Never on a synchroniser's first stage. A strip
 # without such a flop takes the nearest one from another chain in exchange for its last.
 def can_end(flop, end_domain):
     name = flop.getName()
@@ -176,7 +178,7 @@ for index, order in chains.items():
              for other, other_order in chains.items() if other != index
              for position, flop in enumerate(other_order[:-1]) if can_end(flop, end_domain)]
     if not spare:
-        sys.exit(f"no flop with a synchronous reset in the {end_domain} domain to end chain {index}")
+        sys.exit(f"no flop with a synchronous reset over its enable in the {end_domain} domain to end chain {index}")
     _, other, position = min(spare)
     order[-1], chains[other][position] = chains[other][position], order[-1]
 
