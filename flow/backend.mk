@@ -5,6 +5,10 @@ CTS_MACRO_BUFFER ?= BUFx8_ASAP7_75t_L
 CTS_MACRO_GROUP ?= 15
 CTS_MACRO_LEVEL ?= 2
 CTS_REPAIR_TNS ?= 100
+# balancing after the tree: buffers in series ahead of early gates and leaves, up to the
+# latest leaf's arrival at SS less the allowance in ps
+CTS_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_L
+CTS_BALANCE_ALLOWANCE ?= 20
 HOLD_MARGIN ?= 5
 CLOCK_REPORT_DB ?= 7_cts.odb
 
@@ -25,7 +29,7 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY ?= fakeram.*|fakeregfile.*
 
-export CLOCK_REPORT_DB CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_GROUP CTS_MACRO_LEVEL CTS_REPAIR_TNS HOLD_MARGIN ROUTE_LAYER_ADJUSTMENT DRT_END_ITERATION ROUTE_KEEP_VIOLATIONS
+export CLOCK_REPORT_DB CTS_BALANCE_BUFFER CTS_BALANCE_ALLOWANCE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_GROUP CTS_MACRO_LEVEL CTS_REPAIR_TNS HOLD_MARGIN ROUTE_LAYER_ADJUSTMENT DRT_END_ITERATION ROUTE_KEEP_VIOLATIONS
 export FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
 
 .PHONY: cts global_route route final clock_report
@@ -37,7 +41,7 @@ clock_report: $(REPORT_DIR)/clock_ports.txt
 
 # clock tree, repair in the functional mode, then hold repair of the shift paths
 $(BUILD_DIR)/7_cts.hash: $(BUILD_DIR)/6_place.odb FORCE
-	$(call hash_inputs,$< $(SDC_FILES) /opt/signoff/sdc.tcl $(addprefix $(FLOW_DIR)/,common.tcl corners.tcl cts.tcl cts_shift_hold.tcl),CELL_LIBS MACRO_LIBS DONT_USE CELL_PADDING SETUP_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_GROUP CTS_MACRO_LEVEL CTS_REPAIR_TNS HOLD_MARGIN)
+	$(call hash_inputs,$< $(SDC_FILES) /opt/signoff/sdc.tcl $(addprefix $(FLOW_DIR)/,common.tcl corners.tcl cts.tcl clock_balance.tcl cts_shift_hold.tcl),CELL_LIBS MACRO_LIBS DONT_USE CELL_PADDING SETUP_MARGIN CTS_BALANCE_BUFFER CTS_BALANCE_ALLOWANCE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_GROUP CTS_MACRO_LEVEL CTS_REPAIR_TNS HOLD_MARGIN)
 
 $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.hash
 	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/cts.tcl,7_1_cts)

@@ -144,6 +144,16 @@ set_propagated_clock [all_clocks]
 puts "after the tree: [corner_summary slow]"
 puts "after the tree: [corner_summary fast]"
 report_clock_skew -setup -digits 1
+
+# The gates and leaves that the builder clocks early are delayed to the later registers,
+# and the port budgets follow the new mean.
+source $::env(FLOW_DIR)/clock_balance.tcl
+balance_clock $::env(CTS_BALANCE_BUFFER) $::env(CTS_BALANCE_ALLOWANCE) 12 22 6
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+puts "after balancing: [corner_summary slow]"
+puts "after balancing: [corner_summary fast]"
+report_clock_skew -setup -digits 1
 report_clock_latency -digits 1 > $reports/cts_latency_pre_repair.txt
 
 # repair, with SLVT left to setup repair as in placement
