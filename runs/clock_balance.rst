@@ -57,7 +57,7 @@ Trials
    ports          fast     4076    333.0    362.1    345.2     29.1     -1.7         15.2
    macros         fast       26    336.8    399.9    373.6     63.0     26.7         53.0
 
-The gates took two rounds (130 gates delayed, then 30 of them again), the leaves two more (815, then 80), with 1,621 buffers in all. The mean rose from 509.7 to 581.0 ps at SS by the balancing's own measure, and the SRAMs, which the balancing leaves alone, now arrive 35 ps after the mean instead of 120.
+The gates took two rounds (130 gates delayed, then 30), the leaves two more (815, then 80), with 1,621 buffers in all. The mean rose from 509.7 to 581.0 ps at SS by the balancing's own measure, and the SRAMs, which the balancing leaves alone, now arrive 35 ps after the mean instead of 120.
 
 Repair after ``bal-4``
 ----------------------
