@@ -88,4 +88,23 @@ The rest of the tree stage (``repair_design``, setup repair, hold repair at 5 ps
 
 The worst setup path is ``cmd_valid`` into ``u_write.wr_ready`` (-203.5 ps): the input delay counts from the mean arrival with the late derate (622.6 ps), while the capture flop sees 547.3 ps early, so the higher insertion delay costs this port path about 7 ps of derate more than before, and the path crosses the die through five repeaters. The other failing endpoints are ``read_ready`` (-84.5 ps) and ``u_read.request_count[2]`` (-73.3 ps). The clock gates' enable paths are no longer among the worst: the gates of ``u_packet_queue`` led the list at -230.1 ps before setup repair and were repaired. The skew between the rewrite unit's second clock gate and the flops that drive its enable is still 406 ps: its branch is deep, and its latest leaf was already at the target, so the gate was not delayed.
 
-Not done: the balanced tree has not been taken through global and detailed routing; the next pass does that. The shift-mode hold repair (``flow/cts_shift_hold.tcl``) was not run on it.
+In the flow
+-----------
+
+Run ``next-1`` is ``make global_route`` at eight threads on the flow of commit 20ae1cf (chains ending on a flop whose reset overrides its enable, and this balancing), in a build folder of its own, from synthesis on. Placement read -128.4 ps with 92,138 cells. In the tree stage the balancing put 1,780 buffers ahead of 152 gate delays and 1,025 leaf delays, and repair gave::
+
+   func, after repair
+   slow  setup WNS   -212.1  TNS     -615.3  hold WNS    -6.7  TNS     -11.7
+   fast  setup WNS     51.0  TNS        0.0  hold WNS   -13.4  TNS     -88.5
+
+with 3,728 hold buffers in ``func`` and 1,432 in ``shift`` (6,332 and 1,519 in ``full-2``). ``flow/clock_report.tcl`` on that database::
+
+   set            corner   pins      min      max     mean     skew mean_off    worst_off
+   all            slow    18805    572.5    620.0    588.6     47.5      0.0         31.4
+   ports          slow     4078    572.5    613.6    589.3     41.1      0.7         25.0
+   macros         slow       26    564.5    658.2    618.1     93.7     29.5         69.6
+   all            fast    18805    338.0    377.0    350.6     39.0      0.0         26.4
+   ports          fast     4078    339.9    367.4    350.0     27.5     -0.6         16.8
+   macros         fast       26    336.9    401.3    374.1     64.4     23.5         50.8
+
+Global routing ended without overflow after 10 extra iterations; after repair, func read -233.2 ps and -1.1 ns at SS (``u_write.wr_ready`` from ``cmd_valid`` again), hold -1.0 ps at SS and -5.7 ps at FF, with 118,282 cells (117,763 in ``full-2``). The ``scan_en`` tree still breaks the slew limit (732 ps against 320 ps at ``scan_en_tree_2_0/A``). Detailed routing of ``next-1`` was not started in this session.

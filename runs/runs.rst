@@ -215,3 +215,14 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - not recorded
      - not recorded
      - clock_balance.rst
+   * - next-1
+     - 2f3675f, 20ae1cf
+     - global route
+     - -233.2
+     - -1.1
+     - -5.7
+     - 0
+     - not measured
+     - 118,282
+     - not recorded
+     - clock_balance.rst
