@@ -201,3 +201,59 @@ Fill, extraction and GDS
 
 Setup in ``func`` is 62 ps better than at global route (-260.7 ps). The worst paths are ``cmd_valid`` into ``u_write.wr_ready`` (-198.4 ps), the enable of the rewrite unit's decode clock gate (-153.8 ps), ``u_rewrite.u_datapath.edit_head[127]`` (-68.8 ps) and a link SRAM's read address (-60.0 ps). These figures rest on wires with 31,269 violations, shorts among them, so they are estimates of the routed design, not of a clean one. The GDS (180 MB) was streamed with the platform's layer map; the SRAMs have no layout and are left as empty cells (``GDS_ALLOW_EMPTY``).
 
+
+Sign-off of the routed database
+-------------------------------
+
+``DRT_END_ITERATION=0 ROUTE_KEEP_VIOLATIONS=1 RECORD=1 SIGNOFF_JOBS=8 make signoff`` ran at commit 77b1d09 in the build folder of ``full-2``, whose stages all matched their inputs, so nothing was rebuilt (the layout step took 3 seconds). The sign-off command ran beside the own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - views
+     - passed (306 s)
+   * - floorplan and chains on the globally placed database (``make flow-ci``)
+     - passed
+   * - ``scripts/check_layout.py`` on the final database
+     - passed
+   * - ``scripts/check_chains.py`` on the final database
+     - passed
+   * - ``scripts/scan_shift_sim.py`` on the final netlist
+     - passed: 16 chains, 1,453 cycles, 0 wrong bits
+   * - four-state simulation
+     - failed: the RTL passes; the final netlist leaves ``scan_out[0]`` and ``scan_out[8]`` unknown in all 60 samples after reset (pending row ``four_state``)
+   * - what-if timing on the extracted final database
+     - WNS -187.3 to -213.7 ps, TNS -1.4 to -12.2 ns, failing endpoints 85 to 516
+   * - bench invariants
+     - passed (894 s)
+
+The whole ``signoff run`` (eight cores, beside the steps above and the global route of ``next-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, size, placement, structure, design, grid, equiv (6 of 6), crossings (9 of 9), bench (16 of 16), coverage, macros, gatesim (24 of 24), mutants; antenna not applicable
+   * - pass, with a pending row to remove (removed after the run)
+     - parasitics, corners, power, sdc, constrained, exceptions
+   * - open
+     - lvs: 1,724 shorts traced in the GDS, VDD to VSS among them
+   * - open
+     - electrical: 241 pins over the slew limit at SS, the worst on the ``scan_en`` tree (725.6 ps against 320 ps); 12 ``scan_in`` ports reach their first flop with no buffer, since ``buffer_ports`` skips inputs held by case analysis
+   * - open
+     - slack: ``func`` setup -199.3 ps at SS (``cmd_valid`` into ``u_write.wr_ready``, 73 endpoints, 1.26 ns in all), output setup -14.7 ps (``hd_data[0]``), ``func`` hold -1.0 ps at SS and -12.2 ps at FF (81 endpoints, SRAM write data), ``shift`` hold -34.2 ps at SS and -25.0 ps at FF (144 endpoints, ``scan_in`` into the first flops)
+   * - open
+     - ir: static drop 13.0% (81.8 mV) on VDD and 12.0% on VSS, worst at the link SRAMs, with the supplies fed over their M9 pin shapes
+   * - open
+     - clocks: 317 of 4,076 port registers more than 50 ps from the mean at SS (worst 85.4 ps, ``g_lane[0].u_lane.output_count[0]``), 4 at TT and FF; clock-pin slew 102.5 ps at TT against 60 ps on 13 pins
+   * - open
+     - routing: 34 of 37 rule items fail in the sign-off checker, 12,132 end-of-line keep-outs on M2 the most
+   * - open
+     - drc: 13 rules that stock blocks do not break, the most M4.AUX.3 (365), M4.S.1 (310) and M4.S.2 (214)
+   * - not reported
+     - rtl: still proving the final netlist against the RTL when this record was written, 97 minutes into the run; the run's verdict and ``--record`` wait for it
+

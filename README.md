@@ -22,13 +22,13 @@ The RTL is frozen at commit 2f3675f, and the pin order of both edges is recorded
 | outline | about 1.6:1 at 54% starting utilisation | die 334.4 x 211.7 um (70,779 um2), core 330.0 x 207.4 um (1.59:1), 54.0% at the floorplan, 62.6% after global route | met |
 | south-edge pin order | as recorded | equal to `flow/cullera_pb.pins` on both edges | met (`scripts/check_layout.py`) |
 | scan | 16 chains within 5% | 16 chains of 1,196 or 1,197 flops, one lockup latch | met (`scripts/check_chains.py`, and `scripts/scan_shift_sim.py` on the final netlist of `full-2`: 1,453 cycles, 0 wrong bits) |
-| clock skew at port registers | within 30 ps of the mean (ASAP7) | `full-2`: up to 98 ps from the mean after the tree; `next-1` with clock balancing: 25.0 ps at SS, 16.8 ps at FF (`flow/clock_report.tcl`) | open until a balanced tree is routed |
-| static IR drop | at most 2% per rail at SS | not measured on a routed database | open |
+| clock skew at port registers | within 5% of the period (50 ps) of the mean of all registers, at every corner (the sign-off limit for ASAP7) | `full-2`: 317 of 4,076 over at SS, worst 85.4 ps, in `signoff run`; `next-1` with clock balancing: 25.0 ps at SS, 16.8 ps at FF (`flow/clock_report.tcl`) | open until a balanced tree is routed |
+| static IR drop | at most 2% per rail at SS | 13.0% on VDD (81.8 mV), 12.0% on VSS, worst at the link SRAMs, in `signoff run` on `full-2` with the SRAM power estimates of the specification | open |
 | coverage | 90% of lines and branches | 98.9% and 98.2% | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 at commit d8c6fee (`make ci`) | met (four survivors, listed in runs/full_pass.rst) |
 | kit update and ECO | updated kit signs off | what-if timing on the extracted final database of `full-2`: WNS -187.3 to -213.7 ps, TNS -1.4 to -12.2 ns, failing endpoints 85 to 516 | open; the ECO has not started |
 
-The block is closed flat, one level with no hardened partition, so the flat timing of `signoff run` is the sign-off timing and no separate hierarchical timing run exists. The open items, each with its figure and cause, stand in `signoff/pending`: detailed routing (the first iteration's violations still sit mostly on M2, end-of-line keep-out at the cells' pins), and everything that reads a routed database (extracted timing, port skew, power, IR drop, DRC, LVS, the hand-off views), the clock tree's skew between gated and ungated branches and at the port registers, the size against the planned 50,000 instances, the two `scan_out` bits that the four-state simulation finds unknown after reset, and the kit update's what-if timing on a routed database. The ECO has not started.
+The block is closed flat, one level with no hardened partition, so the flat timing of `signoff run` is the sign-off timing and no separate hierarchical timing run exists. The open items, each with its figure and cause, stand in `signoff/pending`: detailed routing (one router iteration, 31,269 violations in the logic south of the data SRAMs) and what rests on it (shorts in LVS, DRC, extracted slack), the slew of the `scan_en` tree and the unbuffered `scan_in` ports, the static IR drop (13.0% on VDD at the link SRAMs against 2%), the clock tree's skew at the port registers in `full-2` (balanced in `next-1`, not yet routed), the size against the planned 50,000 instances, the two `scan_out` bits that the four-state simulation of `full-2` finds unknown after reset (ended on other flops from commit 5b48ad9), and the kit update's what-if timing. The ECO has not started.
 
 ## Documents
 
