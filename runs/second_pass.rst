@@ -255,5 +255,7 @@ The whole ``signoff run`` (eight cores, beside the steps above and the global ro
    * - open
      - drc: 13 rules that stock blocks do not break, the most M4.AUX.3 (365), M4.S.1 (310) and M4.S.2 (214)
    * - not reported
-     - rtl: still proving the final netlist against the RTL when this record was written, 97 minutes into the run; the run's verdict and ``--record`` wait for it
+     - rtl: still proving the final netlist against the RTL 115 minutes into the run, when the session's time for runs ended and the run was stopped
 
+
+Because the run was stopped in its rtl check, it gave no verdict and ``--record`` wrote nothing: ``runs/signoff.csv`` is still the record of commit 60da9f4. The results above are the run's own lines, read from its log before it was stopped.

@@ -9,12 +9,9 @@ passed=0
 failed=0
 failures=()
 
-step() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
+tally() {
+  local name=$1 status=$2 start=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "=== $name: passed in $((SECONDS - start)) s"
   else
@@ -22,6 +19,15 @@ step() {
     failures+=("$name")
     echo "=== $name: FAILED in $((SECONDS - start)) s"
   fi
+}
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  "$@"
+  tally "$name" $? "$start"
 }
 
 step layout make final THREADS="$threads"
@@ -44,14 +50,8 @@ step four-state make four-state THREADS="$threads"
 step what-if make what-if THREADS="$threads"
 step invariants make invariants
 
-if wait "$signoff_pid"; then
-  passed=$((passed + 1))
-  echo "=== signoff: passed in $((SECONDS - signoff_start)) s"
-else
-  failed=$((failed + 1))
-  failures+=("signoff")
-  echo "=== signoff: FAILED in $((SECONDS - signoff_start)) s"
-fi
+wait "$signoff_pid"
+tally signoff $? "$signoff_start"
 tail -n 40 "$signoff_log"
 
 if [ "$failed" -ne 0 ]; then
