@@ -4,7 +4,7 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ![layout of the final database, run full-2](runs/layout_10_final.png)
 
-The RTL is frozen at commit 2f3675f, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The design is not signed off. The second full pass (run `full-2` in runs/, RTL of commit 2f3675f, flow of commit 54a864a) now reaches a routed database, fill, extraction and GDS, but its detailed routing ran one iteration only (`DRT_END_ITERATION=0`, 66 minutes at eight threads), which left 31,269 violations, so its timing, LVS and DRC figures describe a dirty route. `make signoff` ran on it (runs/second_pass.rst). The flow has since gained clock balancing after the tree and new scan chain ends (commit 20ae1cf); run `next-1` took them to global routing without overflow (runs/clock_balance.rst). Layout figures below come from `full-2` unless a row names another run. Bench, coverage and mutant figures come from `signoff run` at commit 60da9f4 and `make ci` at commit d8c6fee. `make ci` passed in a clean clone with an empty HOME at commit a75465a (the flow of `next-1`) in 26 minutes.
+The RTL is frozen at commit 2f3675f, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The design is not signed off. The second full pass (run `full-2` in runs/, RTL of commit 2f3675f, flow of commit 54a864a) now reaches a routed database, fill, extraction and GDS, but its detailed routing ran one iteration only (`DRT_END_ITERATION=0`, 66 minutes at eight threads), which left 31,269 violations, so its timing, LVS and DRC figures describe a dirty route. `make signoff` ran on it: its own checks finished, and the whole `signoff run` reported every check but rtl before the session stopped it, so it gave no verdict and recorded nothing (runs/second_pass.rst). The flow has since gained clock balancing after the tree and new scan chain ends (commit 20ae1cf); run `next-1` took them to global routing without overflow (runs/clock_balance.rst). Layout figures below come from `full-2` unless a row names another run. Bench, coverage and mutant figures come from `signoff run` at commit 60da9f4 and `make ci` at commit d8c6fee. `make ci` passed in a clean clone with an empty HOME at commit a75465a (the flow of `next-1`) in 26 minutes.
 
 | target | specification | measured | state |
 | --- | --- | --- | --- |
