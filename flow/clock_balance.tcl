@@ -1,5 +1,5 @@
 # Clock balancing after the tree. The builder leaves the registers of clk up to 150 ps apart
-# at SS, while port registers must sit within 30 ps of the mean of all registers, and it
+# at SS, while port registers must sit within 50 ps of the mean of all registers, and it
 # clocks the gates well ahead of their own registers, which costs the enable paths.
 # Nothing is made faster, so the target is the latest leaf's mean arrival at SS less an
 # allowance, and the mean of all registers ends within that of the latest. Each clock gate whose

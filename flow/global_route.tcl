@@ -33,6 +33,16 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) -skip_buffer_removal
 unset_dont_use HB*_ASAP7_75t_*
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Hold of the shift paths once more, on the routed estimate. Their buffers sit on scan
+# inputs, which the functional mode never reads.
+read_constraints $::env(SDC_SHIFT)
+set_shift_on_flops
+puts "shift: [corner_summary slow]"
+puts "shift: [corner_summary fast]"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+read_constraints $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt

@@ -10,9 +10,14 @@ estimate_parasitics -placement
 
 # Every port gets its own buffer (the trees' roots serve scan_en and test_mode), and slew,
 # capacitance and fanout are repaired with LVT and RVT buffers, leaving SLVT to setup repair.
+# buffer_ports skips inputs held by case analysis, and repair_design leaves their nets
+# alone, so the test inputs are released while both run.
 set_dont_use *_ASAP7_75t_SL
+unset_case_analysis [get_ports {scan_in[*]}]
 buffer_ports -inputs -outputs
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_constraints $::env(SDC_FUNC)
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $::env(DONT_USE)
 detailed_placement
