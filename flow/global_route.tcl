@@ -33,23 +33,12 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) -skip_buffer_removal
 unset_dont_use HB*_ASAP7_75t_*
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# Hold of the shift paths once more, on the routed estimate. Their buffers sit on scan
-# inputs, which the functional mode never reads.
-read_constraints $::env(SDC_SHIFT)
-set_shift_on_flops
-puts "shift: [corner_summary slow]"
-puts "shift: [corner_summary fast]"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
-read_constraints $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
-write_db $build/8_global_route.odb
 
 set file [open $reports/global_route_summary.txt w]
 puts $file "func, global route parasitics"
@@ -60,3 +49,31 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format end > $r
 report_checks -path_delay min -corner fast -group_path_count 10 -format end >> $reports/global_route_paths.txt
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $reports/global_route_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.txt
+
+# Hold of the shift paths once more, last, since OpenSTA keeps the functional port delays
+# beside the shift ones in one session. Their minimum is 0 in both modes, so hold is read
+# right, and setup in shift is not read here. The functional exceptions between the two
+# clocks stay too, so a chain's hop from one clock to the other keeps the tree stage's
+# repair. The new buffers sit on scan inputs, which the functional mode never selects,
+# so the reports above stand.
+global_route -start_incremental
+read_constraints $::env(SDC_SHIFT)
+unset_case_analysis [get_ports {scan_in[*]}]
+set_shift_on_flops
+unset_dont_use HB*_ASAP7_75t_*
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(DONT_USE)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+write_db $build/8_global_route.odb
+
+set file [open $reports/global_route_summary.txt a]
+puts $file "shift, after its hold repair"
+foreach corner {slow fast} {
+  puts $file [format "%-5s hold WNS %7.1f  TNS %9.1f" $corner [sta::worst_slack -min -corner $corner] \
+    [sta::total_negative_slack -min -corner $corner]]
+}
+close $file
