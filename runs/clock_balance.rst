@@ -6,7 +6,7 @@ Trials ``bal-1`` to ``bal-4`` read the tree database of run ``full-2`` (``7_0_tr
 Cause
 -----
 
-In ``full-2`` after the tree, the registers of ``clk`` arrived from 425.8 to 600.2 ps at SS, and the port registers up to 97.9 ps from the mean of all registers, against the 50 ps (5% of the period) that sign-off allows; the balancing was written against 30 ps, and its script's opening comment still names that figure. The arrivals had two peaks, about 40 ps below and 30 ps above the mean. Most of the early registers sit behind clock gates: the builder clocks each gate so that its own branch arrives early, while the ungated branch waits behind a chain of twelve BUFx12f at the root (about 240 ps). The late tail comes from a few long branches, such as a BUFx8 driving 41 fF on the way to ``g_lane[0].u_lane.output_count[0]``.
+In ``full-2`` after the tree, the registers of ``clk`` arrived from 425.8 to 600.2 ps at SS, and the port registers up to 97.9 ps from the mean of all registers, against the 50 ps (5% of the period) that sign-off allows; the balancing was written against 30 ps, and its script's opening comment named that figure until commit 52fd96f. The arrivals had two peaks, about 40 ps below and 30 ps above the mean. Most of the early registers sit behind clock gates: the builder clocks each gate so that its own branch arrives early, while the ungated branch waits behind a chain of twelve BUFx12f at the root (about 240 ps). The late tail comes from a few long branches, such as a BUFx8 driving 41 fF on the way to ``g_lane[0].u_lane.output_count[0]``.
 
 Trials
 ------

@@ -224,5 +224,49 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 0
      - not measured
      - 118,282
-     - not recorded
+     - 16,251
      - clock_balance.rst
+   * - next-1
+     - 2f3675f, 20ae1cf
+     - detailed route, first iteration (``DRT_END_ITERATION=0``)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 30,996 in the router's report (35,022 at the iteration's end)
+     - 118,282
+     - 16,251
+     - third_pass.rst
+   * - next-1
+     - 2f3675f, 20ae1cf
+     - fill, extraction, GDS
+     - -222.8 (extracted)
+     - -1.3
+     - -19.7 (-19.7 in ``shift``)
+     - 0
+     - 30,996 in the router's report
+     - 118,282
+     - 16,251
+     - third_pass.rst
+   * - next-2
+     - 2f3675f, 52fd96f (test input buffers and trees, denser grid)
+     - placement
+     - -117.1
+     - -0.1
+     - not measured
+     - not measured
+     - not measured
+     - 92,266
+     - 13,220
+     - third_pass.rst
+   * - next-2
+     - 2f3675f, 52fd96f
+     - clock tree
+     - -182.6
+     - -0.3
+     - -27.6 (SS -45.0)
+     - not measured
+     - not measured
+     - not recorded
+     - not recorded
+     - third_pass.rst
