@@ -89,9 +89,9 @@ The north edge carries the APB port with ``apb_clk`` and ``apb_rst_n``, ``irq``,
 Power
 -----
 
-VDD and VSS pins are M9 straps at the chip grid's pitch, and the block's M8 and M9 straps continue the chip grid across it. No chip signal may be routed over the block, because M1 to M7 are the block's own and M8 and M9 carry only the grid.
+VDD and VSS pins are M9 straps, 1.6 um wide at a 20 um pitch for each rail, with VDD and VSS alternating every 10 um, and the block's M8 and M9 straps continue the chip grid across it at that pitch. No chip signal may be routed over the block, because M1 to M7 are the block's own and M8 and M9 carry only the grid.
 
-The block's static IR drop is held to 2% of the supply on each rail at SS, 12.6 mV of 0.63 V, measured from its M9 pins with the workload's activity. The chip grid's drop up to those pins comes on top, so the chip's budget must leave the block its 2%. The block draws about 118 mW, or 187 mA on each rail at 0.63 V. Of this, 73 mW are the specification's SRAM power figures (4 mW for each data macro and 1.5 mW for each link or template macro at 1.0 GHz) and 45 mW are an estimate for the standard cells. Both are estimates until the workload's power analysis on the final netlist replaces the standard-cell part, and the SRAM part stays an estimate because the macros have no characterised power model.
+The block's static IR drop is held to 2% of the supply on each rail at SS, 12.6 mV of 0.63 V, measured from its M9 pins with the workload's activity. The chip grid's drop up to those pins comes on top, so the chip's budget must leave the block its 2%. The block draws 196.7 mW, or 312 mA on each rail at 0.63 V, by the sign-off power analysis of the final netlist of run ``next-1`` with the workload's activity. Of this, 73 mW are the specification's SRAM power figures (4 mW for each data macro and 1.5 mW for each link or template macro at 1.0 GHz), which stay estimates because the macros have no characterised power model, and the rest is the standard cells and the clock tree.
 
 Scan
 ----

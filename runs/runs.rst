@@ -270,3 +270,14 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - not recorded
      - not recorded
      - third_pass.rst
+   * - next-2
+     - 2f3675f, d0c2914 (shift hold at global route)
+     - global route
+     - -204.7
+     - -1.1
+     - -12.9
+     - 0
+     - not measured
+     - 118,034
+     - not recorded
+     - third_pass.rst

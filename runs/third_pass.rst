@@ -26,6 +26,8 @@ The report's markers by location, in eighths of the die's width and fifths of it
 
 The map and the kinds are those of ``full-2``: 99.3% of the markers lie in the logic south of the data SRAMs, end-of-line keep-out and shorts on M2 leading. Clock balancing saved no routing, because it did not lower the cell count where it matters.
 
+A count over 20 um bins of ``next-2``'s global-routed database (the same logic, placed alike) puts the standard cells at 33 to 68% of the free area of each bin in the logic region, most bins between 45 and 60%, with 9 to 15 signal pins per um2, and the global router's total wire length at 1,637 mm, about 41 um of wire for each um2 of the logic region. No bin stands out, so the misses spread with the logic rather than gather at one hot spot.
+
 Cells
 -----
 
@@ -132,7 +134,7 @@ The whole ``signoff run`` (eight cores, beside the steps above and the tree and 
 
 The verdict was SIGNOFF FAIL for that stale row alone: every other failure stands under a pending row. ``--record`` wrote 27 figures to ``runs/signoff.csv``, among them ``setup_slack_ns`` -0.2226, ``hold_slack_ns`` -0.0197, ``power_mw`` 196.7, ``cell_area_um2`` 15,957.4, ``wire_length_um`` 1,407,760 and ``synth_cells`` 82,053. The pending rows were brought up to these results after the run.
 
-The mutants that survive are the four of commit d8c6fee (``runs/full_pass.rst``): ``pb_hazard.sv:45``, ``pb_bank_sched.sv:176``, ``pb_read.sv:375`` and ``pb_link.sv:97``.
+Coverage read 99.5% of lines and 99.0% of branches, and the mutants 29 of 30 and 17 of 20 in control. The mutants that survive are the four of commit d8c6fee (``runs/full_pass.rst``): ``pb_hazard.sv:45``, ``pb_bank_sched.sv:176``, ``pb_read.sv:375`` and ``pb_link.sv:97``.
 
 The rtl check also ran alone on the global-routed database of ``next-1`` (``signoff run --only rtl -D layout=8_global_route``, a netlist equal to the final one but for fill): every item passed in 5,775 s, and the check failed only on its pending row, which was then removed.
 
@@ -149,4 +151,13 @@ Three changes follow from the results above, and run ``next-2`` took them from t
 
 In the tree stage of ``next-2`` the functional hold repair ended at -45.0 ps at SS and -27.6 ps at FF (-6.7 and -13.4 ps in ``next-1``), on scan inputs, and the ``shift`` repair after it at +5.3 and +4.3 ps. Setup after repair read -182.6 ps (-212.1 in ``next-1``).
 
-Global routing of ``next-2`` was still running when this section was written.
+Global routing ended without overflow after 10 extra iterations, at four threads in about 70 minutes, with 118,034 cells after repair::
+
+   func, global route parasitics
+   slow  setup WNS   -204.7  TNS    -1148.0  hold WNS     3.3  TNS       0.0
+   fast  setup WNS     62.7  TNS        0.0  hold WNS   -12.9  TNS     -39.3
+   shift, after its hold repair
+   slow  hold WNS    12.3  TNS       0.0
+   fast  hold WNS     5.0  TNS       0.0
+
+Setup is 28.5 ps better than ``next-1`` at the same stage (-233.2 ps), the worst path still ``cmd_valid`` into ``u_write.wr_ready``; ``func`` hold at FF is 7 ps worse (-5.7 ps), and ``shift`` hold is positive at both corners. The ``scan_en`` tree's top branches are gone from the slew report, but five nets one level down read 324 to 366 ps on global-route parasitics, since the repair at global routing holds the case analysis again; 72 logic pins are over the limit too (up to 535 ps), against 16 in ``next-1``, which was not traced. ``next-2`` was not detail-routed in this session; its global-routed database stays in its own build folder outside the checkout.
