@@ -281,3 +281,14 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 118,034
      - not recorded
      - third_pass.rst
+   * - next-2
+     - 2f3675f, d0c2914
+     - detailed route, first iteration (``DRT_END_ITERATION=0``, ten threads)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 31,644 in the router's report (36,129 at the iteration's end)
+     - 118,034
+     - not recorded
+     - third_pass.rst

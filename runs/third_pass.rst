@@ -160,4 +160,4 @@ Global routing ended without overflow after 10 extra iterations, at four threads
    slow  hold WNS    12.3  TNS       0.0
    fast  hold WNS     5.0  TNS       0.0
 
-Setup is 28.5 ps better than ``next-1`` at the same stage (-233.2 ps), the worst path still ``cmd_valid`` into ``u_write.wr_ready``; ``func`` hold at FF is 7 ps worse (-5.7 ps), and ``shift`` hold is positive at both corners. The ``scan_en`` tree's top branches are gone from the slew report, but five nets one level down read 324 to 366 ps on global-route parasitics, since the repair at global routing holds the case analysis again; 72 logic pins are over the limit too (up to 535 ps), against 16 in ``next-1``, which was not traced. ``next-2`` was not detail-routed in this session; its global-routed database stays in its own build folder outside the checkout.
+Setup is 28.5 ps better than ``next-1`` at the same stage (-233.2 ps), the worst path still ``cmd_valid`` into ``u_write.wr_ready``; ``func`` hold at FF is 7 ps worse (-5.7 ps), and ``shift`` hold is positive at both corners. The ``scan_en`` tree's top branches are gone from the slew report, but five nets one level down read 324 to 366 ps on global-route parasitics, since the repair at global routing holds the case analysis again; 72 logic pins are over the limit too (up to 535 ps), against 16 in ``next-1``, which was not traced. Detailed routing of ``next-2`` (``DRT_END_ITERATION=0 ROUTE_KEEP_VIOLATIONS=1``, ten threads) took 57 minutes at a peak of 38.8 GB and left 36,129 violations at the iteration's end and 31,644 in the router's report, 99.0% of them in the southern three fifths, led again by end-of-line keep-out (8,603) and shorts (2,014) on M2: the new grid and the test-input changes leave the routing picture as it was. Its databases stay in a build folder of their own outside the checkout.
