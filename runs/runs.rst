@@ -292,3 +292,14 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 118,034
      - not recorded
      - third_pass.rst
+   * - next-2
+     - 2f3675f, d0c2914
+     - fill, extraction, GDS
+     - -179.2 (extracted)
+     - -2.5
+     - -12.8 (-15.0 in ``shift``)
+     - 0
+     - 31,644 in the router's report
+     - 118,034
+     - not recorded
+     - third_pass.rst

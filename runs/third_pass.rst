@@ -160,4 +160,13 @@ Global routing ended without overflow after 10 extra iterations, at four threads
    slow  hold WNS    12.3  TNS       0.0
    fast  hold WNS     5.0  TNS       0.0
 
-Setup is 28.5 ps better than ``next-1`` at the same stage (-233.2 ps), the worst path still ``cmd_valid`` into ``u_write.wr_ready``; ``func`` hold at FF is 7 ps worse (-5.7 ps), and ``shift`` hold is positive at both corners. The ``scan_en`` tree's top branches are gone from the slew report, but five nets one level down read 324 to 366 ps on global-route parasitics, since the repair at global routing holds the case analysis again; 72 logic pins are over the limit too (up to 535 ps), against 16 in ``next-1``, which was not traced. Detailed routing of ``next-2`` (``DRT_END_ITERATION=0 ROUTE_KEEP_VIOLATIONS=1``, ten threads) took 57 minutes at a peak of 38.8 GB and left 36,129 violations at the iteration's end and 31,644 in the router's report, 99.0% of them in the southern three fifths, led again by end-of-line keep-out (8,603) and shorts (2,014) on M2: the new grid and the test-input changes leave the routing picture as it was. Its databases stay in a build folder of their own outside the checkout.
+Setup is 28.5 ps better than ``next-1`` at the same stage (-233.2 ps), the worst path still ``cmd_valid`` into ``u_write.wr_ready``; ``func`` hold at FF is 7 ps worse (-5.7 ps), and ``shift`` hold is positive at both corners. The ``scan_en`` tree's top branches are gone from the slew report, but five nets one level down read 324 to 366 ps on global-route parasitics, since the repair at global routing holds the case analysis again; 72 logic pins are over the limit too (up to 535 ps), against 16 in ``next-1``, which was not traced. Detailed routing of ``next-2`` (``DRT_END_ITERATION=0 ROUTE_KEEP_VIOLATIONS=1``, ten threads) took 57 minutes at a peak of 38.8 GB and left 36,129 violations at the iteration's end and 31,644 in the router's report, 99.0% of them in the southern three fifths, led again by end-of-line keep-out (8,603) and shorts (2,014) on M2: the new grid and the test-input changes leave the routing picture as it was. ``make final`` at twelve threads then gave::
+
+   func, extracted
+   slow  setup WNS   -179.2  TNS    -2546.6  hold WNS    -4.1  TNS      -4.6
+   fast  setup WNS     77.1  TNS        0.0  hold WNS   -12.8  TNS    -335.9
+   shift, extracted
+   slow  setup WNS    240.6  TNS        0.0  hold WNS    -9.0  TNS     -13.6
+   fast  setup WNS    533.9  TNS        0.0  hold WNS   -15.0  TNS   -1076.5
+
+WNS is 43.6 ps better than ``next-1``'s (-222.8 ps) but TNS is twice as large, and hold at FF is 6.9 ps better with a sixth of the total. No sign-off run has read this database yet, so its static drop under the new grid is still unmeasured. Its databases stay in a build folder of their own outside the checkout.
