@@ -4,7 +4,7 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ![layout of the final database, run next-1](runs/layout_10_final.png)
 
-The RTL is frozen at commit 2f3675f, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The design is not signed off. The third full pass (run `next-1` in runs/, RTL of commit 2f3675f, flow of commit 20ae1cf) reaches a routed database, fill, extraction and GDS, and `make signoff` ran on it at commit 1b46d3a with a whole `signoff run`, whose figures are recorded in `runs/signoff.csv` (runs/third_pass.rst). That run's verdict was SIGNOFF FAIL only because the rtl check's pending row, removed while the run went on, had been read at its start; every other failure stands under a pending row. Its detailed routing ran one iteration only (`DRT_END_ITERATION=0`, 78 minutes at eight threads), which left 30,996 violations, so its timing, LVS and DRC figures describe a dirty route. The flow has since gained port buffers and slew repair on the test inputs, a denser M7 to M9 grid and a second shift hold repair at global routing (commits 52fd96f and d0c2914); run `next-2` took them to global routing, not yet further. Layout figures below come from `next-1` unless a row names another run. Bench, coverage and mutant figures come from the whole `signoff run` of `next-1`. `.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 0804029, the flow of `next-2`, in 31 minutes with a detailed route running beside it; the commits after it change records and documents only.
+The RTL is frozen at commit 2f3675f, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The design is not signed off. The third full pass (run `next-1` in runs/, RTL of commit 2f3675f, flow of commit 20ae1cf) reaches a routed database, fill, extraction and GDS, and `make signoff` ran on it at commit 1b46d3a with a whole `signoff run`, whose figures are recorded in `runs/signoff.csv` (runs/third_pass.rst). That run's verdict was SIGNOFF FAIL only because the rtl check's pending row, removed while the run went on, had been read at its start; every other failure stands under a pending row. Its detailed routing ran one iteration only (`DRT_END_ITERATION=0`, 78 minutes at eight threads), which left 30,996 violations, so its timing, LVS and DRC figures describe a dirty route. The flow has since gained port buffers and slew repair on the test inputs, a denser M7 to M9 grid and a second shift hold repair at global routing (commits 52fd96f and d0c2914); run `next-2` took them through one router iteration (31,644 violations), fill, extraction and GDS (-179.2 ps at SS), with no sign-off run yet. Layout figures below come from `next-1` unless a row names another run. Bench, coverage and mutant figures come from the whole `signoff run` of `next-1`. `.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 0804029, the flow of `next-2`, in 31 minutes with a detailed route running beside it; the commits after it change records and documents only.
 
 | target | specification | measured | state |
 | --- | --- | --- | --- |
