@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is 50,000 instances; the ceiling allows for synthesis settings
+# planned size is 82,000 cells at synthesis with two edit engines (the first
+# estimate was 50,000); the ceiling allows for synthesis settings
 cells = 100000
 
 [limits]
@@ -11,9 +12,13 @@ ir_drop_pct = 2
 [routing]
 top_layer = "M7"
 
+# The check adds macro_mw to the power that each SRAM's Liberty view gives at the
+# workload's activity. With the adder below, every data macro reaches at least the
+# specification's 4 mW (its view gives 2.9 to 3.4 mW). The link and template views
+# already give more than the specification's 1.5 mW, so they get no adder.
 [power]
 corner = "SS"
-macro_mw = { fakeram_256x128 = 4.0, fakeregfile_128x64 = 1.5, fakeram7_64x256 = 1.5 }
+macro_mw = { fakeram_256x128 = 1.1 }
 
 [timing]
 max_delay_ns = 1.0
@@ -90,6 +95,11 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# outline frozen with the pin order: 54% starting utilisation, about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 70800
 
 # sustained workload and rewrite latency
 [[goal]]
