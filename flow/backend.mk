@@ -5,9 +5,11 @@ CTS_MACRO_BUFFER ?= BUFx8_ASAP7_75t_L
 CTS_MACRO_GROUP ?= 15
 CTS_MACRO_LEVEL ?= 2
 CTS_REPAIR_TNS ?= 100
-# balancing after the tree: buffers in series ahead of early gates and leaves, up to the
-# latest leaf's arrival at SS less the allowance in ps
-CTS_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_L
+# Balancing after the tree puts buffers in series ahead of early gates and leaves, up to
+# the latest leaf's arrival at SS less the allowance in ps. The builder's own delay chains
+# on the ungated root are BUFx12f, so balancing uses the same cell. With BUFx4 the two
+# scaled apart by about 70 ps at FF in run next-3, and hold repair filled the difference.
+CTS_BALANCE_BUFFER ?= BUFx12f_ASAP7_75t_L
 CTS_BALANCE_ALLOWANCE ?= 20
 HOLD_MARGIN ?= 5
 CLOCK_REPORT_DB ?= 7_cts.odb

@@ -12,22 +12,28 @@ foreach cell $::env(TIE_CELLS) port {H L} {
   repair_tie_fanout $lib/$cell/$port
 }
 
-# core from the synthesised cell and macro area
+# synthesised cell and macro area
 set block [ord::get_db_block]
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_area [expr {$area / ($::env(CORE_UTILISATION) / 100.0)}]
 
-# The height is a whole number of row pairs times four (2.16 um), so that the core top, where
-# the data macros stand, falls on the M4 track grid. The width steps by 0.432 um, common to the
-# site and to the M5 tracks.
+# The outline was frozen with the pin order, at 54% of the first full pass's synthesised
+# area, so later netlists keep it and only the utilisation moves. The height is a whole
+# number of row pairs times four (2.16 um), so that the core top, where the data macros
+# stand, falls on the M4 track grid. The width steps by 0.432 um, common to the site and to
+# the M5 tracks.
 set row_step 2.16
 set column_step 0.432
-set height [expr {round(sqrt($core_area / $::env(ASPECT_RATIO)) / $row_step) * $row_step}]
-set width [expr {round($core_area / $height / $column_step) * $column_step}]
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
+foreach {size step} [list $width $column_step $height $row_step] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "core size $size um is off its $step um grid"
+  }
+}
 set margin $::env(CORE_MARGIN)
 initialize_floorplan \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \

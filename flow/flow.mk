@@ -34,11 +34,16 @@ SYNTH_BUFFER ?= BUFx2_ASAP7_75t_L
 
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and scan replacement swaps them for SDFH.
 # The HB delay cells are slow by design and are left to hold repair.
-DONT_USE ?= DFFHQx4_ASAP7_75t_* HB*_ASAP7_75t_*
+# Seven complex gates are left out because the router cannot reach their M1 pins cleanly.
+# In the first-iteration routes of runs next-2 and next-3 they carried 0.7 to 1.4
+# violations an instance, against 0.02 to 0.05 for buffers, inverters and two-input gates
+# and 0.2 for the scan flop (runs/fifth_pass.rst).
+POOR_ACCESS ?= A2O1A1Ixp33 O2A1O1Ixp33 OAI221xp5 OAI222xp33 AOI221xp5 OA222x2 OAI32xp33
+DONT_USE ?= DFFHQx4_ASAP7_75t_* HB*_ASAP7_75t_* $(addsuffix _ASAP7_75t_*,$(POOR_ACCESS))
 
-# floorplan
-CORE_UTILISATION ?= 54
-ASPECT_RATIO ?= 1.6
+# floorplan: the frozen outline, 1.59:1, which gave 54% utilisation at the first full pass
+CORE_WIDTH ?= 330.048
+CORE_HEIGHT ?= 207.36
 CORE_MARGIN ?= 2.16
 MACRO_HALO ?= 2.0
 TAP_CELL ?= TAPCELL_ASAP7_75t_R
@@ -61,7 +66,7 @@ MAX_SLVT_PERCENT ?= 35
 
 export DESIGN BUILD_DIR THREADS FLOW_DIR PLATFORM_DIR LOG_DIR REPORT_DIR RTL_FILES RTL_INCLUDES SDC_FUNC SDC_SHIFT
 export MACROS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS SYNTH_LIBS DFF_LIB CELL_LIBS ABC_PERIOD_PS TIE_CELLS SYNTH_BUFFER DONT_USE
-export CORE_UTILISATION ASPECT_RATIO CORE_MARGIN MACRO_HALO TAP_CELL PIN_ORDER PLACE_DENSITY GPL_PADDING CELL_PADDING GPL_TIMING_DRIVEN TREE_PORTS SETUP_MARGIN MAX_SLVT_PERCENT
+export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL PIN_ORDER PLACE_DENSITY GPL_PADDING CELL_PADDING GPL_TIMING_DRIVEN TREE_PORTS SETUP_MARGIN MAX_SLVT_PERCENT
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON := openroad -no_splash -exit -python
@@ -100,7 +105,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
 
 # floorplan: outline, macros, rows, taps and pins
 $(BUILD_DIR)/2_floorplan.hash: $(BUILD_DIR)/synth.v FORCE
-	$(call hash_inputs,$< $(SDC_FILES) $(PIN_ORDER) $(addprefix $(FLOW_DIR)/,common.tcl floorplan.tcl floorplan.py pins.py),CORE_UTILISATION ASPECT_RATIO CORE_MARGIN MACRO_HALO TAP_CELL TIE_CELLS CELL_LIBS)
+	$(call hash_inputs,$< $(SDC_FILES) $(PIN_ORDER) $(addprefix $(FLOW_DIR)/,common.tcl floorplan.tcl floorplan.py pins.py),CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO TAP_CELL TIE_CELLS CELL_LIBS)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash
 	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl,2_1_floorplan)

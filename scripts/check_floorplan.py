@@ -7,6 +7,8 @@ import odb
 
 USAGE = "usage: openroad -python -exit scripts/check_floorplan.py BUILD_DIR [PLACED_ODB]"
 
+CORE_WIDTH = 330.048
+CORE_HEIGHT = 207.36
 UTILISATION = 54.0
 UTILISATION_TOLERANCE = 1.5
 ASPECT = 1.6
@@ -52,8 +54,8 @@ def unescaped(name):
 # flow settings
 makefile = Path("flow/flow.mk").read_text()
 common = Path("flow/common.tcl").read_text()
-check(setting(makefile, "CORE_UTILISATION") == f"{UTILISATION:g}", f"flow sizes the core at {UTILISATION:g}% utilisation")
-check(setting(makefile, "ASPECT_RATIO") == f"{ASPECT:g}", f"flow sizes the core at {ASPECT:g}:1")
+check(setting(makefile, "CORE_WIDTH") == f"{CORE_WIDTH:g}" and setting(makefile, "CORE_HEIGHT") == f"{CORE_HEIGHT:g}",
+      f"flow keeps the frozen core of {CORE_WIDTH:g} x {CORE_HEIGHT:g} um")
 routing = re.findall(r"set_routing_layers\s+-signal\s+M(\d+)-M(\d+)", common)
 check(bool(routing) and all(int(top) <= TOP_SIGNAL_LAYER for _, top in routing), f"flow routes signals on M1 to M{TOP_SIGNAL_LAYER} only")
 
@@ -65,6 +67,7 @@ core_area = core.dx() * core.dy()
 area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in start.getInsts())
 utilisation = 100.0 * area / core_area
 check(abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE, f"starting utilisation {utilisation:.1f}% (target {UTILISATION:g} +- {UTILISATION_TOLERANCE:g})")
+check(core.dx() == round(CORE_WIDTH * dbu) and core.dy() == round(CORE_HEIGHT * dbu), "core outline as frozen")
 aspect = core.dx() / core.dy()
 check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"core {core.dx() / dbu:.1f} x {core.dy() / dbu:.1f} um, aspect {aspect:.3f}:1 (target {ASPECT:g})")
 
