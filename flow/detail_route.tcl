@@ -4,6 +4,13 @@ read_db $build/8_global_route.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 file delete $reports/route_drc.rpt
+
+# A database after every router iteration, since one iteration takes about an hour here and
+# a session can end before the last.
+file delete -force $build/route_iterations
+file mkdir $build/route_iterations
+detailed_route_debug -snapshot_dir $build/route_iterations
+set_debug_level DRT snapshot 1
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
   -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 
