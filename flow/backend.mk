@@ -20,6 +20,10 @@ CLOCK_REPORT_DB ?= 7_cts.odb
 # their tracks. M2 and M3 are held to half and two thirds of their tracks, which leaves
 # the detailed router room at the cells' pins.
 ROUTE_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.35 M4 0.15 M5 0.25 M6 0.15 M7 0.25
+# Slew and capacitance are mended at global route with a margin in percent, since the
+# detailed route lengthens nets: run next-2 had 72 pins over the slew limit at global route
+# and 266 in sign-off on its route.
+SLEW_MARGIN ?= 20
 DRT_END_ITERATION ?= 64
 ROUTE_KEEP_VIOLATIONS ?= 0
 
@@ -31,7 +35,7 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY ?= fakeram.*|fakeregfile.*
 
-export CLOCK_REPORT_DB CTS_BALANCE_BUFFER CTS_BALANCE_ALLOWANCE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_GROUP CTS_MACRO_LEVEL CTS_REPAIR_TNS HOLD_MARGIN ROUTE_LAYER_ADJUSTMENT DRT_END_ITERATION ROUTE_KEEP_VIOLATIONS
+export CLOCK_REPORT_DB CTS_BALANCE_BUFFER CTS_BALANCE_ALLOWANCE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_GROUP CTS_MACRO_LEVEL CTS_REPAIR_TNS HOLD_MARGIN ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN DRT_END_ITERATION ROUTE_KEEP_VIOLATIONS
 export FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
 
 .PHONY: cts global_route route final clock_report
@@ -56,7 +60,7 @@ $(REPORT_DIR)/clock_ports.txt: $(BUILD_DIR)/7_cts.odb $(FLOW_DIR)/clock_report.t
 
 # global route
 $(BUILD_DIR)/8_global_route.hash: $(BUILD_DIR)/7_cts.odb FORCE
-	$(call hash_inputs,$< $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl corners.tcl global_route.tcl),CELL_LIBS MACRO_LIBS DONT_USE CELL_PADDING SETUP_MARGIN HOLD_MARGIN ROUTE_LAYER_ADJUSTMENT)
+	$(call hash_inputs,$< $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl corners.tcl global_route.tcl),CELL_LIBS MACRO_LIBS DONT_USE CELL_PADDING SETUP_MARGIN HOLD_MARGIN ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN)
 
 $(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/8_global_route.hash
 	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/global_route.tcl,8_global_route)

@@ -32,7 +32,7 @@ puts "global route: [corner_summary fast]"
 # while it runs, as at placement: run next-2 left five scan_en nets at 324 to 366 ps here.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) -skip_buffer_removal
@@ -68,6 +68,10 @@ set_shift_on_flops
 unset_dont_use HB*_ASAP7_75t_*
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(DONT_USE)
+
+# Hold buffers load the nets that repair_design had just mended (40 pins over the slew limit
+# in run next-3 here), so the nets are mended again, with the same margin.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
