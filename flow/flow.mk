@@ -85,7 +85,7 @@ define run_logged
 	@$(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(2).log; echo "$(2) failed, see $(LOG_DIR)/$(2).log"; rm -f $@; exit 1; }
 endef
 
-.PHONY: synth floorplan grid scan global_place place flow-ci flow-clean FORCE
+.PHONY: synth size-table floorplan grid scan global_place place flow-ci flow-clean FORCE
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 grid: $(BUILD_DIR)/3_grid.odb
@@ -102,6 +102,15 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
 	$(call run_logged,yosys -c $(FLOW_DIR)/synth.tcl,1_synth)
 	@mv $(BUILD_DIR)/synth.tmp.v $@
 	@grep -A3 "Chip area" $(REPORT_DIR)/synth_stat.txt | head -n 2
+
+# cells and flip-flops by unit, from a synthesis that keeps the hierarchy
+SIZE_DIR := $(BUILD_DIR)/size
+export SIZE_DIR
+
+size-table: $(BUILD_DIR)/synth.v
+	@mkdir -p $(SIZE_DIR)
+	$(call run_logged,yosys -c $(FLOW_DIR)/size.tcl,1_size)
+	python3 scripts/size_table.py $(SIZE_DIR) $(REPORT_DIR)/synth_stat.txt
 
 # floorplan: outline, macros, rows, taps and pins
 $(BUILD_DIR)/2_floorplan.hash: $(BUILD_DIR)/synth.v FORCE
