@@ -1,7 +1,7 @@
 Cullera-PB specification
 ========================
 
-Cullera-PB is the packet buffer slice of the router network processor, one slice for each 400 Gb/s port and eight on the chip. It stores packets as chains of 64-byte cells in four banks of SRAM, rewrites the head cell of each copy of a packet from an edit command, and returns a head descriptor to the queue manager. The traffic manager then reads each copy back out by its head pointer. The block is closed flat in ASAP7 at 1.0 GHz with 22 SRAM macros and about 50,000 instances, and is then carried through a late kit update by an ECO on the closed database.
+Cullera-PB is the packet buffer slice of the router network processor, one slice for each 400 Gb/s port and eight on the chip. It stores packets as chains of 64-byte cells in four banks of SRAM, rewrites the head cell of each copy of a packet from an edit command, and returns a head descriptor to the queue manager. The traffic manager then reads each copy back out by its head pointer. The block is closed flat in ASAP7 at 1.0 GHz with 22 SRAM macros and 84,655 cells at synthesis, and is then carried through a late kit update by an ECO on the closed database.
 
 What is seen at the ports and registers, with the outcome wherever two requests meet, is given in Cullera-PB interface. This specification gives the structure behind it, the physical plan and the targets.
 
@@ -569,40 +569,154 @@ The ECO starts from the closed database without re-synthesis. It swaps each bann
 Sizes
 -----
 
-.. list-table:: Estimate at synthesis, 4 edit engines
+The planned size is the synthesised count at two edit engines: 84,655 cells, of which 19,143 are flip-flops and 78,293 are neither buffers nor ties. The 22 macros are not counted. The count is that of the flow's flat synthesis (``make synth``) at commit 9ec24e8, whose RTL is that of commit 2f3675f, with ``EDIT_ENGINES`` = 2, mapping for the 1,000 ps period and the flow's don't-use list. The list leaves out seven complex gates that the router reaches poorly, and the same RTL gave 82,053 cells before they were left out (runs ``next-1`` and ``next-2``).
+
+``make size-table`` derives the count by unit. It repeats the flow's synthesis with the hierarchy kept, so each unit is mapped on its own, and its total of 89,595 cells lies 5.8% above the flat count. Of the difference, 0.6% is optimisation across unit boundaries before mapping, such as constant or unread bits passed between units, and 5.2% is the mapping itself, which in the flat synthesis restructures logic across the boundaries. The flip-flops differ by seven. The command fails if the two totals differ by more than 8% in cells or 0.5% in flip-flops.
+
+.. list-table:: Synthesis by unit, two edit engines (``make size-table``)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 34 36 15 15
 
    * - unit
-     - instances
-   * - lanes, both read muxes included
-     - 13,500
-   * - head buffer
-     - 1,200
-   * - rewrite unit
-     - 13,000
+     - modules
+     - cells
+     - flip-flops
+   * - lanes
+     - ``pb_lane`` x4
+     - 34,436
+     - 7,924
+   * - writer
+     - ``pb_write``
+     - 1,611
+     - 387
    * - allocator
-     - 5,000
-   * - read engine
-     - 2,500
-   * - link pipelines
-     - 2,000
-   * - hazard scoreboard
-     - 1,500
-   * - packet queue
-     - 3,000
+     - ``pb_alloc``
+     - 10,366
+     - 1,193
    * - bank scheduler
-     - 1,000
-   * - template store logic
-     - 1,000
-   * - status and APB
-     - 3,500
+     - ``pb_bank_sched``
+     - 606
+     - 64
+   * - link pipelines
+     - ``pb_link`` x4
+     - 4,698
+     - 812
+   * - read engine
+     - ``pb_read``
+     - 1,344
+     - 260
+   * - edit engines
+     - ``pb_edit_engine`` x2
+     - 2,644
+     - 0
+   * - TTL and checksum
+     - ``pb_ttl_csum``
+     - 4,588
+     - 548
+   * - alignment shifter
+     - ``pb_align_shift``
+     - 7,264
+     - 1,024
+   * - template merge
+     - ``pb_template_merge``
+     - 7,122
+     - 3,078
+   * - rewrite datapath
+     - ``pb_rewrite_datapath``
+     - 3,333
+     - 725
+   * - rewrite control
+     - ``pb_rewrite``
+     - 2,594
+     - 734
+   * - template store
+     - ``pb_template``
+     - 564
+     - 271
+   * - hazard scoreboard
+     - ``pb_hazard``
+     - 503
+     - 44
+   * - status
+     - ``pb_status``
+     - 291
+     - 68
+   * - APB registers
+     - ``pb_apb``
+     - 1,713
+     - 334
+   * - packet queue
+     - ``pb_packet_queue``
+     - 5,331
+     - 1,659
+   * - SRAM wrappers
+     - ``pb_sram_data`` x16, ``pb_sram_link`` x4, ``pb_sram_template`` x2
+     - 0
+     - 0
+   * - reset synchronisers
+     - ``pb_reset_sync`` x2, ``pb_sync`` x2
+     - 24
+     - 8
+   * - top glue
+     - ``cullera_pb``
+     - 563
+     - 17
    * - total
-     - 47,200
+     -
+     - 89,595
+     - 19,150
 
-Each edit engine is about 900 instances. Layout adds about 11,000 more: hold buffers on the macro inputs and the shift paths, a buffer at each of the 1,360 signal ports, and the clock tree. These are estimates. The first synthesis gives the cell count, and ``EDIT_ENGINES`` is then set once, within 2 to 6, to the value whose synthesised instance count lies nearest 50,000, counting each engine at the per-engine figure of that synthesis. The synthesised count is the size that sign-off holds to the specification.
+Clock gates count as cells. The macros belong to the lanes (data), the link pipelines (link) and the template store (template), and their wrappers hold no cells. The rewrite datapath row is the edit stage and the stage control of ``pb_rewrite_datapath``, without the four units above it.
 
-The first synthesis of the whole block, with four engines, gave 81,035 cells (9,300 um2 of standard cells), 72% above the estimate. Flip-flops are 18,344 of them: the ten 512-bit stage registers of the rewrite datapath, and in each lane the input, skid, bank write, output and head-buffer registers. The rewrite datapath alone synthesises to 26,009 cells at four engines, 26,269 at six and 23,336 at two, so the engine count moves the block by about 3% rather than most, and two engines come nearest 50,000. ``EDIT_ENGINES`` is therefore 2. A command with five or six edits then takes a second slot, which the specification accepts for packets that need more edits than a pass applies.
+An edit engine is 1,322 cells, 1.6% of the block, and the shifter and the merge around it are far larger, so the engine count moves the size little. ``EDIT_ENGINES`` is 2, the smallest value allowed. A command with five or six edits then takes a second slot, which the specification accepts for packets that need more edits than a pass applies.
+
+Registers of 512 bits or more hold 13,824 of the flip-flops. Each stage of the rewrite datapath is one cycle of the 12-cycle rewrite path (section Rewrite pipeline), because a 512-bit edit pass, shift or merge leaves no room in the 1.0 ns cycle for the next one.
+
+.. list-table:: Register groups of 512 bits or more
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - registers
+     - bits
+     - reason
+   * - lane output buffers, five entries (``pb_lane``, ``g_output``)
+     - 2,560
+     - the output registers beside the ``rd_`` pins. Five entries hold every cell that the read engine has issued and not yet sent, so the read port keeps one cell a cycle while ``rd_ready`` is low at times.
+   * - write-back registers, one a bank (``pb_lane``, ``g_bank``)
+     - 2,048
+     - hold a bank's cell of a rewrite result from the issue in cycle 9 until the bank's port takes it (section Write-back), while the datapath output registers take the next result
+   * - head buffer, three slots (``pb_lane``, ``g_head``)
+     - 1,536
+     - the heads of the three oldest packets that lack commands, which a command takes in cycle 1 without a bank read (section Head buffer)
+   * - template slots (``pb_template_merge``, ``g_slot``)
+     - 1,536
+     - a template read in cycle 1 waits here for its merge in cycle 7. Takes are at least two cycles apart, so three slots are enough.
+   * - free bitmaps, 256 bits a bank (``pb_alloc``, ``free_map``)
+     - 1,024
+     - the bitmap update and the search for the next free index close in one cycle (section Timing loops), and the search reads every bit
+   * - lane input queue, two entries (``pb_lane``, ``g_input``)
+     - 1,024
+     - the input registers beside the ``wr_`` pins. A cell is taken at the pin whatever the writer does in that cycle, and the second entry holds a cell accepted while the first waits for a bank.
+   * - writer register (``pb_lane``, ``writer_cell``)
+     - 512
+     - the cell at the head of the input queue, registered in front of the data macros, and the source of the head capture
+   * - edit stage (``pb_rewrite_datapath``, ``edit_head``)
+     - 512
+     - cycles 2 and 3: the head through both edit passes, and through the recirculation of a command with five or six edits
+   * - TTL and checksum stage (``pb_ttl_csum``, ``head``)
+     - 512
+     - cycle 4
+   * - alignment shifter, coarse and fine stages (``pb_align_shift``, ``coarse_head``, ``fine_head``)
+     - 1,024
+     - cycles 5 and 6
+   * - merge stage (``pb_template_merge``, ``head``)
+     - 512
+     - cycle 7
+   * - datapath output registers (``pb_template_merge``, ``first``, ``second``)
+     - 1,024
+     - cycle 8: N or the one-cell result, and the remainder kept by H, held while the plan of cycle 9 loads the write-back registers
+
+Layout adds hold buffers, port buffers and the clock tree. Run ``next-2`` grew from 82,053 cells at synthesis to 118,034 in its final database, 21,223 of them hold cells.
 
 Verification
 ------------
