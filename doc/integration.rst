@@ -91,7 +91,7 @@ Power
 
 VDD and VSS pins are M9 straps, 1.6 um wide at a 20 um pitch for each rail, with VDD and VSS alternating every 10 um, and the block's M8 and M9 straps continue the chip grid across it at that pitch. No chip signal may be routed over the block, because M1 to M7 are the block's own and M8 and M9 carry only the grid.
 
-The block's static IR drop is held to 2% of the supply on each rail at SS, 12.6 mV of 0.63 V, measured from its M9 pins with the workload's activity. The chip grid's drop up to those pins comes on top, so the chip's budget must leave the block its 2%. The block draws 195.8 mW, or 311 mA on each rail at 0.63 V, by the sign-off power analysis of the final netlist of run ``next-2`` with the workload's activity. Of this, 149.4 mW are the 22 SRAM macros as their Liberty views state it (5.5 mW for each link macro, 2.9 to 3.4 mW for each data or template macro), twice the specification's SRAM power figures (73 mW in all: 4 mW for each data macro and 1.5 mW for each link or template macro at 1.0 GHz); both stay estimates, because the kit's macros have no characterised power model. The rest is the registers (13.8 mW), the combinational logic (21.2 mW) and the clock tree (11.4 mW).
+The block's static IR drop is held to 2% of the supply on each rail at SS, 12.6 mV of 0.63 V, measured from its M9 pins with the workload's activity. The chip grid's drop up to those pins comes on top, so the chip's budget must leave the block its 2%. The block draws 140.4 mW, or 223 mA on each rail at 0.63 V, by the sign-off power check (``signoff run --only power``) at the current limits, on the final netlist of run ``next-2`` with the workload's activity at SS. Of this, an estimated 94.0 mW are the 22 SRAM macros. Every SRAM figure here is an estimate, because the kit's SRAMs have no characterised power model. A link macro draws an estimated 5.5 mW and a template macro an estimated 3.3 to 3.4 mW, as their Liberty views give them. A data macro draws an estimated 4.0 to 4.2 mW, which is its view's 2.9 to 3.1 mW and 1.1 mW that the limits add, so that every SRAM carries at least the specification's figure (4 mW for each data macro and 1.5 mW for each link or template macro at 1.0 GHz). The rest is the registers (13.8 mW), the combinational logic (21.2 mW) and the clock tree (11.4 mW). The 195.8 mW of ``next-2``'s sign-off run include 73 mW that the former limits added to the SRAMs' views.
 
 Scan
 ----
