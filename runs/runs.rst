@@ -358,3 +358,36 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 108,820
      - not recorded
      - fourth_pass.rst
+   * - next-4
+     - 2f3675f, d8ba861 (frozen outline, seven gates left out, BUFx12f balancing, slew margin; eight threads)
+     - placement
+     - 1.4
+     - 0.0
+     - not measured
+     - not measured
+     - not measured
+     - 94,332
+     - 13,272
+     - fifth_pass.rst
+   * - next-4
+     - 2f3675f, d8ba861
+     - clock tree
+     - -55.6
+     - -1.0
+     - 1.9 (SS 5.6; ``shift`` 4.1)
+     - not measured
+     - not measured
+     - 109,875
+     - 15,234
+     - fifth_pass.rst
+   * - next-4
+     - 2f3675f, d8ba861
+     - global route
+     - -43.8
+     - -0.2
+     - 4.6 (SS 9.0; ``shift`` 5.0)
+     - 0
+     - not measured
+     - 111,686
+     - 15,426
+     - fifth_pass.rst
