@@ -117,5 +117,10 @@ The architecture was reviewed before design work began by working concrete cases
      - serious
      - Each reset synchroniser is followed by two plain flip-flops, and every registered copy is taken from the second, so that all copies enter reset on the same edge. The reference model has no reset timing, so it is not changed.
      - ``reset_apb``
+   * - 22
+     - The sign-off timing of run ``next-2`` (SS, extracted parasitics) failed at three port paths of the frozen RTL. ``cmd_valid`` reached the D pin of the writer's ``wr_ready`` register through the packet queue count and the compare of the same cycle, 514 ps of logic after the 500 ps input delay (-178.8 ps, the worst of the run's 120 failing endpoints and -2.45 ns), and the rewrite unit's allocations of the same cycle entered the same compare. ``cmd_valid`` also reached the decode clock gate's enable (-52.6 ps), and ``hd_data`` was selected from the descriptor queue after its registers (-23.7 ps at ``hd_data[10]``). ``rd_data``, ``rd_sop``, ``rd_eop`` and ``rd_bytes`` were selected the same way.
+     - serious
+     - The writer counts a packet closed by a command until the cycle after the acceptance, and counts the new cells of a waiting rewrite result whether or not they issue, so ``wr_ready`` never depends on the command port or on the issue decision of its own cycle. The decode register is clocked in every cycle with ``cmd_ready`` high, which takes ``cmd_valid`` off the clock gate. The descriptor queue and the read port's output buffers hold their oldest entry in an output register that drives the port alone. The reset gates of the handshake outputs stay, because the ports must close from the assertion of ``rst_n``.
+     - ``full``, ``workload``, ``latency``, ``backpressure``, ``reset_core``, the invariants bench (reserve), placement timing (``make place``)
 
 Later changes to the architecture get the same review, and their findings are added to this table.

@@ -118,7 +118,7 @@ A packet is a run of cells from a cell with ``wr_sop`` to the next cell with ``w
 
 A packet is complete when its last cell has been transferred. A packet of at most 63 cells is stored whole. The 64th cell of a packet fires the chain-length checker, whatever its ``wr_eop``. That cell and every later cell up to ``wr_eop`` are accepted and discarded, and the packet is marked truncated. The first 63 cells stay stored, with the 63rd marked last, until the packet's commands, which are carried out as drops, free them. A packet of exactly 64 cells is therefore truncated as well, so a stored chain has at most 63 cells and a copy with a prepend at most 64.
 
-``wr_ready`` is low while fewer than four cells would stay free after the next cell, counting the cells already accepted and the cells being allocated, or while fewer than two banks have four or more free cells. These cells are kept for the rewrite unit, so that a full buffer back-pressures the parser and never blocks the commands that drain it. ``wr_ready`` is also low while the packet queue holds 32 complete packets that still lack commands, and it can fall for a cycle when no bank port is free for the writer.
+``wr_ready`` is low while fewer than four cells would stay free after the next cell, or while fewer than two banks have four or more free cells. The count includes the cells already accepted and the new cells of a rewrite result that is waiting to be written, whether or not they are written in that cycle. These cells are kept for the rewrite unit, so that a full buffer back-pressures the parser and never blocks the commands that drain it. ``wr_ready`` is also low while the packet queue holds 32 complete packets that still lack commands. A packet whose last command is accepted still counts in the cycle after the acceptance, so after such a command ``wr_ready`` rises one cycle later than the count alone would allow. ``wr_ready`` can also fall for a cycle when no bank port is free for the writer.
 
 Edit commands
 -------------

@@ -230,7 +230,7 @@ The head buffer holds the heads of the three oldest packets in the packet queue 
 Reserve of free cells
 ~~~~~~~~~~~~~~~~~~~~~
 
-The writer accepts a cell only while at least four cells stay free after it once every allocation in flight is counted: the cells accepted and not yet placed, the cell accepted in the same cycle and the rewrite unit's allocations of that cycle. At least two banks must also have four or more free cells (``OPEN_BANK_CELLS``), counted a cycle earlier. ``wr_ready`` is also low while the packet queue holds 32 complete packets. The rewrite unit allocates from the reserve without limit.
+The writer accepts a cell only while at least four cells stay free after it once every allocation in flight is counted: the cells accepted and not yet placed, the cell accepted in the same cycle and the new cells of the rewrite result in cycle 9. These are counted in every cycle in which the result waits in cycle 9, whether or not it issues in that cycle, because the issue decision comes too late in the cycle for ``wr_ready``. At least two banks must also have four or more free cells (``OPEN_BANK_CELLS``), counted a cycle earlier. ``wr_ready`` is also low while the packet queue holds 32 complete packets, where a packet leaves the count in the cycle after the acceptance of its last command, so that ``wr_ready`` never depends on the command port in the same cycle. The rewrite unit allocates from the reserve without limit.
 
 The bank half of the rule is applied again when the cell is placed. The writer takes the last free cell of a bank only while three other banks each had at least two free cells in the previous cycle. Since a bank loses at most one cell a cycle, each of them still has one, and the writer on its own never leaves fewer than three banks with free cells. Where no bank is allowed, the cell waits in the writer's input queue, which also holds ``wr_ready`` low, until a free or a read makes a bank allowed.
 
@@ -555,7 +555,7 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip vari
      - ``clk``
      - 470 ps
 
-The share left inside is the period less the outside delay and the setup uncertainty. It must hold the port buffer, the wire and the register's setup or clock-to-output time, under the 5% derate. The minimum input and output delays are 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` (``BUFx4_ASAP7_75t_R`` on the clocks), and every output drives 5 fF.
+The share left inside is the period less the outside delay and the setup uncertainty. It must hold the port buffer, the wire and the register's setup or clock-to-output time, under the 5% derate. Every output is therefore driven straight from a register. The only gates after an output register are the reset gates of the handshake outputs (``wr_ready``, ``rq_ready``, ``cmd_ready``, ``rd_valid``, ``hd_valid``, ``apb_pready``, ``apb_pslverr`` and ``irq``), each an AND with its domain's reset state, because these outputs must fall at the assertion of the reset pin (Clocks and resets). The descriptor queue and the output buffers of the read port hold their oldest entry in the output register, and the entries behind it refill that register. The minimum input and output delays are 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` (``BUFx4_ASAP7_75t_R`` on the clocks), and every output drives 5 fF.
 
 Kit update and ECO
 ------------------

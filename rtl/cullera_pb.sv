@@ -166,6 +166,7 @@ module cullera_pb
   // allocator
   logic [BANKS-1:0]                        writer_take;
   logic [BANKS-1:0]                        rewrite_take;
+  logic [1:0]                              planned_cells;
   logic [BANKS-1:0]                        candidate_valid;
   logic [BANKS-1:0][INDEX_BITS-1:0]        candidate_index;
   logic [BANKS-1:0][8:0]                   free_count;
@@ -416,7 +417,7 @@ module cullera_pb
     .recent_takes       (recent_takes),
     .open_banks         (open_banks),
     .wide_banks         (wide_banks),
-    .rewrite_take       (rewrite_take),
+    .planned_cells      (planned_cells),
     .link_room          (link_room),
     .link_push          (writer_link_push),
     .link_push_next     (writer_link_push_next),
@@ -631,6 +632,7 @@ module cullera_pb
     .write_address          (rewrite_address),
     .plan_select            (rewrite_select),
     .write_take             (rewrite_take),
+    .planned_cells          (planned_cells),
     .write_tag              (write_tag),
     .link_room              (link_room),
     .link_push              (rewrite_link_push),

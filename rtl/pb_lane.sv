@@ -42,6 +42,7 @@ module pb_lane
 );
 
   localparam int OUTPUT_DEPTH = 5;
+  localparam int QUEUE_DEPTH = OUTPUT_DEPTH - 1;
   localparam int HEAD_SLOTS = 3;
 
   logic [1:0][LANE_BITS-1:0]  input_cell;
@@ -60,11 +61,17 @@ module pb_lane
   logic [LANE_BITS-1:0] read_mux;
   logic [LANE_BITS-1:0] head_mux;
 
-  logic [2:0]                             output_count;
-  logic                                   read_pop;
-  logic [OUTPUT_DEPTH-1:0]                output_write_pointer;
-  logic [OUTPUT_DEPTH-1:0]                output_read_pointer;
-  logic [OUTPUT_DEPTH-1:0][LANE_BITS-1:0] output_cell;
+  logic [2:0]                            output_count;
+  logic                                  read_pop;
+  logic                                  output_bypass;
+  logic                                  pop_loads;
+  logic                                  output_load;
+  logic                                  read_clk;
+  logic [QUEUE_DEPTH-1:0]                output_write_pointer;
+  logic [QUEUE_DEPTH-1:0]                output_read_pointer;
+  logic [QUEUE_DEPTH-1:0][LANE_BITS-1:0] output_cell;
+  logic [LANE_BITS-1:0]                  queue_head;
+  logic [LANE_BITS-1:0]                  output_next;
 
   logic [HEAD_SLOTS-1:0]                head_load;
   logic [HEAD_SLOTS-1:0][LANE_BITS-1:0] head_cell;
@@ -157,29 +164,32 @@ module pb_lane
   assign read_mux = bank_read[read_bank];
   assign head_mux = bank_read[head_bank];
 
-  // Output buffer, its head drives the read port. Each lane keeps its own
-  // count of the buffer, the same as the read engine's, so that rd_ready
-  // runs from its pin to the lane and no further.
+  // Output buffer. The oldest cell is always held in the output register,
+  // which drives the read port alone, and the entries behind it fill from the
+  // banks. Each lane keeps its own count of the buffer, the same as the read
+  // engine's, so that rd_ready runs from its pin to the lane and no further.
   assign read_pop = output_count != '0 && read_ready;
+  assign output_bypass = output_count == '0 || (output_count == 3'd1 && read_pop);
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       output_count <= '0;
-      output_write_pointer <= OUTPUT_DEPTH'(1);
-      output_read_pointer <= OUTPUT_DEPTH'(1);
+      output_write_pointer <= QUEUE_DEPTH'(1);
+      output_read_pointer <= QUEUE_DEPTH'(1);
     end else begin
       output_count <= output_count + 3'(read_arrive) - 3'(read_pop);
-      if (read_arrive) begin
-        output_write_pointer <= {output_write_pointer[OUTPUT_DEPTH-2:0], output_write_pointer[OUTPUT_DEPTH-1]};
+      if (read_arrive && !output_bypass) begin
+        output_write_pointer <= {output_write_pointer[QUEUE_DEPTH-2:0], output_write_pointer[QUEUE_DEPTH-1]};
       end
-      if (read_pop) begin
-        output_read_pointer <= {output_read_pointer[OUTPUT_DEPTH-2:0], output_read_pointer[OUTPUT_DEPTH-1]};
+      if (read_pop && output_count > 3'd1) begin
+        output_read_pointer <= {output_read_pointer[QUEUE_DEPTH-2:0], output_read_pointer[QUEUE_DEPTH-1]};
       end
     end
   end
 
-  for (genvar e = 0; e < OUTPUT_DEPTH; e++) begin : g_output
+  // an arrival that goes straight to the output register also writes its free entry
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_output
     logic output_clk;
 
     pb_clock_gate u_clock_gate (
@@ -199,10 +209,27 @@ module pb_lane
   end
 
   always_comb begin
-    read_data = '0;
-    for (int e = 0; e < OUTPUT_DEPTH; e++) begin
-      read_data = read_data | (output_cell[e] & {LANE_BITS{output_read_pointer[e]}});
+    queue_head = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      queue_head = queue_head | (output_cell[e] & {LANE_BITS{output_read_pointer[e]}});
     end
+  end
+
+  assign output_next = output_count > 3'd1 ? queue_head : read_mux;
+
+  // rd_ready reaches the enable through one gate
+  assign pop_loads = output_count > 3'd1 || (output_count == 3'd1 && read_arrive);
+  assign output_load = (read_arrive && output_count == '0) || (read_ready && pop_loads);
+
+  pb_clock_gate u_read_clock_gate (
+    .clk       (clk),
+    .enable    (output_load),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= output_next;
   end
 
   // head buffer

@@ -58,6 +58,7 @@ module pb_read
   localparam int REQUEST_DEPTH = 4;
   localparam int DROP_DEPTH = 4;
   localparam int OUTPUT_DEPTH = 5;
+  localparam int QUEUE_DEPTH = OUTPUT_DEPTH - 1;
   localparam int LAST_POSITION = MAX_CELLS - 1;
 
   // request queue
@@ -106,13 +107,15 @@ module pb_read
   logic [6:0]            third_bytes;
 
   // output buffer sideband
-  logic [OUTPUT_DEPTH-1:0]      output_first;
-  logic [OUTPUT_DEPTH-1:0]      output_last;
-  logic [OUTPUT_DEPTH-1:0][6:0] output_bytes;
-  logic [2:0]                   output_write;
-  logic [2:0]                   output_read;
-  logic [2:0]                   output_count;
-  logic                         output_valid;
+  logic [QUEUE_DEPTH-1:0]      output_first;
+  logic [QUEUE_DEPTH-1:0]      output_last;
+  logic [QUEUE_DEPTH-1:0][6:0] output_bytes;
+  logic [1:0]                  output_write;
+  logic [1:0]                  output_read;
+  logic [2:0]                  output_count;
+  logic                        output_valid;
+  logic                        output_bypass;
+  logic                        output_load;
 
   // drop walk
   logic [DROP_DEPTH-1:0][ADDR_BITS-1:0] drop_queue;
@@ -267,12 +270,13 @@ module pb_read
   assign read_arrive = third_valid;
   assign arrive_bank = second_bank;
 
-  // output buffer, credits taken at issue and returned at the port
+  // Output buffer, credits taken at issue and returned at the port. As in
+  // the lanes, the oldest cell's flags sit in the output register and the
+  // entries behind it fill from the banks.
   assign rd_valid = output_valid;
   assign read_pop = rd_valid && rd_ready;
-  assign rd_sop = output_first[output_read];
-  assign rd_eop = output_last[output_read];
-  assign rd_bytes = output_bytes[output_read];
+  assign output_bypass = output_count == '0 || (output_count == 3'd1 && read_pop);
+  assign output_load = (third_valid && output_count == '0) || (read_pop && (output_count > 3'd1 || third_valid));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -282,11 +286,11 @@ module pb_read
       output_valid <= 1'b0;
       outstanding <= '0;
     end else begin
-      if (third_valid) begin
-        output_write <= (output_write == 3'(OUTPUT_DEPTH - 1)) ? '0 : output_write + 3'd1;
+      if (third_valid && !output_bypass) begin
+        output_write <= (output_write == 2'(QUEUE_DEPTH - 1)) ? '0 : output_write + 2'd1;
       end
-      if (read_pop) begin
-        output_read <= (output_read == 3'(OUTPUT_DEPTH - 1)) ? '0 : output_read + 3'd1;
+      if (read_pop && output_count > 3'd1) begin
+        output_read <= (output_read == 2'(QUEUE_DEPTH - 1)) ? '0 : output_read + 2'd1;
       end
       output_count <= output_count + 3'(third_valid) - 3'(read_pop);
       output_valid <= third_valid || output_count > 3'd1 || (output_valid && !read_pop);
@@ -294,20 +298,28 @@ module pb_read
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (third_valid) begin
+      output_first[output_write] <= third_first;
+      output_last[output_write] <= third_last;
+      output_bytes[output_write] <= third_bytes;
+    end
+  end
+
   // sop and eop are reset so that the port never shows an unknown flag
   always_ff @(posedge clk) begin
     if (reset) begin
-      output_first <= '0;
-      output_last <= '0;
-    end else if (third_valid) begin
-      output_first[output_write] <= third_first;
-      output_last[output_write] <= third_last;
+      rd_sop <= 1'b0;
+      rd_eop <= 1'b0;
+    end else if (output_load) begin
+      rd_sop <= output_count > 3'd1 ? output_first[output_read] : third_first;
+      rd_eop <= output_count > 3'd1 ? output_last[output_read] : third_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (third_valid) begin
-      output_bytes[output_write] <= third_bytes;
+    if (output_load) begin
+      rd_bytes <= output_count > 3'd1 ? output_bytes[output_read] : third_bytes;
     end
   end
 

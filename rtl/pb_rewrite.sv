@@ -54,6 +54,7 @@ module pb_rewrite
   output logic [BANKS-1:0][1:0]            plan_select,
   output logic [BANKS-1:0][INDEX_BITS-1:0] write_address,
   output logic [BANKS-1:0]                 write_take,
+  output logic [1:0]                       planned_cells,
   output logic [2:0]                       write_tag,
 
   // link entries
@@ -218,11 +219,15 @@ module pb_rewrite
   logic [ADDR_BITS-1:0]  decrement_head;
 
   // descriptors
-  logic [DESCRIPTOR_DEPTH-1:0][47:0] descriptor_entry;
+  logic [DESCRIPTOR_DEPTH-2:0][47:0] descriptor_entry;
+  logic [47:0]           descriptor_head;
   logic [1:0]            descriptor_read;
   logic [1:0]            descriptor_write;
   logic [2:0]            descriptor_count;
   logic                  descriptor_pop;
+  logic                  descriptor_bypass;
+  logic                  descriptor_shift;
+  logic                  output_clk;
 
   // accept: at most one command in two cycles, and only for a packet whose head is ready
   assign accept = cmd_valid && cmd_ready;
@@ -240,9 +245,12 @@ module pb_rewrite
     end
   end
 
+  // The decode register loads in every cycle with cmd_ready high, accepted or
+  // not, so that cmd_valid stays off the clock gate's enable. Its contents are
+  // read only while decode_valid is set, and cmd_ready is never high then.
   pb_clock_gate u_decode_clock_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (cmd_ready),
     .scan_en   (scan_en),
     .gated_clk (decode_clk)
   );
@@ -491,6 +499,9 @@ module pb_rewrite
 
   assign write_load = issue ? reserved : '0;
 
+  // new cells of a waiting result, for the writer's reserve whether or not they issue
+  assign planned_cells = pending ? new_cells : '0;
+
   assign open_valid = issue && forward;
   assign open_head = first_cell;
 
@@ -599,24 +610,32 @@ module pb_rewrite
   assign drop_cell = result_next;
   assign drop_amount = 4'(packet_drops) + 4'd1;
 
-  // descriptor queue, written in the issue cycle
-  assign hd_valid = descriptor_count != '0;
-  assign hd_data = descriptor_entry[descriptor_read];
+  // Descriptor queue, written in the issue cycle. The oldest descriptor is
+  // always held in the output register, which drives hd_data alone, and the
+  // entries behind it fill from the issue side.
   assign descriptor_pop = hd_valid && hd_ready;
+  assign descriptor_bypass = descriptor_count == '0 || (descriptor_count == 3'd1 && descriptor_pop);
+  assign descriptor_shift = descriptor_pop && descriptor_count > 3'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      hd_valid <= 1'b0;
       descriptor_read <= '0;
       descriptor_write <= '0;
       descriptor_count <= '0;
     end else begin
-      descriptor_read <= descriptor_read + 2'(descriptor_pop);
-      descriptor_write <= descriptor_write + 2'(issue);
+      hd_valid <= descriptor_count + 3'(issue) - 3'(descriptor_pop) != '0;
+      if (descriptor_shift) begin
+        descriptor_read <= descriptor_read == 2'(DESCRIPTOR_DEPTH - 2) ? '0 : descriptor_read + 2'd1;
+      end
+      if (issue && !descriptor_bypass) begin
+        descriptor_write <= descriptor_write == 2'(DESCRIPTOR_DEPTH - 2) ? '0 : descriptor_write + 2'd1;
+      end
       descriptor_count <= descriptor_count + 3'(issue) - 3'(descriptor_pop);
     end
   end
 
-  for (genvar e = 0; e < DESCRIPTOR_DEPTH; e++) begin : g_descriptor
+  for (genvar e = 0; e < DESCRIPTOR_DEPTH - 1; e++) begin : g_descriptor
     logic        descriptor_clk;
     logic [47:0] stored;
 
@@ -632,6 +651,19 @@ module pb_rewrite
     end
 
     assign descriptor_entry[e] = stored;
+  end
+
+  assign descriptor_head = descriptor_count > 3'd1 ? descriptor_entry[descriptor_read] : descriptor;
+
+  pb_clock_gate u_output_clock_gate (
+    .clk       (clk),
+    .enable    ((issue && descriptor_count == '0) || (descriptor_pop && (descriptor_count > 3'd1 || issue))),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    hd_data <= descriptor_head;
   end
 
 endmodule

@@ -30,7 +30,7 @@ module pb_write
   input  logic [2:0]                       recent_takes,
   input  logic [2:0]                       open_banks,
   input  logic [2:0]                       wide_banks,
-  input  logic [BANKS-1:0]                 rewrite_take,
+  input  logic [1:0]                       planned_cells,
 
   // link entries
   input  logic [BANKS-1:0]                 link_room,
@@ -118,7 +118,9 @@ module pb_write
   logic [1:0]           late_takes;
   logic [3:0]           free_enough;
   logic [5:0]           waiting_packets;
-  logic [5:0]           waiting_next;
+  logic [5:0]           waiting_base;
+  logic                 closed;
+  logic                 queue_open;
 
   // completions waiting for their link entries
   logic [COMPLETION_DEPTH-1:0][ADDR_BITS-1:0] done_head;
@@ -191,27 +193,31 @@ module pb_write
 
   // Raise wr_ready only while four cells stay free after the next cell,
   // once the cells already taken in are placed. Placing a cell leaves that
-  // count as it is, so only this cycle's accept and rewrite allocations come
-  // late, and they pick one of four precomputed thresholds. Frees are left out.
+  // count as it is, so only this cycle's accept and the rewrite unit's
+  // planned cells come late, and they pick one of four precomputed
+  // thresholds. The planned cells are counted whether or not the plan issues
+  // this cycle, which keeps the command port off this path. Frees are left out.
   assign free_base = 12'(free_total) - 12'(recent_takes) - 12'(queue_count);
 
   always_comb begin
-    late_takes = 2'(accept);
-    for (int b = 0; b < BANKS; b++) begin
-      late_takes = late_takes + 2'(rewrite_take[b]);
-    end
+    late_takes = 2'(accept) + planned_cells;
   end
 
-  // complete packets that still lack commands, counted at the ports
-  assign waiting_next = waiting_packets + 6'(accept && wr_eop) - 6'(command_closes);
-
+  // Complete packets that still lack commands, counted at the ports. A
+  // packet closed by a command leaves the count a cycle late, so wr_ready
+  // never waits for this cycle's command acceptance.
   always_ff @(posedge clk) begin
     if (reset) begin
+      closed <= 1'b0;
       waiting_packets <= '0;
     end else begin
-      waiting_packets <= waiting_next;
+      closed <= command_closes;
+      waiting_packets <= waiting_packets + 6'(accept && wr_eop) - 6'(closed);
     end
   end
+
+  assign waiting_base = waiting_packets - 6'(closed);
+  assign queue_open = (accept && wr_eop) ? waiting_base < 6'(PACKET_QUEUE_DEPTH - 1) : waiting_base < 6'(PACKET_QUEUE_DEPTH);
 
   // A continuation cell may not join its predecessor's bank, and taking a
   // bank's last cell would strand the rewrite unit's reserve in one bank. Two
@@ -225,8 +231,7 @@ module pb_write
     if (reset) begin
       wr_ready <= 1'b0;
     end else begin
-      wr_ready <= queue_count_next != 2'd2 && free_enough[late_takes] && open_banks >= 3'd2
-                  && waiting_next < 6'(PACKET_QUEUE_DEPTH);
+      wr_ready <= queue_count_next != 2'd2 && free_enough[late_takes] && open_banks >= 3'd2 && queue_open;
     end
   end
 
