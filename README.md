@@ -4,7 +4,7 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ![layout of the final database, run next-2](runs/layout_10_final.png)
 
-The RTL is frozen at commit 2f3675f, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The design is not signed off. Run `next-2` (RTL of commit 2f3675f, flow of commits 52fd96f and d0c2914) reaches a routed database, fill, extraction and GDS, and `make signoff` ran on it at commit f52cfce with a whole `signoff run`: SIGNOFF OPEN, 20 checks passed, and every failure stands under a pending row, with figures recorded in `runs/signoff.csv` (runs/fourth_pass.rst). Its detailed routing ran one router iteration only (`DRT_END_ITERATION=0`, 57 minutes at ten threads), which left 31,644 violations in the router's report, so its timing, LVS and DRC figures describe a dirty route. The flow of commit 5715b5a then reorders the scan chains by leaf net of the clock tree (hold misses on scan inputs from 12,013 to 2,281 on `next-2`'s tree), draws a grid whose static drop, drawn into `next-2`'s cells, reads 1.43% on VDD and 1.85% on VSS in the sign-off check, and releases the test inputs for the global-route repair; run `next-3` takes that flow from the grid stage on: at global route it reads -165.1 ps and -0.48 ns at SS against -204.7 ps and -1.15 ns in `next-2`, hold -2.1 ps at FF against -12.9 ps, with 108,820 cells against 118,034, of which 11,741 hold cells against 21,223 (runs/fourth_pass.rst). Its one router iteration left 32,966 violations in the router's report, about as many as `next-2`'s 31,644, so routing convergence stays the open item that most of the others rest on. Layout figures below come from `next-2` unless a row names another run; bench, coverage and mutant figures come from its whole `signoff run`. `.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 5715b5a, the flow of `next-3`, in 30 minutes, and at commit d2430ec in 31 minutes; the commits after d2430ec change records and documents only.
+The RTL is frozen at commit 75eae6f, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved there from commit 2f3675f because the sign-off timing of run `next-2` failed at three port paths of that RTL: `cmd_valid` into `u_write.wr_ready` and into the decode clock gate, and `hd_data` behind the descriptor queue's mux (Cullera-PB design review, row 22). The ports and their order did not change. Runs `next-2` and `next-3` below were built from the RTL of commit 2f3675f. The design is not signed off. Run `next-2` (RTL of commit 2f3675f, flow of commits 52fd96f and d0c2914) reaches a routed database, fill, extraction and GDS, and `make signoff` ran on it at commit f52cfce with a whole `signoff run`: SIGNOFF OPEN, 20 checks passed, and every failure stands under a pending row, with figures recorded in `runs/signoff.csv` (runs/fourth_pass.rst). Its detailed routing ran one router iteration only (`DRT_END_ITERATION=0`, 57 minutes at ten threads), which left 31,644 violations in the router's report, so its timing, LVS and DRC figures describe a dirty route. The flow of commit 5715b5a then reorders the scan chains by leaf net of the clock tree (hold misses on scan inputs from 12,013 to 2,281 on `next-2`'s tree), draws a grid whose static drop, drawn into `next-2`'s cells, reads 1.43% on VDD and 1.85% on VSS in the sign-off check, and releases the test inputs for the global-route repair; run `next-3` takes that flow from the grid stage on: at global route it reads -165.1 ps and -0.48 ns at SS against -204.7 ps and -1.15 ns in `next-2`, hold -2.1 ps at FF against -12.9 ps, with 108,820 cells against 118,034, of which 11,741 hold cells against 21,223 (runs/fourth_pass.rst). Its one router iteration left 32,966 violations in the router's report, about as many as `next-2`'s 31,644, so routing convergence stays the open item that most of the others rest on. Layout figures below come from `next-2` unless a row names another run; bench, coverage and mutant figures come from its whole `signoff run`. `.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 5715b5a, the flow of `next-3`, in 30 minutes, and at commit d2430ec in 31 minutes; the commits after d2430ec change records and documents only.
 
 | target | specification | measured | state |
 | --- | --- | --- | --- |
@@ -13,9 +13,9 @@ The RTL is frozen at commit 2f3675f, and the pin order of both edges is recorded
 | rewrites per cycle, sustained | at least 0.475 | 0.5000 | met (bench `workload`) |
 | rewrite slots lost to bank conflicts | at most 5% | 0.00%, and 0.00% with ten packets queued | met (bench `workload`) |
 | command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise | met (bench `latency`) |
-| size | about 50,000 instances | 82,053 cells at synthesis, 118,034 in the final database of `next-2`, 108,820 at global route in `next-3` | open: 64% over the estimate at synthesis |
+| size | about 50,000 instances | 82,053 cells at synthesis, 118,034 in the final database of `next-2`, 108,820 at global route in `next-3`, 85,310 at synthesis for the RTL of commit 75eae6f with the flow of commit 656d377 | open: 64% over the estimate at synthesis |
 | edit engines | 2 to 6 | 2, nearest 50,000 | chosen after the first synthesis |
-| core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -178.8 ps worst, 120 endpoints, -2.45 ns total in `signoff run` on extracted parasitics of the dirty route | open: `cmd_valid` into `u_write.wr_ready`, a logic path of the frozen RTL |
+| core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -178.8 ps worst, 120 endpoints, -2.45 ns total in `signoff run` on extracted parasitics of the dirty route | open: `cmd_valid` into `u_write.wr_ready`, a logic path of the RTL of commit 2f3675f. The RTL of commit 75eae6f has no path from `cmd_valid` to that register, and its placement with the flow of commit 656d377 reads -0.2 ps worst (`scan_out[13]`, a chain end) against -79.2 ps in `next-3`. It has not been routed |
 | hold at SS and FF | no negative slack | `func`: -4.1 ps at SS, -12.8 ps at FF (114 endpoints, SRAM write data); `shift`: -4.1 ps at SS, -15.0 ps at FF (209 endpoints), in `signoff run` | open |
 | SLVT share | at most 35% | 1.40% in the final database | met (`scripts/check_layout.py`) |
 | instances banned by the kit update | closure budget 4% | 616 (0.52%) in the final database | met (`scripts/check_layout.py`) |
