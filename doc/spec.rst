@@ -637,3 +637,38 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
      - a core reset alone in mid-traffic, with the neighbour models reset too, and an access in the first cycle after it ends
    * - ``reset_apb``
      - an APB reset alone in mid-traffic, and an access in the first ``apb_clk`` cycle after it ends, and APB resets at phases across the ``apb_clk`` period during template loads, after which template 0 must be intact
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant check leaves four mutants alive. None of them changes a result that this specification or Cullera-PB interface defines, so no run of the testbench can fail on them. Two of them move the cycles of some port transfers within the freedom that the interface leaves, one could start a read one cycle earlier but did not change any run, and one changes nothing at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - place
+     - change
+     - effect at the ports
+   * - ``pb_hazard.sv:45``
+     - slot 1 of the bank 2 link queue is not counted for writer tag 0
+     - ``cmd_ready`` and the transfers after it can come earlier
+   * - ``pb_bank_sched.sv:176``
+     - the write-back age wraps from 3 to 0 instead of holding at 3
+     - none seen, at most one cycle earlier for a read after a write-back pause
+   * - ``pb_read.sv:375``
+     - bit 0 of the drop walk's next position is inverted, which holds the position at 0
+     - none
+   * - ``pb_link.sv:97``
+     - a drop walk step in bank 3 is not held by queued entry writes
+     - transfers can move by a few cycles
+
+The figures below come from the twelve runs of the testbench at seeds 1 to 8 on the RTL of commit 656d377, with the design's signals probed from outside the bench, and from the same runs with each mutant applied to a copy of the RTL.
+
+A packet from the writer enters the packet queue once every link entry it wrote has left the bank queues. The first mutant lets a packet of tag 0 enter while its entry still waits in slot 1 of bank 2's queue. Nothing reads that entry before it is written. A count decrement and a drop walk step are held while the bank has queued entry writes, and the rewrite unit takes H's entry from the packet queue, so only the read walk of a copy can read it. While entries are queued, only read walks make count writes, and after three such cycles the queue's stall pauses the read engine. Even the last of four queued entries is therefore written by the end of the 14th cycle after its push, which is at most the 13th cycle after the packet enters the packet queue. The read walk of a copy reads its head no sooner than 14 cycles after the packet enters, since the command is accepted in the next cycle at the earliest and its descriptor comes 10 cycles later, so the entry is written first. With this mutant applied, no head was read sooner than 14 cycles after its packet entered, no read or drop walk step met a queued write of its own entry, and 9 of the 96 runs changed their length while every check passed.
+
+A write-back that has lost its bank to the read engine for three cycles raises ``writeback_stalled``. The read engine issues nothing in that cycle, so the bank has no read in the next cycle and the write-back takes it then. The saturation holds the age at 3 through that next cycle and pauses the read engine once more. With the second mutant the age wraps to 0 and the read engine may issue in that cycle. The write-back is written in the same cycle in both cases, so only the start of a later read can move, by one cycle, and ``rd_valid`` may fall between cells. The age held at 3 in 33 cycles of the probed runs, all of them in the ``drop`` run, and with the mutant every run took exactly as many cycles as without it.
+
+A drop walk starts at H's successor at position 0 and ends at a cell marked last, or at position 63, where it also fires the chain-length checker. The third mutant keeps the position at 0, so the walk ends only at a cell marked last. The writer stores at most 63 cells of a packet and marks the last one stored, and a rewrite changes no link entry after H, so a drop walk meets its last cell at position 61 at the latest and never reaches position 63. A drop walk of 64 cells without a last cell needs a corrupted link entry, or cells that protocol errors have freed early and the writer has taken again, and the interface defines no outcome for either. The highest position that a drop walk reached in the probed runs is 61, in the ``chain`` and ``random`` runs.
+
+The rule that holds a drop walk step while entry writes are queued keeps the walk behind the queue, and the fourth mutant drops it in bank 3. A drop walk step never meets a queued write of its own entry. The writer's entries of a packet are written before the packet enters the packet queue, the new cells and in-place relinks of the rewrite unit lie off the chain after H, and a cell on the walk stays allocated until the walk has passed it. Count writes keep their priority over queued entries and are forwarded as before, so every count and free is unchanged, and only the cycles of later transfers can move. In the probed runs a drop walk step was held by queued entry writes in 3,967 cycles, 921 of them in bank 3, and with the mutant 21 of the 96 runs changed their length while every check passed.
