@@ -25,7 +25,7 @@ The RTL is frozen at commit 2f3675f, and the pin order of both edges is recorded
 | clock skew at port registers | within 5% of the period (50 ps) of the mean of all registers, at every corner (the sign-off limit for ASAP7) | every port register within the limit at every corner in `signoff run` on `next-2`; clock-pin slew 199.5 ps at TT against 60 ps on 49 pins | skew met; clock slew open |
 | static IR drop | at most 2% per rail at SS | 5.00% on VDD (31.5 mV), 4.14% on VSS, at the link SRAMs, in `signoff run` on `next-2`; the grid of commit 5715b5a, drawn into `next-2`'s cells: 1.43% and 1.85% in `signoff run --only ir` | open until a run routes the new grid |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches in `signoff run` on `next-2` | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in `signoff run` on `next-2`, four survivors (listed in runs/third_pass.rst) | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in `signoff run` on `next-2`, four survivors (listed in runs/third_pass.rst), none of which changes a defined result (Cullera-PB specification, section Mutants that survive) | met |
 | kit update and ECO | updated kit signs off | what-if timing on the extracted final database of `next-2`: WNS -180.2 to -217.6 ps, TNS -2.5 to -30.0 ns, failing endpoints 126 to 1,031 | open; the ECO has not started |
 
 The block is closed flat, one level with no hardened partition, so the flat timing of `signoff run` is the sign-off timing and no separate hierarchical timing run exists. The open items, each with its figure and cause, stand in `signoff/pending`: detailed routing (one router iteration, 31,644 violations in the router's report, 25,168 markers in the sign-off checker's, in the logic south of the data SRAMs) and what rests on it (shorts in LVS, DRC, extracted slack, the clock-pin slew and the slew misses), the static IR drop (5.00% on VDD against 2%, with a grid that reads 1.85% not yet routed), the size against the planned 50,000 instances, and the kit update's what-if timing. The ECO has not started.
