@@ -665,7 +665,7 @@ The sign-off mutant check leaves four mutants alive. None of them changes a resu
 
 The figures below come from the twelve runs of the testbench at seeds 1 to 8 on the RTL of commit 656d377, with the design's signals probed from outside the bench, and from the same runs with each mutant applied to a copy of the RTL.
 
-A packet from the writer enters the packet queue once every link entry it wrote has left the bank queues. The first mutant lets a packet of tag 0 enter while its entry still waits in slot 1 of bank 2's queue. Nothing reads that entry before it is written. A count decrement and a drop walk step are held while the bank has queued entry writes, and the rewrite unit takes H's entry from the packet queue, so only the read walk of a copy can read it. While entries are queued, only read walks make count writes, and after three such cycles the queue's stall pauses the read engine. Even the last of four queued entries is therefore written by the end of the 14th cycle after its push, which is at most the 13th cycle after the packet enters the packet queue. The read walk of a copy reads its head no sooner than 14 cycles after the packet enters, since the command is accepted in the next cycle at the earliest and its descriptor comes 10 cycles later, so the entry is written first. With this mutant applied, no head was read sooner than 14 cycles after its packet entered, no read or drop walk step met a queued write of its own entry, and 9 of the 96 runs changed their length while every check passed.
+A packet from the writer enters the packet queue once every link entry it wrote has left the bank queues. The first mutant lets a packet of tag 0 enter while its entry still waits in slot 1 of bank 2's queue. Nothing reads that entry before it is written. A count decrement and a drop walk step are held while the bank has queued entry writes, and the rewrite unit takes H's entry from the packet queue, so only the read walk of a copy can read it. While entries are queued, only read walks make count writes, and after three such cycles the queue's stall pauses the read engine. Even the last of four queued entries is therefore written by the end of the 13th cycle after its push, which is at most the 12th cycle after the packet enters the packet queue. The read walk of a copy issues its head's link read no sooner than the 13th cycle after the packet enters, since the command is accepted in the next cycle at the earliest, its descriptor is taken in cycle 10 and the request in cycle 11, so the entry is written first. With this mutant applied, no head was read sooner than 14 cycles after its packet entered, no read or drop walk step met a queued write of its own entry, and 9 of the 96 runs changed their length while every check passed.
 
 A write-back that has lost its bank to the read engine for three cycles raises ``writeback_stalled``. The read engine issues nothing in that cycle, so the bank has no read in the next cycle and the write-back takes it then. The saturation holds the age at 3 through that next cycle and pauses the read engine once more. With the second mutant the age wraps to 0 and the read engine may issue in that cycle. The write-back is written in the same cycle in both cases, so only the start of a later read can move, by one cycle, and ``rd_valid`` may fall between cells. The age held at 3 in 33 cycles of the probed runs, all of them in the ``drop`` run, and with the mutant every run took exactly as many cycles as without it.
 
