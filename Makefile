@@ -75,3 +75,6 @@ views: $(BUILD_DIR)/views/$(DESIGN).v
 # the own checks. Every step runs, and the tally says which failed.
 signoff:
 	bash scripts/signoff.sh
+
+# kit-update ECO
+include eco/eco.mk
