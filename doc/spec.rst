@@ -566,6 +566,25 @@ Closure keeps margin for the update. Every run reports the instances that the up
 
 The ECO starts from the closed database without re-synthesis. It swaps each banned instance for the LVT cell of the same function and drive, which has the same footprint, repairs timing under the new RC and routes incrementally. The outline, macros and pins stay fixed, and at most 15% of the standard-cell instances may change or move, counted against the closed database. The ECO's sign-off uses the same limits on the updated kit, with a frozen comparison against the closed database.
 
+The share of changed cells is taken over the standard cells of the closed database, the macros, tap cells, filler and decap cells aside. A standard cell counts once, under the first of these that applies to it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - kind
+     - cell
+   * - added
+     - its name is not in the closed database, such as a hold buffer
+   * - removed
+     - its name is not in the ECO database
+   * - resized
+     - its master differs, the swaps of banned cells included
+   * - moved
+     - same master, another place or orientation
+
+Filler and decap cells are removed before repair and placed again after routing, so they are not counted. Unchanged cells are locked while new and resized cells are legalised. A banned instance is one whose master is named in the update's don't-use list. The list's wildcard patterns are the flow's own exclusions, which hold repair lifts for the delay cells on purpose, so they are not counted. The ECO database must hold no banned instance. The frozen comparison of the ECO's sign-off gives the same share from its own figures, where a resized cell that also moved counts twice, so it can read slightly higher.
+
 Sizes
 -----
 

@@ -13,31 +13,36 @@ eco: $(ECO_DIR)/views/$(DESIGN).v
 $(KIT_UPDATE_FILES) &: $(FLOW_DIR)/kit_update.py $(FLOW_DIR)/flow.mk $(FLOW_DIR)/common.tcl
 	python3 $(FLOW_DIR)/kit_update.py $(KIT_UPDATE_DIR)
 
+# the closed route extracted with the updated rules
+$(ECO_DIR)/0_start.spef: $(ECO_START) $(KIT_UPDATE_FILES) eco/eco_extract.tcl
+	@mkdir -p $(ECO_DIR) $(LOG_DIR)
+	$(call run_logged,$(OPENROAD) eco/eco_extract.tcl,eco_1_extract)
+
 # swap, repair in both modes and incremental global route
-$(ECO_DIR)/8_repair.odb: $(ECO_START) $(KIT_UPDATE_FILES) $(SDC_FILES) eco/eco_repair.tcl $(addprefix $(FLOW_DIR)/,common.tcl corners.tcl)
-	@mkdir -p $(ECO_DIR)/reports $(LOG_DIR)
-	$(call run_logged,$(OPENROAD) eco/eco_repair.tcl,eco_1_repair)
+$(ECO_DIR)/8_repair.odb: $(ECO_DIR)/0_start.spef $(SDC_FILES) eco/eco_repair.tcl $(addprefix $(FLOW_DIR)/,common.tcl corners.tcl)
+	@mkdir -p $(ECO_DIR)/reports
+	$(call run_logged,$(OPENROAD) eco/eco_repair.tcl,eco_2_repair)
 	@cat $(ECO_DIR)/reports/eco_repair.txt
 
 $(ECO_DIR)/9_route.odb: $(ECO_DIR)/8_repair.odb eco/eco_route.tcl
-	$(call run_logged,$(OPENROAD) eco/eco_route.tcl,eco_2_route)
+	$(call run_logged,$(OPENROAD) eco/eco_route.tcl,eco_3_route)
 	@cat $(ECO_DIR)/reports/eco_route_summary.txt
 
 # the flow's own fill, extraction and final timing, with the updated extraction rules
 $(ECO_DIR)/10_final.odb: $(ECO_DIR)/9_route.odb $(addprefix $(FLOW_DIR)/,finish.tcl final_timing.tcl)
-	$(call run_logged,$(ECO_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl,eco_3_finish)
-	$(call run_logged,$(ECO_ENV) TIMING_MODE=func $(OPENROAD) $(FLOW_DIR)/final_timing.tcl,eco_4_timing_func)
-	$(call run_logged,$(ECO_ENV) TIMING_MODE=shift $(OPENROAD) $(FLOW_DIR)/final_timing.tcl,eco_5_timing_shift)
+	$(call run_logged,$(ECO_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl,eco_4_finish)
+	$(call run_logged,$(ECO_ENV) TIMING_MODE=func $(OPENROAD) $(FLOW_DIR)/final_timing.tcl,eco_5_timing_func)
+	$(call run_logged,$(ECO_ENV) TIMING_MODE=shift $(OPENROAD) $(FLOW_DIR)/final_timing.tcl,eco_6_timing_shift)
 	@head -n 3 $(ECO_DIR)/reports/final_func.txt $(ECO_DIR)/reports/final_shift.txt
 
 $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/10_final.odb $(KLAYOUT_TECH)
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(ECO_DIR)/asap7.lyt \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(realpath $(ECO_DIR)) --use-relative-paths
-	$(call run_logged,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_DIR)/10_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(ECO_DIR)/asap7.lyt -r $(FLOW_HOME)/util/def2stream.py,eco_6_gds)
+	$(call run_logged,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_DIR)/10_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(ECO_DIR)/asap7.lyt -r $(FLOW_HOME)/util/def2stream.py,eco_7_gds)
 
 $(ECO_DIR)/views/$(DESIGN).v: $(ECO_DIR)/10_final.odb $(ECO_DIR)/$(DESIGN).gds $(FLOW_DIR)/views.tcl
-	$(call run_logged,$(ECO_ENV) VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/views.tcl,eco_7_views_slow)
-	$(call run_logged,$(ECO_ENV) VIEW_CORNER=fast $(OPENROAD) $(FLOW_DIR)/views.tcl,eco_8_views_fast)
+	$(call run_logged,$(ECO_ENV) VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/views.tcl,eco_8_views_slow)
+	$(call run_logged,$(ECO_ENV) VIEW_CORNER=fast $(OPENROAD) $(FLOW_DIR)/views.tcl,eco_9_views_fast)
 
 # own checks of the ECO database
 eco-share: $(ECO_DIR)/10_final.odb

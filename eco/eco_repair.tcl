@@ -5,7 +5,7 @@ set start $::env(ECO_START)
 set update $::env(KIT_UPDATE_DIR)
 set eco $::env(ECO_DIR)
 set reports $eco/reports
-foreach file [list $start $update/dont_use.txt $update/layer_rc.tcl] {
+foreach file [list $start $update/dont_use.txt $update/layer_rc.tcl $eco/0_start.spef] {
   if {![file exists $file]} {
     error "$file does not exist"
   }
@@ -141,10 +141,10 @@ proc clear_changed_wires {} {
   }
 }
 
-# Timing reads the closed route's wires, extracted with the updated rules. The guides
-# stored with a detailed route do not reach every pin (EST-0026, then RSZ-0074 in
-# repair_design), so they serve the incremental router only, and the nets that repair
-# changes are estimated from placement with the updated layer RC.
+# Timing reads the closed route's parasitics with the updated rules, which the swap leaves
+# as they are. The guides stored with a detailed route do not reach every pin (EST-0026,
+# then RSZ-0074 in repair_design), so they serve the incremental router only, and the
+# nets that repair changes are estimated from placement with the updated layer RC.
 read_corner_views
 set_dont_use $dont_use
 set_placement_padding -global -left $::env(CELL_PADDING) -right $::env(CELL_PADDING)
@@ -154,11 +154,8 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $update/rcx_patterns.rules
-write_spef $eco/8_start.spef
-read_spef -corner slow $eco/8_start.spef
-read_spef -corner fast $eco/8_start.spef
+read_spef -corner slow $eco/0_start.spef
+read_spef -corner fast $eco/0_start.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

@@ -75,6 +75,7 @@ for name in sorted(set(closed) & set(eco)):
         moved.append(name)
 changed = len(added) + len(removed) + len(resized) + len(moved)
 share = 100.0 * changed / len(closed)
+shifted = [name for name in resized if eco[name][1:] != closed[name][1:]]
 swapped = sum(1 for name in resized if closed[name][0].endswith("_SL") and eco[name][0] == closed[name][0][:-3] + "_L")
 
 lines = [
@@ -88,9 +89,13 @@ for kind, names in (("added", added), ("removed", removed), ("resized", resized)
 lines.append(f"{'changed':<10} {changed:>7} {share:>7.2f}%")
 lines.append("")
 lines.append(f"resized from SLVT to the LVT cell of the same name: {swapped}")
+lines.append(f"resized and moved: {len(shifted)}")
 for kind, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
     if names:
         lines.append(f"first {kind}: {' '.join(names[:5])}")
+if shifted:
+    # as the netlist names them, without the database's escapes
+    lines.append(f"resized and moved: {' '.join(name.replace(chr(92), '') for name in shifted)}")
 verdict = "PASS" if share <= limit else "FAIL"
 lines.append(f"{verdict}  {changed} changed standard cells, {share:.2f}% of the closed database's {len(closed)} (limit {limit:g}%)")
 text = "\n".join(lines) + "\n"
