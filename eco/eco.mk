@@ -1,6 +1,7 @@
 ECO_START ?= $(FINAL_DB)
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_DRT_END_ITERATION ?= $(DRT_END_ITERATION)
+ECO_DB ?= $(ECO_DIR)/10_final.odb
 MAX_CHANGED_PERCENT ?= 15
 KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,dont_use.txt layer_rc.tcl rcx_patterns.rules)
 ECO_ENV := env BUILD_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
@@ -44,11 +45,11 @@ $(ECO_DIR)/views/$(DESIGN).v: $(ECO_DIR)/10_final.odb $(ECO_DIR)/$(DESIGN).gds $
 	$(call run_logged,$(ECO_ENV) VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/views.tcl,eco_8_views_slow)
 	$(call run_logged,$(ECO_ENV) VIEW_CORNER=fast $(OPENROAD) $(FLOW_DIR)/views.tcl,eco_9_views_fast)
 
-# own checks of the ECO database
-eco-share: $(ECO_DIR)/10_final.odb
+# own checks of the ECO database; ECO_DB=$(ECO_DIR)/8_repair.odb counts before detailed routing
+eco-share: $(ECO_DB)
 	$(OPENROAD_PYTHON) eco/eco_share.py $(ECO_START) $< --max $(MAX_CHANGED_PERCENT) --report $(ECO_DIR)/reports/eco_share.txt
 
-eco-banned: $(ECO_DIR)/10_final.odb $(KIT_UPDATE_DIR)/dont_use.txt
+eco-banned: $(ECO_DB) $(KIT_UPDATE_DIR)/dont_use.txt
 	$(OPENROAD_PYTHON) eco/eco_banned.py $< $(KIT_UPDATE_DIR)/dont_use.txt --report $(ECO_DIR)/reports/eco_banned.txt
 
 eco-what-if: $(ECO_DIR)/10_final.odb $(KIT_UPDATE_FILES)
@@ -58,4 +59,4 @@ eco-what-if: $(ECO_DIR)/10_final.odb $(KIT_UPDATE_FILES)
 eco-checks: eco-share eco-banned eco-what-if
 
 eco-signoff: eco
-	signoff run signoff/cullera_pb_eco.toml ${SIGNOFF_JOBS:+-j $(SIGNOFF_JOBS)} --out build/signoff/cullera_pb_eco
+	signoff run signoff/cullera_pb_eco.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/cullera_pb_eco
