@@ -97,7 +97,8 @@ if shifted:
     # as the netlist names them, without the database's escapes
     lines.append(f"resized and moved: {' '.join(name.replace(chr(92), '') for name in shifted)}")
 verdict = "PASS" if share <= limit else "FAIL"
-lines.append(f"{verdict}  {changed} changed standard cells, {share:.2f}% of the closed database's {len(closed)} (limit {limit:g}%)")
+bound = "within" if verdict == "PASS" else "over"
+lines.append(f"{verdict}  {changed} changed standard cells, {share:.2f}% of the closed database's {len(closed)}, {bound} the limit of {limit:g}%")
 text = "\n".join(lines) + "\n"
 print(text, end="")
 if options["--report"]:

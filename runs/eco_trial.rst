@@ -102,7 +102,7 @@ Changed cells
 
 Of the resized cells, 484 still hold the LVT twin of their banned master, and the other 132 swapped cells were sized or swapped again by repair. Legalisation moved 91 of the resized cells and no other start cell. ``eco/eco_banned.py`` finds no banned instance in the repaired database.
 
-``signoff run signoff/cullera_pb_eco.toml --only frozen,placement,goals -D eco=8_repair -j 3`` (output folder ``build/signoff/eco_frozen``) compared the repaired database with the closed one. Logic, ports, clock tree, pins, pin order and outline showed no change. Placement failed on the 91 moved cells before they were listed under ``except``, and passed with them (8 of 8 items). The frozen figures are 1,212 added, 0 removed, 1,044 resized and 91 moved, so ``eco_changed_pct`` reads 1.99% against the goal of 15%. The locked bench goals reported an error in that run because ``--only`` measures no bench figure.
+``signoff run signoff/cullera_pb_eco.toml --only frozen,placement,goals -D eco=8_repair -j 3`` (output folder ``build/signoff/eco_frozen``) compared the repaired database with the closed one. Logic, ports, clock tree, pins, pin order and outline showed no change. Placement failed on the 91 moved cells before they were listed under ``except``, and passed with them (8 of 8 items). The frozen figures are 1,212 added, 0 removed, 1,044 resized, 91 moved and 2,686 nets rerouted, so ``eco_changed_pct`` reads 1.99% against the goal of 15%. The locked bench goals reported an error in that run because ``--only`` measures no bench figure, and ``lock`` had no locked copy beside the checkout to compare (N/A).
 
 Detailed route
 --------------
@@ -122,9 +122,9 @@ In the first run of the repair stage, extraction ran in the repair session befor
 Checks seen to fail
 -------------------
 
-``tests/cases/make_bad_eco.py`` wrote two copies of the repaired database. With one ``NAND2xp33_ASAP7_75t_L`` put back to ``NAND2xp33_ASAP7_75t_SL``, ``eco/eco_banned.py`` printed ``FAIL  1 banned instances`` and exited with 1. With every sixth standard cell moved by one site, ``eco/eco_share.py`` read 18.42% changed and exited with 1. The closed database itself fails ``eco/eco_banned.py`` with its 616 banned instances.
+``tests/cases/make_bad_eco.py`` wrote two copies of the repaired database. With one ``NAND2xp33_ASAP7_75t_L`` put back to ``NAND2xp33_ASAP7_75t_SL``, ``eco/eco_banned.py`` printed ``FAIL  1 banned instances`` and exited with 1. With every sixth standard cell moved by one site, ``eco/eco_share.py`` read 18.42% changed and exited with 1. The closed database itself fails ``eco/eco_banned.py`` with its 616 banned instances. ``signoff run signoff/cullera_pb_eco.toml --only faults -D eco=8_repair -j 2`` (folder ``build/signoff/eco_faults``) planted both copies through the configuration's ``[[fault]]`` entries: each check passed on a clean copy and failed on its fault (2 of 2 items).
 
 Not run
 -------
 
-The detailed route of the changed nets did not finish, so fill, extraction of the ECO database, its final timing, GDS and views, and the share and banned counts on a final ECO database were not made; nor was a whole ``signoff run`` on ``signoff/cullera_pb_eco.toml``, whose ``faults`` check would plant the two bad inputs. Slack on extracted wires of the changed nets is not measured.
+The detailed route of the changed nets did not finish, so fill, extraction of the ECO database, its final timing, GDS and views, and the share and banned counts on a final ECO database were not made; nor was a whole ``signoff run`` on ``signoff/cullera_pb_eco.toml``. Slack on extracted wires of the changed nets is not measured.

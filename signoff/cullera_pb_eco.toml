@@ -94,7 +94,7 @@ needs = ["build/cullera_pb/eco/$eco.odb", "build/cullera_pb/kit_update/dont_use.
 name = "eco_moved_share"
 build = "openroad -no_splash -exit -python tests/cases/make_bad_eco.py build/cullera_pb/eco/$eco.odb build/cullera_pb/bad_eco moved_share && cp build/cullera_pb/bad_eco/moved_share.odb build/cullera_pb/eco/$eco.odb"
 command = "openroad -no_splash -exit -python eco/eco_share.py build/cullera_pb/10_final.odb build/cullera_pb/eco/$eco.odb --max 15"
-says = "FAIL"
+says = "over the limit of 15%"
 needs = ["build/cullera_pb/10_final.odb", "build/cullera_pb/eco/$eco.odb"]
 
 # scan lockups
