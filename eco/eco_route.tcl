@@ -5,7 +5,9 @@ set reports $eco/reports
 read_db $eco/8_repair.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Nets with a wire keep it, and the nets cleared by the repair are routed from their guides.
+# The router reads the wires that it finds and routes the cleared nets from their guides.
+# On the dirty route of run next-2 it took up the whole design as well and passed the
+# memory ceiling within 15 minutes (ECO trial, section Detailed route).
 file delete $reports/eco_route_drc.rpt
 detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 \
   -droute_end_iter $::env(ECO_DRT_END_ITERATION) -verbose 1
