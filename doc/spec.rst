@@ -588,11 +588,11 @@ Filler and decap cells are removed before repair and placed again after routing.
 Sizes
 -----
 
-The planned size is the synthesised count at two edit engines: 84,655 cells, of which 19,143 are flip-flops and 78,293 are neither buffers nor ties. The 22 macros are not counted. The count is that of the flow's flat synthesis (``make synth``) at commit 9ec24e8, whose RTL is that of commit 2f3675f, with ``EDIT_ENGINES`` = 2, mapping for the 1,000 ps period and the flow's don't-use list. The list leaves out seven complex gates that the router reaches poorly, and the same RTL gave 82,053 cells before they were left out (runs ``next-1`` and ``next-2``).
+The planned size is the synthesised count at two edit engines: 85,288 cells, of which 19,135 are flip-flops and 78,888 are neither buffers nor ties. The 22 macros are not counted. The count is that of the flow's flat synthesis (``make synth``) at commit a2c8c44, whose RTL is that of commit 75eae6f, with ``EDIT_ENGINES`` = 2, mapping for the 1,000 ps period and the flow's don't-use list. The list leaves out seven complex gates that the router reaches poorly. The RTL of commit 2f3675f gave 82,053 cells before they were left out (runs ``next-1`` and ``next-2``) and 84,655 after.
 
-``make size-table`` derives the count by unit. It repeats the flow's synthesis with the hierarchy kept, so each unit is mapped on its own, and its total of 89,595 cells lies 5.8% above the flat count. Of the difference, 0.6% is optimisation across unit boundaries before mapping, such as constant or unread bits passed between units, and 5.2% is the mapping itself, which in the flat synthesis restructures logic across the boundaries. The flip-flops differ by seven. The command fails if the two totals differ by more than 8% in cells or 0.5% in flip-flops.
+``make size-table`` derives the count by unit. It repeats the flow's synthesis with the hierarchy kept, so each unit is mapped on its own, and its total of 89,855 cells lies 4,567 cells (5.4%) above the flat count. Of the difference, 526 cells are optimisation across unit boundaries before mapping, such as constant or unread bits passed between units. They are the difference between the two syntheses' cell counts just before the ABC step. The other 4,041 cells are the mapping itself, which in the flat synthesis restructures logic across the boundaries. The flip-flops differ by seven. The command fails if the two totals differ by more than 8% in cells or 0.5% in flip-flops.
 
-.. list-table:: Synthesis by unit, two edit engines (``make size-table``)
+.. list-table:: Synthesis by unit, two edit engines (``make size-table``, RTL of commit 75eae6f)
    :header-rows: 1
    :widths: 34 36 15 15
 
@@ -602,12 +602,12 @@ The planned size is the synthesised count at two edit engines: 84,655 cells, of 
      - flip-flops
    * - lanes
      - ``pb_lane`` x4
-     - 34,436
-     - 7,924
+     - 35,008
+     - 7,916
    * - writer
      - ``pb_write``
-     - 1,611
-     - 387
+     - 1,629
+     - 388
    * - allocator
      - ``pb_alloc``
      - 10,366
@@ -618,19 +618,19 @@ The planned size is the synthesised count at two edit engines: 84,655 cells, of 
      - 64
    * - link pipelines
      - ``pb_link`` x4
-     - 4,698
+     - 4,476
      - 812
    * - read engine
      - ``pb_read``
-     - 1,344
-     - 260
+     - 1,346
+     - 258
    * - edit engines
      - ``pb_edit_engine`` x2
      - 2,644
      - 0
    * - TTL and checksum
      - ``pb_ttl_csum``
-     - 4,588
+     - 4,540
      - 548
    * - alignment shifter
      - ``pb_align_shift``
@@ -638,7 +638,7 @@ The planned size is the synthesised count at two edit engines: 84,655 cells, of 
      - 1,024
    * - template merge
      - ``pb_template_merge``
-     - 7,122
+     - 7,076
      - 3,078
    * - rewrite datapath
      - ``pb_rewrite_datapath``
@@ -646,15 +646,15 @@ The planned size is the synthesised count at two edit engines: 84,655 cells, of 
      - 725
    * - rewrite control
      - ``pb_rewrite``
-     - 2,594
-     - 734
+     - 2,626
+     - 735
    * - template store
      - ``pb_template``
      - 564
      - 271
    * - hazard scoreboard
      - ``pb_hazard``
-     - 503
+     - 496
      - 44
    * - status
      - ``pb_status``
@@ -662,11 +662,11 @@ The planned size is the synthesised count at two edit engines: 84,655 cells, of 
      - 68
    * - APB registers
      - ``pb_apb``
-     - 1,713
+     - 1,719
      - 334
    * - packet queue
      - ``pb_packet_queue``
-     - 5,331
+     - 5,284
      - 1,659
    * - SRAM wrappers
      - ``pb_sram_data`` x16, ``pb_sram_link`` x4, ``pb_sram_template`` x2
@@ -682,10 +682,12 @@ The planned size is the synthesised count at two edit engines: 84,655 cells, of 
      - 17
    * - total
      -
-     - 89,595
-     - 19,150
+     - 89,855
+     - 19,142
 
 Clock gates count as cells. The macros belong to the lanes (data), the link pipelines (link) and the template store (template), and their wrappers hold no cells. The rewrite datapath row is the edit stage and the stage control of ``pb_rewrite_datapath``, without the four units above it.
+
+Against the RTL of commit 2f3675f, the lanes gained 572 cells for the output register that now drives the ``rd_`` pins alone, with its mux and clock gate. Units whose RTL did not change moved by up to 222 cells (4.7%, link pipelines) with the same netlists before the ABC step, and a unit's count is good to a few percent only.
 
 An edit engine is 1,322 cells, 1.6% of the block, and the shifter and the merge around it are far larger, so the engine count moves the size little. ``EDIT_ENGINES`` is 2, the smallest value allowed. A command with five or six edits then takes a second slot, which the specification accepts for packets that need more edits than a pass applies.
 
@@ -698,9 +700,9 @@ Registers of 512 bits or more hold 13,824 of the flip-flops. Each stage of the r
    * - registers
      - bits
      - reason
-   * - lane output buffers, five entries (``pb_lane``, ``g_output``)
+   * - lane output buffers, five entries (``pb_lane``, ``read_data``, ``g_output``)
      - 2,560
-     - the output registers beside the ``rd_`` pins. Five entries hold every cell that the read engine has issued and not yet sent, so the read port keeps one cell a cycle while ``rd_ready`` is low at times.
+     - the output register that drives the ``rd_`` pins alone, and the four entries that refill it. Five entries hold every cell that the read engine has issued and not yet sent, so the read port keeps one cell a cycle while ``rd_ready`` is low at times.
    * - write-back registers, one a bank (``pb_lane``, ``g_bank``)
      - 2,048
      - hold a bank's cell of a rewrite result from the issue in cycle 9 until the bank's port takes it (section Write-back), while the datapath output registers take the next result
