@@ -36,7 +36,7 @@ FINAL_DB := $(BUILD_DIR)/10_final.odb
 KIT_UPDATE_DIR ?= $(BUILD_DIR)/kit_update
 WHAT_IF_DB ?= $(BUILD_DIR)/10_final.odb
 export KIT_UPDATE_DIR WHAT_IF_DB
-.PHONY: checks check-layout check-chains scan-sim four-state kit-update what-if views signoff invariants
+.PHONY: checks check-layout check-chains scan-sim four-state kit-update what-if closed-views signoff invariants
 
 check-layout: $(FINAL_DB)
 	$(OPENROAD_PYTHON) scripts/check_layout.py $< $(BUILD_DIR)/2_floorplan.odb --pins flow/$(DESIGN).pins
@@ -64,12 +64,12 @@ invariants:
 
 checks: check-layout check-chains scan-sim four-state what-if invariants
 
-# hand-off views: netlist, abstract, timing views at both corners, SDC, SPEF and GDS
+# views of the closed database: netlist, abstract, timing views at both corners, SDC, SPEF and GDS
 $(BUILD_DIR)/views/$(DESIGN).v: $(FINAL_DB) $(BUILD_DIR)/$(DESIGN).gds $(FLOW_DIR)/views.tcl
 	$(call run_logged,env VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/views.tcl,11_views_slow)
 	$(call run_logged,env VIEW_CORNER=fast $(OPENROAD) $(FLOW_DIR)/views.tcl,11_views_fast)
 
-views: $(BUILD_DIR)/views/$(DESIGN).v
+closed-views: $(BUILD_DIR)/views/$(DESIGN).v
 
 # From a clean checkout: the layout to GDS, then the sign-off command beside the views and
 # the own checks. Every step runs, and the tally says which failed.

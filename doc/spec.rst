@@ -583,7 +583,7 @@ The share of changed cells is taken over the standard cells of the closed databa
    * - moved
      - same master, another place or orientation
 
-Filler and decap cells are removed before repair and placed again after routing. Unchanged cells are locked while new and resized cells are legalised. A banned instance is one whose master is named in the update's don't-use list. The list's wildcard patterns are the flow's own exclusions, which hold repair lifts for the delay cells on purpose, so they are not counted. The ECO database must hold no banned instance. The frozen comparison of the ECO's sign-off gives the same share from its own figures, where a resized cell that also moved counts twice, so it can read slightly higher.
+Filler and decap cells are removed before repair and placed again after routing. Unchanged cells are locked while new and resized cells are legalised. A banned instance is one whose master is named in the update's don't-use list. The list's wildcard patterns are the flow's own exclusions, which hold repair lifts for the delay cells on purpose, so they are not counted. The ECO database must hold no banned instance. The frozen comparison of the ECO's sign-off gives the same share from its own figures, where a resized cell that also moved counts twice, so it can read slightly higher. Standard-cell places are left out of the frozen comparison, because the legaliser shifts a different set of resized cells in every run. They count in the share, and ``eco/eco_share.py`` also fails when an SRAM is added, removed or moved.
 
 Sizes
 -----

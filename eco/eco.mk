@@ -7,9 +7,12 @@ KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,dont_use.txt layer_rc.tcl rcx
 ECO_ENV := env BUILD_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
 export ECO_START ECO_DIR ECO_DRT_END_ITERATION
 
-.PHONY: eco eco-checks eco-share eco-banned eco-what-if eco-signoff
+.PHONY: eco views eco-checks eco-share eco-banned eco-what-if eco-signoff
 
 eco: $(ECO_DIR)/views/$(DESIGN).v
+
+# the hand-off views come from the ECO database
+views: eco
 
 $(KIT_UPDATE_FILES) &: $(FLOW_DIR)/kit_update.py $(FLOW_DIR)/flow.mk $(FLOW_DIR)/common.tcl
 	python3 $(FLOW_DIR)/kit_update.py $(KIT_UPDATE_DIR)

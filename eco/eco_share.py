@@ -39,8 +39,8 @@ except ValueError:
     stop(f"--max {options['--max']} is not a number")
 
 
-def standard_cells(path):
-    """Name to master, place and orientation of every standard cell, taps and fill aside."""
+def read_cells(path):
+    """Master, place and orientation of every standard cell and of every macro, taps and fill aside."""
     if not Path(path).is_file():
         stop(f"{path} does not exist")
     db = odb.dbDatabase.create()
@@ -48,20 +48,27 @@ def standard_cells(path):
     if db.getChip() is None or db.getChip().getBlock() is None:
         stop(f"{path} holds no block")
     cells = {}
+    macros = {}
     for inst in db.getChip().getBlock().getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.getType().startswith(PHYSICAL_TYPES):
-            continue
-        cells[inst.getName()] = (master.getName(), tuple(inst.getLocation()), inst.getOrient())
+        place = (master.getName(), tuple(inst.getLocation()), inst.getOrient())
+        if master.isBlock():
+            macros[inst.getName()] = place
+        elif not master.getType().startswith(PHYSICAL_TYPES):
+            cells[inst.getName()] = place
     if not cells:
         stop(f"{path} holds no standard cells")
     odb.dbDatabase.destroy(db)
-    return cells
+    return cells, macros
 
 
 closed_path, eco_path = arguments
-closed = standard_cells(closed_path)
-eco = standard_cells(eco_path)
+closed, closed_macros = read_cells(closed_path)
+eco, eco_macros = read_cells(eco_path)
+
+# the SRAMs stay exactly where the closed database has them
+macro_changes = sorted(name for name in set(closed_macros) | set(eco_macros)
+                       if closed_macros.get(name) != eco_macros.get(name))
 
 # each changed cell counts once, in the first kind that applies
 added = sorted(set(eco) - set(closed))
@@ -96,8 +103,11 @@ for kind, names in (("added", added), ("removed", removed), ("resized", resized)
 if shifted:
     # as the netlist names them, without the database's escapes
     lines.append(f"resized and moved: {' '.join(name.replace(chr(92), '') for name in shifted)}")
-verdict = "PASS" if share <= limit else "FAIL"
-bound = "within" if verdict == "PASS" else "over"
+lines.append(f"macros: {len(closed_macros)} in the closed database, {len(macro_changes)} added, removed, resized or moved")
+if macro_changes:
+    lines.append(f"FAIL  macros changed: {' '.join(macro_changes[:5])}")
+verdict = "PASS" if share <= limit and not macro_changes else "FAIL"
+bound = "within" if share <= limit else "over"
 lines.append(f"{verdict}  {changed} changed standard cells, {share:.2f}% of the closed database's {len(closed)}, {bound} the limit of {limit:g}%")
 text = "\n".join(lines) + "\n"
 print(text, end="")

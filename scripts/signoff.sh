@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Each step runs even after an earlier one failed; the last line is the tally. The sign-off
-# command, which takes longest, runs beside the own checks once the GDS is there.
+# command, which takes longest, runs beside the own checks once the GDS is there, first on
+# the closed database and then on the ECO database.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -41,7 +42,7 @@ signoff run signoff/cullera_pb.toml ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} ${RECORD:+
   --out build/signoff/cullera_pb > "$signoff_log" 2>&1 &
 signoff_pid=$!
 
-step views make views THREADS="$threads"
+step closed-views make closed-views THREADS="$threads"
 step check-floorplan make flow-ci THREADS="$threads"
 step check-layout make check-layout THREADS="$threads"
 step check-chains make check-chains THREADS="$threads"
@@ -53,6 +54,23 @@ step invariants make invariants
 wait "$signoff_pid"
 tally signoff $? "$signoff_start"
 tail -n 40 "$signoff_log"
+
+# The kit-update ECO on the closed database, then its own sign-off beside its checks. It
+# starts after the closed database's sign-off, since its detailed route needs most of the
+# memory.
+step eco make eco THREADS="$threads"
+eco_log=build/signoff_eco_run.log
+echo "=== signoff-eco: running, log in $eco_log"
+eco_start=$SECONDS
+signoff run signoff/cullera_pb_eco.toml ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} \
+  --out build/signoff/cullera_pb_eco > "$eco_log" 2>&1 &
+eco_pid=$!
+step eco-share make eco-share
+step eco-banned make eco-banned
+step eco-what-if make eco-what-if THREADS="$threads"
+wait "$eco_pid"
+tally signoff-eco $? "$eco_start"
+tail -n 40 "$eco_log"
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

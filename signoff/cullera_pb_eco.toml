@@ -56,24 +56,8 @@ reason = "scan chains are stitched in the layout, and scan_out is tied low in th
 # against the closed database
 [frozen]
 start = "build/cullera_pb/10_final.odb"
-keep = ["logic", "ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO swaps banned cells for their LVT twins and repairs timing by sizing and buffering on the closed database; ports, pins, outline, macros and the clock tree stay, and the only start cells that move are those that repair resized, which the legaliser shifts to fit"
-# Resized cells that the legaliser moved in the ECO of run next-2's database, as
-# eco/eco_share.py lists them. Every ECO run gives its own list.
-except = [
-  '_074174_', '_074249_', '_074265_', '_074268_', '_074271_', '_079222_', '_080255_', '_080268_',
-  '_080274_', '_080282_', '_080307_', '_080569_', '_080599_', '_080721_', '_080779_', '_085051_',
-  '_085395_', '_087017_', '_087138_', '_087322_', '_087439_', '_087962_', '_087993_', '_088149_',
-  '_088886_', '_088904_', '_088908_', '_088925_', '_088933_', '_088937_', '_088948_', '_088960_',
-  '_089145_', '_093840_', '_103463_', '_103520_', '_113025_', '_113030_', '_117811_', '_123374_',
-  '_124657_', '_125115_', '_125139_', '_125604_', '_125648_', '_125739_', '_125765_', '_129875_',
-  '_130342_', '_130523_', '_131140_', '_135006_', '_135266_', '_136153_', 'hold66840', 'output45540',
-  'output45542', 'output45543', 'output45544', 'place31819', 'place31825', 'place31836', 'place32091', 'place32390',
-  'place32450', 'place32581', 'place32685', 'place32794', 'place32894', 'place33571', 'place33852', 'place34393',
-  'place40195', 'place40206', 'place40207', 'place40209', 'place40935', 'place41400', 'place42581', 'prefetch_valid$_SDFFE_PP0P_',
-  'rebuffer46917', 'rebuffer47021', 'rebuffer65747', 'u_rewrite.u_datapath.u_ttl_csum.head[103]$_DFF_P_', 'u_rewrite.u_datapath.u_ttl_csum.head[140]$_DFF_P_', 'u_rewrite.u_datapath.u_ttl_csum.head[166]$_DFF_P_', 'u_rewrite.u_datapath.u_ttl_csum.head[246]$_DFF_P_', 'u_write.packet_truncated$_SDFFE_PP0P_',
-  'u_write.queue_sop[0]$_DFFE_PP_', 'wire45562', 'wire46946',
-]
+keep = ["logic", "ports", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the ECO swaps banned cells for their LVT twins and repairs timing by sizing and buffering on the closed database; ports, pins, outline and the clock tree stay. Standard-cell placement is not frozen, because the legaliser shifts the resized cells that no longer fit, and a different set in every run; they count in eco_changed_pct, and eco/eco_share.py fails on any SRAM that is added, removed or moved"
 
 # Changed cells against the closed database's standard cells. A resized cell that also
 # moved counts twice here, so this reads at or above eco/eco_share.py.
@@ -89,6 +73,13 @@ build = "openroad -no_splash -exit -python tests/cases/make_bad_eco.py build/cul
 command = "openroad -no_splash -exit -python eco/eco_banned.py build/cullera_pb/eco/$eco.odb build/cullera_pb/kit_update/dont_use.txt"
 says = "FAIL  1 banned instances"
 needs = ["build/cullera_pb/eco/$eco.odb", "build/cullera_pb/kit_update/dont_use.txt"]
+
+[[fault]]
+name = "eco_macro_moved"
+build = "openroad -no_splash -exit -python tests/cases/make_bad_eco.py build/cullera_pb/eco/$eco.odb build/cullera_pb/bad_eco macro_moved && cp build/cullera_pb/bad_eco/macro_moved.odb build/cullera_pb/eco/$eco.odb"
+command = "openroad -no_splash -exit -python eco/eco_share.py build/cullera_pb/10_final.odb build/cullera_pb/eco/$eco.odb --max 15"
+says = "FAIL  macros changed"
+needs = ["build/cullera_pb/10_final.odb", "build/cullera_pb/eco/$eco.odb"]
 
 [[fault]]
 name = "eco_moved_share"
