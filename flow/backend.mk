@@ -3,7 +3,10 @@ CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
 CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 CTS_MACRO_BUFFER ?= BUFx8_ASAP7_75t_L
 CTS_MACRO_GROUP ?= 15
-CTS_MACRO_LEVEL ?= 2
+# The SRAM buffer pairs are fed from the top of the register tree. Fed two levels above the
+# leaves, a data SRAM's clock came 170 ps after its address register's at SS, and the tree
+# stage left 10,143 hold cells (run next-5). Fed from the top, it left 8,543 (run next-6).
+CTS_MACRO_LEVEL ?= 4
 CTS_REPAIR_TNS ?= 100
 # Balancing after the tree puts buffers in series ahead of early gates and leaves, up to
 # the latest leaf's arrival at SS less the allowance in ps. The builder's own delay chains
