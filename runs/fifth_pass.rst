@@ -111,7 +111,7 @@ Global routing left no overflow (M2 at 51.9% of its resource, M3 50.6%), with 1,
 
 with 111,686 standard cells, 11,258 of them hold cells (``next-3``: 108,820 and 11,741). The two worst endpoints are ``u_write.wr_ready`` (-43.8 ps) and ``u_write.waiting_packets[5]`` (-37.4 ps), both from ``cmd_valid``, and then ``g_lane[0].u_lane.rewrite_first[42]`` at -16.9 ps. Three pins are over the slew limit, at 324 ps, all inputs of leaf buffers of the gated clock ``u_rewrite.u_datapath.ttl_clk`` (``next-3``: 40 logic pins up to 342 ps).
 
-ROUTE_RESULTS
+Its detailed route started at twelve threads and reached 30% of the first iteration in 8 minutes 47 seconds, with 8,238 violations counted by then (10% at 3:16 and 15.6 GB, 20% at 5:10). The machine was then replaced, which ended the run and removed every database of ``next-4``, so its route gives no per-iteration figures. Runs ``next-5`` and ``next-6`` (runs/sixth_pass.rst) start again from synthesis.
 
 Grid D at the current power
 ---------------------------

@@ -391,3 +391,69 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 111,686
      - 15,426
      - fifth_pass.rst
+   * - next-5
+     - 75eae6f, 9a23a64
+     - placement
+     - -0.2
+     - -0.0
+     - not measured
+     - not measured
+     - not measured
+     - 94,404
+     - 13,284
+     - sixth_pass.rst
+   * - next-5
+     - 75eae6f, 9a23a64
+     - clock tree
+     - -8.2
+     - -0.1
+     - 4.3 (SS 8.6; ``shift`` 5.0)
+     - not measured
+     - not measured
+     - 109,795
+     - 15,239
+     - sixth_pass.rst
+   * - next-5
+     - 75eae6f, 9a23a64
+     - global route
+     - -107.9
+     - -0.8
+     - -1.5 (SS 10.8; ``shift`` 4.3)
+     - 0
+     - not measured
+     - 111,850
+     - 15,467
+     - sixth_pass.rst
+   * - next-6
+     - 75eae6f, 6db5fc2
+     - clock tree
+     - -3.9
+     - -0.0
+     - 4.3 (SS 6.8; ``shift`` 4.5)
+     - not measured
+     - not measured
+     - 108,457
+     - 15,146
+     - sixth_pass.rst
+   * - next-6
+     - 75eae6f, 6db5fc2
+     - global route
+     - -52.6
+     - -0.3
+     - 1.5 (SS 8.1; ``shift`` -3.6)
+     - 0
+     - not measured
+     - 110,493
+     - 15,375
+     - sixth_pass.rst
+   * - buffer-distance trial
+     - 75eae6f, 6db5fc2 with a tree buffer every 60 um
+     - clock tree
+     - -13.3
+     - -0.0
+     - 2.0 (SS 5.0; ``shift`` 5.0)
+     - not measured
+     - not measured
+     - 107,107
+     - 15,045
+     - sixth_pass.rst
