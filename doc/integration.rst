@@ -93,6 +93,8 @@ VDD and VSS pins are M9 straps, 1.6 um wide at a 20 um pitch for each rail, with
 
 The block's static IR drop is held to 2% of the supply on each rail at SS, 12.6 mV of 0.63 V, measured from its M9 pins with the workload's activity. The chip grid's drop up to those pins comes on top, so the chip's budget must leave the block its 2%. The block draws 140.4 mW, or 223 mA on each rail at 0.63 V, by the sign-off power check (``signoff run --only power``) at the current limits, on the final netlist of run ``next-2`` with the workload's activity at SS. Of this, an estimated 94.0 mW are the 22 SRAM macros. Every SRAM figure here is an estimate, because the kit's SRAMs have no characterised power model. A link macro draws an estimated 5.5 mW and a template macro an estimated 3.3 to 3.4 mW, as their Liberty views give them. A data macro draws an estimated 4.0 to 4.2 mW, which is its view's 2.9 to 3.1 mW and 1.1 mW that the limits add, so that every SRAM carries at least the specification's figure (4 mW for each data macro and 1.5 mW for each link or template macro at 1.0 GHz). The rest is the registers (13.8 mW), the combinational logic (21.2 mW) and the clock tree (11.4 mW). The 195.8 mW of ``next-2``'s sign-off run include 73 mW that the former limits added to the SRAMs' views.
 
+The drop has not yet been measured on a routed database with the current grid. Drawn into the placed and routed cells of run ``next-2``, the current grid read 1.18% on VDD (7.4 mV) and 1.77% on VSS (11.1 mV) in the sign-off drop check at the power above. These figures rest on the SRAM estimates. Run ``next-2``'s own grid read 5.00% and 4.14% at the former limits' power.
+
 Scan
 ----
 
@@ -127,7 +129,7 @@ The APB port decodes ``apb_paddr[11:0]`` as a 4 KB window of 32-bit registers. T
 Hand-off views
 --------------
 
-The Makefile builds the following views from the routed ECO database on the updated kit. Until the kit update, the same views are built from the closed database on the original kit.
+``make views`` builds the following views from the routed ECO database on the updated kit, into ``build/cullera_pb/eco/views``. ``make closed-views`` builds the same views from the closed database on the original kit.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +142,7 @@ The Makefile builds the following views from the routed ECO database on the upda
    * - LEF
      - the abstract: outline, signal pins on both edges, supply pins on M9, and obstructions over the layers the block uses
    * - Liberty
-     - timing models at SS, TT and FF, each written in a session of its own. The SRAMs have only a typical timing view, with a 10% derate, so arcs through them are estimates.
+     - timing models at SS and FF, each written in a session of its own. The SRAMs have only a typical timing view, with a 10% derate, so arcs through them are estimates.
    * - netlist
      - the final Verilog netlist with the scan chains and the 22 macro instances
    * - SPEF
@@ -160,5 +162,27 @@ The kit update bans every SLVT cell of xp33 drive and the SLVT XOR and XNOR gate
 1. Apply the update script to the chip build.
 2. Replace the block's GDS, netlist, Liberty and SPEF with the views built from the ECO database. The LEF, the SDC and the pin order stay as they were.
 3. Time the chip on the updated kit. The port budgets of the block are unchanged.
-4. Check that no banned cell remains at chip level. The block's ECO database holds none.
+4. Check that no banned cell remains at chip level. ``eco/eco_banned.py`` counts them in the block's ECO database, which must hold none.
 5. Repeat the chip's IR-drop analysis with the block's figures from its ECO sign-off, since the higher wire capacitance raises its switching power.
+
+State of the delivery
+---------------------
+
+The block is not signed off, and no routed ECO database exists yet, so the views above have not been built from one. The figures below say what was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - function, coverage, mutants, lock
+     - ``signoff run --only lock,design,bench,mutants,coverage`` passes in CI on the frozen RTL
+   * - constraints, floorplan, scan chains
+     - both modes' constraints read strictly, the floorplan and chain checks, and the early sign-off on the globally placed database, pass in CI
+   * - detailed routing
+     - no route of this design has finished. The routing state and the runs behind it are in runs/sixth_pass.rst and in the README
+   * - timing, slew, DRC, LVS, IR drop, power
+     - last signed off on run ``next-2``, a route of the former RTL with one router iteration (SIGNOFF OPEN). No sign-off figure of the frozen RTL exists
+   * - ECO
+     - tried on run ``next-2``'s database up to the incremental global route: 616 banned instances swapped, 2,256 standard cells (1.91%) changed against the limit of 15%, no banned instance left, setup TNS at SS under the updated RC from -39.8 ns to -0.6 ns. Its detailed route was stopped at the memory ceiling, and no ECO database has been signed off
