@@ -8,22 +8,23 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 The design is not signed off, and the kit-update ECO has no finished database. The RTL is frozen at commit 75eae6f, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved there from commit 2f3675f because the sign-off timing of run `next-2` failed at three port paths of that RTL (Cullera-PB design review, row 22). The ports and their order did not change.
 
-STATUS_ROUTE
+The latest run, `next-6` (RTL of commit 75eae6f, flow of commit 6db5fc2), reaches global route without overflow at -52.6 ps of setup at SS, with 110,493 standard cells. Its detailed route is the first of this design to pass one router iteration: 34,760 violations after the first iteration (52 minutes at twelve threads) and 3,737 after the second (72 minutes, 42.3 GB at its peak). The third left 1,999 (41:18). It was stopped there, unfinished, so no figure of the frozen RTL rests on a finished route yet (runs/sixth_pass.rst).
 
 Run `next-2` (RTL of commit 2f3675f) is still the only run that reached fill, extraction, GDS and a whole `signoff run` (SIGNOFF OPEN, 20 checks passed, runs/fourth_pass.rst). Its route had one router iteration and 31,644 violations, so its timing, LVS and DRC figures describe a dirty route, and its database was lost when the machine was replaced. The ECO scripts (`eco/`) were tried on that database: 616 banned instances swapped, 2,256 standard cells changed (1.91% against the limit of 15%), no banned instance left, and setup TNS at SS under the updated RC from -39.8 ns to -0.6 ns before routing (runs/eco_trial.rst). Their detailed route did not finish.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 6db5fc2 in 16 minutes 47 seconds; the commits after it change records, documents and the ECO's checks only. Every open item, with its figure and cause, stands in `signoff/pending`.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 6db5fc2 in 16 minutes 47 seconds; the commits after it change records and documents only. Every open item, with its figure and cause, stands in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| cells in and out per cycle, sustained | at least 1.0 each | 1.0000 and 1.0000 | bench `workload`, in CI at 6db5fc2 | met |
-| rewrites per cycle, sustained | at least 0.475 | 0.5000 | bench `workload` | met |
-| rewrite slots lost to bank conflicts | at most 5% | 0.00%, and 0.00% with ten packets queued | bench `workload` | met |
-| command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise | bench `latency` | met |
+| cells in and out per cycle, sustained | at least 1.0 each | 1.0 and 1.0 | bench `workload`, CI at 6db5fc2 | met |
+| rewrites per cycle, sustained | at least 0.475 | 0.5 | bench `workload`, CI at 6db5fc2 | met |
+| rewrite slots lost to bank conflicts | at most 5% | 0.0%, and 0.0% with ten packets queued | bench `workload`, CI at 6db5fc2 | met |
+| command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise | bench `latency`, CI at 6db5fc2 | met |
 | size | about 50,000 instances (estimate) | 85,310 at synthesis, 94,404 placed, 110,493 at global route | `next-6`, RTL 75eae6f | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
 | edit engines | 2 to 6 | 2 | all runs | met |
 | core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -52.6 ps, -0.33 ns in all, global-route parasitics (edit clock gate enable, then `edit_head[254]` and `u_write.wr_ready`) | `next-6`, 6db5fc2 | open |
 | hold at SS and FF, both modes | no negative slack | `func` +1.5 ps at FF; `shift` -3.6 ps at FF (18.1 ps in all), global-route parasitics | `next-6`, 6db5fc2 | open |
+| detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | 1,999 router violations after three of its iterations, route unfinished | `next-6`, 6db5fc2 | open |
 | SLVT share | at most 35% | 1.24% (1,365 cells) at global route | `next-6`, `scripts/check_layout.py` | met |
 | instances banned by the kit update | closure budget 4% | 420 (0.38%) at global route | `next-6`, `scripts/check_layout.py` | met |
 | outline | about 1.6:1 at 54% starting utilisation | die 334.4 x 211.7 um (70,779 um2 against at most 70,800), core 330.0 x 207.4 um (1.59:1), 54.3% at the floorplan | `next-6`, `scripts/check_layout.py` | met |
@@ -31,8 +32,8 @@ Run `next-2` (RTL of commit 2f3675f) is still the only run that reached fill, ex
 | scan | 16 chains within 5% | 16 chains of 1,195 or 1,196 flops | `next-6` at global route, `scripts/check_chains.py` | met; the shift simulation ran on `next-2` only |
 | clock-pin slew at TT | at most 60 ps | 199.5 ps on 49 pins | `next-2` | open |
 | static IR drop | at most 2% per rail at SS | grid of commit 5715b5a drawn into `next-2`'s cells: 1.18% on VDD, 1.77% on VSS | `signoff run --only ir` | open until a routed run carries that grid |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | `next-2`; passes in CI at 6db5fc2 | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; four survivors, none of which changes a defined result (Cullera-PB specification, section Mutants that survive) | `next-2`; passes in CI at 6db5fc2 | met |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | CI at 6db5fc2 | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%); none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | CI at 6db5fc2 | met |
 | kit update and ECO | the ECO database signs off on the updated kit, at most 15% changed, no banned instance | 1.91% changed, none banned, setup TNS -0.6 ns before routing | ECO trial on `next-2` | open: no routed ECO database |
 
 The block is closed flat, one level with no hardened partition, so the flat timing of `signoff run` is the sign-off timing and no separate hierarchical timing run exists.
