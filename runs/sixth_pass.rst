@@ -161,7 +161,7 @@ After it, 2,053 violations lie on M2, 876 on M3 and 547 on M4, and 355 shorts ar
    [INFO DRT-0199]   Number of violations = 1999.
    [INFO DRT-0267] cpu time = 07:38:38, elapsed time = 00:41:18, memory = 37327.20 (MB), peak = 43277.99 (MB)
 
-The route therefore converges, but slowly in time: the second iteration still swept the whole die and took longer than the first, and the third took 41 minutes. At this pace, with the count about halving in each 40-minute iteration, a route to zero would need most of another session, and the router's peak of 42.3 GB leaves no room for a second heavy job on this machine. The route was stopped after the third iteration so that the session could land, and the database of that iteration (``drt_iter2.odb``) is the last one written. A route cannot be carried over to another session (runs/fifth_pass.rst, section Resuming a route).
+The route therefore converges, but slowly in time: the second iteration still swept the whole die and took longer than the first, and the third took 41 minutes. At this pace, with the count about halving in each 40-minute iteration, a route to zero would need several more hours, and the router's peak of 42.3 GB leaves no room for a second heavy job on this machine. The route was stopped after the third iteration, unfinished, and the database of that iteration (``drt_iter2.odb``) is the last one written. A route cannot be resumed from it (runs/fifth_pass.rst, section Resuming a route).
 
 Not run
 -------
