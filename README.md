@@ -12,7 +12,7 @@ The latest run, `next-6` (RTL of commit 75eae6f, flow of commit 6db5fc2), reache
 
 Run `next-2` (RTL of commit 2f3675f) is still the only run that reached fill, extraction, GDS and a whole `signoff run` (SIGNOFF OPEN, 20 checks passed, runs/fourth_pass.rst). Its route had one router iteration and 31,644 violations, so its timing, LVS and DRC figures describe a dirty route, and its database was lost when the machine was replaced. The ECO scripts (`eco/`) were tried on that database: 616 banned instances swapped, 2,256 standard cells changed (1.91% against the limit of 15%), no banned instance left, and setup TNS at SS under the updated RC from -39.8 ns to -0.6 ns before routing (runs/eco_trial.rst). Their detailed route did not finish.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 6db5fc2 in 16 minutes 47 seconds; the commits after it change records and documents only. Every open item, with its figure and cause, stands in `signoff/pending`.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 6db5fc2 in 16 minutes 47 seconds and at commit 5da8d15 in 17 minutes 11 seconds; the commits after 5da8d15 change records and documents only. Every open item, with its figure and cause, stands in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
