@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run below is one pass of the flow, with a row for each stage that it reached. Runs without a commit were made on the working tree while the RTL changed and are kept for what they decided. WNS and TNS are setup slack at SS in ``func``: with ideal clocks and placement parasitics up to placement, with the built tree after it, and with global-route parasitics at global route. Hold is the worst hold slack at FF in ``func``. Cells count standard cells without taps.
+Each run below is one pass of the flow, with a row for each stage that it reached. Runs without a commit were made on the working tree while the RTL changed and are kept for what they decided. WNS and TNS are setup slack at SS in ``func``: with ideal clocks and placement parasitics up to placement, with the built tree after it, and with global-route parasitics at global route, and with extracted parasitics at the final stage. The ECO rows are timed under the updated kit's RC, with the closed route's extracted parasitics and the changed nets estimated from placement. Hold is the worst hold slack at FF in ``func``. Cells count standard cells without taps.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +457,47 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 107,107
      - 15,045
      - sixth_pass.rst
+   * - next-6
+     - 75eae6f, 6db5fc2
+     - detailed route, stopped after three router iterations
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 1,999 router violations
+     - 110,493
+     - 15,375
+     - sixth_pass.rst
+   * - next-6, route again
+     - 75eae6f, 6db5fc2
+     - detailed route, stopped in the second router iteration
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 34,760 router violations after the first iteration
+     - 110,493
+     - 15,375
+     - seventh_pass.rst
+   * - next-6, final
+     - 75eae6f, 6db5fc2
+     - fill, extraction and GDS on the third iteration's route
+     - -57.3
+     - -0.7
+     - -8.0 (SS -8.4; ``shift`` -8.0)
+     - 0
+     - 1,999 router violations
+     - 110,493
+     - 15,375
+     - seventh_pass.rst
+   * - next-6, ECO
+     - 75eae6f, 6db5fc2
+     - ECO swap, repair and incremental global route, updated kit
+     - -86.5
+     - -2.7
+     - 5.0 (SS 5.1; ``shift`` 5.0)
+     - 0
+     - not measured
+     - 111,350
+     - not measured
+     - seventh_pass.rst
