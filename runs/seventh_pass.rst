@@ -1,7 +1,7 @@
 Seventh pass: the route of next-6 again, and its third iteration timed
 =====================================================================
 
-Run ``next-6`` (RTL of commit 75eae6f, flow of commit 6db5fc2) kept its build folder across the sessions, so its global-route database was routed again from the start, alone, at twelve threads (``make route THREADS=12 ROUTE_KEEP_VIOLATIONS=1``). A route cannot be resumed from a saved iteration (runs/fifth_pass.rst, section Resuming a route), so this route had to pass the same iterations as the first one before it could add anything.
+Run ``next-6`` (RTL of commit 75eae6f, flow of commit 6db5fc2) kept its build folder, so its global-route database was routed again from the start, alone, at twelve threads (``make route THREADS=12 ROUTE_KEEP_VIOLATIONS=1``). A route cannot be resumed from a saved iteration (runs/fifth_pass.rst, section Resuming a route), so this route had to pass the same iterations as the first one before it could add anything.
 
 The route repeats
 -----------------
@@ -21,7 +21,7 @@ The first iteration ended exactly as in the first route, and the second passed t
      - 3,737 in 1:12:10
      - 9,961 at 90% after 1:19:11, stopped
 
-The route ran slower by a quarter. For its first 65 minutes the own checks below ran beside it on one to three cores, and the second iteration ran slower on a machine with nothing else on it as well (60% at 53:39 against 44:39). Because the second iteration was heading for the first route's figures, and the third iteration's database of the first route (``drt_iter2.odb``, 1,999 violations) is therefore what this route would give at that point, the route was stopped during its second iteration. The time went to extracting and timing that database instead. At the first route's pace, three iterations take 2 h 47 min of a session and this route's pace 3 h 20 min, so no session can carry this route to zero.
+The route ran slower by a quarter. For its first 65 minutes the own checks below ran beside it on one to three cores, and the second iteration ran slower on a machine with nothing else on it as well (60% at 53:39 against 44:39). Because the second iteration was heading for the first route's figures, and the third iteration's database of the first route (``drt_iter2.odb``, 1,999 violations) is therefore what this route would give at that point, the route was stopped during its second iteration. The time went to extracting and timing that database instead. At the first route's pace three iterations take 2 h 47 min, and at this route's pace 3 h 20 min.
 
 The route's third iteration, finished
 -------------------------------------
@@ -32,7 +32,7 @@ The route's third iteration, finished
    slow  setup WNS    -57.3  TNS     -731.6  hold WNS    -8.4  TNS    -646.6
    fast  setup WNS    105.2  TNS        0.0  hold WNS    -8.0  TNS    -192.2
 
-``signoff run signoff/cullera_pb.toml --only`` then ran the timing, power and drop, layout and DRC checks, each group in its own output folder (``snap-timing``, ``snap-ir``, ``snap-routing``, ``snap-drc``):
+``signoff run signoff/cullera_pb.toml --only`` then ran the timing, power and drop, layout, DRC and LVS checks, each group in its own output folder (``snap-timing``, ``snap-ir``, ``snap-routing``, ``snap-drc``, ``snap-lvs``):
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,14 @@ The route's third iteration, finished
      - pass
    * - antenna
      - not applicable (the kit has no antenna rules)
+   * - clocks
+     - open: clock-pin slew at TT over 60 ps on 17 of 19,136 pins, worst 211.6 ps in the template merge slots (``g_slot[1].data[245]``); the other 14 items pass
+   * - routing
+     - open: 1,552 markers in 20 rule items (M2 end-of-line keep-out 636, M2 end-of-line spacing 150, M3 spacing 146, M4 end-of-line keep-out 151) and 145 shorts; 3 of 24 items pass
+   * - lvs
+     - open: 75 shorts traced in the GDS, VDD and VSS to signal nets among them; the other 6 items pass
+   * - sdc, constrained, exceptions
+     - pass
 
 Against the global route of ``next-6`` (-52.6 ps, 0.33 ns, hold at FF +1.5 ps), the extracted route loses 5 ps of setup, and hold turns negative at both corners. Every hold miss is within 8.4 ps and every setup miss but the clock gate's enable within 41 ps, so they are for a repair on the routed database, with an incremental route of the changed nets, once the route is clean. The drop check is the first on a routed database with the current grid, and it meets the limit with 0.44% to spare on VSS. Its figures rest on the SRAM power estimates.
 
@@ -116,20 +124,35 @@ The trial tree with a buffer at least every 60 um (runs/sixth_pass.rst) had its 
 .. list-table::
    :header-rows: 1
 
-   * - at global route
+   * - at global route, after repair
      - ``next-6``
      - trial
-   * - setup at SS after repair, WNS (ps)
-     - -51.5
-     - -61.8
-   * - hold endpoints before hold repair
-     - 1,124
-     - 2,043
-   * - hold WNS and TNS before hold repair
-     - -105.7 ps, 6.1 ns
-     - -70.4 ps, 6.5 ns
+   * - ``func`` setup at SS, WNS (ps) and TNS (ns)
+     - -52.6, -0.33
+     - -62.9, -0.29
+   * - ``func`` hold at SS and FF (ps)
+     - 8.1, 1.5
+     - -8.6, 3.7
+   * - ``shift`` hold at SS and FF (ps)
+     - 8.1, -3.6
+     - 5.0, 5.0
+   * - hold cells, tree stage and global route
+     - 8,543 and 1,097
+     - 7,253 and 1,552
+   * - wire (mm)
+     - 1,686
+     - 1,671
+
+The trial saves 835 hold cells in all and clears the ``shift`` hold miss, but its worst setup is 10 ps worse and ``func`` hold at SS turns negative (-8.6 ps, 17.3 ps in all) after repair. It is not taken into the flow. Its gain in cells is under a tenth of the hold cells, so it would not change the route's time either.
+
+What limits the route
+---------------------
+
+The router's time goes to the first two iterations, which each sweep the whole die: 53 and 72 minutes at twelve threads on a quiet machine. Its memory rises during the first iteration from 2.7 GB after track assignment to 37 GB at its end and peaks at 42.3 GB in the second, while the database that it writes is 0.24 GB, so the machine's 48 GB hold one route and nothing heavy beside it. After the first iteration 99% of the violations lie in the logic south of the data SRAMs, and M2 end-of-line keep-out leads every iteration (10,932 of 34,760 after the first, 636 of 1,999 after the third). This route takes about three hours to reach 1,999 violations, and at the pace of its third iteration, with the count about halving in each 40-minute iteration, zero is several hours further, with nothing else able to run on the machine in that time. The route therefore has to do less work in its first two iterations before it can finish: fewer violations after the first iteration from a less crowded M2 in the south logic (cell padding or placement density there), and fewer cells, of which the hold buffers are the largest group (9,813 at global route).
+
+A partition of the block would change this. Four lane partitions, each with its lane's four data SRAMs, registers, read muxes and write steering, would each hold about a tenth of the synthesised cells (35,008 of 89,855 for the four, by the specification's Sizes table) and route at their own level with a fraction of the memory, two or more side by side. The top level would still route the other 60%, the rewrite unit, packet queue, allocator and read engine with the link and template SRAMs, and the wires between the partitions, so its route would shrink by about 40% and not by a factor. The outline, the SRAMs and the pins would stay where they are, while the timing budgets at the partition boundaries would have to be derived and the flat sign-off extended to a hierarchical one.
 
 Not run
 -------
 
-The route is not finished, so routing, LVS and the whole ``signoff run`` were not judged on a clean database. LVS did not run on this database. The ECO's detailed route, fill, extraction, views and sign-off were not run. The buffer-distance change is not in the flow.
+The route is not finished, so routing, DRC, LVS and the whole ``signoff run`` were not judged on a clean database. The ECO's detailed route, fill, extraction, views and sign-off were not run. The buffer-distance change is not in the flow.

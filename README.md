@@ -8,7 +8,7 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 The design is not signed off, and the kit-update ECO has no finished database. The RTL is frozen at commit 75eae6f, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved there from commit 2f3675f because the sign-off timing of run `next-2` failed at three port paths of that RTL (Cullera-PB design review, row 22). The ports and their order did not change.
 
-The latest run, `next-6` (RTL of commit 75eae6f, flow of commit 6db5fc2), reaches global route without overflow at -52.6 ps of setup at SS, with 110,493 standard cells. Its detailed route at twelve threads left 34,760 violations after the first router iteration (53 minutes), 3,737 after the second (72 minutes, 42.3 GB at its peak) and 1,999 after the third (41 minutes), and was stopped there (runs/sixth_pass.rst). Routed again from the same database, it repeated the first iteration exactly and was stopped in the second, since three iterations take about three hours of a session and the route to zero needs several more (runs/seventh_pass.rst).
+The latest run, `next-6` (RTL of commit 75eae6f, flow of commit 6db5fc2), reaches global route without overflow at -52.6 ps of setup at SS, with 110,493 standard cells. Its detailed route at twelve threads left 34,760 violations after the first router iteration (53 minutes), 3,737 after the second (72 minutes, 42.3 GB at its peak) and 1,999 after the third (41 minutes), and was stopped there (runs/sixth_pass.rst). Routed again from the same database, it repeated the first iteration exactly and was stopped in the second, since three iterations take about three hours and the route to zero several more, with nothing else able to run beside it (runs/seventh_pass.rst).
 
 The flow's final stage then ran on the third iteration's route, with 1,999 router violations still in it, and the sign-off timing, power and drop checks judged that database. Its figures below are marked as resting on an unfinished route. Setup misses by 57.3 ps at SS (the edit clock gate's enable), hold by 8.4 ps at SS and 8.0 ps at FF, and the static drop is within its limit (1.14% on VDD, 1.56% on VSS, with the SRAM power estimated). The kit-update ECO ran on it as far as its repaired, globally routed database: 420 banned instances swapped, 1,639 standard cells changed (1.48% against the limit of 15%), none banned left, and -86.5 ps of setup at SS under the updated RC before its detailed route, which was not started on an unfinished route (runs/seventh_pass.rst).
 
@@ -24,13 +24,13 @@ The flow's final stage then ran on the third iteration's route, with 1,999 route
 | edit engines | 2 to 6 | 2 | all runs | met |
 | core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -57.3 ps, 0.71 ns in all, extracted (the edit clock gate's enable, then `u_ttl_csum.checksum[10]` at -40.3 ps); output setup -19.4 ps (`scan_out[6]` in `func`) | `next-6`, third router iteration, `signoff run --only` | open |
 | hold at SS and FF, both modes | no negative slack | -8.4 ps at SS (199 endpoints), -8.0 ps at FF (85 endpoints), -3.7 ps at TT, the same in `shift`, extracted | `next-6`, third router iteration, `signoff run --only` | open |
-| detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | 1,999 router violations after three of its iterations, route unfinished | `next-6`, 6db5fc2 | open |
+| detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | 1,999 router violations after three of its iterations, route unfinished; the sign-off routing check reads 1,552 markers and 145 shorts, LVS 75 shorts | `next-6`, 6db5fc2, `signoff run --only routing,lvs` | open |
 | SLVT share | at most 35% | 1.24% (1,365 cells) at global route | `next-6`, `scripts/check_layout.py` | met |
 | instances banned by the kit update | closure budget 4% | 420 (0.38%) at global route | `next-6`, `scripts/check_layout.py` | met |
 | outline | about 1.6:1 at 54% starting utilisation | die 334.4 x 211.7 um (70,779 um2 against at most 70,800), core 330.0 x 207.4 um (1.59:1), 54.3% at the floorplan | `next-6`, `scripts/check_layout.py` | met |
 | south-edge pin order | as recorded | 1,242 south and 120 north pins, equal to `flow/cullera_pb.pins` | `next-6`, `scripts/check_layout.py` | met |
 | scan | 16 chains within 5% | 16 chains of 1,195 or 1,196 flops; the shift simulation passes through every chain (1,452 cycles, 0 wrong bits) | `next-6` at global route, `scripts/check_chains.py`, `scripts/scan_shift_sim.py` | met |
-| clock-pin slew at TT | at most 60 ps | 199.5 ps on 49 pins | `next-2` | open |
+| clock-pin slew at TT | at most 60 ps | 211.6 ps on 17 of 19,136 pins (template merge slots), extracted | `next-6`, third router iteration, `signoff run --only` | open |
 | static IR drop | at most 2% per rail at SS | 1.14% (7.17 mV) on VDD, 1.56% (9.83 mV) on VSS, at 149.5 mW with the SRAM power estimated | `next-6`, third router iteration, `signoff run --only power,ir` | met on an unfinished route |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | CI at 6db5fc2 | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%); none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | CI at 6db5fc2 | met |
