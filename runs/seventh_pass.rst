@@ -148,7 +148,7 @@ The trial saves 835 hold cells in all and clears the ``shift`` hold miss, but it
 What limits the route
 ---------------------
 
-The router's time goes to the first two iterations, which each sweep the whole die: 53 and 72 minutes at twelve threads on a quiet machine. Its memory rises during the first iteration from 2.7 GB after track assignment to 37 GB at its end and peaks at 42.3 GB in the second, while the database that it writes is 0.24 GB, so the machine's 48 GB hold one route and nothing heavy beside it. After the first iteration 99% of the violations lie in the logic south of the data SRAMs, and M2 end-of-line keep-out leads every iteration (10,932 of 34,760 after the first, 636 of 1,999 after the third). This route takes about three hours to reach 1,999 violations, and at the pace of its third iteration, with the count about halving in each 40-minute iteration, zero is several hours further, with nothing else able to run on the machine in that time. The route therefore has to do less work in its first two iterations before it can finish: fewer violations after the first iteration from a less crowded M2 in the south logic (cell padding or placement density there), and fewer cells, of which the hold buffers are the largest group (9,813 at global route).
+The router's time goes to the first two iterations, which each sweep the whole die: 53 and 72 minutes at twelve threads on a quiet machine. Its memory rises during the first iteration from 2.7 GB after track assignment to 37 GB at its end and peaks at 42.3 GB in the second, while the database that it writes is 0.19 GB, so the machine's 48 GB hold one route and nothing heavy beside it. The memory is the router's own data and not allocator waste: started again with ``MALLOC_ARENA_MAX=2``, which caps glibc's per-thread heaps, the first iteration held 15.8 GB at its 10% mark and 24.8 GB at 20%, against 15.7 GB and 24.7 GB without the cap, while pin access took 2:38 instead of 0:20, and the trial was stopped there. After the first iteration 99% of the violations lie in the logic south of the data SRAMs, and M2 end-of-line keep-out leads every iteration (10,932 of 34,760 after the first, 636 of 1,999 after the third). This route takes about three hours to reach 1,999 violations, and at the pace of its third iteration, with the count about halving in each 40-minute iteration, zero is several hours further, with nothing else able to run on the machine in that time. The route therefore has to do less work in its first two iterations before it can finish: fewer violations after the first iteration from a less crowded M2 in the south logic (cell padding or placement density there), and fewer cells, of which the hold buffers are the largest group (9,813 at global route).
 
 A partition of the block would change this. Four lane partitions, each with its lane's four data SRAMs, registers, read muxes and write steering, would each hold about a tenth of the synthesised cells (35,008 of 89,855 for the four, by the specification's Sizes table) and route at their own level with a fraction of the memory, two or more side by side. The top level would still route the other 60%, the rewrite unit, packet queue, allocator and read engine with the link and template SRAMs, and the wires between the partitions, so its route would shrink by about 40% and not by a factor. The outline, the SRAMs and the pins would stay where they are, while the timing budgets at the partition boundaries would have to be derived and the flat sign-off extended to a hierarchical one.
 
