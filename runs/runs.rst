@@ -501,3 +501,14 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 111,350
      - not measured
      - seventh_pass.rst
+   * - buffer-distance trial
+     - 75eae6f, 6db5fc2 with a tree buffer every 60 um
+     - global route
+     - -62.9
+     - -0.3
+     - 3.7 (SS -8.6; ``shift`` 5.0)
+     - 0
+     - not measured
+     - not counted
+     - not counted
+     - seventh_pass.rst
