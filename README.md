@@ -24,7 +24,7 @@ The flow's final stage then ran on the third iteration's route, with 1,999 route
 | edit engines | 2 to 6 | 2 | all runs | met |
 | core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -57.3 ps, 0.71 ns in all, extracted (the edit clock gate's enable, then `u_ttl_csum.checksum[10]` at -40.3 ps); output setup -19.4 ps (`scan_out[6]` in `func`) | `next-6`, third router iteration, `signoff run --only` | open |
 | hold at SS and FF, both modes | no negative slack | -8.4 ps at SS (199 endpoints), -8.0 ps at FF (85 endpoints), -3.7 ps at TT, the same in `shift`, extracted | `next-6`, third router iteration, `signoff run --only` | open |
-| detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | 1,999 router violations after three of its iterations, route unfinished; the sign-off routing check reads 1,552 markers and 145 shorts, LVS 75 shorts | `next-6`, 6db5fc2, `signoff run --only routing,lvs` | open |
+| detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | 1,999 router violations after three of its iterations, route unfinished; the sign-off routing check reads 1,552 markers and 145 shorts, DRC 106 markers in 7 rule items beyond a stock block's, LVS 75 shorts | `next-6`, 6db5fc2, `signoff run --only routing,drc,lvs` | open |
 | SLVT share | at most 35% | 1.24% (1,365 cells) at global route | `next-6`, `scripts/check_layout.py` | met |
 | instances banned by the kit update | closure budget 4% | 420 (0.38%) at global route | `next-6`, `scripts/check_layout.py` | met |
 | outline | about 1.6:1 at 54% starting utilisation | die 334.4 x 211.7 um (70,779 um2 against at most 70,800), core 330.0 x 207.4 um (1.59:1), 54.3% at the floorplan | `next-6`, `scripts/check_layout.py` | met |
