@@ -58,7 +58,7 @@ The route's third iteration, finished
    * - routing
      - open: 1,552 markers in 20 rule items (M2 end-of-line keep-out 636, M2 end-of-line spacing 150, M3 spacing 146, M4 end-of-line keep-out 151) and 145 shorts; 3 of 24 items pass
    * - drc
-     - open: 7 rule items that stock blocks do not break, 106 markers on the 150 of the die's 748 windows that the deck ran (M4.S.2 46, V4.S 23, M4.S.1 22, M4.AUX.3 8, V5.S 3, M5.S.2 2, V6.S 2); the check places the two V6 markers in the grid's via arrays, and they are not yet traced
+     - open: 7 rule items that stock blocks do not break, 106 markers on the 150 of the die's 748 windows that the deck ran (M4.S.2 46, V4.S 23, M4.S.1 22, M4.AUX.3 8, V5.S 3, M5.S.2 2, V6.S 2); the check's hint places the two V6 markers in the grid's via arrays, but the database has signal vias there (two VIA67 of one packet-queue clock net 64 nm apart, and VIA67s of two template read-data nets), so they are the router's as well
    * - lvs
      - open: 75 shorts traced in the GDS, VDD and VSS to signal nets among them; the other 6 items pass
    * - sdc, constrained, exceptions
