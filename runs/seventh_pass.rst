@@ -116,7 +116,7 @@ Beside the route's first iteration, the project's own checks ran on ``next-6``'s
    * - ``scripts/invariants.sh``
      - pass: 10 runs, none failed
 
-On the final database of the third router iteration, ``scripts/check_layout.py`` passed (SLVT 1.24%, 420 cells banned by the kit update or 0.38%, 1,242 south and 120 north pins in the recorded order, 54.3% starting utilisation) and so did ``scripts/check_chains.py``. The scan chains and the logic do not change in detailed routing, so the shift simulation holds for the routed database's netlist as well. It was not run on the final database itself.
+On the final database of the third router iteration, ``scripts/check_layout.py`` passed (SLVT 1.24%, 420 cells banned by the kit update or 0.38%, 1,242 south and 120 north pins in the recorded order, 54.3% starting utilisation) and so did ``scripts/check_chains.py``. ``scripts/scan_shift_sim.py`` on the netlist written from that final database passed as well (16 chains, 0 wrong bits, 1,452 cycles).
 
 Buffers along long clock branches, at global route
 --------------------------------------------------
