@@ -21,12 +21,12 @@ The first iteration ended exactly as in the first route, and the second passed t
      - 3,737 in 1:12:10
      - 9,961 at 90% after 1:19:11, stopped
 
-The route ran slower by a quarter. For its first 65 minutes the own checks below ran beside it on one to three cores, and the second iteration ran slower on a machine with nothing else on it as well (60% at 53:39 against 44:39). Because the second iteration was heading for the first route's figures, and the third iteration's database of the first route (``drt_iter2.odb``, 1,999 violations) is therefore what this route would give at that point, the route was stopped during its second iteration. The time went to extracting and timing that database instead. At the first route's pace three iterations take 2 h 47 min, and at this route's pace 3 h 20 min.
+The route ran slower by a quarter. For most of its first iteration the own checks below ran beside it on one to three cores, and the second iteration ran slower on a machine with nothing else on it as well (60% at 53:39 against 44:39). Because the second iteration was heading for the first route's figures, and the third iteration's database of the first route (``drt_iter2.odb``, 1,999 violations) is therefore what this route would give at that point, the route was stopped during its second iteration. The time went to extracting and timing that database instead. At the first route's pace three iterations take 2 h 47 min, and at this route's pace 3 h 20 min.
 
 The route's third iteration, finished
 -------------------------------------
 
-``drt_iter2.odb`` was copied as ``9_route.odb`` into a build folder of its own with the other stage databases of ``next-6``, and the flow's own last stage ran on it (``make final THREADS=8 -o build/cullera_pb/9_route.odb``, fill, extraction, timing in each mode and the GDS, 15 minutes). ``-o`` keeps make from routing again. The figures below therefore describe a route that still has 1,999 router violations (1,058 on M2, 164 shorts), and every net is routed::
+``drt_iter2.odb`` was copied as ``9_route.odb`` into a build folder of its own with the other stage databases of ``next-6``, and the flow's own last stage ran on it (``make final THREADS=8 -o build/cullera_pb/9_route.odb``, fill, extraction, timing in each mode and the GDS, 15 minutes). ``-o`` keeps make from routing again. The figures below therefore describe a route that still has 1,999 router violations (1,058 on M2, 164 shorts), and no signal net is open (the sign-off routing check below)::
 
    func, extracted
    slow  setup WNS    -57.3  TNS     -731.6  hold WNS    -8.4  TNS    -646.6
@@ -56,7 +56,7 @@ The route's third iteration, finished
    * - clocks
      - open: clock-pin slew at TT over 60 ps on 17 of 19,136 pins, worst 211.6 ps in the template merge slots (``g_slot[1].data[245]``); the other 14 items pass
    * - routing
-     - open: 1,552 markers in 20 rule items (M2 end-of-line keep-out 636, M2 end-of-line spacing 150, M3 spacing 146, M4 end-of-line keep-out 151) and 145 shorts; 3 of 24 items pass
+     - open: 1,552 markers in 20 rule items (M2 end-of-line keep-out 636, M2 end-of-line spacing 150, M3 spacing 146, M4 end-of-line keep-out 151) and 145 shorts; no net open, none outside the die and none above M7 (3 of 24 items pass)
    * - drc
      - open: 7 rule items that stock blocks do not break, 106 markers on the 150 of the die's 748 windows that the deck ran (M4.S.2 46, V4.S 23, M4.S.1 22, M4.AUX.3 8, V5.S 3, M5.S.2 2, V6.S 2); the check's hint places the two V6 markers in the grid's via arrays, but the database has signal vias there (two VIA67 of one packet-queue clock net 64 nm apart, and VIA67s of two template read-data nets), so they are the router's as well
    * - lvs
