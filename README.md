@@ -12,7 +12,7 @@ The latest run, `next-6` (RTL of commit 75eae6f, flow of commit 6db5fc2), reache
 
 The flow's final stage then ran on the third iteration's route, with 1,999 router violations still in it, and the sign-off timing, power and drop checks judged that database. Its figures below are marked as resting on an unfinished route. Setup misses by 57.3 ps at SS (the edit clock gate's enable), hold by 8.4 ps at SS and 8.0 ps at FF, and the static drop is within its limit (1.14% on VDD, 1.56% on VSS, with the SRAM power estimated). The kit-update ECO ran on it as far as its repaired, globally routed database: 420 banned instances swapped, 1,639 standard cells changed (1.48% against the limit of 15%), none banned left, and -86.5 ps of setup at SS under the updated RC before its detailed route, which was not started on an unfinished route (runs/seventh_pass.rst).
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 6db5fc2 in 16 minutes 47 seconds and at commit 4e657a7 in 15 minutes 49 seconds; the commits after 4e657a7 change records, documents and pending rows only. Every open item, with its figure and cause, stands in `signoff/pending`.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 6db5fc2 in 16 minutes 47 seconds and at commit 4e657a7 in 15 minutes 49 seconds and at commit 07e25aa in 17 minutes 51 seconds; the commits after 07e25aa change records and documents only. Every open item, with its figure and cause, stands in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
