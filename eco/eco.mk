@@ -1,11 +1,10 @@
 ECO_START ?= $(FINAL_DB)
 ECO_DIR := $(BUILD_DIR)/eco
-ECO_DRT_END_ITERATION ?= $(DRT_END_ITERATION)
 ECO_DB ?= $(ECO_DIR)/10_final.odb
 MAX_CHANGED_PERCENT ?= 15
 KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,dont_use.txt layer_rc.tcl rcx_patterns.rules)
 ECO_ENV := env BUILD_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
-export ECO_START ECO_DIR ECO_DRT_END_ITERATION
+export ECO_START ECO_DIR
 
 .PHONY: eco views eco-checks eco-share eco-banned eco-what-if eco-signoff
 
@@ -28,8 +27,10 @@ $(ECO_DIR)/8_repair.odb: $(ECO_DIR)/0_start.spef $(SDC_FILES) eco/eco_repair.tcl
 	$(call run_logged,$(OPENROAD) eco/eco_repair.tcl,eco_2_repair)
 	@cat $(ECO_DIR)/reports/eco_repair.txt
 
-$(ECO_DIR)/9_route.odb: $(ECO_DIR)/8_repair.odb eco/eco_route.tcl
-	$(call run_logged,$(OPENROAD) eco/eco_route.tcl,eco_3_route)
+# The cleared nets are routed by the flow's route steps, whose first sweep keeps every net
+# that still has wires. The database is written with any violations left, for sign-off to judge.
+$(ECO_DIR)/9_route.odb: $(ECO_DIR)/8_repair.odb $(FLOW_DIR)/route_steps.tcl
+	$(call run_logged,env ROUTE_IN=$< ROUTE_OUT=$@ ROUTE_DRC_REPORT=$(ECO_DIR)/reports/eco_route_drc.rpt ROUTE_SUMMARY=$(ECO_DIR)/reports/eco_route_summary.txt ROUTE_KEEP_VIOLATIONS=1 $(OPENROAD) $(FLOW_DIR)/route_steps.tcl,eco_3_route)
 	@cat $(ECO_DIR)/reports/eco_route_summary.txt
 
 # the flow's own fill, extraction and final timing, with the updated extraction rules

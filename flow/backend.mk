@@ -27,8 +27,11 @@ ROUTE_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.35 M4 0.15 M5 0.25 M6 0.15 M7 0.25
 # detailed route lengthens nets: run next-2 had 72 pins over the slew limit at global route
 # and 266 in sign-off on its route.
 SLEW_MARGIN ?= 20
-DRT_END_ITERATION ?= 64
+# the router's three sweeps of the whole die (iterations 0 to 2), then route_steps.tcl
+DRT_END_ITERATION ?= 2
 ROUTE_KEEP_VIOLATIONS ?= 0
+# a session's end in seconds since the epoch, at which route_steps.tcl stops and writes out
+ROUTE_DEADLINE ?= 0
 
 # finishing, with fill of each threshold voltage, since filler placement matches the
 # implant of the cells around each gap
@@ -38,7 +41,7 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY ?= fakeram.*|fakeregfile.*
 
-export CLOCK_REPORT_DB CTS_BALANCE_BUFFER CTS_BALANCE_ALLOWANCE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_GROUP CTS_MACRO_LEVEL CTS_REPAIR_TNS HOLD_MARGIN ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN DRT_END_ITERATION ROUTE_KEEP_VIOLATIONS
+export CLOCK_REPORT_DB CTS_BALANCE_BUFFER CTS_BALANCE_ALLOWANCE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_GROUP CTS_MACRO_LEVEL CTS_REPAIR_TNS HOLD_MARGIN ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN DRT_END_ITERATION ROUTE_KEEP_VIOLATIONS ROUTE_DEADLINE
 export FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
 
 .PHONY: cts global_route route final clock_report
@@ -69,12 +72,18 @@ $(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/8_global_route.hash
 	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/global_route.tcl,8_global_route)
 	@cat $(REPORT_DIR)/global_route_summary.txt
 
-# detailed route
+# detailed route: the router's sweeps, then its steps on the marked regions
 $(BUILD_DIR)/9_route.hash: $(BUILD_DIR)/8_global_route.odb FORCE
-	$(call hash_inputs,$< $(addprefix $(FLOW_DIR)/,common.tcl detail_route.tcl),DRT_END_ITERATION ROUTE_KEEP_VIOLATIONS)
+	$(call hash_inputs,$< $(addprefix $(FLOW_DIR)/,common.tcl detail_route.tcl),DRT_END_ITERATION)
 
-$(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/9_route.hash
-	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl,9_route)
+$(BUILD_DIR)/9_1_route.odb: $(BUILD_DIR)/9_route.hash
+	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl,9_1_route)
+
+$(BUILD_DIR)/9_2_route.hash: $(BUILD_DIR)/9_1_route.odb FORCE
+	$(call hash_inputs,$< $(addprefix $(FLOW_DIR)/,common.tcl route_steps.tcl),ROUTE_KEEP_VIOLATIONS)
+
+$(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/9_2_route.hash
+	$(call run_logged,env ROUTE_IN=$(BUILD_DIR)/9_1_route.odb ROUTE_OUT=$@ ROUTE_DRC_REPORT=$(REPORT_DIR)/route_drc.rpt ROUTE_SUMMARY=$(REPORT_DIR)/route_summary.txt $(OPENROAD) $(FLOW_DIR)/route_steps.tcl,9_2_route)
 	@cat $(REPORT_DIR)/route_summary.txt
 
 # fill, extraction, final timing in each mode, and the GDS

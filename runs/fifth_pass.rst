@@ -14,6 +14,8 @@ Resuming a route
 
 The first route had reached 10% at 5:40 with 15.7 GB, also with no violation counted, so the second start routes from the guides again and holds the old wires beside the new ones. The installed router has no mode that reroutes only the marked regions of a routed database, so a route cannot be carried across sessions in steps. It must run in one session, and the flow now writes a database after each iteration (``detailed_route_debug -snapshot_dir``) so that the last finished iteration survives a stopped run. The trial was stopped there.
 
+The conclusion of this section is wrong, as the eighth pass found (runs/eighth_pass.rst, section Routing in steps). The router keeps every net that already has wires through its first three iterations, which run in its incremental ripup mode, and only nets without wires are routed there. Those iterations still visit every region of the die, which is why this start looked like the first route. A routed database can therefore be carried on: one such sweep finds the markers, and the router's later iterations, which work on marked regions only, can be run after it with ``detailed_route -single_step_dr`` and ``drt::step_dr``.
+
 Where the violations sit
 ------------------------
 
