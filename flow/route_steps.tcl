@@ -32,8 +32,9 @@ set schedule {
   {7  0 8 16 4 50 0.95 0} {7 -1 8 16 4 50 0.95 0} {7 -2 8 16 4 50 0.95 0} {7 -3 8 1 1 50 0.95 2}
 }
 
-# A step of ripup mode 1 sweeps the whole die again, so it is started only with an hour
-# left before the deadline.
+# Above 100 violations, and in ripup mode 1, a step works on the whole die again (about
+# an hour here), and below that on the marked tiles only, in minutes. A step is started
+# only if it can end before the deadline at that pace.
 set deadline $::env(ROUTE_DEADLINE)
 set last 0
 set step_count 0
@@ -42,7 +43,10 @@ foreach step $schedule {
     break
   }
   set start [clock seconds]
-  set needed [expr {[lindex $step 7] == 1 ? 3600 : $last}]
+  set needed [expr {[drt::detailed_route_num_drvs] > 100 ? $last : 0}]
+  if {[lindex $step 7] == 1} {
+    set needed 3600
+  }
   if {$deadline > 0 && $start + $needed > $deadline} {
     puts "route steps: stopped at the deadline"
     break
