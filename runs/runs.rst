@@ -512,3 +512,36 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - not counted
      - not counted
      - seventh_pass.rst
+   * - next-6, route steps
+     - 75eae6f, 3ad607c
+     - the router's iterations 3 to 5 in steps on the third iteration's route
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 router violations
+     - 110,493
+     - 15,375
+     - eighth_pass.rst
+   * - next-6, final, clean route
+     - 75eae6f, 3ad607c
+     - fill, extraction and GDS on the clean route
+     - -57.5
+     - -0.7
+     - -8.1 (SS -7.9; ``shift`` -8.1)
+     - 0
+     - 0 router violations; sign-off routing, DRC and LVS pass
+     - 110,493
+     - 15,375
+     - eighth_pass.rst
+   * - next-6, ECO on the clean route
+     - 75eae6f, 3ad607c
+     - ECO swap, repair and incremental global route, updated kit
+     - -88.3
+     - -2.7
+     - 5.0 (SS 5.1; ``shift`` 5.0)
+     - 0
+     - not measured
+     - 111,369
+     - not measured
+     - eighth_pass.rst

@@ -2,17 +2,17 @@
 
 Cullera-PB is the packet buffer slice of a router network processor, one slice per 400 Gb/s port. It stores packets as chains of 64-byte cells in four banks of SRAM, rewrites the head cell of each copy of a packet from an edit command (byte edits, TTL decrement with incremental checksum, prepend of up to 64 template bytes), returns a 48-bit head descriptor to the queue manager, and reads each copy back out to the traffic manager. It is built flat in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
-![global route of run next-6](runs/layout_8_global_route.png)
+![final layout of run next-6](runs/layout_10_final.png)
 
 ## Status
 
 The design is not signed off, and the kit-update ECO has no finished database. The RTL is frozen at commit 75eae6f, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved there from commit 2f3675f because the sign-off timing of run `next-2` failed at three port paths of that RTL (Cullera-PB design review, row 22). The ports and their order did not change.
 
-The latest run, `next-6` (RTL of commit 75eae6f, flow of commit 6db5fc2), reaches global route without overflow at -52.6 ps of setup at SS, with 110,493 standard cells. Its detailed route at twelve threads left 34,760 violations after the first router iteration (53 minutes), 3,737 after the second (72 minutes, 42.3 GB at its peak) and 1,999 after the third (41 minutes), and was stopped there (runs/sixth_pass.rst). Routed again from the same database, it repeated the first iteration exactly and was stopped in the second, since three iterations take about three hours and the route to zero several more, with nothing else able to run beside it (runs/seventh_pass.rst).
+The latest run, `next-6` (RTL of commit 75eae6f, flow of commit 6db5fc2 up to global route), reaches global route without overflow at -52.6 ps of setup at SS, with 110,493 standard cells. Its detailed route is clean: the router's three sweeps of the whole die left 1,999 violations (2 h 47 min at twelve threads, runs/sixth_pass.rst), and its later iterations, run in steps on that database by `flow/route_steps.tcl`, took them to zero in 1 h 48 min more (runs/eighth_pass.rst). The flow of commit 3ad607c routes in these two stages.
 
-The flow's final stage then ran on the third iteration's route, with 1,999 router violations still in it, and the sign-off timing, power and drop checks judged that database. Its figures below are marked as resting on an unfinished route. Setup misses by 57.3 ps at SS (the edit clock gate's enable), hold by 8.4 ps at SS and 8.0 ps at FF, and the static drop is within its limit (1.14% on VDD, 1.56% on VSS, with the SRAM power estimated). The kit-update ECO ran on it as far as its repaired, globally routed database: 420 banned instances swapped, 1,639 standard cells changed (1.48% against the limit of 15%), none banned left, and -86.5 ps of setup at SS under the updated RC before its detailed route, which was not started on an unfinished route (runs/seventh_pass.rst).
+On that route, filled and extracted, the sign-off command passes routing, LVS, placement, grid, macros, power and the static drop (1.14% on VDD, 1.56% on VSS, with the SRAM power estimated), and DRC, which finds no rule class beyond a stock block's on the 150 of 748 windows that it samples. Timing is still open by small margins: setup misses by 57.5 ps at SS (the edit clock gate's enable), hold by 7.9 ps at SS and 8.1 ps at FF, and 17 clock pins in the template merge slots are over the clock slew limit at TT. No repair stage on the routed database exists yet. The kit-update ECO ran on this database as far as its repaired, globally routed database: 420 banned instances swapped, 1,819 standard cells changed (1.65% against the limit of 15%), none banned left, and -88.3 ps of setup at SS under the updated RC.  Its detailed route, by the same route steps, was not finished at this commit.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 6db5fc2 in 16 minutes 47 seconds and at commit 4e657a7 in 15 minutes 49 seconds and at commit 07e25aa in 17 minutes 51 seconds; the commits after 07e25aa change records and documents only. Every open item, with its figure and cause, stands in `signoff/pending`.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 3ad607c in 22 minutes 38 seconds, at low priority beside the sign-off runs of this route; the commits after 3ad607c change the route steps' deadline rule, records and documents only. Every open item, with its figure and cause, stands in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
@@ -22,19 +22,19 @@ The flow's final stage then ran on the third iteration's route, with 1,999 route
 | command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise | bench `latency`, CI at 6db5fc2 | met |
 | size | about 50,000 instances (estimate) | 85,310 at synthesis, 94,404 placed, 110,493 at global route | `next-6`, RTL 75eae6f | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
 | edit engines | 2 to 6 | 2 | all runs | met |
-| core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -57.3 ps, 0.71 ns in all, extracted (the edit clock gate's enable, then `u_ttl_csum.checksum[10]` at -40.3 ps); output setup -19.4 ps (`scan_out[6]` in `func`) | `next-6`, third router iteration, `signoff run --only` | open |
-| hold at SS and FF, both modes | no negative slack | -8.4 ps at SS (199 endpoints), -8.0 ps at FF (85 endpoints), -3.7 ps at TT, the same in `shift`, extracted | `next-6`, third router iteration, `signoff run --only` | open |
-| detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | 1,999 router violations after three of its iterations, route unfinished; the sign-off routing check reads 1,552 markers and 145 shorts, DRC 106 markers in 7 rule items beyond a stock block's, LVS 75 shorts | `next-6`, 6db5fc2, `signoff run --only routing,drc,lvs` | open |
+| core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -57.5 ps, 0.68 ns in all on 64 endpoints, extracted (the edit clock gate's enable); output setup -21.4 ps (`scan_out[6]` in `func`) | `next-6` routed clean, `signoff run --only` | open |
+| hold at SS and FF, both modes | no negative slack | -7.9 ps at SS (172 endpoints), -8.1 ps at FF (76 endpoints), -3.8 ps at TT, the same in `shift`, extracted | `next-6` routed clean, `signoff run --only` | open |
+| detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | router 0 violations; sign-off routing check and LVS pass; DRC no class beyond a stock block's on its 150 sampled windows of 748 | `next-6` routed clean, flow 3ad607c, `signoff run --only routing,drc,lvs` | met |
 | SLVT share | at most 35% | 1.24% (1,365 cells) at global route | `next-6`, `scripts/check_layout.py` | met |
 | instances banned by the kit update | closure budget 4% | 420 (0.38%) at global route | `next-6`, `scripts/check_layout.py` | met |
 | outline | about 1.6:1 at 54% starting utilisation | die 334.4 x 211.7 um (70,779 um2 against at most 70,800), core 330.0 x 207.4 um (1.59:1), 54.3% at the floorplan | `next-6`, `scripts/check_layout.py` | met |
 | south-edge pin order | as recorded | 1,242 south and 120 north pins, equal to `flow/cullera_pb.pins` | `next-6`, `scripts/check_layout.py` | met |
-| scan | 16 chains within 5% | 16 chains of 1,195 or 1,196 flops; the shift simulation passes through every chain (1,452 cycles, 0 wrong bits) | `next-6` at global route, `scripts/check_chains.py`, `scripts/scan_shift_sim.py` | met |
-| clock-pin slew at TT | at most 60 ps | 211.6 ps on 17 of 19,136 pins (template merge slots), extracted | `next-6`, third router iteration, `signoff run --only` | open |
-| static IR drop | at most 2% per rail at SS | 1.14% (7.17 mV) on VDD, 1.56% (9.83 mV) on VSS, at 149.5 mW with the SRAM power estimated | `next-6`, third router iteration, `signoff run --only power,ir` | met on an unfinished route |
+| scan | 16 chains within 5% | 16 chains of 1,195 or 1,196 flops; the shift simulation passes through every chain (1,452 cycles, 0 wrong bits) | `next-6` routed clean, `scripts/check_chains.py`, `scripts/scan_shift_sim.py` | met |
+| clock-pin slew at TT | at most 60 ps | 211.1 ps on 17 of 19,136 pins (template merge slots), extracted | `next-6` routed clean, `signoff run --only` | open |
+| static IR drop | at most 2% per rail at SS | 1.14% (7.17 mV) on VDD, 1.56% (9.83 mV) on VSS, at 149.5 mW with the SRAM power estimated | `next-6` routed clean, `signoff run --only power,ir` | met |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | CI at 6db5fc2 | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%); none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | CI at 6db5fc2 | met |
-| kit update and ECO | the ECO database signs off on the updated kit, at most 15% changed, no banned instance | 1,639 cells changed (1.48%), none banned, no SRAM moved; setup -86.5 ps, 2.66 ns at SS under the updated RC before the ECO's detailed route | ECO on `next-6`'s third router iteration | open: no routed ECO database |
+| kit update and ECO | the ECO database signs off on the updated kit, at most 15% changed, no banned instance | 1,819 cells changed (1.65%), none banned, no SRAM moved; setup -88.3 ps, 2.69 ns at SS under the updated RC before the ECO's detailed route; ECO detailed route not finished | ECO on `next-6` routed clean | open |
 
 The block is closed flat, one level with no hardened partition, so the flat timing of `signoff run` is the sign-off timing and no separate hierarchical timing run exists.
 
