@@ -93,7 +93,7 @@ VDD and VSS pins are M9 straps, 1.6 um wide at a 20 um pitch for each rail, with
 
 The block's static IR drop is held to 2% of the supply on each rail at SS, 12.6 mV of 0.63 V, measured from its M9 pins with the workload's activity. The chip grid's drop up to those pins comes on top, so the chip's budget must leave the block its 2%. The block draws 149.5 mW, or 237 mA on each rail at 0.63 V, by the sign-off power check (``signoff run --only power``) at the current limits, on the final netlist of run ``next-6`` (its route after three router iterations, filled and extracted) with the workload's activity at SS. Of this, an estimated 93.9 mW are the 22 SRAM macros. Every SRAM figure here is an estimate, because the kit's SRAMs have no characterised power model. A link macro draws an estimated 5.5 mW and a template macro an estimated 3.3 to 3.4 mW, as their Liberty views give them. A data macro draws an estimated 4.0 to 4.2 mW, which is its view's 2.9 to 3.1 mW and 1.1 mW that the limits add, so that every SRAM carries at least the specification's figure (4 mW for each data macro and 1.5 mW for each link or template macro at 1.0 GHz). The rest is the clock tree (19.9 mW), the registers (14.6 mW) and the combinational logic (21.1 mW).
 
-The sign-off drop check on the same database reads 1.14% (7.17 mV) on VDD, worst at a link SRAM, and 1.56% (9.83 mV) on VSS, at the power above. These figures rest on the SRAM estimates, and the route under them had 1,999 router violations left, which changes signal wires only and not the grid.
+The sign-off drop check on the same database reads 1.14% (7.17 mV) on VDD, worst at a link SRAM, and 1.56% (9.83 mV) on VSS, at the power above. These figures rest on the SRAM estimates. They were read on run ``next-6``'s route with no router violation left (runs/eighth_pass.rst).
 
 Scan
 ----
@@ -180,9 +180,9 @@ The block is not signed off, and no routed ECO database exists yet, so the views
      - ``signoff run --only lock,design,bench,mutants,coverage`` passes in CI on the frozen RTL
    * - constraints, floorplan, scan chains
      - both modes' constraints read strictly, the floorplan and chain checks, and the early sign-off on the globally placed database, pass in CI
-   * - detailed routing
-     - no route of this design has finished. The routing state and the runs behind it are in runs/sixth_pass.rst, runs/seventh_pass.rst and in the README
-   * - timing, slew, DRC, LVS, IR drop, power
-     - the sign-off timing, power and drop checks ran on run ``next-6``'s route of the frozen RTL after three router iterations (1,999 router violations left): setup -57.3 ps at SS, hold -8.4 ps at SS and -8.0 ps at FF, 5 pins over the slew limit, 149.5 mW, drop 1.14% and 1.56%. DRC and LVS of the frozen RTL's layout have no result yet. The last whole ``signoff run`` was on run ``next-2``, a route of the former RTL with one router iteration (SIGNOFF OPEN)
+   * - detailed routing, DRC, LVS
+     - run ``next-6`` of the frozen RTL is routed with no router violation, and on it the sign-off routing, DRC (150 of 748 windows sampled) and LVS checks pass (runs/eighth_pass.rst)
+   * - timing, slew, IR drop, power
+     - on that route, extracted: setup -57.5 ps at SS, hold -7.9 ps at SS and -8.1 ps at FF, 5 pins over the slew limit, 17 clock pins over the clock slew limit at TT, 149.5 mW, drop 1.14% and 1.56%. The last whole ``signoff run`` was on run ``next-2``, a route of the former RTL with one router iteration (SIGNOFF OPEN)
    * - ECO
-     - made on the final database of run ``next-6`` up to the incremental global route: 420 banned instances swapped, 1,639 standard cells (1.48%) changed against the limit of 15%, no banned instance left, setup at SS under the updated RC from -116.3 ps and 19.2 ns after the swap to -86.5 ps and 2.66 ns after repair. Its detailed route was not started on an unfinished route, and no ECO database has been signed off
+     - made on the final database of that clean route up to the incremental global route: 420 banned instances swapped, 1,819 standard cells (1.65%) changed against the limit of 15%, no banned instance left, setup at SS under the updated RC from -117.6 ps after the swap to -88.3 ps and 2.69 ns after repair. No ECO database has been signed off
