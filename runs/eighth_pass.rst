@@ -110,7 +110,7 @@ On the final database: ``scripts/check_layout.py`` passes its five items (utilis
    original          -57.5         -701.3         66
    updated           -98.4       -11972.8        502
 
-The four-state simulation and the invariants were not run on this database, and no views were written. ``.ci/run`` passed in a clean clone with an empty HOME at commit 3ad607c in 22 minutes 38 seconds, at the lowest priority beside the sign-off runs.
+The four-state simulation passes on the RTL and on the netlist of the views below (60 samples after reset, no control output unknown). The invariants were not run on this database. ``.ci/run`` passed in a clean clone with an empty HOME at commit 3ad607c in 22 minutes 38 seconds, at the lowest priority beside the sign-off runs.
 
 The ECO on the clean route
 --------------------------
@@ -125,3 +125,22 @@ The ECO on the clean route
    wires cleared for rerouting: 1470 nets
 
 ``make eco-share eco-banned`` on that database: 876 cells added, 943 resized, none removed or moved, 1,819 changed, 1.65% of 110,493 (PASS against 15%); no SRAM added, removed or moved; no banned instance left (PASS).
+
+Its detailed route then ran alone at twelve threads with the flow's route steps (``make build/cullera_pb/eco/10_final.odb THREADS=12`` with ``-o`` on the databases before it and a deadline). Its incremental sweep kept the closed route's wires and routed the 1,470 cleared nets, but left 12,398 violations, 5,346 of them shorts on M2 to M6, against 2,353 markers in the closed route's own sweep::
+
+   [INFO DRT-0199]   Number of violations = 12398.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    449      0    330      0    125      0     87      0
+   EOL                  0    167      0    157      0    231      0     28      0     61      0      1
+   Metal Spacing       74    587      0    236      0    238      0     28      0     61      0      1
+   Recheck              0    367      0    248      0    274      0    116      0     46      0      3
+   Short                0   1375     56   1177     13   1632     51    300     14    699      6     23
+   eolKeepOut           0   1131      0    634      0   1027      0    126      0    216      0      3
+   [INFO DRT-0267] cpu time = 11:07:57, elapsed time = 01:00:09, memory = 39854.74 (MB), peak = 43444.36 (MB)
+
+The first step on the whole die was at 10,498 after 30% (22:33) and heading for about 75 minutes, past the time left in the session, so the route was stopped there and no routed ECO database was written. The cause of the count was not read from the markers. A likely one is that the ECO's 876 new cells and its resized cells are legalised between cells whose wires the route keeps, so the new pins and their wires meet kept wires that no sweep may move. Clearing the kept wires near every moved or added cell as well would let the sweep route them together.
+
+Not run
+-------
+
+No repair stage on the routed database exists, so the setup and hold misses above stand. No routed ECO database exists, so the ECO's sign-off and ``make views`` were not run. ``make closed-views`` wrote the closed database's views instead (netlist, abstract LEF, Liberty at SS and at FF each in its own session, the ``func`` SDC, the SPEF and the GDS, 5 minutes), each view with 1,364 pins. The extraction rules are one set for both corners, so one SPEF serves both, and the ``shift`` mode's constraints are the source file ``constraints/cullera_pb_shift.sdc``, not a written view. The two-stage route of the flow has not run end to end from a global-route database in one ``make``.

@@ -10,7 +10,7 @@ The design is not signed off, and the kit-update ECO has no finished database. T
 
 The latest run, `next-6` (RTL of commit 75eae6f, flow of commit 6db5fc2 up to global route), reaches global route without overflow at -52.6 ps of setup at SS, with 110,493 standard cells. Its detailed route is clean: the router's three sweeps of the whole die left 1,999 violations (2 h 47 min at twelve threads, runs/sixth_pass.rst), and its later iterations, run in steps on that database by `flow/route_steps.tcl`, took them to zero in 1 h 48 min more (runs/eighth_pass.rst). The flow of commit 3ad607c routes in these two stages.
 
-On that route, filled and extracted, the sign-off command passes routing, LVS, placement, grid, macros, power and the static drop (1.14% on VDD, 1.56% on VSS, with the SRAM power estimated), and DRC, which finds no rule class beyond a stock block's on the 150 of 748 windows that it samples. Timing is still open by small margins: setup misses by 57.5 ps at SS (the edit clock gate's enable), hold by 7.9 ps at SS and 8.1 ps at FF, and 17 clock pins in the template merge slots are over the clock slew limit at TT. No repair stage on the routed database exists yet. The kit-update ECO ran on this database as far as its repaired, globally routed database: 420 banned instances swapped, 1,819 standard cells changed (1.65% against the limit of 15%), none banned left, and -88.3 ps of setup at SS under the updated RC.  Its detailed route, by the same route steps, was not finished at this commit.
+On that route, filled and extracted, the sign-off command passes routing, LVS, placement, grid, macros, power and the static drop (1.14% on VDD, 1.56% on VSS, with the SRAM power estimated), and DRC, which finds no rule class beyond a stock block's on the 150 of 748 windows that it samples. Timing is still open by small margins: setup misses by 57.5 ps at SS (the edit clock gate's enable), hold by 7.9 ps at SS and 8.1 ps at FF, and 17 clock pins in the template merge slots are over the clock slew limit at TT. No repair stage on the routed database exists yet. The kit-update ECO ran on this database as far as its repaired, globally routed database: 420 banned instances swapped, 1,819 standard cells changed (1.65% against the limit of 15%), none banned left, and -88.3 ps of setup at SS under the updated RC. Its detailed route by the same route steps left 12,398 violations after its sweep and was stopped during the next step, so no routed ECO database exists (runs/eighth_pass.rst).
 
 `.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 3ad607c in 22 minutes 38 seconds, at low priority beside the sign-off runs of this route; the commits after 3ad607c change the route steps' deadline rule, records and documents only. Every open item, with its figure and cause, stands in `signoff/pending`.
 
@@ -34,7 +34,7 @@ On that route, filled and extracted, the sign-off command passes routing, LVS, p
 | static IR drop | at most 2% per rail at SS | 1.14% (7.17 mV) on VDD, 1.56% (9.83 mV) on VSS, at 149.5 mW with the SRAM power estimated | `next-6` routed clean, `signoff run --only power,ir` | met |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | CI at 6db5fc2 | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%); none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | CI at 6db5fc2 | met |
-| kit update and ECO | the ECO database signs off on the updated kit, at most 15% changed, no banned instance | 1,819 cells changed (1.65%), none banned, no SRAM moved; setup -88.3 ps, 2.69 ns at SS under the updated RC before the ECO's detailed route; ECO detailed route not finished | ECO on `next-6` routed clean | open |
+| kit update and ECO | the ECO database signs off on the updated kit, at most 15% changed, no banned instance | 1,819 cells changed (1.65%), none banned, no SRAM moved; setup -88.3 ps, 2.69 ns at SS under the updated RC before the ECO's detailed route; its detailed route was stopped at 10,498 violations | ECO on `next-6` routed clean | open |
 
 The block is closed flat, one level with no hardened partition, so the flat timing of `signoff run` is the sign-off timing and no separate hierarchical timing run exists.
 
@@ -45,7 +45,7 @@ The block is closed flat, one level with no hardened partition, so the flat timi
 | pin order of both edges | `flow/cullera_pb.pins` |
 | the ECO | `eco/` (`make eco`), its sign-off configuration `signoff/cullera_pb_eco.toml` |
 | views from the ECO database: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF at each corner, SDC of each mode | `make views`, into `build/cullera_pb/eco/views/` |
-| the same views from the closed database | `make closed-views` |
+| the same views from the closed database | `make closed-views`, into `build/cullera_pb/views/`; written from run `next-6`'s clean route (runs/eighth_pass.rst), with the `func` SDC and one SPEF for both corners, whose extraction rules are one set |
 | integration notes | `doc/integration.rst` |
 
 ## Documents
