@@ -154,6 +154,15 @@ for index in range(chain_count):
         order = serpentine(apb_flops, True) + order
     chains[index] = order
 
+# The apb_clk segment ends at a lockup latch, whose data pin would load a synchroniser's
+# first stage beside its second, so no first stage ends the segment.
+if apb_chain is not None and len(apb_flops) > 1:
+    order = chains[apb_chain]
+    last = len(apb_flops) - 1
+    if synchroniser_first.search(order[last].getName()):
+        swap = max(position for position in range(last) if not synchroniser_first.search(order[position].getName()))
+        order[last], order[swap] = order[swap], order[last]
+
 
 # A chain ends on a flop whose synchronous reset overrides its enable, so that scan_out is
 # known once the reset has been clocked and stays so until the logic enables it; a flop with

@@ -140,6 +140,18 @@ Its detailed route then ran alone at twelve threads with the flow's route steps 
 
 The first step on the whole die was at 10,498 after 30% (22:33) and heading for about 75 minutes, past the time left in the session, so the route was stopped there and no routed ECO database was written. The cause of the count was not read from the markers. A likely one is that the ECO's 876 new cells and its resized cells are legalised between cells whose wires the route keeps, so the new pins and their wires meet kept wires that no sweep may move. Clearing the kept wires near every moved or added cell as well would let the sweep route them together.
 
+Netlist checks on the clean route
+---------------------------------
+
+``signoff run --only gatesim,size,equiv,rtl,structure,crossings`` on the final database: size, structure and equivalence pass (equivalence compared with ``scan_en`` and ``test_mode`` at 0, the scan outputs left out). Crossings fails on one item, which no earlier run had shown::
+
+   FAIL  crossings    8 of 9 items passed, 154 s
+           fail synchroniser/flags: u_core_reset_sync.second_stage to u_apb.u_core_reset_sync.first_stage: stage 1 of 2
+           (u_apb.u_core_reset_sync.first_stage) must feed one flip-flop of its own clock and nothing else, and feeds
+           scan_lockup_5_0, u_apb.core_reset_synced
+
+The apb_clk flops head chain 5 and pass to the clk flops through the lockup latch ``scan_lockup_5_0``, and the stitch swept the apb_clk segment so that the synchroniser's first stage came last, where its output also drives the latch's data pin. A scan flop's scan input is not a load in ``func`` with ``scan_en`` at 0, but the latch's data pin is. ``flow/scan_stitch.py`` now swaps a first stage at the end of that segment with the nearest earlier flop that is not one. Run on ``next-6``'s global placement, the former script hangs the latch on ``u_apb.u_core_reset_sync.first_stage`` and the new one on ``u_apb.core_reset_synced``. The change takes effect from the next placement, so the row stays open until a run built with it is checked.
+
 Not run
 -------
 
