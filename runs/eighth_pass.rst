@@ -150,7 +150,7 @@ Netlist checks on the clean route
            (u_apb.u_core_reset_sync.first_stage) must feed one flip-flop of its own clock and nothing else, and feeds
            scan_lockup_5_0, u_apb.core_reset_synced
 
-The apb_clk flops head chain 5 and pass to the clk flops through the lockup latch ``scan_lockup_5_0``, and the stitch swept the apb_clk segment so that the synchroniser's first stage came last, where its output also drives the latch's data pin. A scan flop's scan input is not a load in ``func`` with ``scan_en`` at 0, but the latch's data pin is. ``flow/scan_stitch.py`` now swaps a first stage at the end of that segment with the nearest earlier flop that is not one. Run on ``next-6``'s global placement, the former script hangs the latch on ``u_apb.u_core_reset_sync.first_stage`` and the new one on ``u_apb.core_reset_synced``. The change takes effect from the next placement, so the row stays open until a run built with it is checked. The gate-level simulation passes (24 of 24 items, on the synthesised and the final netlists).
+The apb_clk flops head chain 5 and pass to the clk flops through the lockup latch ``scan_lockup_5_0``, and the stitch swept the apb_clk segment so that the synchroniser's first stage came last, where its output also drives the latch's data pin. A scan flop's scan input is not a load in ``func`` with ``scan_en`` at 0, but the latch's data pin is. ``flow/scan_stitch.py`` now swaps a first stage at the end of that segment with the nearest earlier flop that is not one. Run on ``next-6``'s global placement, the former script hangs the latch on ``u_apb.u_core_reset_sync.first_stage`` and the new one on ``u_apb.core_reset_synced``. The change takes effect from the next placement, so the row stays open until a run built with it is checked. The gate-level simulation passes (24 of 24 items, on the synthesised and the final netlists). The RTL check of that run (``rtl``) had not ended after 41 minutes and was stopped at the end of the session, so it has no result here.
 
 Not run
 -------
