@@ -122,5 +122,10 @@ The architecture was reviewed before design work began by working concrete cases
      - serious
      - The writer counts a packet closed by a command until the cycle after the acceptance, and counts the new cells of a waiting rewrite result whether or not they issue, so ``wr_ready`` never depends on the command port or on the issue decision of its own cycle. The decode register is clocked in every cycle with ``cmd_ready`` high, which takes ``cmd_valid`` off the clock gate. The descriptor queue and the read port's output buffers hold their oldest entry in an output register that drives the port alone. The reset gates of the handshake outputs stay, because the ports must close from the assertion of ``rst_n``.
      - ``full``, ``workload``, ``latency``, ``backpressure``, ``reset_core``, the invariants bench (reserve), placement timing (``make place``)
+   * - 23
+     - On the clean route of run ``next-6`` (SS, extracted parasitics) the edit stage's clock gate failed setup at its enable by 57.5 ps, the worst of 64 failing endpoints. The enable follows the issue stage's hold, which is launched at 669 ps from ``u_rewrite.result_tag`` behind the output stage's gate and passes about 640 ps of logic. The single gate of the stage's 632 registers, spread over 228 um of the centre band, stood seven to eight buffers ahead of them and took its clock at 329 ps.
+     - serious
+     - The edit stage has four clock gates with the same enable, one for each 128-bit quarter of the head, with the control fields on the first. Each gate drives a quarter of the registers, so its tree is shallower and its clock arrives later. The function and the ports do not change.
+     - ``full``, ``workload``, ``latency``, the invariants bench, sign-off equivalence, and the timing of the next run at the tree stage and after
 
 Later changes to the architecture get the same review, and their findings are added to this table.
