@@ -17,12 +17,12 @@ $(KIT_UPDATE_FILES) &: $(FLOW_DIR)/kit_update.py $(FLOW_DIR)/flow.mk $(FLOW_DIR)
 	python3 $(FLOW_DIR)/kit_update.py $(KIT_UPDATE_DIR)
 
 # the closed route extracted with the updated rules
-$(ECO_DIR)/0_start.spef: $(ECO_START) $(KIT_UPDATE_FILES) eco/eco_extract.tcl
+$(ECO_DIR)/0_start.spef: $(ECO_START) $(KIT_UPDATE_FILES) $(FLOW_DIR)/extract.tcl
 	@mkdir -p $(ECO_DIR) $(LOG_DIR)
-	$(call run_logged,$(OPENROAD) eco/eco_extract.tcl,eco_1_extract)
+	$(call run_logged,env EXTRACT_DB=$(ECO_START) EXTRACT_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules EXTRACT_SPEF=$@ $(OPENROAD) $(FLOW_DIR)/extract.tcl,eco_1_extract)
 
 # swap, repair in both modes and incremental global route
-$(ECO_DIR)/8_repair.odb: $(ECO_DIR)/0_start.spef $(SDC_FILES) eco/eco_repair.tcl $(addprefix $(FLOW_DIR)/,common.tcl corners.tcl)
+$(ECO_DIR)/8_repair.odb: $(ECO_DIR)/0_start.spef $(SDC_FILES) eco/eco_repair.tcl $(addprefix $(FLOW_DIR)/,common.tcl corners.tcl wire_changes.tcl)
 	@mkdir -p $(ECO_DIR)/reports
 	$(call run_logged,$(OPENROAD) eco/eco_repair.tcl,eco_2_repair)
 	@cat $(ECO_DIR)/reports/eco_repair.txt

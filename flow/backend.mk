@@ -82,9 +82,29 @@ $(BUILD_DIR)/9_1_route.odb: $(BUILD_DIR)/9_route.hash
 $(BUILD_DIR)/9_2_route.hash: $(BUILD_DIR)/9_1_route.odb FORCE
 	$(call hash_inputs,$< $(addprefix $(FLOW_DIR)/,common.tcl route_steps.tcl),ROUTE_KEEP_VIOLATIONS)
 
-$(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/9_2_route.hash
+$(BUILD_DIR)/9_2_route.odb: $(BUILD_DIR)/9_2_route.hash
 	$(call run_logged,env ROUTE_IN=$(BUILD_DIR)/9_1_route.odb ROUTE_OUT=$@ ROUTE_DRC_REPORT=$(REPORT_DIR)/route_drc.rpt ROUTE_SUMMARY=$(REPORT_DIR)/route_summary.txt $(OPENROAD) $(FLOW_DIR)/route_steps.tcl,9_2_route)
 	@cat $(REPORT_DIR)/route_summary.txt
+
+# Timing, slew and hold are repaired once more on the extracted route, and the nets that
+# repair changed are routed by the same steps.
+$(BUILD_DIR)/9_2_route.spef: $(BUILD_DIR)/9_2_route.odb $(RCX_RULES) $(FLOW_DIR)/extract.tcl
+	@mkdir -p $(LOG_DIR)
+	$(call run_logged,env EXTRACT_DB=$< EXTRACT_RULES=$(RCX_RULES) EXTRACT_SPEF=$@ $(OPENROAD) $(FLOW_DIR)/extract.tcl,9_3_extract)
+
+$(BUILD_DIR)/9_3_repair.hash: $(BUILD_DIR)/9_2_route.odb $(BUILD_DIR)/9_2_route.spef FORCE
+	$(call hash_inputs,$(BUILD_DIR)/9_2_route.odb $(BUILD_DIR)/9_2_route.spef $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl corners.tcl wire_changes.tcl route_repair.tcl),CELL_LIBS MACRO_LIBS DONT_USE CELL_PADDING SETUP_MARGIN HOLD_MARGIN CTS_REPAIR_TNS ROUTE_LAYER_ADJUSTMENT)
+
+$(BUILD_DIR)/9_3_repair.odb: $(BUILD_DIR)/9_3_repair.hash
+	$(call run_logged,$(OPENROAD) $(FLOW_DIR)/route_repair.tcl,9_4_repair)
+	@cat $(REPORT_DIR)/route_repair.txt
+
+$(BUILD_DIR)/9_4_route.hash: $(BUILD_DIR)/9_3_repair.odb FORCE
+	$(call hash_inputs,$< $(addprefix $(FLOW_DIR)/,common.tcl route_steps.tcl),ROUTE_KEEP_VIOLATIONS)
+
+$(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/9_4_route.hash
+	$(call run_logged,env ROUTE_IN=$(BUILD_DIR)/9_3_repair.odb ROUTE_OUT=$@ ROUTE_DRC_REPORT=$(REPORT_DIR)/route_repair_drc.rpt ROUTE_SUMMARY=$(REPORT_DIR)/route_repair_summary.txt $(OPENROAD) $(FLOW_DIR)/route_steps.tcl,9_5_route)
+	@cat $(REPORT_DIR)/route_repair_summary.txt
 
 # fill, extraction, final timing in each mode, and the GDS
 $(BUILD_DIR)/10_final.hash: $(BUILD_DIR)/9_route.odb FORCE
