@@ -125,7 +125,7 @@ The architecture was reviewed before design work began by working concrete cases
    * - 23
      - On the clean route of run ``next-6`` (SS, extracted parasitics) the edit stage's clock gate failed setup at its enable by 57.5 ps, the worst of 64 failing endpoints. The enable follows the issue stage's hold, which is launched at 669 ps from ``u_rewrite.result_tag`` behind the output stage's gate and passes about 640 ps of logic. The single gate of the stage's 632 registers, spread over 228 um of the centre band, stood seven to eight buffers ahead of them and took its clock at 329 ps.
      - serious
-     - The edit stage has four clock gates with the same enable, one for each 128-bit quarter of the head, with the control fields on the first. Each gate drives a quarter of the registers, so its tree is shallower and its clock arrives later. The function and the ports do not change.
-     - ``full``, ``workload``, ``latency``, the invariants bench, sign-off equivalence, and the timing of the next run at the tree stage and after
+     - None yet. Four gates with the same enable, one for each 128-bit quarter of the head, were tried (commit da04214) and made the path worse at global route of run ``next-7``: -124.4 ps against -52.6 ps for the single gate in run ``next-6``. The gates were placed with their quarters' registers, so the enable had to reach all four over long wires (830 ps of logic and wire against 640 ps), and their clocks came only 60 ps later. The RTL went back to the single gate of commit 75eae6f. The enable must be taken off the issue stage's hold of the same cycle, which changes the edit stage's control and needs the latency and sustained-rate runs again.
+     - the timing of each run at global route and after the route (runs/ninth_pass.rst)
 
 Later changes to the architecture get the same review, and their findings are added to this table.

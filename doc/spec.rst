@@ -476,7 +476,7 @@ The standard-cell figure assumes about 0.78 uW an instance at 1.0 GHz over the 5
 Clock tree
 ----------
 
-``clk`` has one tree from its pin at the centre of the north edge, with a trunk over the macro row to the centre band and on to the south logic. The macros' clock pins are left off the tree while it is built and are then hung on the register tree, so that no separate macro tree runs early. The data macros' 2,208 signal inputs are driven from 100 um or more away, while the link and template macros' 1,104 inputs are driven from beside them. Each group of macro clock pins within 15 um gets a pair of buffers, one beside the nearest register leaf and one at the pins, and the pair is fed from the top of the register tree to keep hold buffers few. Fed two levels above the leaf instead, a data macro was clocked 170 ps after the register that drives its address, and the tree stage needed 1,600 more hold cells (runs/sixth_pass.rst). The register groups that hold 512-bit cells (lane registers, head buffer, write-back registers and rewrite pipeline stages) are gated by ``pb_clock_gate``. The edit stage has four gates with one enable, one for each 128-bit quarter of the head, because that enable follows the issue stage's hold late in the cycle and a gate's clock arrives earlier the more registers it drives (Cullera-PB design review, row 23). ``apb_clk`` has its own small tree in the APB logic beside the template macros.
+``clk`` has one tree from its pin at the centre of the north edge, with a trunk over the macro row to the centre band and on to the south logic. The macros' clock pins are left off the tree while it is built and are then hung on the register tree, so that no separate macro tree runs early. The data macros' 2,208 signal inputs are driven from 100 um or more away, while the link and template macros' 1,104 inputs are driven from beside them. Each group of macro clock pins within 15 um gets a pair of buffers, one beside the nearest register leaf and one at the pins, and the pair is fed from the top of the register tree to keep hold buffers few. Fed two levels above the leaf instead, a data macro was clocked 170 ps after the register that drives its address, and the tree stage needed 1,600 more hold cells (runs/sixth_pass.rst). The register groups that hold 512-bit cells (lane registers, head buffer, write-back registers and rewrite pipeline stages) are gated by ``pb_clock_gate``. ``apb_clk`` has its own small tree in the APB logic beside the template macros.
 
 Port budgets count from the mean clock arrival at the block's registers, so the insertion delay of the tree is not charged to them, and the registers on port paths are balanced to that mean.
 

@@ -49,7 +49,7 @@ module pb_rewrite_datapath
   logic                        edit_repeat;
   logic                        edit_load;
   logic                        edit_done;
-  logic [3:0]                  edit_clk;
+  logic                        edit_clk;
   logic [PASS_BITS-1:0]        edit_passes_left;
   logic [511:0]                edit_head;
   logic [EDIT_LIST_BITS-1:0]   edit_list;
@@ -157,6 +157,13 @@ module pb_rewrite_datapath
   // merge stages therefore load whenever the stage in front is valid, and
   // under hold they only refill that bubble with the same data. This keeps
   // hold off their clock gates.
+  pb_clock_gate u_edit_clock_gate (
+    .clk      (clk),
+    .enable   (edit_load),
+    .scan_en  (scan_en),
+    .gated_clk(edit_clk)
+  );
+
   pb_clock_gate u_ttl_clock_gate (
     .clk      (clk),
     .enable   (edit_done),
@@ -199,35 +206,16 @@ module pb_rewrite_datapath
     .gated_clk(second_clk)
   );
 
-  // edit stage, a clock gate for each quarter of the head
-  // The gates' enable arrives late, behind the issue stage's hold. A single
-  // gate for all 632 registers stood seven to eight buffers ahead of them,
-  // about 340 ps early (run next-6).
-  for (genvar q = 0; q < 4; q++) begin : g_edit_quarter
-    pb_clock_gate u_edit_clock_gate (
-      .clk      (clk),
-      .enable   (edit_load),
-      .scan_en  (scan_en),
-      .gated_clk(edit_clk[q])
-    );
-
-    always_ff @(posedge edit_clk[q]) begin
-      if (edit_repeat) begin
-        edit_head[128*q +: 128] <= pass_cell[ENGINES][128*q +: 128];
-      end
-      else begin
-        edit_head[128*q +: 128] <= in_head[128*q +: 128];
-      end
-    end
-  end
-
-  always_ff @(posedge edit_clk[0]) begin
+  // edit stage
+  always_ff @(posedge edit_clk) begin
     if (edit_repeat) begin
+      edit_head <= pass_cell[ENGINES];
       edit_list <= edit_list >> (CMD_EDIT_BITS * ENGINES);
       edit_enable <= edit_enable >> ENGINES;
       edit_passes_left <= edit_passes_left - 1'b1;
     end
     else begin
+      edit_head <= in_head;
       edit_list <= in_edits;
       edit_enable <= command_enable;
       edit_passes_left <= PASS_BITS'({long_command, 1'b1});
