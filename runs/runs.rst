@@ -545,3 +545,47 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 111,369
      - not measured
      - eighth_pass.rst
+   * - next-6, route repair
+     - 75eae6f, e933203
+     - repair stage on the extracted clean route (detailed route of the cleared nets not run)
+     - -48.6
+     - -0.05
+     - 5.0 (SS 5.0; ``shift`` 5.0)
+     - 0
+     - not measured
+     - not counted
+     - not counted
+     - ninth_pass.rst
+   * - next-7
+     - da04214 (four edit gates, withdrawn), e933203
+     - placement
+     - 1.3
+     - 0.0
+     - not measured
+     - not measured
+     - not measured
+     - 95,515
+     - 13,370
+     - ninth_pass.rst
+   * - next-7
+     - da04214 (four edit gates, withdrawn), e933203
+     - clock tree
+     - -34.4
+     - -0.6
+     - 4.2 (SS 6.2; ``shift`` 5.0)
+     - not measured
+     - not measured
+     - not counted
+     - not counted
+     - ninth_pass.rst
+   * - next-7
+     - da04214 (four edit gates, withdrawn), e933203
+     - global route
+     - -124.4
+     - -6.0
+     - -12.6 (SS 11.1; ``shift`` 4.4)
+     - 0
+     - not measured
+     - 113,775
+     - 15,645
+     - ninth_pass.rst

@@ -10,9 +10,11 @@ The design is not signed off, and the kit-update ECO has no finished database. T
 
 The latest run, `next-6` (RTL of commit 75eae6f, flow of commit 6db5fc2 up to global route), reaches global route without overflow at -52.6 ps of setup at SS, with 110,493 standard cells. Its detailed route is clean: the router's three sweeps of the whole die left 1,999 violations (2 h 47 min at twelve threads, runs/sixth_pass.rst), and its later iterations, run in steps on that database by `flow/route_steps.tcl`, took them to zero in 1 h 48 min more (runs/eighth_pass.rst). The flow of commit 3ad607c routes in these two stages.
 
-On that route, filled and extracted, the sign-off command passes routing, LVS, placement, grid, macros, power and the static drop (1.14% on VDD, 1.56% on VSS, with the SRAM power estimated), and DRC, which finds no rule class beyond a stock block's on the 150 of 748 windows that it samples. Timing is still open by small margins: setup misses by 57.5 ps at SS (the edit clock gate's enable), hold by 7.9 ps at SS and 8.1 ps at FF, and 17 clock pins in the template merge slots are over the clock slew limit at TT. No repair stage on the routed database exists yet. Size, structure, equivalence and the gate-level simulation pass on it, and the crossing check fails on one scan lockup latch that loads a synchroniser's first stage, which the scan stitch of commit 40234f0 avoids from the next placement on. The kit-update ECO ran on this database as far as its repaired, globally routed database: 420 banned instances swapped, 1,819 standard cells changed (1.65% against the limit of 15%), none banned left, and -88.3 ps of setup at SS under the updated RC. Its detailed route by the same route steps left 12,398 violations after its sweep and was stopped during the next step, so no routed ECO database exists (runs/eighth_pass.rst).
+On that route, filled and extracted, the sign-off command passes routing, LVS, placement, grid, macros, power and the static drop (1.14% on VDD, 1.56% on VSS, with the SRAM power estimated), and DRC, which finds no rule class beyond a stock block's on the 150 of 748 windows that it samples. Timing is still open by small margins: setup misses by 57.5 ps at SS (the edit clock gate's enable), hold by 7.9 ps at SS and 8.1 ps at FF, and 17 clock pins in the template merge slots are over the clock slew limit at TT. The flow's repair stage on the routed database (`flow/route_repair.tcl`, flow of commit e933203), run on that route without its detailed route of the changed nets, leaves only the clock gate's enable at -48.6 ps and brings hold to +5.0 ps at both corners in both modes (runs/ninth_pass.rst). Size, structure, equivalence and the gate-level simulation pass on it, and the crossing check fails on one scan lockup latch that loads a synchroniser's first stage, which the scan stitch of commit 40234f0 avoids from the next placement on. The kit-update ECO ran on this database as far as its repaired, globally routed database: 420 banned instances swapped, 1,819 standard cells changed (1.65% against the limit of 15%), none banned left, and -88.3 ps of setup at SS under the updated RC. Its detailed route by the same route steps left 12,398 violations after its sweep and was stopped during the next step, so no routed ECO database exists (runs/eighth_pass.rst).
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 40234f0 in 18 minutes 16 seconds, and at commit 3ad607c in 22 minutes 38 seconds at low priority beside the sign-off runs of this route; the commits after 40234f0 change records and documents only. Every open item, with its figure and cause, stands in `signoff/pending`.
+Run `next-7` built the flow of commit e933203 from an empty build folder with four edit clock gates in place of one (commit da04214). At global route it reached -124.4 ps at SS, worse than the single gate's -52.6 ps, so that RTL change was withdrawn and the RTL is again that of commit 75eae6f (runs/ninth_pass.rst). The run was not routed in detail.
+
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 40234f0 in 18 minutes 16 seconds, at commit da04214 in 18 minutes 2 seconds, and at commit e933203 in 18 minutes 58 seconds. Every open item, with its figure and cause, stands in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
