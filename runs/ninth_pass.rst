@@ -84,4 +84,4 @@ On ``next-7``'s global route the one lockup latch, ``scan_lockup_4_0``, passes c
 Not run
 -------
 
-The machine of the earlier builds was replaced, so the build folder started empty and ``next-7`` took the session up to global route. Its detailed route, final stage and sign-off were not run. No routed ECO database exists. ``.ci/run`` passed in a clean clone with an empty HOME at commit e933203 (4 of 4 groups, 1,138 s, beside the placement of ``next-7``).
+The machine of the earlier builds was replaced, so the build folder started empty and ``next-7`` took the session up to global route. Its detailed route, final stage and sign-off were not run. No routed ECO database exists. ``.ci/run`` passed in a clean clone with an empty HOME at commit e933203 (4 of 4 groups, 1,138 s, beside the placement of ``next-7``) and at commit 065cba9, with the single edit gate again (4 of 4 groups, 1,062 s).

@@ -14,7 +14,7 @@ On that route, filled and extracted, the sign-off command passes routing, LVS, p
 
 Run `next-7` built the flow of commit e933203 from an empty build folder with four edit clock gates in place of one (commit da04214). At global route it reached -124.4 ps at SS, worse than the single gate's -52.6 ps, so that RTL change was withdrawn and the RTL is again that of commit 75eae6f (runs/ninth_pass.rst). The run was not routed in detail.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 40234f0 in 18 minutes 16 seconds, at commit da04214 in 18 minutes 2 seconds, and at commit e933203 in 18 minutes 58 seconds. Every open item, with its figure and cause, stands in `signoff/pending`.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 40234f0 in 18 minutes 16 seconds, at commit da04214 in 18 minutes 2 seconds, at commit e933203 in 18 minutes 58 seconds, and at commit 065cba9, with the RTL of the freeze again, in 17 minutes 42 seconds. The commits after 065cba9 change records and documents only. Every open item, with its figure and cause, stands in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
