@@ -169,7 +169,7 @@ A command moves through the rewrite unit in the following cycles, counted from t
    * - 10
      - link writes pushed to ``pb_link``, ``hd_valid`` high
 
-The plan is made from registers in cycle 8 and carried out in cycle 9 while the datapath output registers still hold the result, so the datapath leaves a bubble after each result. If the planned banks cannot take the cells in cycle 9, the result is held and planned again, and the pipeline behind it waits.
+The plan is made from registers in cycle 8 and carried out in cycle 9 while the datapath output registers still hold the result, so the datapath leaves a bubble after each result. If the planned banks cannot take the cells in cycle 9, the result is held and planned again, and the pipeline behind it waits. The issue check in cycle 9 reads what the plan needs from registers loaded in cycle 8 (the banks of the new cells, the bank of H where it is rewritten in place, and whether the command forwards, decrements H's count or walks a dropped chain). The result is held in the output registers, so these are the fields of the same command. The hold that stops the pipeline, and the edit stage's clock gate behind it, therefore starts from registers and not from the selection of the command's fields by its tag.
 
 The bound is 12 cycles, so two cycles remain for a head that is not in the head buffer. Such a head is read from its bank in cycles 1 and 2 and every later stage moves two cycles on, so ``hd_valid`` rises in cycle 12.
 

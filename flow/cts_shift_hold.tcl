@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
-# Hold repair of the shift paths, in a session that holds the shift constraints only,
-# since the functional mode ties scan_en low.
+# Setup and hold repair of the shift paths, in a session that holds the shift constraints
+# only, since the functional mode ties scan_en low.
 read_db $build/7_1_cts.odb
 read_corner_views
 set_dont_use $::env(DONT_USE)
@@ -20,6 +20,11 @@ puts "shift before repair: [corner_summary slow]"
 puts "shift before repair: [corner_summary fast]"
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
+# Test mode takes apb_rst_n past its synchroniser to the registers of the APB unit, a path
+# that only the shift constraints time and no functional repair sees (-328.1 ps at SS
+# into apb_pslverr here in run next-7).
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+
 unset_dont_use HB*_ASAP7_75t_*
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(DONT_USE)
@@ -36,3 +41,4 @@ puts $file [corner_summary fast]
 close $file
 report_checks -path_delay min -corner fast -group_path_count 10 -format end > $reports/cts_shift_paths.txt
 report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1 >> $reports/cts_shift_paths.txt
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $reports/cts_shift_paths.txt

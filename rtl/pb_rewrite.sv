@@ -191,6 +191,11 @@ module pb_rewrite
   logic [BANKS-1:0]     reserved_next;
   logic [BANKS-1:0][1:0] select_next;
   logic [BANKS-1:0]     lead_onehot;
+  logic [BANKS-1:0]     planned_new;
+  logic [BANKS-1:0]     planned_head;
+  logic                 planned_forward;
+  logic                 planned_decrement;
+  logic                 planned_walk;
   logic                 cells_ready;
   logic                 issue;
   logic [ADDR_BITS-1:0] tail_cell;
@@ -412,10 +417,19 @@ module pb_rewrite
     end
   end
 
+  // The issue check reads what the plan needs from registers. A waiting
+  // result is held in the output registers, so its fields are the same as
+  // in the cycle before, and the check, which reaches the edit stage's
+  // clock gate through the hold, starts from registers.
   always_ff @(posedge clk) begin
     plan_fit <= plan_fits;
     tail_bank <= tail_pick;
     lead_bank <= lead_pick;
+    planned_new <= ((new_cells != '0) ? (BANKS'(1) << tail_pick) : '0) | ((new_cells == 2'd2) ? (BANKS'(1) << lead_pick) : '0);
+    planned_head <= in_place ? head_onehot : '0;
+    planned_forward <= forward;
+    planned_decrement <= needs_decrement;
+    planned_walk <= needs_walk;
   end
 
   assign tail_onehot = (new_cells != '0) ? (BANKS'(1) << tail_bank) : '0;
@@ -454,13 +468,12 @@ module pb_rewrite
 
   // the plan still holds if its banks can take the cells now
   assign cells_ready = plan_fit
-                       && (new_cells == '0 || (candidate_valid[tail_bank] && bank_loadable[tail_bank] && link_room[tail_bank]))
-                       && (new_cells != 2'd2 || (candidate_valid[lead_bank] && bank_loadable[lead_bank] && link_room[lead_bank]))
-                       && (!in_place || (bank_loadable[head_bank] && link_room[head_bank]));
+                       && !(|(planned_new & ~(candidate_valid & bank_loadable & link_room)))
+                       && !(|(planned_head & ~(bank_loadable & link_room)));
 
-  assign room = (!forward || (cells_ready && open_room))
-                && (!needs_decrement || decrement_count < 3'(DECREMENT_DEPTH))
-                && (!needs_walk || drop_room)
+  assign room = (!planned_forward || (cells_ready && open_room))
+                && (!planned_decrement || decrement_count < 3'(DECREMENT_DEPTH))
+                && (!planned_walk || drop_room)
                 && descriptor_count < 3'(DESCRIPTOR_DEPTH);
 
   assign issue = pending && room;

@@ -96,7 +96,37 @@ module cullera_pb_invariants;
       violated($sformatf("a clk reset copy changed %0.3f ns after the last clk edge", $realtime - clk_edge));
   end
 
-  final $display("invariants: %0d writer allocations, %0d of them with fewer than eight cells free, %0d failures",
-                 writer_takes, writer_takes_tight, invariant_failures);
+  // The issue check reads the plan's needs from registers of the cycle before. While a result
+  // waits, it must decide as the same check on the result's fields of this cycle.
+  longint issue_checks = 0;
+  logic same_cycle_cells;
+  logic same_cycle_room;
+
+  always @(posedge bench.clk) begin
+    if (!bench.dut.u_rewrite.reset && bench.dut.u_rewrite.pending) begin
+      issue_checks++;
+      same_cycle_cells = bench.dut.u_rewrite.plan_fit
+        && (bench.dut.u_rewrite.new_cells == 0
+            || (bench.dut.candidate_valid[bench.dut.u_rewrite.tail_bank] && bench.dut.bank_loadable[bench.dut.u_rewrite.tail_bank]
+                && bench.dut.link_room[bench.dut.u_rewrite.tail_bank]))
+        && (bench.dut.u_rewrite.new_cells != 2
+            || (bench.dut.candidate_valid[bench.dut.u_rewrite.lead_bank] && bench.dut.bank_loadable[bench.dut.u_rewrite.lead_bank]
+                && bench.dut.link_room[bench.dut.u_rewrite.lead_bank]))
+        && (!bench.dut.u_rewrite.in_place
+            || (bench.dut.bank_loadable[bench.dut.u_rewrite.head_bank] && bench.dut.link_room[bench.dut.u_rewrite.head_bank]));
+      same_cycle_room = (!bench.dut.u_rewrite.forward || (same_cycle_cells && bench.dut.open_room))
+        && (!bench.dut.u_rewrite.needs_decrement || bench.dut.u_rewrite.decrement_count < 3'(bench.dut.u_rewrite.DECREMENT_DEPTH))
+        && (!bench.dut.u_rewrite.needs_walk || bench.dut.drop_room)
+        && bench.dut.u_rewrite.descriptor_count < 3'(bench.dut.u_rewrite.DESCRIPTOR_DEPTH);
+      if (bench.dut.u_rewrite.issue !== same_cycle_room)
+        violated($sformatf("issue %b where the check on this cycle's result fields gives %b (planned new %b head %b, new cells %0d, tail %0d, lead %0d)",
+                           bench.dut.u_rewrite.issue, same_cycle_room, bench.dut.u_rewrite.planned_new,
+                           bench.dut.u_rewrite.planned_head, bench.dut.u_rewrite.new_cells,
+                           bench.dut.u_rewrite.tail_bank, bench.dut.u_rewrite.lead_bank));
+    end
+  end
+
+  final $display("invariants: %0d writer allocations, %0d of them with fewer than eight cells free, %0d issue checks, %0d failures",
+                 writer_takes, writer_takes_tight, issue_checks, invariant_failures);
 
 endmodule
