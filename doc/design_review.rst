@@ -125,7 +125,7 @@ The architecture was reviewed before design work began by working concrete cases
    * - 23
      - On the clean route of run ``next-6`` (SS, extracted parasitics) the edit stage's clock gate failed setup at its enable by 57.5 ps, the worst of 64 failing endpoints. The enable follows the issue stage's hold, which is launched at 669 ps from ``u_rewrite.result_tag`` behind the output stage's gate and passes about 640 ps of logic. The single gate of the stage's 632 registers, spread over 228 um of the centre band, stood seven to eight buffers ahead of them and took its clock at 329 ps.
      - serious
-     - None yet. Four gates with the same enable, one for each 128-bit quarter of the head, were tried (commit da04214) and made the path worse at global route of run ``next-7``: -124.4 ps against -52.6 ps for the single gate in run ``next-6``. The gates were placed with their quarters' registers, so the enable had to reach all four over long wires (830 ps of logic and wire against 640 ps), and their clocks came only 60 ps later. The RTL went back to the single gate of commit 75eae6f. The enable must be taken off the issue stage's hold of the same cycle, which changes the edit stage's control and needs the latency and sustained-rate runs again.
-     - the timing of each run at global route and after the route (runs/ninth_pass.rst)
+     - The issue check reads what the plan needs from registers loaded with the plan in cycle 8 (the banks of the new cells, H's bank, and whether the command forwards, decrements H's count or walks a drop), so the hold starts from registers and not from the selection of the command's fields by ``result_tag`` (commit e13f8a7, which moves the RTL freeze). The result waits in the output registers, so the registered fields are those of the same command. At global route of run ``next-9`` the enable is no longer among the ten worst endpoints, and setup reads -22.6 ps against -148.6 ps (-108.1 ps at the enable) for the RTL of commit 75eae6f built by the same flow (run ``frozen-9``). An earlier attempt with four gates on the same enable (commit da04214) made the path worse (-124.4 ps at global route of run ``next-7``), because the enable had to reach all four gates over long wires, and was withdrawn.
+     - the invariants bench, which compares every issue decision with the check on the same cycle's fields; ``latency``, ``workload``; the timing of runs ``next-9`` and ``frozen-9`` at global route (runs/tenth_pass.rst)
 
 Later changes to the architecture get the same review, and their findings are added to this table.

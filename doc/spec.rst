@@ -437,7 +437,7 @@ The south edge carries the four wide interfaces in this order from west to east:
 4. lane 2: bits 256 to 383;
 5. lane 3: bits 384 to 511.
 
-The RTL is frozen after the first full pass of the flow, and the order of both edges is recorded in ``flow/cullera_pb.pins`` as the neighbour's order. The freeze was first made at commit 2f3675f and moved once, to commit 75eae6f, for the port paths that failed in the sign-off timing of run ``next-2`` (Cullera-PB design review, row 22). Neither the ports nor their order changed. The pin script places the pins from that file, and ``scripts/check_layout.py`` compares the layout with it. The south edge has 1,242 pins: 1,024 data bits and 218 narrow signals (15 of ``wr_`` control, 11 of ``rd_`` control, 12 of ``rq_``, 130 of ``cmd_`` and 50 of ``hd_``). Over the 318.4 um edge this allows an average pitch of 0.256 um. On M5, with its 0.048 um tracks, the pins are placed one every five tracks (0.240 um) and take 298.1 um, which leaves 20.3 um of the edge. A lane's 256 pins then span 61.4 um, against the 66.9 um of its four macros, and the narrow signals 52.3 um at the centre.
+The RTL is frozen after the first full pass of the flow, and the order of both edges is recorded in ``flow/cullera_pb.pins`` as the neighbour's order. The freeze was first made at commit 2f3675f and moved to commit 75eae6f for the port paths that failed in the sign-off timing of run ``next-2`` (Cullera-PB design review, row 22), and then to commit e13f8a7 for the edit clock gate's enable, which failed setup on the clean route of run ``next-6`` (row 23). Neither the ports nor their order changed. The pin script places the pins from that file, and ``scripts/check_layout.py`` compares the layout with it. The south edge has 1,242 pins: 1,024 data bits and 218 narrow signals (15 of ``wr_`` control, 11 of ``rd_`` control, 12 of ``rq_``, 130 of ``cmd_`` and 50 of ``hd_``). Over the 318.4 um edge this allows an average pitch of 0.256 um. On M5, with its 0.048 um tracks, the pins are placed one every five tracks (0.240 um) and take 298.1 um, which leaves 20.3 um of the edge. A lane's 256 pins then span 61.4 um, against the 66.9 um of its four macros, and the narrow signals 52.3 um at the centre.
 
 The north edge carries the 120 remaining pins: the APB port with ``apb_clk`` and ``apb_rst_n`` (83), ``irq``, ``clk`` at the centre, ``rst_n``, and the 34 scan and test pins. Their wires cross the macro row on M5 to M7.
 
@@ -588,11 +588,11 @@ Filler and decap cells are removed before repair and placed again after routing.
 Sizes
 -----
 
-The planned size is the synthesised count at two edit engines: 85,288 cells, of which 19,135 are flip-flops and 78,888 are neither buffers nor ties. The 22 macros are not counted. The count is that of the flow's flat synthesis (``make synth``) at commit a2c8c44, whose RTL is that of commit 75eae6f, with ``EDIT_ENGINES`` = 2, mapping for the 1,000 ps period and the flow's don't-use list. The list leaves out seven complex gates that the router reaches poorly. The RTL of commit 2f3675f gave 82,053 cells before they were left out (runs ``next-1`` and ``next-2``) and 84,655 after.
+The planned size is the synthesised count at two edit engines: 85,288 cells, of which 19,146 are flip-flops and 78,908 are neither buffers nor ties. The 22 macros are not counted. The count is that of the flow's flat synthesis (``make synth``) of the RTL of commit e13f8a7, with ``EDIT_ENGINES`` = 2, mapping for the 1,000 ps period and the flow's don't-use list. The list leaves out seven complex gates that the router reaches poorly. The RTL of commit 2f3675f gave 82,053 cells before they were left out (runs ``next-1`` and ``next-2``) and 84,655 after.
 
-``make size-table`` derives the count by unit. It repeats the flow's synthesis with the hierarchy kept, so each unit is mapped on its own, and its total of 89,855 cells lies 4,567 cells (5.4%) above the flat count. Of the difference, 526 cells are optimisation across unit boundaries before mapping, such as constant or unread bits passed between units. They are the difference between the two syntheses' cell counts just before the ABC step. The other 4,041 cells are the mapping itself, which in the flat synthesis restructures logic across the boundaries. The flip-flops differ by seven. The command fails if the two totals differ by more than 8% in cells or 0.5% in flip-flops.
+``make size-table`` derives the count by unit. It repeats the flow's synthesis with the hierarchy kept, so each unit is mapped on its own, and its total of 89,843 cells lies 4,555 cells (5.3%) above the flat count. For the RTL of commit 75eae6f, whose totals were 85,288 and 89,855 cells, 526 cells of the difference were optimisation across unit boundaries before mapping, such as constant or unread bits passed between units. They are the difference between the two syntheses' cell counts just before the ABC step. The other 4,041 cells were the mapping itself, which in the flat synthesis restructures logic across the boundaries. The flip-flops differ by seven. The command fails if the two totals differ by more than 8% in cells or 0.5% in flip-flops.
 
-.. list-table:: Synthesis by unit, two edit engines (``make size-table``, RTL of commit 75eae6f)
+.. list-table:: Synthesis by unit, two edit engines (``make size-table``, RTL of commit e13f8a7)
    :header-rows: 1
    :widths: 34 36 15 15
 
@@ -618,7 +618,7 @@ The planned size is the synthesised count at two edit engines: 85,288 cells, of 
      - 64
    * - link pipelines
      - ``pb_link`` x4
-     - 4,476
+     - 4,475
      - 812
    * - read engine
      - ``pb_read``
@@ -646,8 +646,8 @@ The planned size is the synthesised count at two edit engines: 85,288 cells, of 
      - 725
    * - rewrite control
      - ``pb_rewrite``
-     - 2,626
-     - 735
+     - 2,615
+     - 746
    * - template store
      - ``pb_template``
      - 564
@@ -682,8 +682,8 @@ The planned size is the synthesised count at two edit engines: 85,288 cells, of 
      - 17
    * - total
      -
-     - 89,855
-     - 19,142
+     - 89,843
+     - 19,153
 
 Clock gates count as cells. The macros belong to the lanes (data), the link pipelines (link) and the template store (template), and their wrappers hold no cells. The rewrite datapath row is the edit stage and the stage control of ``pb_rewrite_datapath``, without the four units above it.
 
