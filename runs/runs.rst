@@ -589,3 +589,69 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 113,775
      - 15,645
      - ninth_pass.rst
+   * - frozen-9
+     - 75eae6f, e13f8a7
+     - placement
+     - -0.2
+     - 0.0
+     - not measured
+     - not measured
+     - not measured
+     - 94,404
+     - 13,284
+     - tenth_pass.rst
+   * - frozen-9
+     - 75eae6f, e13f8a7
+     - clock tree
+     - -3.9
+     - -0.0
+     - 4.3 (SS 6.8; ``shift`` 4.5)
+     - not measured
+     - not measured
+     - not counted
+     - not counted
+     - tenth_pass.rst
+   * - frozen-9
+     - 75eae6f, e13f8a7
+     - global route
+     - -148.6
+     - -1.7
+     - 3.2 (SS 2.3; ``shift`` 3.3)
+     - 0
+     - not measured
+     - 111,317
+     - 15,463
+     - tenth_pass.rst
+   * - next-9
+     - e13f8a7
+     - placement
+     - 0.5
+     - 0.0
+     - not measured
+     - not measured
+     - not measured
+     - 94,090
+     - 13,264
+     - tenth_pass.rst
+   * - next-9
+     - e13f8a7
+     - clock tree
+     - -11.2
+     - -0.0
+     - 4.4 (SS 5.0; ``shift`` 5.0)
+     - not measured
+     - not measured
+     - not counted
+     - not counted
+     - tenth_pass.rst
+   * - next-9
+     - e13f8a7
+     - global route
+     - -22.6
+     - -0.3
+     - -1.8 (SS -4.1; ``shift`` 5.0)
+     - 0
+     - not measured
+     - 110,021
+     - 15,309
+     - tenth_pass.rst
