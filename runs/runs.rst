@@ -655,3 +655,47 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 110,021
      - 15,309
      - tenth_pass.rst
+   * - next-9, route
+     - e13f8a7
+     - the router's three sweeps, then the route steps
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 router violations
+     - 110,021
+     - 15,309
+     - tenth_pass.rst
+   * - next-9, final
+     - e13f8a7
+     - fill, extraction and GDS on the clean route, without the repair stage
+     - -98.1
+     - -0.9
+     - -13.6 (SS -19.1; ``shift`` -13.6)
+     - 0
+     - 0 router violations; sign-off routing and LVS pass; DRC not finished
+     - 110,021
+     - 15,309
+     - tenth_pass.rst
+   * - next-9, route repair
+     - e13f8a7
+     - repair stage on the extracted clean route; its reroute stopped at 4,152 violations
+     - -18.0
+     - -0.0
+     - 5.0 (SS 4.8; ``shift`` 5.0)
+     - 0
+     - not measured
+     - 111,150
+     - 15,426
+     - tenth_pass.rst
+   * - next-9, ECO
+     - e13f8a7
+     - ECO swap, repair and incremental global route on the final database, updated kit
+     - -46.1
+     - -0.2
+     - 5.0 (SS 5.0; ``shift`` 5.0)
+     - 0
+     - not measured
+     - 111,587
+     - 15,483
+     - tenth_pass.rst

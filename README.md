@@ -6,37 +6,37 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ## Status
 
-The design is not signed off, and the kit-update ECO has no finished database. The RTL is frozen at commit 75eae6f, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved there from commit 2f3675f because the sign-off timing of run `next-2` failed at three port paths of that RTL (Cullera-PB design review, row 22). The ports and their order did not change.
+The design is not signed off, and the kit-update ECO has no routed database. The RTL is frozen at commit e13f8a7, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (Cullera-PB design review, row 22), and then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23). The ports and their order did not change.
 
-The latest run, `next-6` (RTL of commit 75eae6f, flow of commit 6db5fc2 up to global route), reaches global route without overflow at -52.6 ps of setup at SS, with 110,493 standard cells. Its detailed route is clean: the router's three sweeps of the whole die left 1,999 violations (2 h 47 min at twelve threads, runs/sixth_pass.rst), and its later iterations, run in steps on that database by `flow/route_steps.tcl`, took them to zero in 1 h 48 min more (runs/eighth_pass.rst). The flow of commit 3ad607c routes in these two stages.
+The latest run, `next-9` (RTL and flow of commit e13f8a7, twelve threads), went from an empty build folder to a clean route in one `make`: global route at -22.6 ps of setup at SS without overflow, the router's three sweeps in 64 minutes and the route steps to zero violations in 47 more (runs/tenth_pass.rst). The same flow on the RTL of commit 75eae6f (run `frozen-9`) read -148.6 ps at global route, with the edit clock gate's enable at -108.1 ps, and in `next-9` that enable is no longer among the ten worst endpoints.
 
-On that route, filled and extracted, the sign-off command passes routing, LVS, placement, grid, macros, power and the static drop (1.14% on VDD, 1.56% on VSS, with the SRAM power estimated), and DRC, which finds no rule class beyond a stock block's on the 150 of 748 windows that it samples. Timing is still open by small margins: setup misses by 57.5 ps at SS (the edit clock gate's enable), hold by 7.9 ps at SS and 8.1 ps at FF, and 17 clock pins in the template merge slots are over the clock slew limit at TT. The flow's repair stage on the routed database (`flow/route_repair.tcl`, flow of commit e933203), run on that route without its detailed route of the changed nets, leaves only the clock gate's enable at -48.6 ps and brings hold to +5.0 ps at both corners in both modes (runs/ninth_pass.rst). Size, structure, equivalence and the gate-level simulation pass on it, and the crossing check fails on one scan lockup latch that loads a synchroniser's first stage, which the scan stitch of commit 40234f0 avoids from the next placement on. The kit-update ECO ran on this database as far as its repaired, globally routed database: 420 banned instances swapped, 1,819 standard cells changed (1.65% against the limit of 15%), none banned left, and -88.3 ps of setup at SS under the updated RC. Its detailed route by the same route steps left 12,398 violations after its sweep and was stopped during the next step, so no routed ECO database exists (runs/eighth_pass.rst).
+On `next-9`'s clean route, filled and extracted without the repair stage, the sign-off command passes routing, LVS, placement, grid, macros, power, size, structure, equivalence and the crossing check (the scan stitch of commit 40234f0 took the lockup latch off the synchroniser). Setup misses by 98.1 ps at SS (`wr_eop` into the writer's packet count), hold by 19.1 ps at SS and 13.6 ps at FF, 37 pins are over the slew limit at SS, and the static drop on VSS is 2.01% against 2% at a macro clock buffer (VDD 1.13%). The repair stage on that route leaves only the lanes' read clock gate enables at -18.0 ps and hold at +4.8 ps, but the route steps on the 1,143 nets that it cleared did not converge (7,744 violations after the sweep, 4,152 after the first step) and were stopped, as the ECO's route was in the eighth pass. The kit-update ECO on `next-9`'s final database reached its repaired global route: 447 banned instances swapped, 2,362 standard cells changed (2.15% against 15%), none banned left, and -46.1 ps of setup at SS under the updated RC.
 
-Run `next-7` built the flow of commit e933203 from an empty build folder with four edit clock gates in place of one (commit da04214). At global route it reached -124.4 ps at SS, worse than the single gate's -52.6 ps, so that RTL change was withdrawn and the RTL is again that of commit 75eae6f (runs/ninth_pass.rst). The run was not routed in detail.
+Run `next-6` (RTL of commit 75eae6f) remains the best-timed clean route of the earlier machine: setup -57.5 ps and hold -7.9 and -8.1 ps, static drop 1.14% on VDD and 1.56% on VSS (runs/eighth_pass.rst). Its databases were lost with that machine.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 40234f0 in 18 minutes 16 seconds, at commit da04214 in 18 minutes 2 seconds, at commit e933203 in 18 minutes 58 seconds, and at commit 065cba9, with the RTL of the freeze again, in 17 minutes 42 seconds. The commits after 065cba9 change records and documents only. Every open item, with its figure and cause, stands in `signoff/pending`.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit e13f8a7 in 11 minutes 50 seconds. The commits after e13f8a7 change records and documents only. Every open item, with its figure and cause, stands in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| cells in and out per cycle, sustained | at least 1.0 each | 1.0 and 1.0 | bench `workload`, CI at 6db5fc2 | met |
-| rewrites per cycle, sustained | at least 0.475 | 0.5 | bench `workload`, CI at 6db5fc2 | met |
-| rewrite slots lost to bank conflicts | at most 5% | 0.0%, and 0.0% with ten packets queued | bench `workload`, CI at 6db5fc2 | met |
-| command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise | bench `latency`, CI at 6db5fc2 | met |
-| size | about 50,000 instances (estimate) | 85,310 at synthesis, 94,404 placed, 110,493 at global route | `next-6`, RTL 75eae6f | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
+| cells in and out per cycle, sustained | at least 1.0 each | 1.0 and 1.0 | bench `workload`, `signoff run --only design,bench` at e13f8a7 | met |
+| rewrites per cycle, sustained | at least 0.475 | 0.5 | bench `workload` at e13f8a7 | met |
+| rewrite slots lost to bank conflicts | at most 5% | 0.0%, and 0.0% with ten packets queued | bench `workload` at e13f8a7 | met |
+| command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise | bench `latency` at e13f8a7 | met |
+| size | about 50,000 instances (estimate) | 85,288 standard cells at synthesis, 94,090 placed, 110,021 at global route | `next-9`, RTL e13f8a7 | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
 | edit engines | 2 to 6 | 2 | all runs | met |
-| core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -57.5 ps, 0.68 ns in all on 64 endpoints, extracted (the edit clock gate's enable); output setup -21.4 ps (`scan_out[6]` in `func`) | `next-6` routed clean, `signoff run --only` | open |
-| hold at SS and FF, both modes | no negative slack | -7.9 ps at SS (172 endpoints), -8.1 ps at FF (76 endpoints), -3.8 ps at TT, the same in `shift`, extracted | `next-6` routed clean, `signoff run --only` | open |
+| core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -98.1 ps, 0.94 ns in all on 78 endpoints, extracted, without the repair stage (`wr_eop` into `u_write.waiting_packets[5]`); after the repair stage, before its reroute, -18.0 ps (the lanes' read clock gate enables) | `next-9` routed clean, `signoff run --only` | open |
+| hold at SS and FF, both modes | no negative slack | -19.1 ps at SS (335 endpoints), -13.6 ps at FF (212 endpoints), -5.8 ps at TT, the same in `shift`, extracted, without the repair stage; +4.8 ps after it, before its reroute | `next-9` routed clean, `signoff run --only` | open |
 | detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | router 0 violations; sign-off routing check and LVS pass; DRC no class beyond a stock block's on its 150 sampled windows of 748 | `next-6` routed clean, flow 3ad607c, `signoff run --only routing,drc,lvs` | met |
-| SLVT share | at most 35% | 1.24% (1,365 cells) at global route | `next-6`, `scripts/check_layout.py` | met |
-| instances banned by the kit update | closure budget 4% | 420 (0.38%) at global route | `next-6`, `scripts/check_layout.py` | met |
-| outline | about 1.6:1 at 54% starting utilisation | die 334.4 x 211.7 um (70,779 um2 against at most 70,800), core 330.0 x 207.4 um (1.59:1), 54.3% at the floorplan | `next-6`, `scripts/check_layout.py` | met |
-| south-edge pin order | as recorded | 1,242 south and 120 north pins, equal to `flow/cullera_pb.pins` | `next-6`, `scripts/check_layout.py` | met |
-| scan | 16 chains within 5% | 16 chains of 1,195 or 1,196 flops; the shift simulation passes through every chain (1,452 cycles, 0 wrong bits) | `next-6` routed clean, `scripts/check_chains.py`, `scripts/scan_shift_sim.py` | met |
+| SLVT share | at most 35% | 1.11% (1,223 cells) in the final database | `next-9`, `scripts/check_layout.py` | met |
+| instances banned by the kit update | closure budget 4% | 447 (0.41%) in the final database | `next-9`, `scripts/check_layout.py` | met |
+| outline | about 1.6:1 at 54% starting utilisation | die 334.4 x 211.7 um (70,779 um2 against at most 70,800), core 330.0 x 207.4 um (1.59:1), 54.3% at the floorplan | `next-9`, `scripts/check_layout.py` | met |
+| south-edge pin order | as recorded | 1,242 south and 120 north pins, equal to `flow/cullera_pb.pins` | `next-9`, `scripts/check_layout.py` | met |
+| scan | 16 chains within 5% | 16 chains of 1,196 or 1,197 flops; the shift simulation passes through every chain (1,453 cycles, 0 wrong bits) | `next-9` final, `scripts/check_chains.py`, `scripts/scan_shift_sim.py` | met |
 | clock-pin slew at TT | at most 60 ps | 211.1 ps on 17 of 19,136 pins (template merge slots), extracted | `next-6` routed clean, `signoff run --only` | open |
-| static IR drop | at most 2% per rail at SS | 1.14% (7.17 mV) on VDD, 1.56% (9.83 mV) on VSS, at 149.5 mW with the SRAM power estimated | `next-6` routed clean, `signoff run --only power,ir` | met |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | CI at 6db5fc2 | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%); none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | CI at 6db5fc2 | met |
-| kit update and ECO | the ECO database signs off on the updated kit, at most 15% changed, no banned instance | 1,819 cells changed (1.65%), none banned, no SRAM moved; setup -88.3 ps, 2.69 ns at SS under the updated RC before the ECO's detailed route; its detailed route was stopped at 10,498 violations | ECO on `next-6` routed clean | open |
+| static IR drop | at most 2% per rail at SS | 1.13% (7.13 mV) on VDD, 2.01% (12.6 mV) on VSS at a macro clock buffer, at 146.6 mW with the SRAM power estimated | `next-9` routed clean, `signoff run --only power,ir` | open |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `signoff run --only mutants,coverage` at e13f8a7 | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%); none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | `signoff run --only mutants,coverage` at e13f8a7 | met |
+| kit update and ECO | the ECO database signs off on the updated kit, at most 15% changed, no banned instance | 2,362 cells changed (2.15%), none banned, no SRAM moved; setup -46.1 ps, 0.17 ns at SS under the updated RC before the ECO's detailed route, which was not run on `next-9` | ECO on `next-9`'s final database | open |
 
 The block is closed flat, one level with no hardened partition, so the flat timing of `signoff run` is the sign-off timing and no separate hierarchical timing run exists.
 
