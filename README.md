@@ -26,13 +26,13 @@ Run `next-6` (RTL of commit 75eae6f) remains the best-timed clean route of the e
 | edit engines | 2 to 6 | 2 | all runs | met |
 | core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -98.1 ps, 0.94 ns in all on 78 endpoints, extracted, without the repair stage (`wr_eop` into `u_write.waiting_packets[5]`); after the repair stage, before its reroute, -18.0 ps (the lanes' read clock gate enables) | `next-9` routed clean, `signoff run --only` | open |
 | hold at SS and FF, both modes | no negative slack | -19.1 ps at SS (335 endpoints), -13.6 ps at FF (212 endpoints), -5.8 ps at TT, the same in `shift`, extracted, without the repair stage; +4.8 ps after it, before its reroute | `next-9` routed clean, `signoff run --only` | open |
-| detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | router 0 violations; sign-off routing check and LVS pass; DRC no class beyond a stock block's on its 150 sampled windows of 748 | `next-6` routed clean, flow 3ad607c, `signoff run --only routing,drc,lvs` | met |
+| detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | router 0 violations; sign-off routing check and LVS pass; DRC had not ended when these figures were written (on `next-6`: no class beyond a stock block's on its 150 sampled windows of 748) | `next-9` routed clean, `signoff run --only routing,drc,lvs` | open until DRC ends |
 | SLVT share | at most 35% | 1.11% (1,223 cells) in the final database | `next-9`, `scripts/check_layout.py` | met |
 | instances banned by the kit update | closure budget 4% | 447 (0.41%) in the final database | `next-9`, `scripts/check_layout.py` | met |
 | outline | about 1.6:1 at 54% starting utilisation | die 334.4 x 211.7 um (70,779 um2 against at most 70,800), core 330.0 x 207.4 um (1.59:1), 54.3% at the floorplan | `next-9`, `scripts/check_layout.py` | met |
 | south-edge pin order | as recorded | 1,242 south and 120 north pins, equal to `flow/cullera_pb.pins` | `next-9`, `scripts/check_layout.py` | met |
 | scan | 16 chains within 5% | 16 chains of 1,196 or 1,197 flops; the shift simulation passes through every chain (1,453 cycles, 0 wrong bits) | `next-9` final, `scripts/check_chains.py`, `scripts/scan_shift_sim.py` | met |
-| clock-pin slew at TT | at most 60 ps | 211.1 ps on 17 of 19,136 pins (template merge slots), extracted | `next-6` routed clean, `signoff run --only` | open |
+| clock-pin slew at TT | at most 60 ps | 220.8 ps on 13 of 19,147 pins (one leaf net of the template merge slots, 252.8 um of wire), extracted | `next-9` routed clean, `signoff run --only` | open |
 | static IR drop | at most 2% per rail at SS | 1.13% (7.13 mV) on VDD, 2.01% (12.6 mV) on VSS at a macro clock buffer, at 146.6 mW with the SRAM power estimated | `next-9` routed clean, `signoff run --only power,ir` | open |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `signoff run --only mutants,coverage` at e13f8a7 | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%); none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | `signoff run --only mutants,coverage` at e13f8a7 | met |
