@@ -2,7 +2,7 @@
 
 Cullera-PB is the packet buffer slice of a router network processor, one slice per 400 Gb/s port. It stores packets as chains of 64-byte cells in four banks of SRAM, rewrites the head cell of each copy of a packet from an edit command (byte edits, TTL decrement with incremental checksum, prepend of up to 64 template bytes), returns a 48-bit head descriptor to the queue manager, and reads each copy back out to the traffic manager. It is built flat in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
-![final layout of run next-6](runs/layout_10_final.png)
+![final layout of run next-9](runs/layout_10_final.png)
 
 ## Status
 
