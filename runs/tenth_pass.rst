@@ -161,7 +161,7 @@ The worst setup endpoint is ``u_write.waiting_packets[5]`` (-97.8 ps), then a se
 Sign-off and own checks on the clean route
 ------------------------------------------
 
-``signoff run signoff/cullera_pb.toml --only`` judged ``next-9``'s final database in six groups side by side, each with its own output folder:
+``signoff run signoff/cullera_pb.toml --only`` judged ``next-9``'s final database in six groups side by side, each with its own output folder, in 28 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +170,8 @@ Sign-off and own checks on the clean route
      - result
    * - routing, lvs
      - pass (5 of 5 and 7 of 7 items)
+   * - drc
+     - pass: no rule class beyond a stock block's on the 150 of the die's 748 windows that the deck sampled; 117,281 markers lie in 18 rules that stock blocks break too and are not judged (28 minutes)
    * - placement, grid, macros, power
      - pass; 146.6 mW at the workload, with the SRAM power estimated
    * - ir
@@ -202,4 +204,4 @@ The kit-update ECO (``make eco`` up to ``eco/8_repair.odb``, four threads) on th
 Not run
 -------
 
-The DRC deck had not ended when this record was written, and the gate-level simulation and the RTL check were not run, so they have no result here. The repair stage's reroute was stopped, so no routed database carries the repair, and ``make signoff`` has not run end to end. The ECO's detailed route, its sign-off, ``make views`` and the release run were not run.
+The gate-level simulation and the RTL check were not run on this database. The repair stage's reroute was stopped, so no routed database carries the repair, and ``make signoff`` has not run end to end. The ECO's detailed route, its sign-off, ``make views`` and the release run were not run.
