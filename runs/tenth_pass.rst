@@ -33,7 +33,7 @@ Synthesis of the new RTL gives 85,288 cells as before, with 11 more flip-flops (
 Two builds from an empty folder
 -------------------------------
 
-The machine was replaced again, so both runs started from synthesis, each at eight threads beside the other, on the flow of commit e13f8a7. The stages took about 1 minute for synthesis, 10 for global placement, 3 for placement, 14 for the tree and 55 for global route.
+The machine was replaced again, so both runs started from synthesis, each at eight threads beside the other. ``next-9`` is commit e13f8a7. ``frozen-9`` ran in a work tree of commit f7d08b9 (RTL of commit 75eae6f) with the tree stage's script of commit e13f8a7, which is the only flow file that the two commits change. The stages took under a minute for synthesis, 10 to 12 for global placement, 3 to 4 for placement, 14 for the tree and 45 to 55 for global route, 1 h 16 min from synthesis to global route for ``next-9``.
 
 .. list-table::
    :header-rows: 1
