@@ -22,7 +22,7 @@ The enable is ``take || (!hold && edit_repeat)``, and the hold is ``pending && !
    * - ``signoff run --only mutants,coverage``
      - both pass; the survivors are the four of earlier runs (``pb_hazard.sv:45``, ``pb_bank_sched.sv:176``, ``pb_read.sv:387``, ``pb_link.sv:97``)
    * - ``.ci/run`` in a clean clone, empty HOME
-     - 4 passed, 0 failed, 710 s
+     - 4 passed, 0 failed, 710 s (and 682 s at commit bed2ca0, whose later commits change records only)
 
 The compare was seen to fail on a bad input. ``tests/cases/pb_rewrite_issue_stale_plan.diff`` loads the tail bank's mask from the plan of the cycle before instead of this one. Applied to a copy, it fails 6 of the 12 runs, first at the compare::
 

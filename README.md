@@ -14,7 +14,7 @@ On `next-9`'s clean route, filled and extracted without the repair stage, the si
 
 Run `next-6` (RTL of commit 75eae6f) remains the best-timed clean route of the earlier machine: setup -57.5 ps and hold -7.9 and -8.1 ps, static drop 1.14% on VDD and 1.56% on VSS (runs/eighth_pass.rst). Its databases were lost with that machine.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit e13f8a7 in 11 minutes 50 seconds. The commits after e13f8a7 change records and documents only. Every open item, with its figure and cause, stands in `signoff/pending`.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit e13f8a7 in 11 minutes 50 seconds and at commit bed2ca0 in 11 minutes 22 seconds. The commits after bed2ca0 change records, documents and the layout picture only. Every open item, with its figure and cause, stands in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
