@@ -178,6 +178,8 @@ Sign-off and own checks on the clean route
      - fail: VSS 2.0078% (12.6 mV) against 2% at the macro clock buffer ``clkbuf_macro_3_1`` (169.3, 56.7); VDD 1.13% (7.13 mV) at a link SRAM
    * - size, structure, equiv
      - pass
+   * - gatesim
+     - pass: 24 of 24 items, the bench on the synthesised and the final netlist (22 minutes)
    * - crossings
      - pass on every item; only its pending row failed, since nothing fails under it any more, and the row is removed. The scan stitch of commit 40234f0 keeps the lockup latch off the synchroniser's first stage
    * - slack
@@ -204,4 +206,4 @@ The kit-update ECO (``make eco`` up to ``eco/8_repair.odb``, four threads) on th
 Not run
 -------
 
-The gate-level simulation and the RTL check were not run on this database. The repair stage's reroute was stopped, so no routed database carries the repair, and ``make signoff`` has not run end to end. The ECO's detailed route, its sign-off, ``make views`` and the release run were not run.
+The RTL check was not run on this database. The repair stage's reroute was stopped, so no routed database carries the repair, and ``make signoff`` has not run end to end. The ECO's detailed route, its sign-off, ``make views`` and the release run were not run.

@@ -10,7 +10,7 @@ The design is not signed off, and the kit-update ECO has no routed database. The
 
 The latest run, `next-9` (RTL and flow of commit e13f8a7, twelve threads), went from an empty build folder to a clean route in one `make`: global route at -22.6 ps of setup at SS without overflow, the router's three sweeps in 64 minutes and the route steps to zero violations in 47 more (runs/tenth_pass.rst). The same flow on the RTL of commit 75eae6f (run `frozen-9`) read -148.6 ps at global route, with the edit clock gate's enable at -108.1 ps, and in `next-9` that enable is no longer among the ten worst endpoints.
 
-On `next-9`'s clean route, filled and extracted without the repair stage, the sign-off command passes routing, DRC (on the 150 of 748 windows that it samples), LVS, placement, grid, macros, power, size, structure, equivalence and the crossing check (the scan stitch of commit 40234f0 took the lockup latch off the synchroniser). Setup misses by 98.1 ps at SS (`wr_eop` into the writer's packet count), hold by 19.1 ps at SS and 13.6 ps at FF, 37 pins are over the slew limit at SS, and the static drop on VSS is 2.01% against 2% at a macro clock buffer (VDD 1.13%). The repair stage on that route leaves only the lanes' read clock gate enables at -18.0 ps and hold at +4.8 ps, but the route steps on the 1,143 nets that it cleared did not converge (7,744 violations after the sweep, 4,152 after the first step) and were stopped, as the ECO's route was in the eighth pass. The kit-update ECO on `next-9`'s final database reached its repaired global route: 447 banned instances swapped, 2,362 standard cells changed (2.15% against 15%), none banned left, and -46.1 ps of setup at SS under the updated RC.
+On `next-9`'s clean route, filled and extracted without the repair stage, the sign-off command passes routing, DRC (on the 150 of 748 windows that it samples), LVS, placement, grid, macros, power, size, structure, equivalence, the gate-level simulation and the crossing check (the scan stitch of commit 40234f0 took the lockup latch off the synchroniser). Setup misses by 98.1 ps at SS (`wr_eop` into the writer's packet count), hold by 19.1 ps at SS and 13.6 ps at FF, 37 pins are over the slew limit at SS, and the static drop on VSS is 2.01% against 2% at a macro clock buffer (VDD 1.13%). The repair stage on that route leaves only the lanes' read clock gate enables at -18.0 ps and hold at +4.8 ps, but the route steps on the 1,143 nets that it cleared did not converge (7,744 violations after the sweep, 4,152 after the first step) and were stopped, as the ECO's route was in the eighth pass. The kit-update ECO on `next-9`'s final database reached its repaired global route: 447 banned instances swapped, 2,362 standard cells changed (2.15% against 15%), none banned left, and -46.1 ps of setup at SS under the updated RC.
 
 Run `next-6` (RTL of commit 75eae6f) remains the best-timed clean route of the earlier machine: setup -57.5 ps and hold -7.9 and -8.1 ps, static drop 1.14% on VDD and 1.56% on VSS (runs/eighth_pass.rst). Its databases were lost with that machine.
 
