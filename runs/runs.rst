@@ -679,7 +679,7 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - tenth_pass.rst
    * - next-9, route repair
      - e13f8a7
-     - repair stage on the extracted clean route; its reroute stopped at 4,152 violations
+     - repair stage on the extracted clean route, changed nets estimated from placement; its reroute stopped in the second step at 1,125 violations
      - -18.0
      - -0.0
      - 5.0 (SS 4.8; ``shift`` 5.0)
@@ -688,6 +688,17 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 111,150
      - 15,426
      - tenth_pass.rst
+   * - next-9, repaired route
+     - e13f8a7
+     - the repair stage's reroute to zero violations (sweep and five steps, an hour), fill, extraction and GDS
+     - -73.6
+     - -0.3
+     - -6.9 (SS -10.4; ``shift`` -6.9)
+     - 0
+     - 0 router violations; sign-off routing, DRC and LVS pass
+     - 111,150
+     - 15,426
+     - eleventh_pass.rst
    * - next-9, ECO
      - e13f8a7
      - ECO swap, repair and incremental global route on the final database, updated kit

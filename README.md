@@ -10,7 +10,7 @@ The design is not signed off, and the kit-update ECO has no routed database. The
 
 The latest run, `next-9` (RTL and flow of commit e13f8a7, twelve threads), went from an empty build folder to a clean route in one `make`: global route at -22.6 ps of setup at SS without overflow, the router's three sweeps in 64 minutes and the route steps to zero violations in 47 more (runs/tenth_pass.rst). The same flow on the RTL of commit 75eae6f (run `frozen-9`) read -148.6 ps at global route, with the edit clock gate's enable at -108.1 ps, and in `next-9` that enable is no longer among the ten worst endpoints.
 
-On `next-9`'s clean route, filled and extracted without the repair stage, the sign-off command passes routing, DRC (on the 150 of 748 windows that it samples), LVS, placement, grid, macros, power, size, structure, equivalence, the gate-level simulation and the crossing check (the scan stitch of commit 40234f0 took the lockup latch off the synchroniser). Setup misses by 98.1 ps at SS (`wr_eop` into the writer's packet count), hold by 19.1 ps at SS and 13.6 ps at FF, 37 pins are over the slew limit at SS, and the static drop on VSS is 2.01% against 2% at a macro clock buffer (VDD 1.13%). The repair stage on that route leaves only the lanes' read clock gate enables at -18.0 ps and hold at +4.8 ps, but the route steps on the 1,143 nets that it cleared did not converge (7,744 violations after the sweep, 4,152 after the first step) and were stopped, as the ECO's route was in the eighth pass. The kit-update ECO on `next-9`'s final database reached its repaired global route: 447 banned instances swapped, 2,362 standard cells changed (2.15% against 15%), none banned left, and -46.1 ps of setup at SS under the updated RC.
+With its repair stage and that stage's reroute, `next-9` is the closed database of record (runs/eleventh_pass.rst). The reroute of the 1,143 nets that the repair changed took the route to zero violations in a sweep and five steps, in an hour. On the filled and extracted database the sign-off command passes routing, DRC (on the 150 of 748 windows that it samples), LVS, placement, grid, macros, power, size, structure, equivalence, the gate-level simulation, the crossing check, corners, parasitics and the constraint checks. Setup misses by 73.6 ps at SS on 36 endpoints (0.27 ns in all, the template merge head from the alignment's shift amount, then the lanes' read clock gate enables at -18.6 ps), hold by 10.4 ps at SS (7 endpoints) and 6.9 ps at FF (9 endpoints), 46 pins are over the slew limit at SS (most of them hold buffers that the repair adds after its slew repair), the clock-pin slew at TT is 222.3 ps on 13 pins of one leaf net, and the static drop on VSS is 2.0075% against 2% at a macro clock buffer (VDD 1.13%). Without the repair stage the clean route read -98.1 ps and hold -19.1 ps (runs/tenth_pass.rst).
 
 Run `next-6` (RTL of commit 75eae6f) remains the best-timed clean route of the earlier machine: setup -57.5 ps and hold -7.9 and -8.1 ps, static drop 1.14% on VDD and 1.56% on VSS (runs/eighth_pass.rst). Its databases were lost with that machine.
 
@@ -24,16 +24,16 @@ Run `next-6` (RTL of commit 75eae6f) remains the best-timed clean route of the e
 | command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise | bench `latency` at e13f8a7 | met |
 | size | about 50,000 instances (estimate) | 85,288 standard cells at synthesis, 94,090 placed, 110,021 at global route | `next-9`, RTL e13f8a7 | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
 | edit engines | 2 to 6 | 2 | all runs | met |
-| core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -98.1 ps, 0.94 ns in all on 78 endpoints, extracted, without the repair stage (`wr_eop` into `u_write.waiting_packets[5]`); after the repair stage, before its reroute, -18.0 ps (the lanes' read clock gate enables) | `next-9` routed clean, `signoff run --only` | open |
-| hold at SS and FF, both modes | no negative slack | -19.1 ps at SS (335 endpoints), -13.6 ps at FF (212 endpoints), -5.8 ps at TT, the same in `shift`, extracted, without the repair stage; +4.8 ps after it, before its reroute | `next-9` routed clean, `signoff run --only` | open |
-| detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | router 0 violations; sign-off routing check and LVS pass; DRC no class beyond a stock block's on its 150 sampled windows of 748 | `next-9` routed clean, `signoff run --only routing,drc,lvs` | met |
-| SLVT share | at most 35% | 1.11% (1,223 cells) in the final database | `next-9`, `scripts/check_layout.py` | met |
-| instances banned by the kit update | closure budget 4% | 447 (0.41%) in the final database | `next-9`, `scripts/check_layout.py` | met |
+| core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -73.6 ps, 0.27 ns in all on 36 endpoints, extracted (the template merge head, then the lanes' read clock gate enables at -18.6 ps); -98.1 ps without the repair stage | `next-9` with the repair stage, `signoff run --only` | open |
+| hold at SS and FF, both modes | no negative slack | -10.4 ps at SS (7 endpoints), -6.9 ps at FF (9 endpoints), met at TT, the same in `shift`, extracted | `next-9` with the repair stage, `signoff run --only` | open |
+| detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | router 0 violations; sign-off routing check and LVS pass; DRC no class beyond a stock block's on its 150 sampled windows of 748 | `next-9` with the repair stage, `signoff run --only routing,drc,lvs` | met |
+| SLVT share | at most 35% | 1.15% (1,273 cells) in the final database | `next-9` with the repair stage, `scripts/check_layout.py` | met |
+| instances banned by the kit update | closure budget 4% | 456 (0.41%) in the final database | `next-9` with the repair stage, `scripts/check_layout.py` | met |
 | outline | about 1.6:1 at 54% starting utilisation | die 334.4 x 211.7 um (70,779 um2 against at most 70,800), core 330.0 x 207.4 um (1.59:1), 54.3% at the floorplan | `next-9`, `scripts/check_layout.py` | met |
 | south-edge pin order | as recorded | 1,242 south and 120 north pins, equal to `flow/cullera_pb.pins` | `next-9`, `scripts/check_layout.py` | met |
-| scan | 16 chains within 5% | 16 chains of 1,196 or 1,197 flops; the shift simulation passes through every chain (1,453 cycles, 0 wrong bits) | `next-9` final, `scripts/check_chains.py`, `scripts/scan_shift_sim.py` | met |
-| clock-pin slew at TT | at most 60 ps | 220.8 ps on 13 of 19,147 pins (one leaf net of the template merge slots, 252.8 um of wire), extracted | `next-9` routed clean, `signoff run --only` | open |
-| static IR drop | at most 2% per rail at SS | 1.13% (7.13 mV) on VDD, 2.01% (12.6 mV) on VSS at a macro clock buffer, at 146.6 mW with the SRAM power estimated | `next-9` routed clean, `signoff run --only power,ir` | open |
+| scan | 16 chains within 5% | 16 chains of 1,196 or 1,197 flops; the shift simulation passes through every chain (1,453 cycles, 0 wrong bits) | `next-9` with the repair stage, `scripts/check_chains.py`, `scripts/scan_shift_sim.py` | met |
+| clock-pin slew at TT | at most 60 ps | 222.3 ps on 13 of 19,147 pins (one leaf net of the template merge slots, 252.8 um of wire), extracted | `next-9` with the repair stage, `signoff run --only` | open |
+| static IR drop | at most 2% per rail at SS | 1.13% (7.13 mV) on VDD, 2.0075% (12.6 mV) on VSS at a macro clock buffer, at 147.1 mW with the SRAM power estimated | `next-9` with the repair stage, `signoff run --only power,ir` | open |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `signoff run --only mutants,coverage` at e13f8a7 | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%); none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | `signoff run --only mutants,coverage` at e13f8a7 | met |
 | kit update and ECO | the ECO database signs off on the updated kit, at most 15% changed, no banned instance | 2,362 cells changed (2.15%), none banned, no SRAM moved; setup -46.1 ps, 0.17 ns at SS under the updated RC before the ECO's detailed route, which was not run on `next-9` | ECO on `next-9`'s final database | open |
