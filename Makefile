@@ -31,6 +31,10 @@ runs/layout_%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD_DIR) PICTURE_DB=$< openroad -no_init -no_splash -exit flow/picture.tcl
 	convert $(BUILD_DIR)/picture.png -resize 1200x -colors 64 $@
 
+runs/layout_eco_%.png: $(BUILD_DIR)/eco/%.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD_DIR)/eco PICTURE_DB=$< openroad -no_init -no_splash -exit flow/picture.tcl
+	convert $(BUILD_DIR)/eco/picture.png -resize 1200x -colors 64 $@
+
 # own checks of the final layout, netlist and kit update
 FINAL_DB := $(BUILD_DIR)/10_final.odb
 KIT_UPDATE_DIR ?= $(BUILD_DIR)/kit_update

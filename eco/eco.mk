@@ -29,8 +29,8 @@ $(ECO_DIR)/8_repair.odb: $(ECO_DIR)/0_start.spef $(SDC_FILES) eco/eco_repair.tcl
 
 # The cleared nets are routed by the flow's route steps, whose first sweep keeps every net
 # that still has wires. The database is written with any violations left, for sign-off to judge.
-$(ECO_DIR)/9_route.odb: $(ECO_DIR)/8_repair.odb $(FLOW_DIR)/route_steps.tcl
-	$(call run_logged,env ROUTE_IN=$< ROUTE_OUT=$@ ROUTE_DRC_REPORT=$(ECO_DIR)/reports/eco_route_drc.rpt ROUTE_SUMMARY=$(ECO_DIR)/reports/eco_route_summary.txt ROUTE_KEEP_VIOLATIONS=1 $(OPENROAD) $(FLOW_DIR)/route_steps.tcl,eco_3_route)
+$(ECO_DIR)/9_route.odb: $(ECO_DIR)/8_repair.odb eco/eco_route.tcl $(FLOW_DIR)/route_steps.tcl
+	$(call run_logged,env ROUTE_IN=$< ROUTE_OUT=$@ ROUTE_DRC_REPORT=$(ECO_DIR)/reports/eco_route_drc.rpt ROUTE_SUMMARY=$(ECO_DIR)/reports/eco_route_summary.txt ROUTE_KEEP_VIOLATIONS=1 $(OPENROAD) eco/eco_route.tcl,eco_3_route)
 	@cat $(ECO_DIR)/reports/eco_route_summary.txt
 
 # the flow's own fill, extraction and final timing, with the updated extraction rules
