@@ -111,7 +111,63 @@ The repair stage read -18.0 ps with the changed nets estimated from placement. O
 
 The worst slew pins at SS are new hold buffers into the template merge slots (``hold51956/Y``, 408.5 ps), because the stage repairs slew before it adds hold buffers, and nothing checks the nets of those buffers before they are routed. Two causes are therefore in the stage's own order. Slew must be repaired once more after the hold repair, and the changed nets can only be judged on their routes, so a second repair on the rerouted database, which changes far fewer nets, is the next step. The lanes' read clock gate enables (-18.6 ps, ``rd_ready`` from its pin) remain an RTL matter, as in the tenth pass. The clock-pin slew and the VSS drop are unchanged, because the stage changes neither the tree nor the grid.
 
+The kit update's what-if timing (``make what-if``) on this database, setup at SS in ``func``::
+
+                  WNS (ps)       TNS (ps)    failing
+   original          -73.6         -848.8         70
+   updated          -147.1       -10272.8        491
+   change            -73.5        -9424.0        421
+
+The clean route without the repair stage lost 16.9 ps in the same script. The worst path here runs through the long wires around ``wire51188``, which the added capacitance on M4 to M7 slows most.
+
+``make invariants`` passes (0 of 12 runs fail). ``make closed-views`` wrote the views of this database, and the four-state simulation passes on the RTL but fails on that netlist::
+
+   X/Z  scan_out[0] first at 27.75 ns
+   final values: apb_pready=0 apb_pslverr=0 irq=0 scan_out=1001111111111111
+   FOUR_STATE FAIL: 1 of 26 outputs X or Z in 1 of 60 samples
+
+Chain 0 now ends on ``status_acknowledge``, a flop whose synchronous reset overrides its enable, as the stitch requires. After the reset, though, it holds its value while the synchronised status request is high, so an unknown request makes it unknown. By the RTL, the request is unknown until the APB side's registered reset reaches its flop, which the bench's reset of 20 ``clk`` cycles (two ``apb_clk`` periods) may not cover. This was not traced in the waveform. The chain end is chosen by the flow's stitch, so the fix belongs there (a chain end whose value after reset depends on no other domain), and the miss stands in ``signoff/pending`` under ``four_state``.
+
 Not run
 -------
 
-The what-if timing, the four-state simulation, the invariants and the RTL check were not run on this database in this pass, and ``make signoff`` has not run end to end.
+``make signoff`` has not run end to end. The ECO's detailed route, its sign-off, ``make views`` and the release run were not reached.
+
+The kit-update ECO on the repaired database
+-------------------------------------------
+
+``make build/cullera_pb/eco/8_repair.odb THREADS=4`` ran the ECO's extraction with the updated rules, the swap and the repair on the new final database, beside the sign-off groups::
+
+   banned instances swapped: 456
+   func, after the swap
+   slow  setup WNS   -147.1  TNS   -15506.3  hold WNS   -22.7  TNS    -400.3
+   fast  setup WNS    105.4  TNS        0.0  hold WNS   -14.2  TNS    -208.4
+   func, after repair
+   slow  setup WNS    -45.0  TNS     -321.6  hold WNS     5.1  TNS       0.0
+   fast  setup WNS    147.4  TNS        0.0  hold WNS     5.0  TNS       0.0
+   shift, after its hold repair
+   slow  hold WNS     5.1  TNS       0.0
+   fast  hold WNS     5.0  TNS       0.0
+   wires cleared for rerouting: 1063 nets
+
+``eco/eco_share.py`` counts 1,364 changed standard cells against the closed database's 111,150 (497 added, 867 resized, none removed or moved, 1.23% against 15%), and no SRAM added, removed or moved. ``eco/eco_banned.py`` finds no banned instance. Both counts are of the repaired database before its detailed route.
+
+The ECO's route did not finish. The router stopped with DRT-1231 five times, each time on a scan flop's SE or SI pin whose net the ECO had not changed and that still had its wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - where it stopped
+   * - flow's steps, workers of seven tiles
+     - sweep at 30%, ``g_lane[0].u_lane.g_bank[0].stored[73]`` SE
+   * - sweep offset by two tiles
+     - aborted at once in ``initDR_mergeBoundaryPin`` (an index outside its vector), since the first worker then starts outside the die
+   * - sweep of eight tiles
+     - sweep at 30%, ``g_link[3].u_link.pending_index[6]`` SI
+   * - sweep of nine tiles, steps of seven
+     - sweep passed (8,538 violations, 17 minutes); first step at 40%, ``stored[73]`` SE again
+   * - the same, with the step run again one tile further on
+     - that step at 40%, ``u_rewrite.u_datapath.u_template_merge.head[330]`` SE
+
+The router's message is raised when a worker takes a net's pin, but none of the pin's access points lies inside the worker. A worker edge of seven tiles (x = 27.93 um) crosses the SE pin of ``stored[73]``, whose access point (1.215 um from the cell's origin, x = 28.92 um) lies in the next worker. ``pin_access`` on the ECO's database gives every pin of a routed net the access point that the closed route stored, so the points did not move. Why a worker takes these unchanged nets on the ECO's database, and did not in the repair stage's reroute, was not found. ``eco/eco_route.tcl`` now runs the flow's route steps with workers of nine tiles and one retry after DRT-1231. Whether that is enough was not seen in this pass.

@@ -6,11 +6,11 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ## Status
 
-The design is not signed off, and the kit-update ECO has no routed database. The RTL is frozen at commit e13f8a7, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (Cullera-PB design review, row 22), and then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23). The ports and their order did not change.
+The design is not signed off, and the kit-update ECO has no routed database: its route stops with the router's DRT-1231 on pins of nets that the ECO did not change (runs/eleventh_pass.rst). The RTL is frozen at commit e13f8a7, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (Cullera-PB design review, row 22), and then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23). The ports and their order did not change.
 
 The latest run, `next-9` (RTL and flow of commit e13f8a7, twelve threads), went from an empty build folder to a clean route in one `make`: global route at -22.6 ps of setup at SS without overflow, the router's three sweeps in 64 minutes and the route steps to zero violations in 47 more (runs/tenth_pass.rst). The same flow on the RTL of commit 75eae6f (run `frozen-9`) read -148.6 ps at global route, with the edit clock gate's enable at -108.1 ps, and in `next-9` that enable is no longer among the ten worst endpoints.
 
-With its repair stage and that stage's reroute, `next-9` is the closed database of record (runs/eleventh_pass.rst). The reroute of the 1,143 nets that the repair changed took the route to zero violations in a sweep and five steps, in an hour. On the filled and extracted database the sign-off command passes routing, DRC (on the 150 of 748 windows that it samples), LVS, placement, grid, macros, power, size, structure, equivalence, the gate-level simulation, the crossing check, corners, parasitics and the constraint checks. Setup misses by 73.6 ps at SS on 36 endpoints (0.27 ns in all, the template merge head from the alignment's shift amount, then the lanes' read clock gate enables at -18.6 ps), hold by 10.4 ps at SS (7 endpoints) and 6.9 ps at FF (9 endpoints), 46 pins are over the slew limit at SS (most of them hold buffers that the repair adds after its slew repair), the clock-pin slew at TT is 222.3 ps on 13 pins of one leaf net, and the static drop on VSS is 2.0075% against 2% at a macro clock buffer (VDD 1.13%). Without the repair stage the clean route read -98.1 ps and hold -19.1 ps (runs/tenth_pass.rst).
+With its repair stage and that stage's reroute, `next-9` is the closed database of record (runs/eleventh_pass.rst). The reroute of the 1,143 nets that the repair changed took the route to zero violations in a sweep and five steps, in an hour. On the filled and extracted database the sign-off command passes routing, DRC (on the 150 of 748 windows that it samples), LVS, placement, grid, macros, power, size, structure, equivalence, the gate-level simulation, the crossing check, corners, parasitics and the constraint checks. Setup misses by 73.6 ps at SS on 36 endpoints (0.27 ns in all, the template merge head from the alignment's shift amount, then the lanes' read clock gate enables at -18.6 ps), hold by 10.4 ps at SS (7 endpoints) and 6.9 ps at FF (9 endpoints), 46 pins are over the slew limit at SS (most of them hold buffers that the repair adds after its slew repair), the clock-pin slew at TT is 222.3 ps on 13 pins of one leaf net, and the static drop on VSS is 2.0075% against 2% at a macro clock buffer (VDD 1.13%). Without the repair stage the clean route read -98.1 ps and hold -19.1 ps (runs/tenth_pass.rst). On the same database the own checks of layout and chains, the scan shift simulation and the bench invariants pass, the what-if timing of the kit update reads -73.6 to -147.1 ps, and the four-state simulation fails on the netlist, where `scan_out[0]` is unknown in one sample after reset (chain 0 ends on a flop that holds a synchronised request from the APB side).
 
 Run `next-6` (RTL of commit 75eae6f) remains the best-timed clean route of the earlier machine: setup -57.5 ps and hold -7.9 and -8.1 ps, static drop 1.14% on VDD and 1.56% on VSS (runs/eighth_pass.rst). Its databases were lost with that machine.
 
@@ -36,7 +36,7 @@ Run `next-6` (RTL of commit 75eae6f) remains the best-timed clean route of the e
 | static IR drop | at most 2% per rail at SS | 1.13% (7.13 mV) on VDD, 2.0075% (12.6 mV) on VSS at a macro clock buffer, at 147.1 mW with the SRAM power estimated | `next-9` with the repair stage, `signoff run --only power,ir` | open |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `signoff run --only mutants,coverage` at e13f8a7 | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%); none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | `signoff run --only mutants,coverage` at e13f8a7 | met |
-| kit update and ECO | the ECO database signs off on the updated kit, at most 15% changed, no banned instance | 2,362 cells changed (2.15%), none banned, no SRAM moved; setup -46.1 ps, 0.17 ns at SS under the updated RC before the ECO's detailed route, which was not run on `next-9` | ECO on `next-9`'s final database | open |
+| kit update and ECO | the ECO database signs off on the updated kit, at most 15% changed, no banned instance | 1,364 cells changed (1.23%), none banned, no SRAM moved; setup -45.0 ps, 0.32 ns at SS under the updated RC before the ECO's detailed route, which stopped with DRT-1231 (runs/eleventh_pass.rst) | ECO on `next-9`'s final database with the repair stage | open |
 
 The block is closed flat, one level with no hardened partition, so the flat timing of `signoff run` is the sign-off timing and no separate hierarchical timing run exists.
 
@@ -47,7 +47,7 @@ The block is closed flat, one level with no hardened partition, so the flat timi
 | pin order of both edges | `flow/cullera_pb.pins` |
 | the ECO | `eco/` (`make eco`), its sign-off configuration `signoff/cullera_pb_eco.toml` |
 | views from the ECO database: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF at each corner, SDC of each mode | `make views`, into `build/cullera_pb/eco/views/` |
-| the same views from the closed database | `make closed-views`, into `build/cullera_pb/views/`; written from run `next-6`'s clean route (runs/eighth_pass.rst), with the `func` SDC and one SPEF for both corners, whose extraction rules are one set |
+| the same views from the closed database | `make closed-views`, into `build/cullera_pb/views/`; written from run `next-9` with the repair stage (runs/eleventh_pass.rst), with the `func` SDC and one SPEF for both corners, whose extraction rules are one set |
 | integration notes | `doc/integration.rst` |
 
 ## Documents
