@@ -2,7 +2,7 @@
 
 Cullera-PB is the packet buffer slice of a router network processor, one slice per 400 Gb/s port. It stores packets as chains of 64-byte cells in four banks of SRAM, rewrites the head cell of each copy of a packet from an edit command (byte edits, TTL decrement with incremental checksum, prepend of up to 64 template bytes), returns a 48-bit head descriptor to the queue manager, and reads each copy back out to the traffic manager. It is built flat in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
-![final layout of run next-9](runs/layout_10_final.png)
+![final layout of run next-9 with the repair stage](runs/layout_10_final.png)
 
 ## Status
 
@@ -14,7 +14,7 @@ With its repair stage and that stage's reroute, `next-9` is the closed database 
 
 Run `next-6` (RTL of commit 75eae6f) remains the best-timed clean route of the earlier machine: setup -57.5 ps and hold -7.9 and -8.1 ps, static drop 1.14% on VDD and 1.56% on VSS (runs/eighth_pass.rst). Its databases were lost with that machine.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit e13f8a7 in 11 minutes 50 seconds and at commit bed2ca0 in 11 minutes 22 seconds. The commits after bed2ca0 change records, documents and the layout picture only. Every open item, with its figure and cause, stands in `signoff/pending`.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit aaa91ff in 11 minutes 31 seconds (4 passed, 0 failed), as it did at commit e13f8a7 in 11 minutes 50 seconds. The commits after aaa91ff change records and documents only. Every open item, with its figure and cause, stands in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
