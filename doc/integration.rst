@@ -91,9 +91,9 @@ Power
 
 VDD and VSS pins are M9 straps, 1.6 um wide at a 20 um pitch for each rail, with VDD and VSS alternating every 10 um, and the block's M8 and M9 straps continue the chip grid across it at that pitch. No chip signal may be routed over the block, because M1 to M7 are the block's own and M8 and M9 carry only the grid.
 
-The block's static IR drop is held to 2% of the supply on each rail at SS, 12.6 mV of 0.63 V, measured from its M9 pins with the workload's activity. The chip grid's drop up to those pins comes on top, so the chip's budget must leave the block its 2%. The block draws 149.5 mW, or 237 mA on each rail at 0.63 V, by the sign-off power check (``signoff run --only power``) at the current limits, on the final netlist of run ``next-6`` (its route after three router iterations, filled and extracted) with the workload's activity at SS. Of this, an estimated 93.9 mW are the 22 SRAM macros. Every SRAM figure here is an estimate, because the kit's SRAMs have no characterised power model. A link macro draws an estimated 5.5 mW and a template macro an estimated 3.3 to 3.4 mW, as their Liberty views give them. A data macro draws an estimated 4.0 to 4.2 mW, which is its view's 2.9 to 3.1 mW and 1.1 mW that the limits add, so that every SRAM carries at least the specification's figure (4 mW for each data macro and 1.5 mW for each link or template macro at 1.0 GHz). The rest is the clock tree (19.9 mW), the registers (14.6 mW) and the combinational logic (21.1 mW).
+The block's static IR drop is held to 2% of the supply on each rail at SS, 12.6 mV of 0.63 V, measured from its M9 pins with the workload's activity. The chip grid's drop up to those pins comes on top, so the chip's budget must leave the block its 2%. The block draws 147.1 mW, or 234 mA on each rail at 0.63 V, by the sign-off power check (``signoff run --only power``) at the current limits, on the final netlist of run ``next-9`` with its repair stage (routed with no router violation, filled and extracted) with the workload's activity at SS. Of this, an estimated 94.0 mW are the 22 SRAM macros, which is 76.4 mW from their Liberty views and 17.6 mW that the limits add. Every SRAM figure here is an estimate, because the kit's SRAMs have no characterised power model. A data macro carries the 1.1 mW that the limits add on top of its view's 2.9 to 3.1 mW, so that every SRAM carries at least the specification's figure (4 mW for each data macro and 1.5 mW for each link or template macro at 1.0 GHz). By the check's table of instances, the rest is the clock buffers and gates (16.8 mW), the registers (14.6 mW) and the other logic (21.7 mW).
 
-The sign-off drop check on the same database reads 1.14% (7.17 mV) on VDD, worst at a link SRAM, and 1.56% (9.83 mV) on VSS, at the power above. These figures rest on the SRAM estimates. They were read on run ``next-6``'s route with no router violation left (runs/eighth_pass.rst).
+The sign-off drop check on the same database reads 1.13% (7.13 mV) on VDD, worst at a link SRAM, and 2.0075% (12.6 mV) on VSS, at the macro clock buffer ``clkbuf_macro_3_1``, at the power above, so VSS misses its 2% by 0.0075%. These figures rest on the SRAM estimates (runs/eleventh_pass.rst). Run ``next-6`` read 1.56% on VSS with the same grid.
 
 Scan
 ----
@@ -181,8 +181,8 @@ The block is not signed off, and no routed ECO database exists yet, so the views
    * - constraints, floorplan, scan chains
      - both modes' constraints read strictly, the floorplan and chain checks, and the early sign-off on the globally placed database, pass in CI
    * - detailed routing, DRC, LVS
-     - run ``next-6`` of the frozen RTL is routed with no router violation, and on it the sign-off routing, DRC (150 of 748 windows sampled) and LVS checks pass (runs/eighth_pass.rst)
+     - run ``next-9`` of the frozen RTL, with its repair stage, is routed with no router violation, and on it the sign-off routing, DRC (150 of 748 windows sampled) and LVS checks pass (runs/eleventh_pass.rst)
    * - timing, slew, IR drop, power
-     - on that route, extracted: setup -57.5 ps at SS, hold -7.9 ps at SS and -8.1 ps at FF, 5 pins over the slew limit, 17 clock pins over the clock slew limit at TT, 149.5 mW, drop 1.14% and 1.56%. The last whole ``signoff run`` was on run ``next-2``, a route of the former RTL with one router iteration (SIGNOFF OPEN)
+     - on that route, extracted: setup -73.6 ps at SS, hold -10.4 ps at SS and -6.9 ps at FF, 46 pins over the slew limit at SS, 13 clock pins over the clock slew limit at TT, 147.1 mW, drop 1.13% and 2.0075%. No whole ``signoff run`` has been made on this RTL; the checks ran in groups with ``--only``
    * - ECO
-     - made on the final database of that clean route up to the incremental global route: 420 banned instances swapped, 1,819 standard cells (1.65%) changed against the limit of 15%, no banned instance left, setup at SS under the updated RC from -117.6 ps after the swap to -88.3 ps and 2.69 ns after repair. No ECO database has been signed off
+     - made on the final database of that route up to the incremental global route: 456 banned instances swapped, 1,364 standard cells (1.23%) changed against the limit of 15%, no banned instance left, setup at SS under the updated RC from -147.1 ps after the swap to -45.0 ps and 0.32 ns after repair. Its detailed route stops with the router's DRT-1231, so no ECO database has been routed or signed off
