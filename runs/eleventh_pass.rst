@@ -120,7 +120,7 @@ The kit update's what-if timing (``make what-if``) on this database, setup at SS
 
 The clean route without the repair stage lost 16.9 ps in the same script. The worst path here runs through the long wires around ``wire51188``, which the added capacitance on M4 to M7 slows most.
 
-``make invariants`` passes (0 of 12 runs fail). ``make closed-views`` wrote the views of this database, and the four-state simulation passes on the RTL but fails on that netlist::
+``make invariants`` passes (0 of 12 runs fail). The sign-off command's RTL check (``--only rtl``) passes on the final netlist, 6 of 6 items in 35 minutes, compared with ``scan_en`` and ``test_mode`` low and without the ``scan_out`` outputs. ``make closed-views`` wrote the views of this database, and the four-state simulation passes on the RTL but fails on that netlist::
 
    X/Z  scan_out[0] first at 27.75 ns
    final values: apb_pready=0 apb_pslverr=0 irq=0 scan_out=1001111111111111

@@ -10,7 +10,7 @@ The design is not signed off, and the kit-update ECO has no routed database: its
 
 The latest run, `next-9` (RTL and flow of commit e13f8a7, twelve threads), went from an empty build folder to a clean route in one `make`: global route at -22.6 ps of setup at SS without overflow, the router's three sweeps in 64 minutes and the route steps to zero violations in 47 more (runs/tenth_pass.rst). The same flow on the RTL of commit 75eae6f (run `frozen-9`) read -148.6 ps at global route, with the edit clock gate's enable at -108.1 ps, and in `next-9` that enable is no longer among the ten worst endpoints.
 
-With its repair stage and that stage's reroute, `next-9` is the closed database of record (runs/eleventh_pass.rst). The reroute of the 1,143 nets that the repair changed took the route to zero violations in a sweep and five steps, in an hour. On the filled and extracted database the sign-off command passes routing, DRC (on the 150 of 748 windows that it samples), LVS, placement, grid, macros, power, size, structure, equivalence, the gate-level simulation, the crossing check, corners, parasitics and the constraint checks. Setup misses by 73.6 ps at SS on 36 endpoints (0.27 ns in all, the template merge head from the alignment's shift amount, then the lanes' read clock gate enables at -18.6 ps), hold by 10.4 ps at SS (7 endpoints) and 6.9 ps at FF (9 endpoints), 46 pins are over the slew limit at SS (most of them hold buffers that the repair adds after its slew repair), the clock-pin slew at TT is 222.3 ps on 13 pins of one leaf net, and the static drop on VSS is 2.0075% against 2% at a macro clock buffer (VDD 1.13%). Without the repair stage the clean route read -98.1 ps and hold -19.1 ps (runs/tenth_pass.rst). On the same database the own checks of layout and chains, the scan shift simulation and the bench invariants pass, the what-if timing of the kit update reads -73.6 to -147.1 ps, and the four-state simulation fails on the netlist, where `scan_out[0]` is unknown in one sample after reset (chain 0 ends on a flop that holds a synchronised request from the APB side).
+With its repair stage and that stage's reroute, `next-9` is the closed database of record (runs/eleventh_pass.rst). The reroute of the 1,143 nets that the repair changed took the route to zero violations in a sweep and five steps, in an hour. On the filled and extracted database the sign-off command passes routing, DRC (on the 150 of 748 windows that it samples), LVS, placement, grid, macros, power, size, structure, equivalence, the gate-level simulation, the crossing check, corners, parasitics and the constraint checks. Setup misses by 73.6 ps at SS on 36 endpoints (0.27 ns in all, the template merge head from the alignment's shift amount, then the lanes' read clock gate enables at -18.6 ps), hold by 10.4 ps at SS (7 endpoints) and 6.9 ps at FF (9 endpoints), 46 pins are over the slew limit at SS (most of them hold buffers that the repair adds after its slew repair), the clock-pin slew at TT is 222.3 ps on 13 pins of one leaf net, and the static drop on VSS is 2.0075% against 2% at a macro clock buffer (VDD 1.13%). Without the repair stage the clean route read -98.1 ps and hold -19.1 ps (runs/tenth_pass.rst). On the same database the own checks of layout and chains, the scan shift simulation, the bench invariants and the sign-off command's RTL check pass, the what-if timing of the kit update reads -73.6 to -147.1 ps, and the four-state simulation fails on the netlist, where `scan_out[0]` is unknown in one sample after reset (chain 0 ends on a flop that holds a synchronised request from the APB side).
 
 Run `next-6` (RTL of commit 75eae6f) remains the best-timed clean route of the earlier machine: setup -57.5 ps and hold -7.9 and -8.1 ps, static drop 1.14% on VDD and 1.56% on VSS (runs/eighth_pass.rst). Its databases were lost with that machine.
 
