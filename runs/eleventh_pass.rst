@@ -131,7 +131,7 @@ Chain 0 now ends on ``status_acknowledge``, a flop whose synchronous reset overr
 Not run
 -------
 
-``make signoff`` has not run end to end. The ECO's detailed route, its sign-off, ``make views`` and the release run were not reached.
+``make signoff`` has not run end to end. The ECO's sign-off beyond its routing check, ``make views`` and the release run were not reached.
 
 The kit-update ECO on the repaired database
 -------------------------------------------
@@ -152,7 +152,7 @@ The kit-update ECO on the repaired database
 
 ``eco/eco_share.py`` counts 1,364 changed standard cells against the closed database's 111,150 (497 added, 867 resized, none removed or moved, 1.23% against 15%), and no SRAM added, removed or moved. ``eco/eco_banned.py`` finds no banned instance. Both counts are of the repaired database before its detailed route.
 
-The ECO's route did not finish. The router stopped with DRT-1231 five times, each time on a scan flop's SE or SI pin whose net the ECO had not changed and that still had its wires:
+The ECO's route first did not finish. The router stopped with DRT-1231 five times, each time on a scan flop's SE or SI pin whose net the ECO had not changed and that still had its wires:
 
 .. list-table::
    :header-rows: 1
@@ -170,4 +170,22 @@ The ECO's route did not finish. The router stopped with DRT-1231 five times, eac
    * - the same, with the step run again one tile further on
      - that step at 40%, ``u_rewrite.u_datapath.u_template_merge.head[330]`` SE
 
-The router's message is raised when a worker takes a net's pin, but none of the pin's access points lies inside the worker. A worker edge of seven tiles (x = 27.93 um) crosses the SE pin of ``stored[73]``, whose access point (1.215 um from the cell's origin, x = 28.92 um) lies in the next worker. ``pin_access`` on the ECO's database gives every pin of a routed net the access point that the closed route stored, so the points did not move. Why a worker takes these unchanged nets on the ECO's database, and did not in the repair stage's reroute, was not found. ``eco/eco_route.tcl`` now runs the flow's route steps with workers of nine tiles and one retry after DRT-1231. Whether that is enough was not seen in this pass.
+The router's message is raised when a worker takes a net's pin, but none of the pin's access points lies inside the worker. A worker edge of seven tiles (x = 27.93 um) crosses the SE pin of ``stored[73]``, whose access point (1.215 um from the cell's origin, x = 28.92 um) lies in the next worker. ``pin_access`` on the ECO's database gives every pin of a routed net the access point that the closed route stored, so the points did not move. Why a worker takes these unchanged nets on the ECO's database, and did not in the repair stage's reroute, was not found. ``eco/eco_route.tcl`` now runs the flow's route steps with workers of nine tiles and one retry after DRT-1231. With it the ECO's route reached zero violations in 46 minutes at twelve threads, with no DRT-1231 and no retry, at a peak of 37.0 GB (``make build/cullera_pb/eco/9_route.odb THREADS=12``)::
+
+   route steps: sweep left 8538 violations
+   route steps: step 1 (7  0 8 1 1 2 0.95 0) left 4533 violations in 1285 s
+   route steps: step 2 (7 -1 8 1 1 2 0.95 0) left 27 violations in 494 s
+   route steps: step 3 (7 -2 8 1 1 2 0.95 0) left 0 violations in 49 s
+
+The log prints the flow's size of seven, while the router ran each step with nine. The sweep took 15.3 minutes, the steps 21.4, 8.2 and 0.8.
+
+The flow's fill, extraction with the updated rules and final timing (``make build/cullera_pb/eco/cullera_pb.gds``) then read, on the updated kit::
+
+   func, extracted
+   slow  setup WNS   -120.2  TNS    -4773.7  hold WNS   -14.7  TNS    -146.0
+   fast  setup WNS    141.8  TNS        0.0  hold WNS     1.1  TNS       0.0
+   shift, extracted
+   slow  setup WNS    174.3  TNS        0.0  hold WNS   -14.7  TNS    -146.0
+   fast  setup WNS    492.8  TNS        0.0  hold WNS     1.1  TNS       0.0
+
+The repair had judged its changed nets from placement (-45.0 ps). On their routes the worst endpoint is again the template merge head (``head[25]``, -120.2 ps), then the alignment's ``fine_head[53]`` (-82.1 ps). On the routed ECO database ``eco/eco_share.py`` counts the same 1,364 changed cells (1.23%) and ``eco/eco_banned.py`` no banned instance. Of the ECO's sign-off, only the routing check was started in this pass; DRC, LVS, timing, IR, ``make views`` and the release run were not run.

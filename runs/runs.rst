@@ -710,3 +710,14 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 111,587
      - 15,483
      - tenth_pass.rst
+   * - next-9, ECO routed
+     - e13f8a7 and eco/eco_route.tcl
+     - ECO on the repaired final database: swap, repair, route to zero violations, fill, extraction and GDS, updated kit
+     - -120.2
+     - -4.8
+     - -14.7 (FF 1.1; ``shift`` -14.7)
+     - 0
+     - 0 router violations
+     - 111,647
+     - not measured
+     - eleventh_pass.rst

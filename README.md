@@ -6,7 +6,7 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ## Status
 
-The design is not signed off, and the kit-update ECO has no routed database: its route stops with the router's DRT-1231 on pins of nets that the ECO did not change (runs/eleventh_pass.rst). The RTL is frozen at commit e13f8a7, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (Cullera-PB design review, row 22), and then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23). The ports and their order did not change.
+The design is not signed off. The kit-update ECO is routed to zero violations, but misses setup and hold on the updated kit and is not signed off (runs/eleventh_pass.rst). The RTL is frozen at commit e13f8a7, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (Cullera-PB design review, row 22), and then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23). The ports and their order did not change.
 
 The latest run, `next-9` (RTL and flow of commit e13f8a7, twelve threads), went from an empty build folder to a clean route in one `make`: global route at -22.6 ps of setup at SS without overflow, the router's three sweeps in 64 minutes and the route steps to zero violations in 47 more (runs/tenth_pass.rst). The same flow on the RTL of commit 75eae6f (run `frozen-9`) read -148.6 ps at global route, with the edit clock gate's enable at -108.1 ps, and in `next-9` that enable is no longer among the ten worst endpoints.
 
@@ -36,7 +36,7 @@ Run `next-6` (RTL of commit 75eae6f) remains the best-timed clean route of the e
 | static IR drop | at most 2% per rail at SS | 1.13% (7.13 mV) on VDD, 2.0075% (12.6 mV) on VSS at a macro clock buffer, at 147.1 mW with the SRAM power estimated | `next-9` with the repair stage, `signoff run --only power,ir` | open |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `signoff run --only mutants,coverage` at e13f8a7 | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%); none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | `signoff run --only mutants,coverage` at e13f8a7 | met |
-| kit update and ECO | the ECO database signs off on the updated kit, at most 15% changed, no banned instance | 1,364 cells changed (1.23%), none banned, no SRAM moved; setup -45.0 ps, 0.32 ns at SS under the updated RC before the ECO's detailed route, which stopped with DRT-1231 (runs/eleventh_pass.rst) | ECO on `next-9`'s final database with the repair stage | open |
+| kit update and ECO | the ECO database signs off on the updated kit, at most 15% changed, no banned instance | 1,364 cells changed (1.23%), none banned, no SRAM moved; routed to zero violations; setup -120.2 ps, 4.77 ns at SS, hold -14.7 ps at SS and +1.1 ps at FF, extracted with the updated rules | ECO on `next-9` with the repair stage (runs/eleventh_pass.rst) | open |
 
 The block is closed flat, one level with no hardened partition, so the flat timing of `signoff run` is the sign-off timing and no separate hierarchical timing run exists.
 
