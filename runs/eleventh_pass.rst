@@ -188,4 +188,4 @@ The flow's fill, extraction with the updated rules and final timing (``make buil
    slow  setup WNS    174.3  TNS        0.0  hold WNS   -14.7  TNS    -146.0
    fast  setup WNS    492.8  TNS        0.0  hold WNS     1.1  TNS       0.0
 
-The repair had judged its changed nets from placement (-45.0 ps). On their routes the worst endpoint is again the template merge head (``head[25]``, -120.2 ps), then the alignment's ``fine_head[53]`` (-82.1 ps). On the routed ECO database ``eco/eco_share.py`` counts the same 1,364 changed cells (1.23%) and ``eco/eco_banned.py`` no banned instance. Its layout picture is runs/layout_eco_10_final.png (``make runs/layout_eco_10_final.png``). Of the ECO's sign-off, only the routing check was started in this pass; DRC, LVS, timing, IR, ``make views`` and the release run were not run.
+The repair had judged its changed nets from placement (-45.0 ps). On their routes the worst endpoint is again the template merge head (``head[25]``, -120.2 ps), then the alignment's ``fine_head[53]`` (-82.1 ps). On the routed ECO database ``eco/eco_share.py`` counts the same 1,364 changed cells (1.23%) and ``eco/eco_banned.py`` no banned instance. Its layout picture is runs/layout_eco_10_final.png (``make runs/layout_eco_10_final.png``). Of the ECO's sign-off, only the routing check ran in this pass, and it passes (5 of 5 items, 887 s); DRC, LVS, timing, IR, frozen, ``make views`` and the release run were not run.
