@@ -326,6 +326,8 @@ Resets
 
 Both resets are synchronised inside the block. ``rst_n`` and ``apb_rst_n`` may assert at any time and release at any time.
 
+At power-up no flip-flop holds a defined value, so ``apb_rst_n`` must be held low over at least three rising ``apb_clk`` edges before ``rst_n`` rises. The register unit is cleared on the third edge. A core that leaves reset before then samples the register unit's power-up request levels through its synchronisers, and it can take one status or template load request that software never made.
+
 Test
 ----
 

@@ -2,7 +2,9 @@
 
 module four_state_tb;
 
-  localparam RESET_CYCLES = 20;
+  // Both resets span four apb_clk edges, because the specification asks for three before
+  // rst_n rises at power-up. The register unit is cleared on the third.
+  localparam RESET_CYCLES = 40;
   localparam IDLE_CYCLES = 60;
 
   reg clk = 1'b0;
