@@ -127,5 +127,10 @@ The architecture was reviewed before design work began by working concrete cases
      - serious
      - The issue check reads what the plan needs from registers loaded with the plan in cycle 8 (the banks of the new cells, H's bank, and whether the command forwards, decrements H's count or walks a drop), so the hold starts from registers and not from the selection of the command's fields by ``result_tag`` (commit e13f8a7, which moves the RTL freeze). The result waits in the output registers, so the registered fields are those of the same command. At global route of run ``next-9`` the enable is no longer among the ten worst endpoints, and setup reads -22.6 ps against -148.6 ps (-108.1 ps at the enable) for the RTL of commit 75eae6f built by the same flow (run ``frozen-9``). An earlier attempt with four gates on the same enable (commit da04214) made the path worse (-124.4 ps at global route of run ``next-7``), because the enable had to reach all four gates over long wires, and was withdrawn.
      - the invariants bench, which compares every issue decision with the check on the same cycle's fields; ``latency``, ``workload``; the timing of runs ``next-9`` and ``frozen-9`` at global route (runs/tenth_pass.rst)
+   * - 24
+     - With both resets held over only two ``apb_clk`` edges at power-up, as in the four-state bench, the core left reset before the register unit's first reset edge, the third after the assertion. The core's request synchroniser then passed the register unit's power-up request level, and in the netlist of run ``next-9`` with the repair stage ``status_acknowledge`` (the end of scan chain 0) was unknown for one cycle, 27.75 ns into the simulation.
+     - minor
+     - The interface specification asks that ``apb_rst_n`` be held low over at least three ``apb_clk`` edges before ``rst_n`` rises at power-up. The design is unchanged, because a request taken so is possible only before the first reset of the register unit.
+     - ``scripts/four_state_sim.py`` with both resets over four ``apb_clk`` edges, on the RTL and on that netlist (runs/twelfth_pass.rst)
 
 Later changes to the architecture get the same review, and their findings are added to this table.

@@ -68,6 +68,10 @@ eco_pid=$!
 step eco-share make eco-share
 step eco-banned make eco-banned
 step eco-what-if make eco-what-if THREADS="$threads"
+step eco-layout make eco-layout
+step eco-chains make eco-chains
+step eco-scan-sim make eco-scan-sim
+step eco-four-state make eco-four-state
 wait "$eco_pid"
 tally signoff-eco $? "$eco_start"
 tail -n 40 "$eco_log"
