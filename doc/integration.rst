@@ -93,7 +93,9 @@ VDD and VSS pins are M9 straps, 1.6 um wide at a 20 um pitch for each rail, with
 
 The block's static IR drop is held to 2% of the supply on each rail at SS, 12.6 mV of 0.63 V, measured from its M9 pins with the workload's activity. The chip grid's drop up to those pins comes on top, so the chip's budget must leave the block its 2%. The block draws 147.1 mW, or 234 mA on each rail at 0.63 V, by the sign-off power check (``signoff run --only power``) at the current limits, on the final netlist of run ``next-9`` with its repair stage (routed with no router violation, filled and extracted) with the workload's activity at SS. Of this, an estimated 94.0 mW are the 22 SRAM macros, which is 76.4 mW from their Liberty views and 17.6 mW that the limits add. Every SRAM figure here is an estimate, because the kit's SRAMs have no characterised power model. A data macro carries the 1.1 mW that the limits add on top of its view's 2.9 to 3.1 mW, so that every SRAM carries at least the specification's figure (4 mW for each data macro and 1.5 mW for each link or template macro at 1.0 GHz). By the check's table of instances, the rest is the clock buffers and gates (16.8 mW), the registers (14.6 mW) and the other logic (21.7 mW).
 
-The sign-off drop check on the same database reads 1.13% (7.13 mV) on VDD, worst at a link SRAM, and 2.0075% (12.6 mV) on VSS, at the macro clock buffer ``clkbuf_macro_3_1``, at the power above, so VSS misses its 2% by 0.0075%. These figures rest on the SRAM estimates (runs/eleventh_pass.rst). Run ``next-6`` read 1.56% on VSS with the same grid.
+The sign-off drop check on the same database reads 1.13% (7.13 mV) on VDD, worst at a link SRAM, and 2.0075% (12.6 mV) on VSS, at the macro clock buffer ``clkbuf_macro_3_1``, at the power above, so VSS misses its 2% by 0.0075%. These figures rest on the SRAM estimates (runs/eleventh_pass.rst). Run ``next-6`` read 1.56% on VSS with the same grid. The worst VSS node lies at the east end of a row in the 4.6 um channel between the link macro pairs, where the macro clock buffers draw their current over 3.7 um of M1 and M2 rail from the channel's one VSS strap, while the die's average drop is 1.1 mV (runs/twelfth_pass.rst).
+
+On the ECO database the release run's power check reads 149.8 mW at SS on the updated kit, with the SRAM power estimated as above, and the drop check 1.13% (7.15 mV) on VDD and 2.30% (14.5 mV) on VSS at the same buffer, so the block misses its 2% on VSS after the ECO too. The chip's IR budget should take the ECO's figure.
 
 Scan
 ----
@@ -146,9 +148,9 @@ Hand-off views
    * - netlist
      - the final Verilog netlist with the scan chains and the 22 macro instances
    * - SPEF
-     - parasitics extracted from the routed database with the kit's extraction rules, original or updated
+     - parasitics extracted from the routed database with the kit's extraction rules, original or updated. The kit gives one set of rules, so one SPEF serves the slow and the fast corner.
    * - SDC
-     - the constraints of the functional and shift modes
+     - the functional mode's constraints as written out by OpenROAD; the shift mode's are ``constraints/cullera_pb_shift.sdc``
    * - pin order, ECO script
      - the recorded south-edge order, and the script that carries the closed database through the kit update
 
@@ -168,7 +170,7 @@ The kit update bans every SLVT cell of xp33 drive and the SLVT XOR and XNOR gate
 State of the delivery
 ---------------------
 
-The block is not signed off, and no routed ECO database exists yet, so the views above have not been built from one. The figures below say what was run.
+The block is not signed off. The views above were built from the ECO database of the twelfth pass (``make build/cullera_pb/eco/views/cullera_pb.v``), and the release run ``signoff run signoff/cullera_pb_eco.toml --release`` was made on it. The figures below say what was run.
 
 .. list-table::
    :header-rows: 1
@@ -177,12 +179,14 @@ The block is not signed off, and no routed ECO database exists yet, so the views
    * - item
      - state
    * - function, coverage, mutants, lock
-     - ``signoff run --only lock,design,bench,mutants,coverage`` passes in CI on the frozen RTL
+     - ``signoff run --only lock,design,bench,mutants,coverage`` passes in CI on the frozen RTL, and the release run's bench, coverage and mutants pass
    * - constraints, floorplan, scan chains
-     - both modes' constraints read strictly, the floorplan and chain checks, and the early sign-off on the globally placed database, pass in CI
+     - both modes' constraints read strictly, the floorplan and chain checks, and the early sign-off on the globally placed database, pass in CI. On both databases the chain check and the scan shift simulation pass
    * - detailed routing, DRC, LVS
-     - run ``next-9`` of the frozen RTL, with its repair stage, is routed with no router violation, and on it the sign-off routing, DRC (150 of 748 windows sampled) and LVS checks pass (runs/eleventh_pass.rst)
-   * - timing, slew, IR drop, power
-     - on that route, extracted: setup -73.6 ps at SS, hold -10.4 ps at SS and -6.9 ps at FF, 46 pins over the slew limit at SS, 13 clock pins over the clock slew limit at TT, 147.1 mW, drop 1.13% and 2.0075%. No whole ``signoff run`` has been made on this RTL; the checks ran in groups with ``--only``
+     - the closed database (run ``next-9`` with its repair stage) and the ECO database are routed with no router violation, and on both the sign-off routing, DRC (150 of 748 windows sampled) and LVS checks pass
+   * - timing, slew, IR drop, power, closed database
+     - extracted, original kit: setup -73.6 ps at SS, hold -10.4 ps at SS and -6.9 ps at FF, 46 pins over the slew limit at SS, 13 clock pins over the clock slew limit at TT, 147.1 mW, drop 1.13% and 2.0075%. The checks ran in groups with ``--only`` (runs/eleventh_pass.rst)
+   * - timing, slew, IR drop, power, ECO database
+     - extracted, updated kit, release run: setup -49.5 ps at SS (96 endpoints), hold -9.0 ps at SS (2 endpoints), 66 pins over the slew limit at SS, the same 13 clock pins at TT (247.4 ps), 149.8 mW, drop 1.13% and 2.30% (runs/twelfth_pass.rst)
    * - ECO
-     - made on the final database of that route up to the incremental global route: 456 banned instances swapped, 1,364 standard cells (1.23%) changed against the limit of 15%, no banned instance left, setup at SS under the updated RC from -147.1 ps after the swap to -45.0 ps and 0.32 ns after repair. Its detailed route stops with the router's DRT-1231, so no ECO database has been routed or signed off
+     - 456 banned instances swapped, two repairs and two routes, 1,675 standard cells (1.51%) changed against the limit of 15%, no banned instance left, no SRAM moved, and the frozen check passes (ports, pins, pin order, outline, logic and clock tree)

@@ -791,7 +791,7 @@ The sign-off mutant check leaves four mutants alive. None of them changes a resu
    * - ``pb_bank_sched.sv:176``
      - the write-back age wraps from 3 to 0 instead of holding at 3
      - none seen, at most one cycle earlier for a read after a write-back pause
-   * - ``pb_read.sv:375``
+   * - ``pb_read.sv:387``
      - bit 0 of the drop walk's next position is inverted, which holds the position at 0
      - none
    * - ``pb_link.sv:97``

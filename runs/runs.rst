@@ -717,7 +717,29 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - -4.8
      - -14.7 (FF 1.1; ``shift`` -14.7)
      - 0
-     - 0 router violations
+     - 0 router violations; sign-off routing, DRC and LVS pass (twelfth pass)
      - 111,647
+     - 15,488
+     - eleventh_pass.rst, twelfth_pass.rst
+   * - next-9, ECO second repair
+     - e13f8a7 and ECO scripts of 98f2a1f
+     - second repair on the routed ECO database with its extracted parasitics, updated kit (399 nets cleared)
+     - -44.5
+     - -0.3
+     - 5.0 (SS 5.2; ``shift`` 5.0)
+     - 0
      - not measured
-     - eleventh_pass.rst
+     - not measured
+     - not measured
+     - twelfth_pass.rst
+   * - next-9, ECO second route
+     - e13f8a7 and ECO scripts of 98f2a1f
+     - route of the cleared nets to zero violations (47 minutes, two steps stopped by DRT-1231 and tried again), fill, extraction, GDS and views, updated kit
+     - -49.5
+     - -1.7
+     - 3.3 (SS -9.0; ``shift`` 3.1)
+     - 0
+     - 0 router violations; sign-off routing, DRC and LVS pass (release run)
+     - 111,792
+     - 15,505
+     - twelfth_pass.rst
