@@ -564,7 +564,7 @@ The kit update arrives after routed closure and changes two things. It bans ever
 
 Closure keeps margin for the update. Every run reports the instances that the update would ban, held to 4% of the standard cells, and a what-if timing run on the closed database with the updated RC measures the setup margin left. With the estimate of 58,000 instances after layout, 15% allows 8,700 changed or moved instances and 4% is 2,320, so the swaps use at most 4/15 of the ECO's allowance and about 6,400 instances remain for timing repair.
 
-The ECO starts from the closed database without re-synthesis. It swaps each banned instance for the LVT cell of the same function and drive, which has the same footprint, repairs timing under the new RC and routes incrementally. The outline, macros and pins stay fixed, and at most 15% of the standard-cell instances may change or move, counted against the closed database. The ECO's sign-off uses the same limits on the updated kit, with a frozen comparison against the closed database.
+The ECO starts from the closed database without re-synthesis. It swaps each banned instance for the LVT cell of the same function and drive, which has the same footprint, repairs timing under the new RC and routes incrementally. The first repair judges the nets that it changes from placement, so their routes come out slower, and a second repair then works on the routed ECO database with the route's own parasitics and routes only what it changes. The outline, macros and pins stay fixed, and at most 15% of the standard-cell instances may change or move, counted against the closed database. The ECO's sign-off uses the same limits on the updated kit, with a frozen comparison against the closed database.
 
 The share of changed cells is taken over the standard cells of the closed database, the macros, tap cells, filler and decap cells aside. A standard cell counts once, under the first of these that applies to it:
 

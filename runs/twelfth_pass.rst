@@ -101,7 +101,7 @@ The first attempt stopped in its second step. Its sweep left 3,650 violations an
    route steps: step 4 (7 -3 8 1 1 2 0.95 0) left 0 violations in 2 s
    route steps: step 5 (7 -4 8 1 1 2 0.95 0) left 0 violations in 18 s
 
-The same two pins stopped the same offsets in both attempts, so the stop is repeatable. A stopped step keeps the work of its finished workers: the try at offset -3 began at the 465 violations that the try at offset -2 had reached. The second step's 516 s include both stopped tries. The sweep took 17 minutes, the whole route 47, at a peak of 37.1 GB. The log prints the schedule's size of seven and its offset, while the router ran with nine and the offset that succeeded.
+The same two pins stopped the same offsets in both attempts, so the stop is repeatable. An OpenDB probe of the five flops that have stopped an ECO route so far (these two and the three of the eleventh record) finds each at the same place, orientation and master (``SDFHx1_ASAP7_75t_L``, R0) in the closed database, after the first route and after the second repair. Only ``g_slot[2].data[213]`` has a changed pin net, the hold buffer net of the first repair on its D pin, and every one of the pins concerned has its wires. The router's cause was not found. A stopped step keeps the work of its finished workers: the try at offset -3 began at the 465 violations that the try at offset -2 had reached. The second step's 516 s include both stopped tries. The sweep took 17 minutes, the whole route 47, at a peak of 37.1 GB. The log prints the schedule's size of seven and its offset, while the router ran with nine and the offset that succeeded.
 
 The ECO database after its second route
 ---------------------------------------
