@@ -201,7 +201,17 @@ Its updated figure disagrees with the -49.5 ps that the final timing and the sig
 
 ``.ci/run`` passed in a clean clone of commit 98f2a1f with an empty HOME in 12 minutes 40 seconds (4 passed, 0 failed), at low priority beside the ECO's final stage.
 
+Whole runs with ``--record``
+----------------------------
+
+Both configurations then ran whole, side by side at seven cores each, with ``--record`` and their own ``--out`` (83 minutes). They wrote the closed database's 27 figures and the ECO database's 28 to ``runs/signoff.csv``, which until now held run ``next-2``'s figures and no ECO row::
+
+   SIGNOFF OPEN cullera_pb (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL cullera_pb_eco (not signed off): 26 passed; failed: record; open: ir, slack, clocks, electrical; not applicable: antenna, rebuilt, levels
+
+The ECO run's one failure is the pending row ``cullera_pb_eco:record``, under which nothing failed once the row was written, so the row is removed. Every other miss of both databases stands under its pending row, and the figures of both runs equal those above (closed setup -73.6 ps, hold -10.4 ps, 147.1 mW; ECO setup -49.5 ps, hold -9.0 ps, 149.8 mW). This is the first whole run on the closed database of record, whose checks earlier ran in groups.
+
 Not run
 -------
 
-No closed-flow change was made, so the closed database was not rebuilt or signed off again, and ``make signoff`` has not run end to end. A third ECO repair on the second route, a slew margin or fanout limit in the second repair, and a grid or keep-out change for the link macro channel were not tried. The release run did not write ``runs/signoff.csv``.
+No closed-flow change was made, so the closed database was not rebuilt, and ``make signoff`` has not run end to end. A third ECO repair on the second route, a slew margin or fanout limit in the second repair, and a grid or keep-out change for the link macro channel were not tried.

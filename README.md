@@ -6,7 +6,7 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ## Status
 
-The design is not signed off. The closed database is run `next-9` with its repair stage (RTL and flow of commit e13f8a7), and the ECO database is the kit-update ECO on it, repaired twice and routed twice (ECO scripts of commit 98f2a1f). Both are routed to zero violations and pass routing, DRC, LVS and the logic checks, and both miss setup, hold, slew, clock-pin slew and the static drop on VSS. The release run on the ECO database, `signoff run signoff/cullera_pb_eco.toml --release`, ends SIGNOFF FAIL with 26 checks passed and slack, electrical, clocks, IR drop and the missing ECO row of `runs/signoff.csv` failed (runs/twelfth_pass.rst). Every open item stands in `signoff/pending` with its figure and cause.
+The design is not signed off. The closed database is run `next-9` with its repair stage (RTL and flow of commit e13f8a7), and the ECO database is the kit-update ECO on it, repaired twice and routed twice (ECO scripts of commit 98f2a1f). Both are routed to zero violations and pass routing, DRC, LVS and the logic checks, and both miss setup, hold, slew, clock-pin slew and the static drop on VSS. The release run on the ECO database, `signoff run signoff/cullera_pb_eco.toml --release`, ends SIGNOFF FAIL with 26 checks passed and slack, electrical, clocks, IR drop and the missing ECO row of `runs/signoff.csv` failed (runs/twelfth_pass.rst). Whole runs of both configurations with `--record` end SIGNOFF OPEN for the closed database and, once the row for the ECO's missing record was removed, with nothing failed but the pending items for the ECO database. Every open item stands in `signoff/pending` with its figure and cause.
 
 The RTL is frozen at commit e13f8a7, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (Cullera-PB design review, row 22), and then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23). The ports and their order did not change.
 
@@ -16,7 +16,7 @@ The ECO swaps the 456 banned instances for their LVT twins and repairs and route
 
 `.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 98f2a1f in 12 minutes 40 seconds (4 passed, 0 failed), beside the ECO's final stage at low priority.
 
-Closed means run `next-9` with its repair stage on the original kit (RTL and flow of commit e13f8a7, sign-off in groups, runs/eleventh_pass.rst and runs/twelfth_pass.rst). ECO means the ECO database on the updated kit (ECO scripts of commit 98f2a1f, release run, runs/twelfth_pass.rst). The bench figures come from CI at commit 98f2a1f, on the frozen RTL.
+Closed means run `next-9` with its repair stage on the original kit (RTL and flow of commit e13f8a7, whole sign-off run, runs/eleventh_pass.rst and runs/twelfth_pass.rst). ECO means the ECO database on the updated kit (ECO scripts of commit 98f2a1f, release run, runs/twelfth_pass.rst). The bench figures come from CI at commit 98f2a1f, on the frozen RTL.
 
 | target | specification | closed | ECO | state |
 | --- | --- | --- | --- | --- |
