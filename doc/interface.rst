@@ -213,9 +213,9 @@ Latency and rate
 
 The edit stage applies ``EDIT_ENGINES`` edits a pass (a build option of the block, 2 to 6, set in ``pb_pkg``) and makes two passes in a command slot of two cycles. A command with more than ``2 * EDIT_ENGINES`` edits recirculates and takes a second slot.
 
-With ``hd_ready`` held high and no other command in flight, ``hd_valid`` rises at most 12 cycles after the cycle in which the command is accepted (counted as cycle 0), whatever the command's edit count and encapsulation length. A command whose edits fit one slot gives ``hd_valid`` in cycle 10 where its head cell is in the head buffer, which holds the heads of the three oldest packets that still lack commands. A command that recirculates gives it two cycles later.
+With ``hd_ready`` held high and no other command in flight, ``hd_valid`` rises at most 12 cycles after the cycle in which the command is accepted (counted as cycle 0, so ``hd_valid`` in cycle n is first sampled high at the n-th ``clk`` edge after the edge at which the command transfers), whatever the command's edit count and encapsulation length. A command whose edits fit one slot gives ``hd_valid`` in cycle 10 where its head cell is in the head buffer, which holds the heads of the three oldest packets that still lack commands. A command that recirculates gives it two cycles later.
 
-At the sustained rate the block accepts one cell on ``wr_``, sends one cell on ``rd_`` and accepts one command every two cycles, for commands whose edits fit one slot. A command slot is lost when the head cell is not in the head buffer in time, or when bank ports are not free for the command's writes in its slot. Commands wait, and ``cmd_ready`` stays low, while ``hd_ready`` holds back descriptors.
+At the sustained rate the block accepts one cell on ``wr_``, sends one cell on ``rd_`` and accepts one command every two cycles, for commands whose edits fit one slot. A command slot is lost when the head cell is not in the head buffer in time, or when bank ports are not free for the command's writes in its slot. While ``hd_ready`` holds back descriptors, commands are accepted until the descriptor queue and the rewrite pipeline are full, and ``cmd_ready`` then stays low.
 
 Reading packets
 ---------------
@@ -248,14 +248,14 @@ Requests that meet
    * - a cell written by the writer and a command's cell write aimed at one bank in one cycle
      - the bank scheduler serves one and delays the other, with no loss
    * - an APB access to a core-side register while the core is in reset, or a core reset during such an access
-     - the access ends with ``apb_pslverr`` and has no effect
+     - the access ends with ``apb_pslverr``, or completes without error where the core acted on its request outside the reset. One that ends with ``apb_pslverr`` has no effect, except that a TEMPLATE_LOAD may have written its half
    * - a clear and a new firing of the same checker in one cycle
      - the firing wins, and the flag stays set
 
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses of ``apb_paddr``. Reserved bits read 0 and ignore writes. An access to an unmapped or unaligned address ends with ``apb_pslverr`` and has no effect. A read of a write-only register returns 0, and a write to a read-only register is ignored, both without error. Registers marked core-side are reached through a request and acknowledge handshake to the ``clk`` domain, so their access holds ``apb_pready`` low for a few ``clk`` and ``apb_clk`` cycles. Every other access completes with ``apb_pready`` high in its first access cycle.
+The registers are 32 bits wide at word addresses of ``apb_paddr``. Reserved bits read 0 and ignore writes. An access to an unmapped or unaligned address ends with ``apb_pslverr`` and has no effect. A read of a write-only register returns 0, and a write to a read-only register is ignored, both without error in the first access cycle, except that such an access to a core-side register ends with ``apb_pslverr`` while the core is in reset. Registers marked core-side are reached through a request and acknowledge handshake to the ``clk`` domain, so their access holds ``apb_pready`` low for a few ``clk`` and ``apb_clk`` cycles. Every other access completes with ``apb_pready`` high in its first access cycle.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +292,7 @@ The registers are 32 bits wide at word addresses of ``apb_paddr``. Reserved bits
    * - 0x020 to 0x03C
      - TEMPLATE_DATA0 to 7
      - RW
-     - 32 bytes of template staging, byte ``4k + j`` of the half in bits ``8j+7:8j`` of TEMPLATE_DATAk
+     - 32 bytes of template staging, byte ``4k + j`` of the half in bits ``8j+7:8j`` of TEMPLATE_DATAk, reset 0
    * - 0x040
      - TEMPLATE_LOAD
      - WO, core-side
@@ -320,7 +320,7 @@ From the ports, a packet over 63 cells reaches the chain-length checker and a se
 Resets
 ------
 
-``rst_n`` resets the slice, and the parser, match-action stage, queue manager and traffic manager of the slice are reset with it. A core reset discards every stored packet, pending command and descriptor, frees every cell, and clears the checker flags, counts and first-failure code. Template contents are kept. From the assertion of ``rst_n``, ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low. They stay so up to and including the sixth ``clk`` edge after ``rst_n`` rises, and the block then accepts transfers as usual. APB accesses to core-side registers end with ``apb_pslverr`` while the core is in reset, and STATUS bit 3 is set. Because the reset status is synchronised, this lasts until STATUS bit 3 reads 0, up to three ``apb_clk`` cycles after ``rst_n`` rises. A core-side access that is cut by a core reset ends with ``apb_pslverr``, and a TEMPLATE_LOAD that had already written its half keeps it.
+``rst_n`` resets the slice, and the parser, match-action stage, queue manager and traffic manager of the slice are reset with it. A core reset discards every stored packet, pending command and descriptor, frees every cell, and clears the checker flags, counts and first-failure code. Template contents are kept. From the assertion of ``rst_n``, ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low. They stay so up to and including the sixth ``clk`` edge after ``rst_n`` rises, and the block then accepts transfers as usual. APB accesses to core-side registers end with ``apb_pslverr`` while the core is in reset, and STATUS bit 3 is set. Because the reset status is synchronised, this lasts until STATUS bit 3 reads 0, up to three ``apb_clk`` cycles after the core's reset synchroniser releases, two ``clk`` edges after ``rst_n`` rises. The checker flags are cleared on the fourth ``clk`` edge of a core reset and are undefined in STATUS before it. A core-side access that meets a core reset ends as given in Requests that meet.
 
 ``apb_rst_n`` resets the APB registers, IRQ_ENABLE, the template staging and the APB side of the crossings. ``irq``, ``apb_pready`` and ``apb_pslverr`` are low from its assertion up to and including the fifth ``apb_clk`` edge after it rises, so no access completes in that time. Traffic on the ``clk`` ports is not affected. An access that has not completed when ``apb_rst_n`` asserts and is still held after the reset ends with ``apb_pslverr``, and the action of a core-side access may or may not have been taken. The checker state in the ``clk`` domain is kept, so STATUS shows the flags again within three ``apb_clk`` cycles of the reset's end. An access can start in the first ``apb_clk`` cycle after ``apb_rst_n`` rises, and it is held with wait states until the register unit has left reset.
 

@@ -306,7 +306,7 @@ Checkers
 
 Three checkers stay in silicon: chain length (code 1 in FIRST), double allocation (2) and reference count (3). Their conditions and register fields are given in Cullera-PB interface, section Registers. The chain-length condition comes from ``pb_write`` and ``pb_read``, the double-allocation condition from ``pb_alloc`` and the reference-count condition from ``pb_link``. Each checker fires at most once a cycle, whatever number of its conditions hold.
 
-Each checker has a transition detector in the ``clk`` domain. Its first firing sets its flag, and a firing while the flag is set only increments its 8-bit count, which saturates at 255. FIRST takes the code of the first checker to fire while it reads 0, and where two fire first in the same cycle, the lower code wins. A clear and a firing of the same checker in one cycle count as a first firing, which leaves the flag set, the count at zero and FIRST naming the checker if it read 0. A decrement that would take a count below zero fires the reference-count checker and changes nothing, so it frees no cell and cannot also fire the double-allocation checker.
+Each checker has a transition detector in the ``clk`` domain. Its first firing sets its flag, and a firing while the flag is set only increments its 8-bit count, which saturates at 255. FIRST takes the code of a checker whose firing sets its flag while FIRST reads 0, and where two fire first in the same cycle, the lower code wins. A clear and a firing of the same checker in one cycle count as a first firing, which leaves the flag set, the count at zero and FIRST naming the checker if it read 0. A decrement that would take a count below zero fires the reference-count checker and changes nothing, so it frees no cell and cannot also fire the double-allocation checker.
 
 An INJECT write makes one firing of each checker named, in the ``clk`` domain, without any effect on traffic. The neighbours reach two checkers by breaking their protocol:
 
@@ -362,7 +362,7 @@ Every register of a domain therefore enters reset on one edge and leaves it on o
 
 The ports are closed for the whole of this time. The synchroniser output forces ``apb_pready``, ``apb_pslverr`` and ``irq`` low in the ``apb_clk`` domain from the assertion until it releases. In the ``clk`` domain ``wr_ready``, ``rq_ready``, ``cmd_ready``, ``rd_valid`` and ``hd_valid`` are forced low while the synchroniser output, the settled reset or the first reset copy is asserted, because a ``rst_n`` pulse across a single ``clk`` edge releases the synchroniser before the copies have reached the units. Each of these outputs is also a register that its own unit's reset holds low, so it stays low until the logic behind it has left reset. The core's valid inputs are closed from the settled reset, and anything a unit takes or pops in the cycles before its copy arrives is cleared by that reset. The data macros, link macros and template macros are not reset. No cell or link entry is read before it has been written after a reset, and template contents are kept.
 
-A core reset alone discards every packet, command and descriptor, marks every cell free, and clears the checker flags, counts and FIRST. ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low from the assertion of ``rst_n`` until the sixth ``clk`` edge after it rises, as in the table above. The APB domain keeps running. Core-side accesses end with ``apb_pslverr``, and STATUS shows the core in reset and the cleared flags within three ``apb_clk`` cycles. A core reset shorter than about two ``apb_clk`` cycles can pass without showing in STATUS, but it still ends any access that it meets with ``apb_pslverr``, by the handshake rule below. Because ``rst_n`` is the slice reset, the neighbours are reset with the block, and arrival-order binding restarts with the first packet written afterwards.
+A core reset alone discards every packet, command and descriptor, marks every cell free, and clears the checker flags, counts and FIRST. ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low from the assertion of ``rst_n`` until the sixth ``clk`` edge after it rises, as in the table above. The APB domain keeps running. Core-side accesses end with ``apb_pslverr``, and STATUS shows the core in reset and the cleared flags within three ``apb_clk`` cycles. A core reset shorter than about two ``apb_clk`` cycles can pass without showing in STATUS. An access that a core reset meets ends as Cullera-PB interface, section Requests that meet, gives. Because ``rst_n`` is the slice reset, the neighbours are reset with the block, and arrival-order binding restarts with the first packet written afterwards.
 
 An APB reset alone resets the APB registers, IRQ_ENABLE, the template staging and the APB side of every crossing, and holds ``irq`` and ``apb_pready`` low. The ``clk`` domain, its traffic and the checker state are not affected, so STATUS shows the flags again within three ``apb_clk`` cycles of the release.
 

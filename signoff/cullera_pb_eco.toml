@@ -134,7 +134,7 @@ reason = "index, half and the eight staging words are held while the load reques
 scheme = "qualified"
 from = ["snapshot"]
 to = ["apb_prdata"]
-reason = "the snapshot is written a cycle before acknowledge rises and held while it is high, and apb_prdata takes it only when the synchronised acknowledge is seen"
+reason = "the snapshot and acknowledge are loaded at the same clk edge and the snapshot is held while acknowledge is high, and apb_prdata takes the snapshot only after acknowledge has passed its two-flop synchroniser, at least one apb_clk period later, with the clk to apb_clk path bounded to 1 ns in the func SDC"
 
 # reset release
 [[crossing]]
