@@ -4,19 +4,25 @@ create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk apb_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk apb_clk}]
 
-# shift selects the scan inputs of every flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+  # Shift is set on the scan flops' own SE pins and not on scan_en, because OpenSTA passes
+  # no clock through a clock gate whose SE is held at 1 and would leave every gated register
+  # untimed. The gates' SE stays free, so their clocks are timed. A netlist before scan
+  # insertion has no scan flop and gets no case analysis here.
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 # test mode takes both resets straight from their pins, past the synchronisers
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/cullera_pb_common.tcl
 
-# every pin at 2 ns from the tester, resets included
+# every pin at 2 ns from the tester, resets and scan_en included
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set registers [at_mean_arrival apb_clk]
 foreach ports [list $write_inputs $read_inputs $request_inputs $command_inputs $head_inputs \
-                 [get_ports {rst_n scan_in[*]}]] {
+                 [get_ports {rst_n scan_en scan_in[*]}]] {
   set_port_budget input $core $ports 2000
 }
 foreach ports [list $write_outputs $read_outputs $request_outputs $command_outputs $head_outputs $test_outputs] {

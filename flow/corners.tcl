@@ -24,16 +24,3 @@ proc corner_summary {corner} {
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]
 }
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave
-# the gated registers untimed in shift. Shift is therefore set on the scan flops' own SE
-# pins, and the clock gates' SE is left free.
-proc set_shift_on_flops {} {
-  unset_case_analysis [get_ports scan_en]
-  set pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
-  if {[llength $pins] == 0} {
-    error "no scan flop SE pin found"
-  }
-  set_case_analysis 1 $pins
-  puts "shift set on [llength $pins] scan flops"
-}

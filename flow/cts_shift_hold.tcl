@@ -14,8 +14,6 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 
-set_shift_on_flops
-
 puts "shift before repair: [corner_summary slow]"
 puts "shift before repair: [corner_summary fast]"
 report_checks -path_delay min -corner fast -group_path_count 5 -format end

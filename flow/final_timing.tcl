@@ -14,9 +14,6 @@ if {$mode eq "func"} {
   read_constraints $::env(SDC_SHIFT)
 }
 set_propagated_clock [all_clocks]
-if {$mode eq "shift"} {
-  set_shift_on_flops
-}
 
 set file [open $reports/final_$mode.txt w]
 puts $file "$mode, extracted"

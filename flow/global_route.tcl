@@ -63,8 +63,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # so the reports above stand.
 global_route -start_incremental
 read_constraints $::env(SDC_SHIFT)
-unset_case_analysis [get_ports {scan_in[*]}]
-set_shift_on_flops
+unset_case_analysis [get_ports {scan_in[*] scan_en}]
 unset_dont_use HB*_ASAP7_75t_*
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(DONT_USE)

@@ -109,8 +109,7 @@ proc repair_func {dont_use congestion_report} {
 proc repair_shift_hold {dont_use} {
   global_route -start_incremental
   read_constraints $::env(SDC_SHIFT)
-  unset_case_analysis [get_ports {scan_in[*]}]
-  set_shift_on_flops
+  unset_case_analysis [get_ports {scan_in[*] scan_en}]
   unset_dont_use HB*_ASAP7_75t_*
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   set_dont_use $dont_use
