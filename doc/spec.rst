@@ -380,7 +380,7 @@ Test
 
 The block has full scan with 16 chains, from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched by location after global placement with an OpenDB script of the flow, and their lengths lie within 5% of each other, that is, the longest chain has at most 1.05 times the flip-flops of the shortest. The flip-flop count comes from the synthesis, and each chain takes about a sixteenth of it. A chain that holds ``apb_clk`` flip-flops takes them first, and where it passes to ``clk`` flip-flops a lockup latch, transparent while ``apb_clk`` is low, holds the last ``apb_clk`` bit for half a cycle against the skew between the two trees. No chain ends on a synchroniser's first stage, since the last element drives the wire to its ``scan_out`` pin and a first stage must drive only its second stage.
 
-``pb_clock_gate`` is the kit's integrated clock gate with ``scan_en`` on its SE input, so every gated register receives the clock during shift. The shift mode runs both clocks at 200 MHz (5.000 ns) from the tester with ``scan_en`` and ``test_mode`` high. At 5 ns the shift paths have ample setup margin, and their hold is fixed with buffers in layout.
+``pb_clock_gate`` is the kit's integrated clock gate with ``scan_en`` on its SE input, so every gated register receives the clock during shift. The shift mode runs both clocks at 200 MHz (5.000 ns) from the tester with ``scan_en`` and ``test_mode`` high. At 5 ns the shift paths have ample setup margin, and their hold is fixed with buffers in layout. The shift constraints hold the SE pin of every scan flop at 1 rather than ``scan_en``, because OpenSTA passes no clock through a clock gate whose SE is held at 1, and ``scan_en`` has the 2 ns budget of the other tester pins. The flow and sign-off read the same file.
 
 Floorplan
 ---------
