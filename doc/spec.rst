@@ -691,7 +691,7 @@ Against the RTL of commit 2f3675f, the lanes gained 572 cells for the output reg
 
 An edit engine is 1,322 cells, 1.6% of the block, and the shifter and the merge around it are far larger, so the engine count moves the size little. ``EDIT_ENGINES`` is 2, the smallest value allowed. A command with five or six edits then takes a second slot, which the specification accepts for packets that need more edits than a pass applies.
 
-Registers of 512 bits or more hold 13,824 of the flip-flops. Each stage of the rewrite datapath is one cycle of the 12-cycle rewrite path (section Rewrite pipeline), because a 512-bit edit pass, shift or merge leaves no room in the 1.0 ns cycle for the next one.
+Registers of 512 bits or more hold 14,336 of the flip-flops. Each stage of the rewrite datapath is one cycle of the 12-cycle rewrite path (section Rewrite pipeline), because a 512-bit edit pass, shift or merge leaves no room in the 1.0 ns cycle for the next one.
 
 .. list-table:: Register groups of 512 bits or more
    :header-rows: 1
@@ -710,8 +710,8 @@ Registers of 512 bits or more hold 13,824 of the flip-flops. Each stage of the r
      - 1,536
      - the heads of the three oldest packets that lack commands, which a command takes in cycle 1 without a bank read (section Head buffer)
    * - template slots (``pb_template_merge``, ``g_slot``)
-     - 1,536
-     - a template read in cycle 1 waits here for its merge in cycle 7. Takes are at least two cycles apart, so three slots are enough.
+     - 2,048
+     - a template read in cycle 1 waits here for its merge in cycle 7, and also while its command waits in the command register. Takes are at least two cycles apart, so three slots hold the templates of taken commands and the fourth that of the waiting command. The template macros are read once for each command, and a template load never waits more than one cycle for a read.
    * - free bitmaps, 256 bits a bank (``pb_alloc``, ``free_map``)
      - 1,024
      - the bitmap update and the search for the next free index close in one cycle (section Timing loops), and the search reads every bit
@@ -759,7 +759,7 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
    * - ``drop``
      - dropped copies, earlier and last
    * - ``backpressure``
-     - ``rd_ready`` and ``hd_ready`` held low at times in mid-traffic, so that reads stall while write-backs are queued
+     - ``rd_ready`` and ``hd_ready`` held low at times in mid-traffic, so that reads stall while write-backs are queued. A template half is then loaded while commands with prepends are held back, once by ``hd_ready`` and once by a read stall that leaves no free cell. The load must complete without ``apb_pslverr`` within six wait states, and every command must use the template stored when it was accepted.
    * - ``full``
      - the buffer filled with commands held back, then an eight-copy command with a prepend, and four reserve rounds in which the copies stored in two banks stay unread while the last free cells are taken and the prepends must still complete
    * - ``chain``

@@ -235,6 +235,8 @@ module pb_rewrite
   logic                  output_clk;
 
   // accept: at most one command in two cycles, and only for a packet whose head is ready
+  // The templates are read only in the first decode cycle, because a command
+  // held here must not keep template loads out of the macros.
   assign accept = cmd_valid && cmd_ready;
   assign take = decode_valid && datapath_ready && !datapath_hold;
 
@@ -242,10 +244,12 @@ module pb_rewrite
     if (reset) begin
       cmd_ready <= 1'b0;
       decode_valid <= 1'b0;
+      template_read <= 1'b0;
       take_tag <= '0;
     end else begin
       cmd_ready <= !accept && bind_ready && (!decode_valid || take);
       decode_valid <= accept || (decode_valid && !take);
+      template_read <= accept;
       take_tag <= take_tag + 2'(take);
     end
   end
@@ -284,7 +288,6 @@ module pb_rewrite
 
   // decode, template read and datapath issue
   assign release_head = take && decode_last;
-  assign template_read = decode_valid;
   assign template_index = decode_command[CMD_TEMPLATE_LSB +: 6];
 
   assign datapath_valid = decode_valid;
@@ -315,6 +318,7 @@ module pb_rewrite
     .in_csum_word     (datapath_csum_word),
     .in_encap_length  (datapath_encap_length),
     .in_tag           (datapath_tag),
+    .template_read    (template_read),
     .template_data    (template_data),
     .out_valid        (result_valid),
     .out_first        (result_first),

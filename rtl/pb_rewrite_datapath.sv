@@ -20,6 +20,7 @@ module pb_rewrite_datapath
   input  logic [4:0]          in_csum_word,
   input  logic [6:0]          in_encap_length,
   input  logic [TAG_BITS-1:0] in_tag,
+  input  logic                template_read,
   input  logic [511:0]        template_data,
   output logic                out_valid,
   output logic [511:0]        out_first,
@@ -141,14 +142,14 @@ module pb_rewrite_datapath
     end
   end
 
-  // The template macro output is valid only in the cycle after the take,
+  // The template macro output is valid only in the cycle after the read,
   // so it is captured then even under hold.
   always_ff @(posedge clk) begin
     if (reset) begin
       capture <= 1'b0;
     end
     else begin
-      capture <= take;
+      capture <= template_read;
     end
   end
 

@@ -14,11 +14,13 @@ module pb_template_merge (
   output logic [511:0] second
 );
 
-  // A template waits from the cycle after its take until its result is
-  // loaded six advances after the take. Takes are at least two advances
-  // apart, so three slots are enough. A command that needs four passes at
-  // two engines waits eight advances but keeps the next take four away.
-  localparam int SLOTS = 3;
+  // A template is captured in the cycle after its command's first decode
+  // cycle and kept until the result is loaded, six advances after the take.
+  // Takes are at least two advances apart, so three slots serve the commands
+  // in the datapath and a fourth the one still waiting to be taken. A command
+  // that needs four passes at two engines waits eight advances but keeps the
+  // next take four away.
+  localparam int SLOTS = 4;
 
   logic [SLOTS-1:0]        write_slot;
   logic [SLOTS-1:0]        read_slot;

@@ -15,6 +15,7 @@ module cullera_pb_tb;
   localparam int WINDOW_CYCLES = 2000;
   localparam int DEEP_QUEUE_PACKETS = 10;
   localparam int ERROR_LIMIT = 10;
+  localparam int TEMPLATE_LOAD_WAITS = 6;
 
   real period_ns = 1.0;
   string test_name = "workload";
@@ -1608,6 +1609,7 @@ module cullera_pb_tb;
       wait_cycles(content.range(5, 30));
     end
     wait_drained("long stalls");
+    for (int round = 0; round < 2; round++) template_load_while_held(round);
 
     // commands held back until the packet queue is full
     scramble_idle = 0;
@@ -1622,6 +1624,89 @@ module cullera_pb_tb;
       command_hold = 0;
       wait_drained("packet queue full");
     end
+  endtask
+
+  // template half loaded while commands are held back by hd_ready or by a lack of free cells
+  task automatic template_load_while_held(bit cell_wait);
+    packet_spec_c spec;
+    command_c command;
+    logic [511:0] written;
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    bit aborted;
+    int index;
+    int half;
+    longint accepted_before;
+    string where;
+    where = cell_wait ? "template load while commands wait for cells" : "template load while descriptors are held";
+    quiet_ports();
+    index = loaded_templates[0];
+    half = 1;
+    if (cell_wait) begin
+      rd_stall_pct = 100;
+      command_hold = 1;
+    end else begin
+      hd_stall_pct = 100;
+    end
+
+    // two-cell results, six edits on every other command
+    for (int i = 0; i < 12; i++) begin
+      spec = new_packet(1, 1, content.range(32, CELL_BYTES));
+      command = new();
+      command.decode(spec.commands[0]);
+      command.drop = 0;
+      command.template_index = index;
+      command.encap = content.range(33, CELL_BYTES);
+      if (i % 2 == 1) command.edit_count = MAX_EDITS;
+      spec.commands[0] = command.encode();
+      send(spec);
+    end
+
+    // long packets with prepends fill the buffer behind them
+    if (cell_wait) begin
+      filling = 1;
+      while (stall_edges < 48) begin
+        if (parser_queue.size() == 0) begin
+          spec = new_packet(60, 1, CELL_BYTES);
+          spec.commands[0] = edited_command(spec.commands[0], 0, CELL_BYTES);
+          send(spec);
+        end
+        @(posedge clk);
+        if (cycle - last_wr_cycle > 2000) abort($sformatf("%s: the buffer stopped taking cells before it was full", where));
+      end
+      filling = 0;
+      command_hold = 0;
+    end
+
+    // load once the commands have stopped
+    wait_cycles(100);
+    while (cycle - last_command_cycle < 50) @(posedge clk);
+    wait_cycles(300);
+    accepted_before = commands_accepted;
+    $display("%s: %0d commands accepted, %0d descriptors taken, %0d commands waiting", where,
+             commands_accepted, descriptors_seen, command_queue.size() + (cmd_valid ? 1 : 0));
+    if (!cmd_valid || commands_accepted == descriptors_seen)
+      abort($sformatf("bench: %s: the commands did not stop behind the stall", where));
+
+    written = random_template();
+    stage_template(written[255:0]);
+    loading_template = index;
+    loading_half = half;
+    loading_data = written[255:0];
+    apb_access(1, REG_TEMPLATE_LOAD, (32'(half) << 8) | 32'(index), unused, error, waits, aborted);
+    if (aborted || error || waits > TEMPLATE_LOAD_WAITS)
+      fail($sformatf("%s: TEMPLATE_LOAD ended with apb_pslverr %b after %0d wait states, expected no error within %0d",
+                     where, error, waits, TEMPLATE_LOAD_WAITS));
+    templates[index][256 * half +: 256] = written[255:0];
+    loading_template = -1;
+    if (commands_accepted != accepted_before)
+      abort($sformatf("bench: %s: a command was accepted during the load", where));
+
+    quiet_ports();
+    wait_drained(where);
+    $display("%s: %0d wait states, %0d commands accepted after the load", where, waits,
+             commands_accepted - accepted_before);
   endtask
 
   task automatic run_full();
