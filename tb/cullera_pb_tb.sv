@@ -14,6 +14,10 @@ module cullera_pb_tb;
   localparam int WORKLOAD_EDITS = SLOT_EDITS < MAX_EDITS ? SLOT_EDITS : MAX_EDITS;
   localparam int WINDOW_CYCLES = 2000;
   localparam int DEEP_QUEUE_PACKETS = 10;
+  localparam int HELD_COPIES = 60;
+  localparam int BACKLOG_COPIES = 4;
+  localparam int BACKLOG_CYCLES = 1200;
+  localparam int BACKLOG_COUNTED_MIN = 300;
   localparam int ERROR_LIMIT = 10;
 
   real period_ns = 1.0;
@@ -1186,6 +1190,7 @@ module cullera_pb_tb;
     $display("FIGURE power_window_start_ns %0.1f", window_start_ns);
     $display("FIGURE power_window_end_ns %0.1f", window_end_ns);
     deep_queue();
+    multicast_backlog();
   endtask
 
   // Two-cell packets whose commands come late, so that about ten stay queued and every head is
@@ -1249,6 +1254,73 @@ module cullera_pb_tb;
     if (window_cells_in < WINDOW_CYCLES || window_cells_out * 20 < WINDOW_CYCLES * 19 || lost * 20 > slots)
       fail($sformatf("deep queue: %0d cells in, %0d cells out and %0d commands in %0d cycles, %0d of %0d slots lost",
                      window_cells_in, window_cells_out, window_commands, WINDOW_CYCLES, lost, slots));
+  endtask
+
+  // Multicast copies held back until 60 are described, then requested oldest first. The read port
+  // is counted only in cycles that follow one with at least four described copies not yet requested.
+  task automatic multicast_backlog();
+    backlog_case("two_cell", 2, 4, 0);
+    backlog_case("one_cell_prepend", 1, 8, CELL_BYTES);
+    backlog_case("three_cell", 3, 8, 0);
+  endtask
+
+  task automatic backlog_case(string name, int cells, int copies, int prepend);
+    bit feeding;
+    int counted;
+    int cells_out;
+    int waiting;
+    bit backlog;
+    quiet_ports();
+    drop_pct = 0;
+    edit_pct = 70;
+    edit_max = 4;
+    encap_pct = prepend > 0 ? 100 : 0;
+    encap_min = prepend > 0 ? prepend : 1;
+    encap_max = prepend > 0 ? prepend : CELL_BYTES;
+    encap_no_growth = 0;
+    reader_random = 0;
+    reader_hold = 1;
+    feeding = 1;
+    counted = 0;
+    cells_out = 0;
+    backlog = 0;
+    fork
+      begin
+        while (feeding) begin
+          while (parser_queue.size() < 4) send(new_packet(cells, copies, CELL_BYTES));
+          @(posedge clk);
+        end
+      end
+      begin
+        while (live_copies.size() < HELD_COPIES) @(posedge clk);
+        reader_hold = 0;
+        repeat (BACKLOG_CYCLES) begin
+          @(posedge clk);
+          #0.01;
+          if (backlog) begin
+            counted++;
+            if (rd_fire) cells_out++;
+          end
+
+          // the offered copy counts until its request is accepted
+          waiting = live_copies.size();
+          if (reader_pick != null) begin
+            if (!rq_fire) waiting++;
+          end
+          backlog = waiting >= BACKLOG_COPIES;
+        end
+        feeding = 0;
+      end
+    join
+    wait_drained({"backlog ", name});
+    $display("FIGURE backlog_%s_cells_out_per_cycle %0.4f", name, real'(cells_out) / counted);
+    $display("FIGURE backlog_%s_cycles_counted %0d", name, counted);
+    if (counted < BACKLOG_COUNTED_MIN)
+      fail($sformatf("backlog %s: only %0d cycles followed one with %0d or more copies waiting to be requested",
+                     name, counted, BACKLOG_COPIES));
+    else if (cells_out * 1000 < counted * 977)
+      fail($sformatf("backlog %s: %0d cells out in %0d cycles with %0d or more copies waiting to be requested",
+                     name, cells_out, counted, BACKLOG_COPIES));
   endtask
 
   // a packet that has waited idle has its head in the head buffer
