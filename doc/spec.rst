@@ -213,7 +213,7 @@ Each bank has three ports a cycle: the data port, which reads or writes one cell
 4. the head prefetch;
 5. the rewrite unit's writes loaded in this cycle, new cells and the in-place write of H.
 
-The link ports are granted in ``pb_link``. The read port takes the read engine's walk first, then a count decrement of the rewrite unit, then a step of a drop walk. A decrement or a drop walk step is held while entry writes are queued for the bank. The write port takes the count write of a decrement in flight first and otherwise drains the bank's four-entry queue of entry writes, in which the writer's entry goes ahead of the rewrite unit's when both arrive in one cycle.
+The link ports are granted in ``pb_link``. The read port takes the read engine's walk first, then a count decrement of the rewrite unit, then a step of a drop walk. A decrement or a drop walk step is held while entry writes are queued for the bank or one is pushed in that cycle, because its count write two cycles later would otherwise go ahead of the new entry. The write port takes the count write of a decrement in flight first and otherwise drains the bank's four-entry queue of entry writes, in which the writer's entry goes ahead of the rewrite unit's when both arrive in one cycle.
 
 New cells of the writer and of the rewrite unit are steered to a bank that has a free cell and a free data port in that cycle and is not the bank of a cell that the new cell links to or from. Consecutive cells of a chain therefore lie in different banks, which spreads the walk and the writes over the banks. The writer also avoids the banks that the rewrite unit has planned for the cycle and any bank with a waiting write-back. Among the banks left it prefers one without a pending head prefetch and searches from the bank after the one it last used, with first cells of packets searching on their own so that heads spread over every bank. The rewrite unit takes the lowest eligible bank, preferring one that the read engine does not use in the next cycle.
 
@@ -751,7 +751,7 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
    * - run
      - content
    * - ``workload``
-     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure. A last phase holds commands back until ten two-cell packets wait, so that every head is prefetched, and fails if more than 5% of its rewrite slots pass without a command accepted.
+     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure. A further phase holds commands back until ten two-cell packets wait, so that every head is prefetched, and fails if more than 5% of its rewrite slots pass without a command accepted. A last phase builds a backlog of multicast copies in three cases (two-cell packets of 4 copies, one-cell packets of 8 copies with a 64-byte prepend, three-cell packets of 8 copies). The traffic manager holds back requests until 60 copies are described and then requests them oldest first. The phase prints ``FIGURE backlog_CASE_cells_out_per_cycle`` and fails below 0.977 cells a cycle, counted in the cycles that follow a cycle with four or more described copies not yet requested.
    * - ``latency``
      - single commands without contention, a six-edit command and a prepend included. It prints ``FIGURE rewrite_latency_max``.
    * - ``multicast``
@@ -794,13 +794,13 @@ The sign-off mutant check leaves four mutants alive. None of them changes a resu
    * - ``pb_read.sv:387``
      - bit 0 of the drop walk's next position is inverted, which holds the position at 0
      - none
-   * - ``pb_link.sv:97``
+   * - ``pb_link.sv:100``
      - a drop walk step in bank 3 is not held by queued entry writes
      - transfers can move by a few cycles
 
 The figures below come from the twelve runs of the testbench at seeds 1 to 8 on the RTL of commit 656d377, with the design's signals probed from outside the bench, and from the same runs with each mutant applied to a copy of the RTL.
 
-A packet from the writer enters the packet queue once every link entry it wrote has left the bank queues. The first mutant lets a packet of tag 0 enter while its entry still waits in slot 1 of bank 2's queue. Nothing reads that entry before it is written. A count decrement and a drop walk step are held while the bank has queued entry writes, and the rewrite unit takes H's entry from the packet queue, so only the read walk of a copy can read it. While entries are queued, only read walks make count writes, and after three such cycles the queue's stall pauses the read engine. Even the last of four queued entries is therefore written by the end of the 13th cycle after its push, which is at most the 12th cycle after the packet enters the packet queue. The read walk of a copy issues its head's link read no sooner than the 13th cycle after the packet enters, since the command is accepted in the next cycle at the earliest, its descriptor is taken in cycle 10 and the request in cycle 11, so the entry is written first. With this mutant applied, no head was read sooner than 14 cycles after its packet entered, no read or drop walk step met a queued write of its own entry, and 9 of the 96 runs changed their length while every check passed.
+A packet from the writer enters the packet queue once every link entry it wrote has left the bank queues. The first mutant lets a packet of tag 0 enter while its entry still waits in slot 1 of bank 2's queue. Nothing reads that entry before it is written. A count decrement and a drop walk step are held while the bank has queued entry writes or a push, and the rewrite unit takes H's entry from the packet queue, so only the read walk of a copy can read it. While entries are queued, only read walks make count writes, and after three such cycles the queue's stall pauses the read engine. Even the last of four queued entries is therefore written by the end of the 13th cycle after its push, which is at most the 12th cycle after the packet enters the packet queue. The read walk of a copy issues its head's link read no sooner than the 13th cycle after the packet enters, since the command is accepted in the next cycle at the earliest, its descriptor is taken in cycle 10 and the request in cycle 11, so the entry is written first. With this mutant applied, no head was read sooner than 14 cycles after its packet entered, no read or drop walk step met a queued write of its own entry, and 9 of the 96 runs changed their length while every check passed.
 
 A write-back that has lost its bank to the read engine for three cycles raises ``writeback_stalled``. The read engine issues nothing in that cycle, so the bank has no read in the next cycle and the write-back takes it then. The saturation holds the age at 3 through that next cycle and pauses the read engine once more. With the second mutant the age wraps to 0 and the read engine may issue in that cycle. The write-back is written in the same cycle in both cases, so only the start of a later read can move, by one cycle, and ``rd_valid`` may fall between cells. The age held at 3 in 33 cycles of the probed runs, all of them in the ``drop`` run, and with the mutant every run took exactly as many cycles as without it.
 

@@ -83,6 +83,7 @@ module pb_link
   logic [1:0]                               writer_slot;
   logic [1:0]                               rewrite_slot;
   logic [1:0]                               queue_stall_age;
+  logic                                     queue_busy;
 
   logic                  write_enable;
   logic [6:0]            write_address;
@@ -92,9 +93,11 @@ module pb_link
   logic [LINK_BITS-1:0]  half_mask;
   logic                  write_half;
 
-  // read port, other walks wait while entry writes are queued
-  assign rewrite_grant = rewrite_valid && !reader_valid && queue_count == '0;
-  assign drop_grant = drop_valid && !reader_valid && !rewrite_valid && queue_count == '0;
+  // Read port. A decrement or drop step is also held in the cycle of a push,
+  // because its count write two cycles on would go ahead of the new entry.
+  assign queue_busy = queue_count != '0 || writer_push || rewrite_push;
+  assign rewrite_grant = rewrite_valid && !reader_valid && !queue_busy;
+  assign drop_grant = drop_valid && !reader_valid && !rewrite_valid && !queue_busy;
   assign read_enable = reader_valid || rewrite_grant || drop_grant;
 
   always_comb begin
