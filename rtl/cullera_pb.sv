@@ -67,6 +67,7 @@ module cullera_pb
   logic [LANES-1:0]       lane_reset;
   logic [BANKS-1:0]       link_reset;
   logic                   apb_reset;
+  logic                   apb_open;
 
   // lanes
   logic [1:0]                              input_load;
@@ -688,14 +689,17 @@ module cullera_pb
     .snapshot     (snapshot)
   );
 
-  // the APB outputs fall with the synchronised reset, like the core's ports
-  assign apb_pready = register_ready && apb_reset_n;
-  assign apb_pslverr = register_error && apb_reset_n;
-  assign irq = register_irq && apb_reset_n;
+  // the settled reset reaches the register unit two edges after the
+  // synchroniser output, so the unit stays closed over both
+  assign apb_open = apb_reset_n && !apb_reset;
+  assign apb_pready = register_ready && apb_open;
+  assign apb_pslverr = register_error && apb_open;
+  assign irq = register_irq && apb_open;
 
   pb_apb u_apb (
     .apb_clk          (apb_clk),
     .reset            (apb_reset),
+    .open             (apb_open),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),

@@ -1,6 +1,7 @@
 module pb_apb (
   input  logic         apb_clk,
   input  logic         reset,
+  input  logic         open,
   input  logic         apb_psel,
   input  logic         apb_penable,
   input  logic         apb_pwrite,
@@ -66,7 +67,7 @@ module pb_apb (
   logic        channel_acknowledge;
   logic        decoded_channel_busy;
   logic        stale;
-  logic        responded;
+  logic        open_previous;
   logic        refused;
   logic        abandoned;
   logic [4:0]  request_age;
@@ -177,24 +178,18 @@ module pb_apb (
 
   assign abandoned = (core_reset_synced && request_age >= RESET_SEEN_AGE) || request_age == TIMEOUT_AGE;
 
-  // A transfer already in its access phase when an APB reset arrives gets
-  // pslverr once the reset ends, while one whose setup phase falls in the
-  // reset is served as usual. apb_pready is forced low up to three edges
-  // before the reset reaches this unit, so a response in those cycles may
-  // never have been seen. A transfer still held in its access phase after
-  // its response is that case, and it is neither served again nor let go.
+  // A transfer still in its access phase on the first closed edge was taken
+  // before apb_rst_n asserted, and its response may have been hidden by the
+  // forced-low apb_pready. It gets pslverr once the unit is open again. The
+  // unit's own state cannot tell this, because at power-up it is undefined.
   always_ff @(posedge apb_clk) begin
-    if (reset) begin
-      responded <= 1'b0;
-    end else begin
-      responded <= state == STATE_RESPOND || (responded && apb_psel && apb_penable);
-    end
+    open_previous <= open;
   end
 
   always_ff @(posedge apb_clk) begin
     if (!apb_psel || !apb_penable) begin
       stale <= 1'b0;
-    end else if (reset && (state != STATE_IDLE || responded)) begin
+    end else if (open_previous && !open) begin
       stale <= 1'b1;
     end
   end
@@ -215,7 +210,7 @@ module pb_apb (
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (apb_psel && !(responded && apb_penable)) begin
+          if (apb_psel && open) begin
             selected <= decoded;
             selected_write <= apb_pwrite;
             if (refused) begin
@@ -274,6 +269,13 @@ module pb_apb (
           apb_pslverr <= 1'b0;
         end
       endcase
+
+      // no request before the reset has reached this unit, whatever its
+      // power-up state
+      if (!open) begin
+        request <= 1'b0;
+        load_request <= 1'b0;
+      end
     end
   end
 

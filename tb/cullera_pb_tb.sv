@@ -1083,18 +1083,52 @@ module cullera_pb_tb;
   endtask
 
   // reset sequences
+  // The core leaves reset before the first apb_clk edge, while the register unit still holds its
+  // power-up state. apb_rst_n falls just after time zero because the simulator's model of the
+  // synchroniser's asynchronous clear acts on an edge only.
   task automatic reset_at_start();
+    int waits;
     rst_n = 1'b0;
-    apb_rst_n = 1'b0;
+    apb_rst_n = 1'b1;
     core_in_reset = 1;
-    repeat (24) @(posedge clk);
+    #0.1;
+    apb_rst_n = 1'b0;
+    repeat (4) @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
     core_in_reset = 0;
-    repeat (3) @(posedge apb_clk);
-    #2.0;
-    apb_rst_n = 1'b1;
-    repeat (6) @(posedge apb_clk);
+
+    // a STATUS read from the first apb_clk edge, held through the reset
+    fork
+      begin
+        repeat (3) @(posedge apb_clk);
+        #2.0;
+        apb_rst_n = 1'b1;
+      end
+
+      begin
+        apb_psel = 1'b1;
+        apb_pwrite = 1'b0;
+        apb_paddr = REG_STATUS;
+        @(posedge apb_clk);
+        @(negedge apb_clk);
+        apb_penable = 1'b1;
+        waits = 0;
+        do begin
+          @(posedge apb_clk);
+          waits++;
+          if (waits == 40) abort("the STATUS read at power-up held apb_pready low for 40 cycles");
+        end while (apb_pready !== 1'b1);
+        if (apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)
+          fail($sformatf("the STATUS read at power-up ended after %0d wait states with apb_pslverr %b, reading %h",
+                         waits, apb_pslverr, apb_prdata));
+        @(negedge apb_clk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+    join
+    repeat (2) @(posedge apb_clk);
+    register_expect(REG_STATUS, 32'h0, "STATUS after power-up");
   endtask
 
   // asserted mid-cycle, released a quarter cycle after an edge
@@ -2257,6 +2291,10 @@ module cullera_pb_tb;
     check_registers("after the second APB reset");
     clear(3'b001);
 
+    // short resets before a transfer and during one
+    transfers_after_short_apb_resets();
+    transfers_cut_by_apb_resets();
+
     // resets at several phases of apb_clk, most of them during a TEMPLATE_LOAD
     load_template(0, random_template());
     for (int round = 0; round < 8; round++) apb_reset_during_load(round);
@@ -2322,6 +2360,128 @@ module cullera_pb_tb;
     wait_drained($sformatf("traffic across APB reset round %0d", round));
     loading_template = -1;
     load_template(index, written);
+  endtask
+
+  // apb_rst_n pulse from offset_ns after edge 0, with a transfer set up on edge setup_edge and held
+  task automatic transfer_across_apb_pulse(string where, real offset_ns, real width_ns, int setup_edge,
+                                           bit write, logic [11:0] address, logic [31:0] write_data,
+                                           bit expect_error, output logic [31:0] read_data);
+    bit closed;
+    bit watching;
+    bit error;
+    int edges;
+    read_data = '0;
+    closed = 0;
+    watching = 1;
+    fork
+      while (watching) begin
+        @(posedge apb_pready or posedge apb_pslverr or posedge irq);
+        if (watching && closed) fail($sformatf("%s: an APB output rose before the fifth edge after the reset", where));
+      end
+    join_none
+    @(negedge apb_clk);
+    if (setup_edge == 0) begin
+      apb_psel = 1'b1;
+      apb_pwrite = write;
+      apb_paddr = address;
+      apb_pwdata = write_data;
+    end
+    @(posedge apb_clk);
+    fork
+      // the pulse, then five edges with the outputs low
+      begin
+        #(offset_ns);
+        apb_rst_n = 1'b0;
+        apb_resets++;
+        irq_enable = '0;
+        closed = 1;
+        #(width_ns);
+        if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || irq !== 1'b0)
+          fail($sformatf("%s: an APB output is high while apb_rst_n is low", where));
+        apb_rst_n = 1'b1;
+        for (int k = 1; k <= 5; k++) begin
+          @(posedge apb_clk);
+          if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || irq !== 1'b0)
+            fail($sformatf("%s: apb_pready %b apb_pslverr %b irq %b at apb_clk edge %0d after apb_rst_n rose",
+                           where, apb_pready, apb_pslverr, irq, k));
+        end
+        closed = 0;
+      end
+
+      // the transfer
+      begin
+        edges = 0;
+        if (setup_edge > 0) begin
+          repeat (setup_edge - 1) begin
+            @(posedge apb_clk);
+            edges++;
+          end
+          @(negedge apb_clk);
+          apb_psel = 1'b1;
+          apb_pwrite = write;
+          apb_paddr = address;
+          apb_pwdata = write_data;
+          @(posedge apb_clk);
+          edges++;
+        end
+        @(negedge apb_clk);
+        apb_penable = 1'b1;
+        do begin
+          @(posedge apb_clk);
+          edges++;
+          if (edges == 200) abort($sformatf("%s: apb_pready stayed low for 200 cycles", where));
+        end while (apb_pready !== 1'b1);
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        @(negedge apb_clk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+    join
+    watching = 0;
+    $display("%s: ended at apb_clk edge %0d with apb_pslverr %b", where, edges, error);
+    if (error !== expect_error) fail($sformatf("%s: the transfer ended with apb_pslverr %b, expected %b", where, error, expect_error));
+  endtask
+
+  // pulses between two apb_clk edges or over one, ahead of a transfer
+  task automatic transfers_after_short_apb_resets();
+    real offsets [4] = '{0.2, 4.5, 7.0, 9.6};
+    real widths [4] = '{0.001, 0.3, 0.05, 0.3};
+    logic [31:0] value;
+    inject(3'b100);
+    inject(3'b100);
+    for (int trial = 0; trial < 4; trial++) begin
+      transfer_across_apb_pulse($sformatf("IRQ_ENABLE write two edges after pulse %0d", trial), offsets[trial],
+                                widths[trial], 2, 1, REG_IRQ_ENABLE, 32'h5, 0, value);
+      irq_enable = 3'b101;
+      register_expect(REG_IRQ_ENABLE, 32'h5, $sformatf("IRQ_ENABLE after pulse %0d", trial));
+      check_irq($sformatf("after pulse %0d", trial));
+    end
+
+    // setup phase at the first edge after the release
+    transfer_across_apb_pulse("STATUS read after a 1 ps pulse", 0.2, 0.001, 1, 0, REG_STATUS, '0, 0, value);
+    if (value != {28'b0, core_in_reset, flags}) fail($sformatf("STATUS after a 1 ps pulse reads %h", value));
+    transfer_across_apb_pulse("STATUS read after a 300 ps pulse", 2.0, 0.3, 1, 0, REG_STATUS, '0, 0, value);
+    if (value != {28'b0, core_in_reset, flags}) fail($sformatf("STATUS after a 300 ps pulse reads %h", value));
+    transfer_across_apb_pulse("COUNTS read after a 300 ps pulse", 4.6, 0.3, 1, 0, REG_COUNTS, '0, 0, value);
+    if (value != {8'b0, 8'(counts[2]), 8'(counts[1]), 8'(counts[0])})
+      fail($sformatf("COUNTS after a 300 ps pulse reads %h", value));
+    transfer_across_apb_pulse("STATUS read after a pulse over one edge", 9.7, 0.5, 2, 0, REG_STATUS, '0, 0, value);
+    if (value != {28'b0, core_in_reset, flags}) fail($sformatf("STATUS after a pulse over one edge reads %h", value));
+    transfer_across_apb_pulse("FIRST read after a pulse over one edge", 6.0, 7.0, 2, 0, REG_FIRST, '0, 0, value);
+    if (value != 32'(first_code)) fail($sformatf("FIRST after a pulse over one edge reads %h", value));
+    clear(3'b100);
+  endtask
+
+  // transfers under way when apb_rst_n asserts, held through the reset
+  task automatic transfers_cut_by_apb_resets();
+    logic [31:0] value;
+    transfer_across_apb_pulse("STATUS read cut by a 300 ps pulse", 1.0, 0.3, 0, 0, REG_STATUS, '0, 1, value);
+    transfer_across_apb_pulse("IRQ_ENABLE write cut by a pulse over one edge", 1.0, 15.0, 0, 1, REG_IRQ_ENABLE,
+                              32'h7, 1, value);
+    register_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a write cut by the APB reset");
+    transfer_across_apb_pulse("COUNTS read cut by a 300 ps pulse", 11.0, 0.3, 0, 0, REG_COUNTS, '0, 1, value);
+    check_irq("after the transfers cut by the APB reset");
   endtask
 
   function automatic logic [127:0] with_template(logic [127:0] bits, int index);
@@ -2447,9 +2607,9 @@ module cullera_pb_tb;
     forever #(half_period) clk = ~clk;
   end
 
-  // unrelated phase to clk
+  // unrelated phase to clk, first edge after the core has left reset
   initial begin
-    #3.7;
+    #13.7;
     forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
   end
 

@@ -2,15 +2,16 @@
 
 module four_state_tb;
 
-  // Both resets span four apb_clk edges, because the specification asks for three before
-  // rst_n rises at power-up. The register unit is cleared on the third.
+  // rst_n rises before the first apb_clk edge, and apb_rst_n spans four of them
+  localparam CORE_RESET_CYCLES = 3;
+  localparam SETTLE_CYCLES = 8;
   localparam RESET_CYCLES = 40;
   localparam IDLE_CYCLES = 60;
 
   reg clk = 1'b0;
   reg apb_clk = 1'b0;
   reg rst_n = 1'b0;
-  reg apb_rst_n = 1'b0;
+  reg apb_rst_n = 1'b1;
   reg scan_en = 1'b0;
   reg test_mode = 1'b0;
 
@@ -88,11 +89,17 @@ module four_state_tb;
 
   integer failures;
   initial begin
-    repeat (RESET_CYCLES) @(posedge clk);
+    // apb_rst_n falls after time zero, because the synchroniser's asynchronous clear acts on an edge
+    #0.1;
+    apb_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
     #0.25;
     rst_n = 1'b1;
-    apb_rst_n = 1'b1;
+    repeat (SETTLE_CYCLES) @(posedge clk);
     checking = 1'b1;
+    repeat (RESET_CYCLES - CORE_RESET_CYCLES - SETTLE_CYCLES) @(posedge clk);
+    #0.25;
+    apb_rst_n = 1'b1;
     repeat (IDLE_CYCLES) @(posedge clk);
     #0.75;
 
