@@ -128,9 +128,9 @@ The architecture was reviewed before design work began by working concrete cases
      - The issue check reads what the plan needs from registers loaded with the plan in cycle 8 (the banks of the new cells, H's bank, and whether the command forwards, decrements H's count or walks a drop), so the hold starts from registers and not from the selection of the command's fields by ``result_tag`` (commit e13f8a7, which moves the RTL freeze). The result waits in the output registers, so the registered fields are those of the same command. At global route of run ``next-9`` the enable is no longer among the ten worst endpoints, and setup reads -22.6 ps against -148.6 ps (-108.1 ps at the enable) for the RTL of commit 75eae6f built by the same flow (run ``frozen-9``). An earlier attempt with four gates on the same enable (commit da04214) made the path worse (-124.4 ps at global route of run ``next-7``), because the enable had to reach all four gates over long wires, and was withdrawn.
      - the invariants bench, which compares every issue decision with the check on the same cycle's fields; ``latency``, ``workload``; the timing of runs ``next-9`` and ``frozen-9`` at global route (runs/tenth_pass.rst)
    * - 24
-     - With both resets held over only two ``apb_clk`` edges at power-up, as in the four-state bench, the core left reset before the register unit's first reset edge, the third after the assertion. The core's request synchroniser then passed the register unit's power-up request level, and in the netlist of run ``next-9`` with the repair stage ``status_acknowledge`` (the end of scan chain 0) was unknown for one cycle, 27.75 ns into the simulation.
-     - minor
-     - The interface specification asks that ``apb_rst_n`` be held low over at least three ``apb_clk`` edges before ``rst_n`` rises at power-up. The design is unchanged, because a request taken so is possible only before the first reset of the register unit.
-     - ``scripts/four_state_sim.py`` with both resets over four ``apb_clk`` edges, on the RTL and on that netlist (runs/twelfth_pass.rst)
+     - The register unit takes the settled APB reset, which reaches it two ``apb_clk`` edges after the synchroniser output, while ``apb_pready``, ``apb_pslverr`` and ``irq`` were forced low only until the synchroniser output released. After an ``apb_rst_n`` pulse of 1 to 300 ps between two edges, a write of 5 to IRQ_ENABLE set up on the second edge completed on the third, and the reset then cleared IRQ_ENABLE to 0. A STATUS read set up on the first edge after the release ended with ``apb_pslverr``. At power-up the unit ran from its power-up state for the same two edges, and with ``rst_n`` released first a unit that powered up waiting to raise ``request`` passed an INJECT of its power-up bits to the core, so the first STATUS read returned 0x2. A read held through the power-up reset could also end with ``apb_pslverr``, because the unit marked it as cut by the reset from its undefined state.
+     - serious
+     - The APB outputs are forced low while the synchroniser output or the settled reset is asserted, and over the same time the register unit takes no access and holds ``request`` and ``load_request`` low. An access still in its access phase on the first edge after the assertion is marked for ``apb_pslverr`` from a register of whether the unit was open on the previous edge, in place of the unit's state. The unit's reset edges are unchanged, and the rule that held ``apb_rst_n`` low over three ``apb_clk`` edges before ``rst_n`` rises at power-up is withdrawn.
+     - ``reset_apb`` (transfers around ``apb_rst_n`` pulses of 1 ps to 300 ps and over one edge); the STATUS read held through the power-up reset at the start of every run, with ``rst_n`` released before the first ``apb_clk`` edge; the four-state simulation with the same order of the resets
 
 Later changes to the architecture get the same review, and their findings are added to this table.

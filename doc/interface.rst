@@ -324,9 +324,7 @@ Resets
 
 ``apb_rst_n`` resets the APB registers, IRQ_ENABLE, the template staging and the APB side of the crossings. ``irq``, ``apb_pready`` and ``apb_pslverr`` are low from its assertion up to and including the fifth ``apb_clk`` edge after it rises, so no access completes in that time. Traffic on the ``clk`` ports is not affected. An access that has not completed when ``apb_rst_n`` asserts and is still held after the reset ends with ``apb_pslverr``, and the action of a core-side access may or may not have been taken. The checker state in the ``clk`` domain is kept, so STATUS shows the flags again within three ``apb_clk`` cycles of the reset's end. An access can start in the first ``apb_clk`` cycle after ``apb_rst_n`` rises, and it is held with wait states until the register unit has left reset.
 
-Both resets are synchronised inside the block. ``rst_n`` and ``apb_rst_n`` may assert at any time and release at any time.
-
-At power-up no flip-flop holds a defined value, so ``apb_rst_n`` must be held low over at least three rising ``apb_clk`` edges before ``rst_n`` rises. The register unit is cleared on the third edge. A core that leaves reset before then samples the register unit's power-up request levels through its synchronisers, and it can take one status or template load request that software never made.
+Both resets are synchronised inside the block. ``rst_n`` and ``apb_rst_n`` may assert at any time and release at any time. At power-up both must be asserted, and either can be released first, also before ``apb_clk`` has started.
 
 Test
 ----

@@ -339,7 +339,7 @@ Clocks and resets
      - pin to domain
      - reset synchroniser in each domain
 
-Each reset is synchronised in its own domain by ``pb_reset_sync``, with asynchronous assertion and release after two clock edges. The synchroniser output can assert at any point in a cycle, so exactly one flip-flop samples it, and a second one settles that sample before any other register sees it. The two are a ``pb_sync`` with its reset tied off. Copies that sampled the synchroniser output directly could enter reset a cycle apart, for example with held load data already cleared while its request is still set. The settled reset is distributed to the logic as a synchronous reset, because the kit's scan flip-flops have no reset pin. In the ``clk`` domain it feeds 17 registered copies, one for each of nine units, four lanes and four link pipelines, and in the ``apb_clk`` domain it drives the register unit directly.
+Each reset is synchronised in its own domain by ``pb_reset_sync``, with asynchronous assertion and release after two clock edges. The synchroniser output can assert at any point in a cycle, so exactly one flip-flop samples it, and a second one settles that sample before any reset copy takes it. The two are a ``pb_sync`` with its reset tied off. Copies that sampled the synchroniser output directly could enter reset a cycle apart, for example with held load data already cleared while its request is still set. The settled reset is distributed to the logic as a synchronous reset, because the kit's scan flip-flops have no reset pin. In the ``clk`` domain it feeds 17 registered copies, one for each of nine units, four lanes and four link pipelines, and in the ``apb_clk`` domain it drives the register unit directly.
 
 Every register of a domain therefore enters reset on one edge and leaves it on one edge:
 
@@ -360,7 +360,7 @@ Every register of a domain therefore enters reset on one edge and leaves it on o
      - sixth after the pin rises
      - fifth after the pin rises
 
-The ports are closed for the whole of this time. The synchroniser output forces ``apb_pready``, ``apb_pslverr`` and ``irq`` low in the ``apb_clk`` domain from the assertion until it releases. In the ``clk`` domain ``wr_ready``, ``rq_ready``, ``cmd_ready``, ``rd_valid`` and ``hd_valid`` are forced low while the synchroniser output, the settled reset or the first reset copy is asserted, because a ``rst_n`` pulse across a single ``clk`` edge releases the synchroniser before the copies have reached the units. Each of these outputs is also a register that its own unit's reset holds low, so it stays low until the logic behind it has left reset. The core's valid inputs are closed from the settled reset, and anything a unit takes or pops in the cycles before its copy arrives is cleared by that reset. The data macros, link macros and template macros are not reset. No cell or link entry is read before it has been written after a reset, and template contents are kept.
+The ports are closed for the whole of this time. In the ``apb_clk`` domain ``apb_pready``, ``apb_pslverr`` and ``irq`` are forced low while the synchroniser output or the settled reset is asserted. The settled reset reaches the register unit two edges after the synchroniser output, and over the same time the unit takes no new access and holds its requests to the core low. Its access state therefore also samples the synchroniser output, and no power-up state of the unit reaches the core before its first reset edge. In the ``clk`` domain ``wr_ready``, ``rq_ready``, ``cmd_ready``, ``rd_valid`` and ``hd_valid`` are forced low while the synchroniser output, the settled reset or the first reset copy is asserted, because a ``rst_n`` pulse across a single ``clk`` edge releases the synchroniser before the copies have reached the units. Each of these outputs is also a register that its own unit's reset holds low, so it stays low until the logic behind it has left reset. The core's valid inputs are closed from the settled reset, and anything a unit takes or pops in the cycles before its copy arrives is cleared by that reset. The data macros, link macros and template macros are not reset. No cell or link entry is read before it has been written after a reset, and template contents are kept.
 
 A core reset alone discards every packet, command and descriptor, marks every cell free, and clears the checker flags, counts and FIRST. ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low from the assertion of ``rst_n`` until the sixth ``clk`` edge after it rises, as in the table above. The APB domain keeps running. Core-side accesses end with ``apb_pslverr``, and STATUS shows the core in reset and the cleared flags within three ``apb_clk`` cycles. A core reset shorter than about two ``apb_clk`` cycles can pass without showing in STATUS. An access that a core reset meets ends as Cullera-PB interface, section Requests that meet, gives. Because ``rst_n`` is the slice reset, the neighbours are reset with the block, and arrival-order binding restarts with the first packet written afterwards.
 
@@ -370,7 +370,7 @@ Both sides of a handshake are reset with their own domain, and a reset on either
 
 - The APB side refuses a core-side access with ``apb_pslverr`` while the core-in-reset status is set. An access already waiting for its acknowledge ends with ``apb_pslverr`` when the status is seen set after the first eight ``apb_clk`` cycles of the wait, or after 31 cycles without an acknowledge.
 - The core side leaves reset with its previous-request register set, so a request still high from before the reset is neither acted on nor acknowledged.
-- An access whose access phase is under way when the APB reset reaches the register unit, or whose response was hidden by the forced-low ``apb_pready``, ends with ``apb_pslverr`` after the reset and is not served again.
+- An access still in its access phase on the first ``apb_clk`` edge after the assertion of ``apb_rst_n`` was taken before the assertion. It ends with ``apb_pslverr`` once the register unit has left reset, also when its response was hidden by the forced-low ``apb_pready``, and it is not served again. An access whose setup phase is sampled after the assertion waits until the unit has left reset and is then served. The register unit marks the first case from a register that holds whether it was open on the previous edge, because its own state is undefined at power-up.
 - After an APB reset the request is low. The core side completes any operation whose request it had already taken, then drops its acknowledge when it sees the request low, and the APB side raises no new request until it sees the acknowledge low. Whether the core-side effect of the abandoned access took place is not defined.
 
 In ``test_mode`` each reset synchroniser is bypassed from its pin, so that the tester controls both resets directly. The two flip-flops of each reset synchroniser are the kit's flip-flop with asynchronous reset, which has no scan input, and these four are the only flip-flops outside the scan chains.
