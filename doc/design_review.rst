@@ -80,7 +80,7 @@ The architecture was reviewed before design work began by working concrete cases
    * - 14
      - With head prefetches at the lowest port priority, the workload mix (one to four cells, some multicast and prepends) loses 6.1% of command slots, because bursts of short packets leave more than two packets waiting and the prefetch loses the head's bank every cycle of its slot.
      - serious
-     - The writer's new cells are steered away from a bank with a pending prefetch, and the prefetch is granted ahead of the rewrite unit's writes. In the model, the steering alone loses 0.59% and the steering with the oldest head's prefetch raised to priority 2 loses 0.05%.
+     - The prefetch is granted ahead of the writer and the rewrite unit's writes, which keeps the writer's new cells off the prefetch's bank. In the model, the steering alone loses 0.59% and the steering with the oldest head's prefetch raised to priority 2 loses 0.05%.
      - scheduling model, ``workload`` (0.00% lost on the RTL)
    * - 15
      - In the link pipeline with the write-back in the cycle after the read data, an operation two cycles behind a write to its entry reads the old value with the single forward of the plan.
@@ -105,8 +105,8 @@ The architecture was reviewed before design work began by working concrete cases
    * - 19
      - With match-action latency keeping about ten two-cell packets queued, no head is captured and every head is prefetched. When the reader, the writer and the rewrite unit's writes all go ahead of the prefetch, each data port is 62.5% busy, and the scheduling model loses 13.06% of slots at the worst two-cell alignment and 5.48% in the workload mix with late commands, almost all for want of a head.
      - serious
-     - None beyond the port order as built, with the prefetch ahead of the rewrite unit's writes, the writer steered around the pending prefetch and three head buffer entries. It loses no slot with the deep queue and 0.21% in the deep workload mix. A prefetch ahead of the writer with four entries loses 0.24% in the deep mix and takes cycles from the writer (0.9999 cells a cycle there, 0.9988 at the worst two-cell alignment without the deep queue), so it gains nothing. The model counts a slot as lost when the command lacks its head as well as when its writes cannot issue.
-     - scheduling model, deep-queue cases, and the deep-queue phase of ``workload``
+     - The prefetch goes ahead of the writer and the rewrite unit's writes, with three head buffer entries. With the prefetch behind the writer the model loses no slot with the deep queue and 0.21% in the deep workload mix, but the RTL lost 5.03% of slots with 32 one-cell packets waiting, each given a two-cell result and read 3 cycles after its descriptor, and 3.42% with the prefetch ahead of the writer. The model counts a slot as lost when the command lacks its head as well as when its writes cannot issue.
+     - scheduling model, deep-queue cases, and the deep-queue and head refill phases of ``workload``
    * - 20
      - A packet of exactly 64 cells that ends on its 64th cell sits on the truncation boundary. Stored whole it leaves a 64-cell chain, and truncated after the cell has been allocated it leaks that cell.
      - minor

@@ -209,13 +209,13 @@ Each bank has three ports a cycle: the data port, which reads or writes one cell
 
 1. the read engine;
 2. a rewrite write that was loaded into the bank's write-back register and did not issue in that cycle;
-3. the writer;
-4. the head prefetch;
+3. the head prefetch;
+4. the writer;
 5. the rewrite unit's writes loaded in this cycle, new cells and the in-place write of H.
 
 The link ports are granted in ``pb_link``. The read port takes the read engine's walk first, then a count decrement of the rewrite unit, then a step of a drop walk. A decrement or a drop walk step is held while entry writes are queued for the bank. The write port takes the count write of a decrement in flight first and otherwise drains the bank's four-entry queue of entry writes, in which the writer's entry goes ahead of the rewrite unit's when both arrive in one cycle.
 
-New cells of the writer and of the rewrite unit are steered to a bank that has a free cell and a free data port in that cycle and is not the bank of a cell that the new cell links to or from. Consecutive cells of a chain therefore lie in different banks, which spreads the walk and the writes over the banks. The writer also avoids the banks that the rewrite unit has planned for the cycle and any bank with a waiting write-back. Among the banks left it prefers one without a pending head prefetch and searches from the bank after the one it last used, with first cells of packets searching on their own so that heads spread over every bank. The rewrite unit takes the lowest eligible bank, preferring one that the read engine does not use in the next cycle.
+New cells of the writer and of the rewrite unit are steered to a bank that has a free cell and a free data port in that cycle and is not the bank of a cell that the new cell links to or from. Consecutive cells of a chain therefore lie in different banks, which spreads the walk and the writes over the banks. The writer also avoids the banks that the rewrite unit has planned for the cycle, any bank with a waiting write-back and the bank granted to the head prefetch. Among the banks left it searches from the bank after the one it last used, with first cells of packets searching on their own so that heads spread over every bank. The rewrite unit takes the lowest eligible bank, preferring one that the read engine does not use in the next cycle.
 
 Write-back
 ~~~~~~~~~~
@@ -225,7 +225,7 @@ Each bank has one write-back register in every lane, which holds a cell of the r
 Head buffer
 ~~~~~~~~~~~
 
-The head buffer holds the heads of the three oldest packets in the packet queue that still lack commands, one slot each in turn. A packet's head is captured from the writer register as its first cell is written, when its slot is free. Otherwise it is prefetched from its bank, at priority 4, once the slot frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
+The head buffer holds the heads of the three oldest packets in the packet queue that still lack commands, one slot each in turn. A packet's head is captured from the writer register as its first cell is written, when its slot is free. Otherwise it is prefetched from its bank, at priority 3, once the slot frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
 
 Reserve of free cells
 ~~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +266,7 @@ The scheduling model measures lost slots for this policy, with packet boundaries
      - 20.70%
      - 11.76%
 
-Nearly every lost slot in the model is a head that is not in the head buffer in time, not a write that cannot issue. With the prefetch left at the lowest priority, bursts of short packets leave more than two packets waiting, and the prefetch loses the head's bank to the reader, the writer and the write-backs. The design therefore steers the writer's new cells away from a bank with a pending prefetch and grants the prefetch ahead of the rewrite unit's writes. The RTL has one write-back register a bank. The workload run of the testbench measures the lost slots of the RTL itself. In every case of the table the writer and the reader keep exactly one cell a cycle, so lost slots are the only cost. The model leaves out back-pressure, latency and recirculation.
+Nearly every lost slot in the model is a head that is not in the head buffer in time, not a write that cannot issue. With the prefetch left at the lowest priority, bursts of short packets leave more than two packets waiting, and the prefetch loses the head's bank to the reader, the writer and the write-backs. The design therefore grants the prefetch ahead of the writer and the rewrite unit's writes, so that the writer's new cells avoid the bank of the prefetch. The RTL has one write-back register a bank. The workload run of the testbench measures the lost slots of the RTL itself. In every case of the table the writer and the reader keep exactly one cell a cycle, so lost slots are the only cost. The model leaves out back-pressure, latency and recirculation.
 
 Hazards
 -------

@@ -61,20 +61,20 @@ LINK_AHEAD = Policy("no head buffer, at 2, link read ahead", head_buffer=False,
 # One prefetch request at a time, for the oldest complete packet without its
 # head, as pb_packet_queue issues them.
 BEHIND_ALL = Policy("behind every other port, 3 heads", head_entries=3, single_request=True)
-AS_BUILT = Policy("as built, ahead of rewrite, 3 heads", head_entries=3,
-                  steer_around_prefetch=True, prefetch_ahead_of="rewrite", single_request=True)
-AS_BUILT_4 = Policy("ahead of rewrite, 4 heads", head_entries=4, steer_around_prefetch=True,
-                    prefetch_ahead_of="rewrite", single_request=True)
-AHEAD_OF_WRITER_3 = Policy("ahead of writer, 3 heads", head_entries=3,
-                           steer_around_prefetch=True, prefetch_ahead_of="writer",
-                           single_request=True)
+AHEAD_OF_REWRITE = Policy("ahead of rewrite, 3 heads", head_entries=3,
+                          steer_around_prefetch=True, prefetch_ahead_of="rewrite",
+                          single_request=True)
+AHEAD_OF_REWRITE_4 = Policy("ahead of rewrite, 4 heads", head_entries=4, steer_around_prefetch=True,
+                            prefetch_ahead_of="rewrite", single_request=True)
+AS_BUILT = Policy("as built, ahead of writer, 3 heads", head_entries=3,
+                  steer_around_prefetch=True, prefetch_ahead_of="writer", single_request=True)
 AHEAD_OF_WRITER = Policy("ahead of writer, 4 heads", head_entries=4, steer_around_prefetch=True,
                          prefetch_ahead_of="writer", single_request=True)
 
 POLICIES = (PREFETCH_LAST, PREFETCH_LAST_QUEUE_1, STEERED, URGENT, STEERED_URGENT,
             STEERED_URGENT_QUEUE_1, NO_HEAD_BUFFER, NO_HEAD_BUFFER_RAISED, LINK_AHEAD, AS_BUILT,
             AHEAD_OF_WRITER)
-DEEP_POLICIES = (PREFETCH_LAST, BEHIND_ALL, AS_BUILT, AS_BUILT_4, AHEAD_OF_WRITER_3,
+DEEP_POLICIES = (PREFETCH_LAST, BEHIND_ALL, AHEAD_OF_REWRITE, AHEAD_OF_REWRITE_4, AS_BUILT,
                  AHEAD_OF_WRITER)
 
 

@@ -66,8 +66,6 @@ module pb_bank_sched
   logic [1:0]       last_head_bank;
   logic [1:0]       rotation;
   logic [BANKS-1:0] writer_eligible;
-  logic [BANKS-1:0] writer_clear;
-  logic [BANKS-1:0] writer_preferred;
   logic [BANKS-1:0][BANKS-1:0] writer_pick;
   logic [BANKS-1:0] writer_onehot;
 
@@ -79,14 +77,18 @@ module pb_bank_sched
     assign loadable[b] = !writeback_valid[b] || writeback_issuing[b];
   end
 
+  // A head prefetch goes ahead of the writer and of a rewrite write just
+  // loaded, which then waits one cycle in its data register: a late head
+  // costs a command slot.
+  assign prefetch_onehot = prefetch_valid ? (BANKS'(1) << prefetch_cell[ADDR_BITS-1 -: 2]) : '0;
+  assign prefetch_taken = prefetch_onehot & ~reader_next & ~(writeback_valid & ~writeback_issuing);
+  assign prefetch_grant = |prefetch_taken;
+
   // Writer, steered round the banks from the last one it used, clear of the
-  // banks the rewrite unit has planned and, if it can, of a head prefetch.
-  // First cells go round on their own so that heads, which take the head
-  // prefetches and in-place writes, spread over all banks whatever the
-  // packet length.
-  assign writer_eligible = writer_allowed & candidate_valid & loadable & ~reader_next & ~rewrite_reserved;
-  assign writer_clear = writer_eligible & ~prefetch_onehot;
-  assign writer_preferred = (|writer_clear) ? writer_clear : writer_eligible;
+  // banks the rewrite unit has planned and of a head prefetch. First cells go
+  // round on their own so that heads, which take the head prefetches and
+  // in-place writes, spread over all banks whatever the packet length.
+  assign writer_eligible = writer_allowed & candidate_valid & loadable & ~reader_next & ~rewrite_reserved & ~prefetch_taken;
 
   assign rotation = writer_first ? last_head_bank : last_writer_bank;
 
@@ -98,10 +100,10 @@ module pb_bank_sched
       logic [BANKS-1:0] ahead;
 
       for (genvar j = 0; j < BANKS; j++) begin : g_ahead
-        assign ahead[j] = j < k ? writer_preferred[(r + 1 + j) % BANKS] : 1'b0;
+        assign ahead[j] = j < k ? writer_eligible[(r + 1 + j) % BANKS] : 1'b0;
       end
 
-      assign writer_pick[r][BANK] = writer_preferred[BANK] && !(|ahead);
+      assign writer_pick[r][BANK] = writer_eligible[BANK] && !(|ahead);
     end
   end
 
@@ -122,12 +124,6 @@ module pb_bank_sched
     end
   end
 
-  // A head prefetch goes ahead of a rewrite write just loaded, which then
-  // waits one cycle in its data register: a late head costs a command slot.
-  assign prefetch_onehot = prefetch_valid ? (BANKS'(1) << prefetch_cell[ADDR_BITS-1 -: 2]) : '0;
-  assign prefetch_taken = prefetch_onehot & ~reader_next & ~(writeback_valid & ~writeback_issuing) & ~writer_onehot;
-  assign prefetch_grant = |prefetch_taken;
-
   // The data registers of planned banks are loaded whether or not the plan
   // issues; only an issued plan makes them write-backs.
   assign writeback_load = rewrite_reserved & loadable;
@@ -136,7 +132,7 @@ module pb_bank_sched
     assign writeback_second[b] = rewrite_select[b] == 2'd2;
   end
 
-  // port order: read engine, waiting write-back, writer, prefetch, rewrite
+  // port order: read engine, waiting write-back, prefetch, writer, rewrite
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_enable[b] = 1'b1;
@@ -148,11 +144,11 @@ module pb_bank_sched
         bank_address[b] = reader_index;
       end else if (writeback_valid[b] && !writeback_issuing[b]) begin
         bank_address[b] = writeback_index[b];
-      end else if (writer_onehot[b]) begin
-        bank_address[b] = candidate_index[b];
       end else if (prefetch_taken[b]) begin
         bank_write[b] = 1'b0;
         bank_address[b] = prefetch_cell[INDEX_BITS-1:0];
+      end else if (writer_onehot[b]) begin
+        bank_address[b] = candidate_index[b];
       end else if (rewrite_load[b]) begin
         bank_address[b] = rewrite_address[b];
       end else begin
