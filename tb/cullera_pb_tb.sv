@@ -151,6 +151,7 @@ module cullera_pb_tb;
   bit reader_hold = 0;
   bit reader_random = 0;
   int reader_batch = 1;
+  int read_delay = -1;
   bit filling = 0;
   bit measure_latency = 0;
   bit head_buffered = 0;
@@ -455,6 +456,7 @@ module cullera_pb_tb;
                        copy.packet_id, copy.copy, head, reader_pick.packet_id, reader_pick.copy));
     end
     copy.head = head;
+    copy.described = cycle;
     live_copies.push_back(copy);
   endfunction
 
@@ -679,6 +681,8 @@ module cullera_pb_tb;
       return;
     end
     index = free_copies[reader_random ? jitter.range(0, free_copies.size() - 1) : 0];
+    // a fixed read delay counts from the edge that took the descriptor
+    if (read_delay >= 0 && cycle + 1 < live_copies[index].described + read_delay) return;
     reader_pick = live_copies[index];
     live_copies.delete(index);
     rq_valid = 1'b1;
@@ -946,6 +950,7 @@ module cullera_pb_tb;
     reader_hold = 0;
     command_hold = 0;
     reader_batch = 1;
+    read_delay = -1;
   endfunction
 
   task automatic wait_drained(string where, int limit = 30000);
@@ -1186,6 +1191,7 @@ module cullera_pb_tb;
     $display("FIGURE power_window_start_ns %0.1f", window_start_ns);
     $display("FIGURE power_window_end_ns %0.1f", window_end_ns);
     deep_queue();
+    head_refill_cases();
   endtask
 
   // Two-cell packets whose commands come late, so that about ten stay queued and every head is
@@ -1249,6 +1255,95 @@ module cullera_pb_tb;
     if (window_cells_in < WINDOW_CYCLES || window_cells_out * 20 < WINDOW_CYCLES * 19 || lost * 20 > slots)
       fail($sformatf("deep queue: %0d cells in, %0d cells out and %0d commands in %0d cycles, %0d of %0d slots lost",
                      window_cells_in, window_cells_out, window_commands, WINDOW_CYCLES, lost, slots));
+  endtask
+
+  // One-cell packets of 64 bytes with a 64-byte prepend, so that every result has two cells. A
+  // packet is offered while fewer than `queued` complete packets lack commands, and each copy is
+  // requested exactly `delay` cycles after its descriptor. Commands are offered in every cycle,
+  // so each two cycles without an accepted command is a lost slot.
+  task automatic head_refill(int queued, int delay, int cycles);
+    packet_spec_c spec;
+    packet_spec_c offered_specs[$];
+    string where;
+    bit feeding;
+    int pending;
+    int cells_in;
+    int cells_out;
+    int commands;
+    int offered;
+    int depth_min;
+    int slots;
+    int lost;
+    where = $sformatf("head refill, %0d packets queued, reads %0d cycles after the descriptor", queued, delay);
+    quiet_ports();
+    reader_random = 0;
+    read_delay = delay;
+    feeding = 1;
+    fork
+      begin
+        while (feeding) begin
+          @(posedge clk);
+          #0.01;
+          if (wr_fire) send_commands(offered_specs.pop_front());
+          pending = parser_queue.size();
+          if (parser_current != null) begin
+            if (!wr_fire) pending++;
+          end
+          if (waiting_packets.size() + pending < queued) begin
+            spec = new_packet(1, 1, CELL_BYTES);
+            send(spec, 0);
+            offered_specs.push_back(spec);
+          end
+        end
+      end
+      begin
+        while (waiting_packets.size() < queued - 1) @(posedge clk);
+        wait_cycles(1000);
+        cells_in = 0;
+        cells_out = 0;
+        commands = 0;
+        offered = 0;
+        depth_min = PACKET_QUEUE_DEPTH;
+        repeat (cycles) begin
+          @(posedge clk);
+          #0.01;
+          if (wr_fire) cells_in++;
+          if (rd_fire) cells_out++;
+          if (cmd_fire) commands++;
+          if (cmd_valid) offered++;
+          if (waiting_packets.size() < depth_min) depth_min = waiting_packets.size();
+        end
+        feeding = 0;
+      end
+    join
+    foreach (offered_specs[i]) send_commands(offered_specs[i]);
+    wait_drained(where);
+    read_delay = -1;
+    slots = cycles / 2;
+    lost = slots - commands;
+    $display("FIGURE head_refill_%0d_%0d_cells_in_per_cycle %0.4f", queued, delay, real'(cells_in) / cycles);
+    $display("FIGURE head_refill_%0d_%0d_cells_out_per_cycle %0.4f", queued, delay, real'(cells_out) / cycles);
+    $display("FIGURE head_refill_%0d_%0d_rewrites_per_cycle %0.4f", queued, delay, real'(commands) / cycles);
+    $display("FIGURE head_refill_%0d_%0d_rewrite_slots_lost_pct %0.2f", queued, delay, 100.0 * lost / slots);
+    $display("FIGURE head_refill_%0d_%0d_packets_min %0d", queued, delay, depth_min);
+    if (offered < cycles || (queued > 3 && depth_min <= 3))
+      fail($sformatf("%s: commands were offered in %0d of %0d cycles with at least %0d packets queued, so the slots were not all tested",
+                     where, offered, cycles, depth_min));
+    if (cells_in * 40 < cycles * 19 || cells_out * 20 < cycles * 19 || lost * 20 > slots)
+      fail($sformatf("%s: %0d cells in, %0d cells out and %0d commands in %0d cycles, %0d of %0d slots lost",
+                     where, cells_in, cells_out, commands, cycles, lost, slots));
+  endtask
+
+  // every head prefetched, two-cell results
+  task automatic head_refill_cases();
+    encap_pct = 100;
+    encap_min = CELL_BYTES;
+    encap_max = CELL_BYTES;
+    encap_no_growth = 0;
+    edit_pct = 80;
+    edit_max = 4;
+    head_refill(32, 3, 8000);
+    head_refill(10, 1, 4000);
   endtask
 
   // a packet that has waited idle has its head in the head buffer

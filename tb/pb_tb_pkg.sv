@@ -135,6 +135,7 @@ package pb_tb_pkg;
     int head = 0;
     int length = 0;
     longint accepted = 0;
+    longint described = 0;
     int latency = 0;
     cell_t cells[$];
     cell_t alternative[$];
