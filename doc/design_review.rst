@@ -105,7 +105,7 @@ The architecture was reviewed before design work began by working concrete cases
    * - 19
      - With match-action latency keeping about ten two-cell packets queued, no head is captured and every head is prefetched. When the reader, the writer and the rewrite unit's writes all go ahead of the prefetch, each data port is 62.5% busy, and the scheduling model loses 13.06% of slots at the worst two-cell alignment and 5.48% in the workload mix with late commands, almost all for want of a head.
      - serious
-     - The prefetch goes ahead of the writer and the rewrite unit's writes, with three head buffer entries. With the prefetch behind the writer the model loses no slot with the deep queue and 0.21% in the deep workload mix, but the RTL lost 5.03% of slots with 32 one-cell packets waiting, each given a two-cell result and read 3 cycles after its descriptor, and 3.42% with the prefetch ahead of the writer. The model counts a slot as lost when the command lacks its head as well as when its writes cannot issue.
+     - The prefetch goes ahead of the writer and the rewrite unit's writes, with three head buffer entries. With the prefetch behind the writer the model loses no slot with the deep queue and 0.21% in the deep workload mix, but the RTL lost 5.05% of slots with 32 one-cell packets waiting, each given a two-cell result and read 3 cycles after its descriptor, and 7.80% with 8 waiting and reads 1 cycle after. With the prefetch ahead of the writer it loses 3.45% and 0.40%. The model counts a slot as lost when the command lacks its head as well as when its writes cannot issue.
      - scheduling model, deep-queue cases, and the deep-queue and head refill phases of ``workload``
    * - 20
      - A packet of exactly 64 cells that ends on its 64th cell sits on the truncation boundary. Stored whole it leaves a 64-cell chain, and truncated after the cell has been allocated it leaks that cell.

@@ -1343,7 +1343,7 @@ module cullera_pb_tb;
     edit_pct = 80;
     edit_max = 4;
     head_refill(32, 3, 8000);
-    head_refill(10, 1, 4000);
+    head_refill(8, 1, 4000);
   endtask
 
   // a packet that has waited idle has its head in the head buffer
