@@ -132,5 +132,20 @@ The architecture was reviewed before design work began by working concrete cases
      - serious
      - The APB outputs are forced low while the synchroniser output or the settled reset is asserted, and over the same time the register unit takes no access and holds ``request`` and ``load_request`` low. An access still in its access phase on the first edge after the assertion is marked for ``apb_pslverr`` from a register of whether the unit was open on the previous edge, in place of the unit's state. The unit's reset edges are unchanged, and the rule that held ``apb_rst_n`` low over three ``apb_clk`` edges before ``rst_n`` rises at power-up is withdrawn.
      - ``reset_apb`` (transfers around ``apb_rst_n`` pulses of 1 ps to 300 ps and over one edge); the STATUS read held through the power-up reset at the start of every run, with ``rst_n`` released before the first ``apb_clk`` edge; the four-state simulation with the same order of the resets
+   * - 26
+     - Two-cell packets of four copies at full rate, with the traffic manager holding back requests until 60 copies are described and then requesting them oldest first, gave 0.9725 cells a cycle on the read port while four or more described copies waited (0.9766 for one-cell packets of eight copies with a 64-byte prepend, 0.9683 for three-cell packets of eight copies), against 0.977. Every lost cycle was a pause of the read engine by a bank's link queue stall. A count decrement granted in the cycle of an entry push wrote two cycles later, ahead of the new entry, so with the read walk's own count writes the entry writes of the rewrite unit's new cells waited three cycles.
+     - serious
+     - A decrement or a drop walk step is held in the cycle of an entry push as well as while entries are queued. The read port then gives 0.9932, 0.9900 and 0.9942 cells a cycle in the three cases. The read engine still pauses as a whole on any bank's stall, because a pause of only the stalled bank lowered the unicast workload to 0.9705 cells out a cycle.
+     - the multicast backlog phase of ``workload``
+   * - 27
+     - With ``hd_ready`` held low and nine commands accepted, a TEMPLATE_LOAD ended with ``apb_pslverr`` after 32 wait states, and the same happened with commands waiting for free cells behind a long ``rd_ready`` stall. The rewrite unit read both template macros in every cycle that a command waited in the decode register, and the template store writes only in a cycle without a read, so the load waited for the whole stall and the register unit's time-out ended it.
+     - serious
+     - The template macros are read once for each command, in the cycle after its acceptance, so a load waits at most one cycle. The template merge has a fourth slot that keeps the template of the command waiting in the decode register, so that the command uses the template stored when it was accepted. The load completes after 3 wait states in both cases.
+     - the template load phase of ``backpressure``, whose reads check each command's template bytes
+   * - 28
+     - The shift constraints held ``scan_en`` at 1 by case analysis. ``scan_en`` also drives SE of every clock gate, and OpenSTA passes no clock through a gate whose SE is held at 1, so a chip that timed shift with the handed-off constraints had no shift path into any gated register. The flow timed shift with its own case analysis on the scan flops' SE pins, so the flow and the hand-off did not time the same paths.
+     - serious
+     - The shift constraints set case analysis 1 on the SE pins of the scan flops and leave the clock gates' SE free, and ``scan_en`` has the tester's 2 ns input budget. The flow reads the same file and has no setting of its own.
+     - the flow's constraint check in ``make ci``, which fails on an unconstrained endpoint in either mode (20,382 in shift with the earlier constraints)
 
 Later changes to the architecture get the same review, and their findings are added to this table.
