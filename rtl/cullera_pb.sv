@@ -81,6 +81,7 @@ module cullera_pb
   logic                                    read_arrive;
   logic [1:0]                              arrive_bank;
   logic                                    head_capture;
+  logic                                    head_capture_select;
   logic [1:0]                              head_capture_slot;
   logic                                    head_arrive;
   logic [1:0]                              head_arrive_slot;
@@ -339,8 +340,9 @@ module cullera_pb
       .arrive_bank       (arrive_bank),
       .read_ready        (rd_ready),
       .read_data         (rd_data[LANE_BITS*l +: LANE_BITS]),
-      .head_capture      (head_capture),
-      .head_capture_slot (head_capture_slot),
+      .head_capture        (head_capture),
+      .head_capture_select (head_capture_select),
+      .head_capture_slot   (head_capture_slot),
       .head_arrive       (head_arrive),
       .head_arrive_slot  (head_arrive_slot),
       .head_read_bank    (head_read_bank),
@@ -460,8 +462,9 @@ module cullera_pb
     .push_room         (push_room),
     .start_valid       (start_valid),
     .start_sequence    (start_sequence),
-    .head_capture      (head_capture),
-    .head_capture_slot (head_capture_slot),
+    .head_capture        (head_capture),
+    .head_capture_select (head_capture_select),
+    .head_capture_slot   (head_capture_slot),
     .accept            (accept),
     .bind_ready        (bind_ready),
     .bind_head         (bind_head),

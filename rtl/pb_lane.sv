@@ -33,6 +33,7 @@ module pb_lane
 
   // head buffer
   input  logic                 head_capture,
+  input  logic                 head_capture_select,
   input  logic [1:0]           head_capture_slot,
   input  logic                 head_arrive,
   input  logic [1:0]           head_arrive_slot,
@@ -248,7 +249,7 @@ module pb_lane
     logic [LANE_BITS-1:0] stored;
 
     always_ff @(posedge head_clk) begin
-      stored <= (head_capture && head_capture_slot == 2'(s)) ? writer_cell : head_mux;
+      stored <= (head_capture_select && head_capture_slot == 2'(s)) ? writer_cell : head_mux;
     end
 
     assign head_cell[s] = stored;

@@ -21,6 +21,7 @@ module pb_packet_queue
   input  logic                  start_valid,
   input  logic [5:0]            start_sequence,
   output logic                  head_capture,
+  output logic                  head_capture_select,
   output logic [1:0]            head_capture_slot,
 
   // the packet that the next command binds to
@@ -83,6 +84,8 @@ module pb_packet_queue
   logic [1:0]            release_slot_next;
   logic [1:0]            bind_offset;
   logic [5:0]            capture_offset;
+  logic                  capture_owned;
+  logic                  capture_behind;
   logic [5:0]            arrive_offset;
   logic                  oldest_leaving;
 
@@ -201,11 +204,16 @@ module pb_packet_queue
 
   assign release_slot_next = release_head ? slot_of(release_slot, 2'd1) : release_slot;
 
-  // A capture or arrival goes by the owners before this cycle's release,
-  // which keeps the take off the head slot clock gates. A head that only the
-  // release would let in is read again.
+  // A first cell one place past the owners takes the slot that this cycle's
+  // release empties, since a short queue often places it in the cycle its
+  // predecessor's command issues. The datapath reads the old head in that
+  // cycle. The release stays off the slot data select, which is safe because
+  // no head arrives for a slot that is still filled.
   assign capture_offset = start_sequence - release_pointer;
-  assign head_capture = start_valid && capture_offset < 6'(HEAD_SLOTS);
+  assign capture_owned = start_valid && capture_offset < 6'(HEAD_SLOTS);
+  assign capture_behind = start_valid && capture_offset == 6'(HEAD_SLOTS) && filled[release_slot];
+  assign head_capture_select = capture_owned || capture_behind;
+  assign head_capture = capture_owned || (capture_behind && release_head);
   assign head_capture_slot = slot_of(release_slot, capture_offset[1:0]);
 
   always_comb begin
