@@ -1260,13 +1260,15 @@ module cullera_pb_tb;
   // One-cell packets of 64 bytes with a 64-byte prepend, so that every result has two cells. A
   // packet is offered while fewer than `queued` complete packets lack commands, and each copy is
   // requested exactly `delay` cycles after its descriptor. Commands are offered in every cycle,
-  // so each two cycles without an accepted command is a lost slot.
-  task automatic head_refill(int queued, int delay, int cycles);
+  // so each two cycles without an accepted command is a lost slot. With `early` a command about
+  // to transfer no longer counts, so the next packet transfers at the same edge.
+  task automatic head_refill(int queued, int delay, int cycles, bit early = 0);
     packet_spec_c spec;
     packet_spec_c offered_specs[$];
     string where;
     bit feeding;
     int pending;
+    int leaving;
     int cells_in;
     int cells_out;
     int commands;
@@ -1289,7 +1291,8 @@ module cullera_pb_tb;
           if (parser_current != null) begin
             if (!wr_fire) pending++;
           end
-          if (waiting_packets.size() + pending < queued) begin
+          leaving = early && cmd_ready && ((cmd_valid && !cmd_fire) || command_queue.size() > 0);
+          if (waiting_packets.size() + pending - leaving < queued) begin
             spec = new_packet(1, 1, CELL_BYTES);
             send(spec, 0);
             offered_specs.push_back(spec);
@@ -1334,7 +1337,7 @@ module cullera_pb_tb;
                      where, cells_in, cells_out, commands, cycles, lost, slots));
   endtask
 
-  // every head prefetched, two-cell results
+  // two-cell results, the short queue with its heads captured from the writer
   task automatic head_refill_cases();
     encap_pct = 100;
     encap_min = CELL_BYTES;
@@ -1344,6 +1347,7 @@ module cullera_pb_tb;
     edit_max = 4;
     head_refill(32, 3, 8000);
     head_refill(8, 1, 4000);
+    head_refill(3, 4, 6000, 1);
   endtask
 
   // a packet that has waited idle has its head in the head buffer
