@@ -462,6 +462,7 @@ module cullera_pb
     .push_room         (push_room),
     .start_valid       (start_valid),
     .start_sequence    (start_sequence),
+    .writer_load       (writer_load),
     .head_capture        (head_capture),
     .head_capture_select (head_capture_select),
     .head_capture_slot   (head_capture_slot),

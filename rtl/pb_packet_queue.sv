@@ -20,6 +20,7 @@ module pb_packet_queue
   // first cell of a packet leaving the writer
   input  logic                  start_valid,
   input  logic [5:0]            start_sequence,
+  input  logic                  writer_load,
   output logic                  head_capture,
   output logic                  head_capture_select,
   output logic [1:0]            head_capture_slot,
@@ -86,6 +87,8 @@ module pb_packet_queue
   logic [5:0]            capture_offset;
   logic                  capture_owned;
   logic                  capture_behind;
+  logic                  capture_waiting;
+  logic                  capture_held;
   logic [5:0]            arrive_offset;
   logic                  oldest_leaving;
 
@@ -212,9 +215,23 @@ module pb_packet_queue
   assign capture_offset = start_sequence - release_pointer;
   assign capture_owned = start_valid && capture_offset < 6'(HEAD_SLOTS);
   assign capture_behind = start_valid && capture_offset == 6'(HEAD_SLOTS) && filled[release_slot];
-  assign head_capture_select = capture_owned || capture_behind;
-  assign head_capture = capture_owned || (capture_behind && release_head);
-  assign head_capture_slot = slot_of(release_slot, capture_offset[1:0]);
+  assign head_capture_select = capture_owned || capture_behind || capture_held;
+  assign head_capture = capture_owned || ((capture_behind || capture_held) && release_head);
+  assign head_capture_slot = capture_held ? release_slot : slot_of(release_slot, capture_offset[1:0]);
+
+  // A first cell that missed the release waits in the writer register for as
+  // long as no cell follows it, because with four packets waiting the release
+  // often comes one cycle after the cell. No first cell is placed meanwhile,
+  // and the waiting packet stays the one just past the owners.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      capture_waiting <= 1'b0;
+    end else begin
+      capture_waiting <= (capture_behind || capture_held) && !release_head && !writer_load;
+    end
+  end
+
+  assign capture_held = capture_waiting && filled[release_slot];
 
   always_comb begin
     filled_next = filled;
