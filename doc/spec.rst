@@ -751,7 +751,7 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
    * - run
      - content
    * - ``workload``
-     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure. A further phase holds commands back until ten two-cell packets wait, so that every head is prefetched, and fails if more than 5% of its rewrite slots pass without a command accepted. Three last phases apply the same check to one-cell packets of 64 bytes with a 64-byte prepend, so that every result has two cells, with 32 packets waiting and each copy requested 3 cycles after its descriptor, with 8 packets waiting and requests 1 cycle after, and with 3 packets waiting and requests 4 cycles after. In the last phase the next packet is offered for the edge at which a command transfers, so its first cell is often written in the cycle that releases its head slot.
+     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure. A further phase holds commands back until ten two-cell packets wait, so that every head is prefetched, and fails if more than 5% of its rewrite slots pass without a command accepted. Four last phases apply the same check to one-cell packets of 64 bytes with a 64-byte prepend, so that every result has two cells, with 32 packets waiting and each copy requested 3 cycles after its descriptor, with 8 packets waiting and requests 1 cycle after, and with 3 and then 4 packets waiting and requests 4 cycles after. In the last two phases the next packet is offered for the edge at which a command transfers, so its first cell is often written in the cycle that releases its head slot or in the cycle before.
    * - ``latency``
      - single commands without contention, a six-edit command and a prepend included. It prints ``FIGURE rewrite_latency_max``.
    * - ``multicast``

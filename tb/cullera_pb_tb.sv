@@ -1348,6 +1348,7 @@ module cullera_pb_tb;
     head_refill(32, 3, 8000);
     head_refill(8, 1, 4000);
     head_refill(3, 4, 6000, 1);
+    head_refill(4, 4, 6000, 1);
   endtask
 
   // a packet that has waited idle has its head in the head buffer
