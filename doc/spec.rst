@@ -225,7 +225,7 @@ Each bank has one write-back register in every lane, which holds a cell of the r
 Head buffer
 ~~~~~~~~~~~
 
-The head buffer holds the heads of the three oldest packets in the packet queue that still lack commands, one slot each in turn. A packet's head is captured from the writer register as its first cell is written, when its slot is free or is released in the same cycle. In the second case the rewrite unit reads the old head in that cycle and the new head is stored at the clock edge. A slot released without a head, which happens only for a truncated packet, does not take a capture in its release cycle. Otherwise the head is prefetched from its bank, at priority 3, once the slot frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
+The head buffer holds the heads of the three oldest packets in the packet queue that still lack commands, one slot each in turn. A packet's head is captured from the writer register as its first cell is written, when its slot is free or is released in the same cycle. In the second case the rewrite unit reads the old head in that cycle and the new head is stored at the clock edge. A first cell that arrives one place past the three owners while the oldest still holds its slot stays in the writer register for as long as no further cell is loaded there, and it is captured in the cycle that releases the slot. With four packets waiting, the release often comes one cycle after the first cell. A slot released without a head, which happens only for a truncated packet, does not take a capture in its release cycle. Otherwise the head is prefetched from its bank, at priority 3, once the slot frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
 
 Reserve of free cells
 ~~~~~~~~~~~~~~~~~~~~~
@@ -751,7 +751,7 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
    * - run
      - content
    * - ``workload``
-     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure. A further phase holds commands back until ten two-cell packets wait, so that every head is prefetched, and fails if more than 5% of its rewrite slots pass without a command accepted. Three further phases apply the same check to one-cell packets of 64 bytes with a 64-byte prepend, so that every result has two cells, with 32 packets waiting and each copy requested 3 cycles after its descriptor, with 8 packets waiting and requests 1 cycle after, and with 3 packets waiting and requests 4 cycles after. In the third of them the next packet is offered for the edge at which a command transfers, so its first cell is often written in the cycle that releases its head slot. A last phase builds a backlog of multicast copies in three cases (two-cell packets of 4 copies, one-cell packets of 8 copies with a 64-byte prepend, three-cell packets of 8 copies). The traffic manager holds back requests until 60 copies are described and then requests them oldest first. The phase prints ``FIGURE backlog_CASE_cells_out_per_cycle`` and fails below 0.977 cells a cycle, counted in the cycles that follow a cycle with four or more described copies not yet requested.
+     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure. A further phase holds commands back until ten two-cell packets wait, so that every head is prefetched, and fails if more than 5% of its rewrite slots pass without a command accepted. Four further phases apply the same check to one-cell packets of 64 bytes with a 64-byte prepend, so that every result has two cells, with 32 packets waiting and each copy requested 3 cycles after its descriptor, with 8 packets waiting and requests 1 cycle after, and with 3 and then 4 packets waiting and requests 4 cycles after. In the last two of them the next packet is offered for the edge at which a command transfers, so its first cell is often written in the cycle that releases its head slot or in the cycle before. A last phase builds a backlog of multicast copies in three cases (two-cell packets of 4 copies, one-cell packets of 8 copies with a 64-byte prepend, three-cell packets of 8 copies). The traffic manager holds back requests until 60 copies are described and then requests them oldest first. The phase prints ``FIGURE backlog_CASE_cells_out_per_cycle`` and fails below 0.977 cells a cycle, counted in the cycles that follow a cycle with four or more described copies not yet requested.
    * - ``latency``
      - single commands without contention, a six-edit command and a prepend included. It prints ``FIGURE rewrite_latency_max``.
    * - ``multicast``
