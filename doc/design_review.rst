@@ -132,6 +132,11 @@ The architecture was reviewed before design work began by working concrete cases
      - serious
      - The APB outputs are forced low while the synchroniser output or the settled reset is asserted, and over the same time the register unit takes no access and holds ``request`` and ``load_request`` low. An access still in its access phase on the first edge after the assertion is marked for ``apb_pslverr`` from a register of whether the unit was open on the previous edge, in place of the unit's state. The unit's reset edges are unchanged, and the rule that held ``apb_rst_n`` low over three ``apb_clk`` edges before ``rst_n`` rises at power-up is withdrawn.
      - ``reset_apb`` (transfers around ``apb_rst_n`` pulses of 1 ps to 300 ps and over one edge); the STATUS read held through the power-up reset at the start of every run, with ``rst_n`` released before the first ``apb_clk`` edge; the four-state simulation with the same order of the resets
+   * - 25
+     - With three one-cell packets waiting for commands, each given a two-cell result, the next packet offered for the edge at which a command transfers and every copy read 4 cycles after its descriptor, 8.47% of rewrite slots were lost, and 20.3% with four packets waiting. A capture was decided against the slot owners before the release of the same cycle, so a first cell written in the cycle that frees its slot was not captured. With four packets the fourth first cell lies one place past the slots and leaves the writer a cycle before the release. Such heads were prefetched, which takes four cycles or more after the packet enters the queue, and came too late.
+     - serious
+     - A first cell one place past the owners takes the slot that the release of its cycle frees. One that leaves the writer before the release is held in the writer's register while no cell follows it, and is captured in the cycle of the release. The release gates only the slot clock gate enables, and the 512-bit data select is taken from registers. The two cases then lose 3.77% and 0.10%. Five packets waiting still lose 5.9% to 8.2% of slots with the same feed, and 11.5% to 12.6% when the next packet is offered a cycle after the command, because every head is then prefetched late. These cases stand open.
+     - the head refill phases of ``workload`` with three and four packets waiting
    * - 26
      - Two-cell packets of four copies at full rate, with the traffic manager holding back requests until 60 copies are described and then requesting them oldest first, gave 0.9725 cells a cycle on the read port while four or more described copies waited (0.9766 for one-cell packets of eight copies with a 64-byte prepend, 0.9683 for three-cell packets of eight copies), against 0.977. Every lost cycle was a pause of the read engine by a bank's link queue stall. A count decrement granted in the cycle of an entry push wrote two cycles later, ahead of the new entry, so with the read walk's own count writes the entry writes of the rewrite unit's new cells waited three cycles.
      - serious

@@ -437,7 +437,7 @@ The south edge carries the four wide interfaces in this order from west to east:
 4. lane 2: bits 256 to 383;
 5. lane 3: bits 384 to 511.
 
-The RTL is frozen after the first full pass of the flow, and the order of both edges is recorded in ``flow/cullera_pb.pins`` as the neighbour's order. The freeze was first made at commit 2f3675f and moved to commit 75eae6f for the port paths that failed in the sign-off timing of run ``next-2`` (Cullera-PB design review, row 22), and then to commit e13f8a7 for the edit clock gate's enable, which failed setup on the clean route of run ``next-6`` (row 23). Neither the ports nor their order changed. The pin script places the pins from that file, and ``scripts/check_layout.py`` compares the layout with it. The south edge has 1,242 pins: 1,024 data bits and 218 narrow signals (15 of ``wr_`` control, 11 of ``rd_`` control, 12 of ``rq_``, 130 of ``cmd_`` and 50 of ``hd_``). Over the 318.4 um edge this allows an average pitch of 0.256 um. On M5, with its 0.048 um tracks, the pins are placed one every five tracks (0.240 um) and take 298.1 um, which leaves 20.3 um of the edge. A lane's 256 pins then span 61.4 um, against the 66.9 um of its four macros, and the narrow signals 52.3 um at the centre.
+The RTL is frozen after the first full pass of the flow, and the order of both edges is recorded in ``flow/cullera_pb.pins`` as the neighbour's order. The freeze was first made at commit 2f3675f and moved to commit 75eae6f for the port paths that failed in the sign-off timing of run ``next-2`` (Cullera-PB design review, row 22), then to commit e13f8a7 for the edit clock gate's enable, which failed setup on the clean route of run ``next-6`` (row 23), and then to commit e75c7ee for the faults found at the ports and in the shift constraints (rows 19 and 24 to 28). Neither the ports nor their order changed. The pin script places the pins from that file, and ``scripts/check_layout.py`` compares the layout with it. The south edge has 1,242 pins: 1,024 data bits and 218 narrow signals (15 of ``wr_`` control, 11 of ``rd_`` control, 12 of ``rq_``, 130 of ``cmd_`` and 50 of ``hd_``). Over the 318.4 um edge this allows an average pitch of 0.256 um. On M5, with its 0.048 um tracks, the pins are placed one every five tracks (0.240 um) and take 298.1 um, which leaves 20.3 um of the edge. A lane's 256 pins then span 61.4 um, against the 66.9 um of its four macros, and the narrow signals 52.3 um at the centre.
 
 The north edge carries the 120 remaining pins: the APB port with ``apb_clk`` and ``apb_rst_n`` (83), ``irq``, ``clk`` at the centre, ``rst_n``, and the 34 scan and test pins. Their wires cross the macro row on M5 to M7.
 
@@ -588,11 +588,11 @@ Filler and decap cells are removed before repair and placed again after routing.
 Sizes
 -----
 
-The planned size is the synthesised count at two edit engines: 85,288 cells, of which 19,146 are flip-flops and 78,908 are neither buffers nor ties. The 22 macros are not counted. The count is that of the flow's flat synthesis (``make synth``) of the RTL of commit e13f8a7, with ``EDIT_ENGINES`` = 2, mapping for the 1,000 ps period and the flow's don't-use list. The list leaves out seven complex gates that the router reaches poorly. The RTL of commit 2f3675f gave 82,053 cells before they were left out (runs ``next-1`` and ``next-2``) and 84,655 after.
+The planned size is the synthesised count at two edit engines: 86,054 cells, of which 19,664 are flip-flops and 79,605 are neither buffers nor ties. The 22 macros are not counted. The count is that of the flow's flat synthesis (``make synth``) of the RTL of commit e75c7ee, with ``EDIT_ENGINES`` = 2, mapping for the 1,000 ps period and the flow's don't-use list. The list leaves out seven complex gates that the router reaches poorly. The RTL of commit 2f3675f gave 82,053 cells before they were left out (runs ``next-1`` and ``next-2``) and 84,655 after.
 
-``make size-table`` derives the count by unit. It repeats the flow's synthesis with the hierarchy kept, so each unit is mapped on its own, and its total of 89,843 cells lies 4,555 cells (5.3%) above the flat count. For the RTL of commit 75eae6f, whose totals were 85,288 and 89,855 cells, 526 cells of the difference were optimisation across unit boundaries before mapping, such as constant or unread bits passed between units. They are the difference between the two syntheses' cell counts just before the ABC step. The other 4,041 cells were the mapping itself, which in the flat synthesis restructures logic across the boundaries. The flip-flops differ by seven. The command fails if the two totals differ by more than 8% in cells or 0.5% in flip-flops.
+``make size-table`` derives the count by unit. It repeats the flow's synthesis with the hierarchy kept, so each unit is mapped on its own, and its total of 90,788 cells lies 4,734 cells (5.5%) above the flat count. For the RTL of commit 75eae6f, whose totals were 85,288 and 89,855 cells, 526 cells of the difference were optimisation across unit boundaries before mapping, such as constant or unread bits passed between units. They are the difference between the two syntheses' cell counts just before the ABC step. The other 4,041 cells were the mapping itself, which in the flat synthesis restructures logic across the boundaries. The flip-flops differ by seven. The command fails if the two totals differ by more than 8% in cells or 0.5% in flip-flops.
 
-.. list-table:: Synthesis by unit, two edit engines (``make size-table``, RTL of commit e13f8a7)
+.. list-table:: Synthesis by unit, two edit engines (``make size-table``, RTL of commit e75c7ee)
    :header-rows: 1
    :widths: 34 36 15 15
 
@@ -606,23 +606,23 @@ The planned size is the synthesised count at two edit engines: 85,288 cells, of 
      - 7,916
    * - writer
      - ``pb_write``
-     - 1,629
+     - 1,627
      - 388
    * - allocator
      - ``pb_alloc``
-     - 10,366
+     - 10,358
      - 1,193
    * - bank scheduler
      - ``pb_bank_sched``
-     - 606
+     - 557
      - 64
    * - link pipelines
      - ``pb_link`` x4
-     - 4,475
+     - 4,713
      - 812
    * - read engine
      - ``pb_read``
-     - 1,346
+     - 1,349
      - 258
    * - edit engines
      - ``pb_edit_engine`` x2
@@ -630,7 +630,7 @@ The planned size is the synthesised count at two edit engines: 85,288 cells, of 
      - 0
    * - TTL and checksum
      - ``pb_ttl_csum``
-     - 4,540
+     - 4,544
      - 548
    * - alignment shifter
      - ``pb_align_shift``
@@ -638,23 +638,23 @@ The planned size is the synthesised count at two edit engines: 85,288 cells, of 
      - 1,024
    * - template merge
      - ``pb_template_merge``
-     - 7,076
-     - 3,078
+     - 7,646
+     - 3,592
    * - rewrite datapath
      - ``pb_rewrite_datapath``
      - 3,333
      - 725
    * - rewrite control
      - ``pb_rewrite``
-     - 2,615
-     - 746
+     - 2,606
+     - 747
    * - template store
      - ``pb_template``
      - 564
      - 271
    * - hazard scoreboard
      - ``pb_hazard``
-     - 496
+     - 488
      - 44
    * - status
      - ``pb_status``
@@ -662,12 +662,12 @@ The planned size is the synthesised count at two edit engines: 85,288 cells, of 
      - 68
    * - APB registers
      - ``pb_apb``
-     - 1,719
-     - 334
+     - 1,837
+     - 336
    * - packet queue
      - ``pb_packet_queue``
-     - 5,284
-     - 1,659
+     - 5,370
+     - 1,660
    * - SRAM wrappers
      - ``pb_sram_data`` x16, ``pb_sram_link`` x4, ``pb_sram_template`` x2
      - 0
@@ -678,12 +678,33 @@ The planned size is the synthesised count at two edit engines: 85,288 cells, of 
      - 8
    * - top glue
      - ``cullera_pb``
-     - 563
+     - 565
      - 17
    * - total
      -
-     - 89,843
-     - 19,153
+     - 90,788
+     - 19,671
+
+register groups of 512 bits or more
+   2,048  template merge                 u_rewrite.u_datapath.u_template_merge.g_slot[*].data
+   2,048  lanes                          g_lane[*].u_lane.g_bank[*].stored
+   2,048  lanes                          g_lane[*].u_lane.g_output[*].entry
+   1,536  lanes                          g_lane[*].u_lane.g_head[*].stored
+   1,024  allocator                      u_alloc.g_bank[*].free_map
+   1,024  lanes                          g_lane[*].u_lane.g_input[*].stored
+     512  template merge                 u_rewrite.u_datapath.u_template_merge.first
+     512  template merge                 u_rewrite.u_datapath.u_template_merge.head
+     512  template merge                 u_rewrite.u_datapath.u_template_merge.second
+     512  alignment shifter              u_rewrite.u_datapath.u_align_shift.coarse_head
+     512  alignment shifter              u_rewrite.u_datapath.u_align_shift.fine_head
+     512  TTL and checksum               u_rewrite.u_datapath.u_ttl_csum.head
+     512  rewrite datapath               u_rewrite.u_datapath.edit_head
+     512  lanes                          g_lane[*].u_lane.read_data
+     512  lanes                          g_lane[*].u_lane.writer_cell
+
+flat synthesis: 86,054 cells, 19,664 flip-flops (build/cullera_pb/reports/synth_stat.txt)
+pass  cells: table +5.50% against the flat synthesis (at most 8.0%)
+pass  flip-flops: table +0.04% against the flat synthesis (at most 0.5%)
 
 Clock gates count as cells. The macros belong to the lanes (data), the link pipelines (link) and the template store (template), and their wrappers hold no cells. The rewrite datapath row is the edit stage and the stage control of ``pb_rewrite_datapath``, without the four units above it.
 
