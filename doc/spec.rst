@@ -227,7 +227,7 @@ Head buffer
 
 The head buffer holds the heads of the three oldest packets in the packet queue that still lack commands, one slot each in turn. A packet's head is captured from the writer register as its first cell is written, when its slot is free or is released in the same cycle. In the second case the rewrite unit reads the old head in that cycle and the new head is stored at the clock edge. A first cell that arrives one place past the three owners while the oldest still holds its slot stays in the writer register for as long as no further cell is loaded there, and it is captured in the cycle that releases the slot. With four packets waiting, the release often comes one cycle after the first cell. A slot released without a head, which happens only for a truncated packet, does not take a capture in its release cycle. Otherwise the head is prefetched from its bank, at priority 3, once the slot frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
 
-The prefetch lands four cycles or more after its packet enters the queue. With five packets waiting for commands, each with a two-cell result, the heads are prefetched too late for the 5% of lost slots in section Function: the head refill probe lost 5.9% to 8.2% of slots with the next packet offered for the edge of a command's transfer, and 11.5% to 12.6% with it offered a cycle later. With four packets waiting and copies read 3 cycles after their descriptors it lost 7.43%. These cases are open.
+The prefetch lands four cycles or more after its packet enters the queue. With five packets waiting for commands, each with a two-cell result, the heads are prefetched too late for the 5% of lost slots in section Function. The head refill phase of ``workload``, run at these depths outside the bench's phases, lost 5.9% to 8.2% of slots with the next packet offered for the edge of a command's transfer, and 11.5% to 12.6% with it offered a cycle later. With four packets waiting and copies read 3 cycles after their descriptors it lost 7.43%. These cases are open.
 
 Reserve of free cells
 ~~~~~~~~~~~~~~~~~~~~~
