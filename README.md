@@ -6,9 +6,11 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ## Status
 
-The design is not signed off. The closed database is run `next-9` with its repair stage (RTL and flow of commit e13f8a7), and the ECO database is the kit-update ECO on it, repaired twice and routed twice (ECO scripts of commit 98f2a1f). Both are routed to zero violations and pass routing, DRC, LVS and the logic checks, and both miss setup, hold, slew, clock-pin slew and the static drop on VSS. The release run on the ECO database, `signoff run signoff/cullera_pb_eco.toml --release`, ends SIGNOFF FAIL with 26 checks passed and slack, electrical, clocks, IR drop and the missing ECO row of `runs/signoff.csv` failed (runs/twelfth_pass.rst). Whole runs of both configurations with `--record` end SIGNOFF OPEN for the closed database and, once the row for the ECO's missing record was removed, with nothing failed but the pending items for the ECO database. Every open item stands in `signoff/pending` with its figure and cause.
+The design is not signed off. The RTL and the shift constraints changed at commit e75c7ee for five faults found by testing at the ports: command slots lost when a head must be prefetched or arrives as its slot is released, the read port below 0.977 cells a cycle while multicast copies wait, an APB reset shorter than the register unit's reset delay and the register unit's power-up state, TEMPLATE_LOAD timing out while descriptors are held back, and shift constraints that left every gated register untimed in shift (Cullera-PB design review, rows 19 and 24 to 28). The bench figures in the table below come from that RTL. The layout from it, run `next-10`, has been started from an empty build folder and has not yet been routed. The kit-update ECO and the sign-off of both configurations have not been run on it, so the closed and ECO columns of the table are still those of run `next-9` and its ECO, built from the RTL of commit e13f8a7, and describe no database of the present RTL.
 
-The RTL is frozen at commit e13f8a7, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (Cullera-PB design review, row 22), and then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23). The ports and their order did not change.
+Run `next-9` is the closed database with its repair stage (RTL and flow of commit e13f8a7), and its ECO database is the kit-update ECO on it, repaired twice and routed twice (ECO scripts of commit 98f2a1f). Both are routed to zero violations and pass routing, DRC, LVS and the logic checks, and both miss setup, hold, slew, clock-pin slew and the static drop on VSS. The release run on the ECO database, `signoff run signoff/cullera_pb_eco.toml --release`, ended SIGNOFF FAIL with 26 checks passed and slack, electrical, clocks, IR drop and the missing ECO row of `runs/signoff.csv` failed (runs/twelfth_pass.rst). Whole runs of both configurations with `--record` ended SIGNOFF OPEN for the closed database and, once the row for the ECO's missing record was removed, with nothing failed but the pending items for the ECO database. Every open item stands in `signoff/pending` with its figure and cause, from those runs.
+
+The RTL is frozen at commit e75c7ee, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (row 22), then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23), and then to commit e75c7ee for the faults above. The ports and their order did not change.
 
 Run `next-9` went from an empty build folder to a clean route in one `make` (runs/tenth_pass.rst), and its repair stage's reroute reached zero violations in an hour (runs/eleventh_pass.rst). On its filled and extracted database setup misses by 73.6 ps at SS, hold by 10.4 ps at SS and 6.9 ps at FF, and the VSS drop is 2.0075% at a macro clock buffer in the channel between the link macro pairs, which has one VSS strap (runs/twelfth_pass.rst).
 
@@ -16,15 +18,16 @@ The ECO swaps the 456 banned instances for their LVT twins and repairs and route
 
 `.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 3d0b3e0 in 11 minutes 44 seconds (4 passed, 0 failed), alone on the machine, and at commit 98f2a1f in 12 minutes 40 seconds. The commit after 3d0b3e0 changes this line only.
 
-Closed means run `next-9` with its repair stage on the original kit (RTL and flow of commit e13f8a7, whole sign-off run, runs/eleventh_pass.rst and runs/twelfth_pass.rst). ECO means the ECO database on the updated kit (ECO scripts of commit 98f2a1f, release run, runs/twelfth_pass.rst). The bench figures come from CI at commit 98f2a1f, on the frozen RTL.
+Closed means run `next-9` with its repair stage on the original kit (RTL and flow of commit e13f8a7, whole sign-off run, runs/eleventh_pass.rst and runs/twelfth_pass.rst). ECO means the ECO database on the updated kit (ECO scripts of commit 98f2a1f, release run, runs/twelfth_pass.rst). The bench figures come from `make invariants` at commit e75c7ee, on the present RTL, and the closed and ECO columns of every other row from the RTL of commit e13f8a7.
 
 | target | specification | closed | ECO | state |
 | --- | --- | --- | --- | --- |
 | cells in and out per cycle, sustained | at least 1.0 each | 1.0 and 1.0 (bench `workload`) | the same RTL | met |
+| cells out while multicast copies wait | at least 0.977 | 0.9932, 0.9900 and 0.9942 in the three backlog cases of `workload` | the same RTL | met |
 | rewrites per cycle, sustained | at least 0.475 | 0.5 | the same RTL | met |
-| rewrite slots lost to bank conflicts | at most 5% | 0.0%, and 0.0% with ten packets queued | the same RTL | met |
+| rewrite slots lost to bank conflicts | at most 5% | 0.0% in the main window and with ten packets queued; with every head prefetched 3.45% (32 packets waiting) and 0.40% (8); 3.77% with three and 0.10% with four packets waiting; outside the bench's phases, 5.9% to 12.6% with five packets waiting and 7.43% with four and reads 3 cycles after the descriptor | the same RTL | open (four and five packets waiting) |
 | command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise (bench `latency`) | the same RTL | met |
-| size | about 50,000 instances (estimate) | 85,288 standard cells at synthesis, 111,150 in the final database | 111,792 | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
+| size | about 50,000 instances (estimate) | 86,054 standard cells at synthesis (RTL e75c7ee), 111,150 in the final database of `next-9` | 111,792 | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
 | edit engines | 2 to 6 | 2 | 2 | met |
 | core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -73.6 ps, 36 endpoints, 0.27 ns (template merge head, then the read clock gate enables at -18.6 ps) | -49.5 ps, 96 endpoints, 1.69 ns (alignment `fine_head`, read clock gate enables at -44.5 ps) | open |
 | hold at SS and FF, both modes | no negative slack | -10.4 ps at SS (7 endpoints), -6.9 ps at FF (9 endpoints) | -9.0 ps at SS (2 endpoints), met at FF and TT | open |
