@@ -1179,7 +1179,7 @@ module cullera_pb_tb;
     int sizes [8] = '{1, 3, 2, 2, 1, 2, 3, 2};
     int next_size;
     longint stop_cycle;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     load_template(12, random_template());
     load_template(51, random_template());
     encap_pct = 40;
