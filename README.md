@@ -16,7 +16,7 @@ Run `next-9` went from an empty build folder to a clean route in one `make` (run
 
 The ECO swaps the 456 banned instances for their LVT twins and repairs and routes the changed nets. Its second repair reads the first route's own parasitics, and with it the ECO's setup on the updated kit went from -120.2 ps to -49.5 ps and its hold at SS from -14.7 ps to -9.0 ps. What limits it is the lanes' read clock gate enables (-44.5 ps, `rd_ready` from its pin into the gate, an RTL matter) and the alignment shifter's `fine_head` bits. The router stops with DRT-1231 on a few flop pins at some worker offsets, and `eco/eco_route.tcl` tries such a step at further offsets.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 3d0b3e0 in 11 minutes 44 seconds (4 passed, 0 failed), alone on the machine, and at commit 98f2a1f in 12 minutes 40 seconds. The commit after 3d0b3e0 changes this line only.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 88ef816, the mended RTL, in 13 minutes 10 seconds (4 passed, 0 failed), beside a global route at eight threads. The commits after it up to the one that records this line change documents only.
 
 Closed means run `next-9` with its repair stage on the original kit (RTL and flow of commit e13f8a7, whole sign-off run, runs/eleventh_pass.rst and runs/twelfth_pass.rst). ECO means the ECO database on the updated kit (ECO scripts of commit 98f2a1f, release run, runs/twelfth_pass.rst). The bench figures come from `make invariants` at commit e75c7ee, on the present RTL, and the closed and ECO columns of every other row from the RTL of commit e13f8a7.
 
@@ -42,8 +42,8 @@ Closed means run `next-9` with its repair stage on the original kit (RTL and flo
 | south-edge pin order | as recorded | 1,242 south and 120 north pins, equal to `flow/cullera_pb.pins` | the same | met |
 | scan | 16 chains within 5% | 16 chains of 1,196 or 1,197 flops; the shift simulation passes (1,453 cycles, 0 wrong bits) | the same | met |
 | no control output unknown after reset | four-state simulation | passes on the RTL and the netlist | passes on the netlist | met |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches (`signoff run --only mutants,coverage` at e13f8a7) | passes in the release run | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%) at e13f8a7; none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | passes in the release run | met |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches (CI at 88ef816) | release run of the ECO of `next-9` passed | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 in control (90%) in CI at 88ef816; none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | release run of the ECO of `next-9` passed | met |
 
 The SRAM power in both power figures is an estimate, from the macros' Liberty views and the figures that the limits add.
 
