@@ -45,6 +45,17 @@ check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
 
+# The repaired nets came out longer once routed than repair had estimated them (run next-10:
+# setup +0.0 ps after repair and -96.3 ps once routed, on the template merge's select into
+# the lanes), so setup is repaired once more on the routed guides.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) -skip_buffer_removal
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
 set file [open $reports/global_route_summary.txt w]
 puts $file "func, global route parasitics"
 puts $file [corner_summary slow]
