@@ -743,3 +743,47 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 111,792
      - 15,505
      - twelfth_pass.rst
+   * - trial-10
+     - working tree, every mend but the head captures at the release
+     - placement, then the tree; stopped for the RTL of e75c7ee
+     - -13.6
+     - -0.0
+     - 4.0 (SS 6.6)
+     - not measured
+     - not measured
+     - 94,491 at placement
+     - 13,472 at placement
+     - thirteenth_pass.rst
+   * - next-10
+     - e75c7ee
+     - placement
+     - 0.3
+     - 0.0
+     - not measured
+     - not measured
+     - not measured
+     - 94,459
+     - 13,457
+     - thirteenth_pass.rst
+   * - next-10
+     - e75c7ee
+     - tree, after repair
+     - -7.7
+     - -0.0
+     - 4.3 (SS 13.9; ``shift`` 4.5, setup -1.4)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - thirteenth_pass.rst
+   * - next-10
+     - e75c7ee
+     - global route, setup and hold repair
+     - -96.3
+     - -2.6
+     - -0.8 (SS 7.7; ``shift`` 5.0)
+     - 0
+     - not measured
+     - 111,068
+     - 15,587
+     - thirteenth_pass.rst
