@@ -80,7 +80,7 @@ At global route the setup repair ended at +0.015 ps on 664 endpoints, and the re
    g_lane[3].u_lane.rewrite_first[92]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1607.30 1702.67  -95.37 (VIOLATED)
    g_lane[0].u_lane.rewrite_first[22]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1610.67 1703.44  -92.77 (VIOLATED)
 
-The worst path starts at the template merge's ``merge_length[5]``, whose clock arrives 93 ps after the lane register's, and crosses the die to the lanes through a ``BUFx16f`` and a ``NAND2xp5`` of 179.5 ps on 2.2 fF of pin load, so the wire to the lanes dominates. A hold buffer (``hold49716``, ``HB4xp67``, 115.2 ps) stands on its last gate. Which stage added it, and the hold path that it serves, were not traced. A session that read the written database with placement estimates for the wires gave -13.6 ps on the same endpoint, so the gap lies in the routed guides of the nets that repair had changed. The global route stage now repairs setup once more on the routed guides (commit after 9c4bfcd), and the stage ran again from the tree's database.
+The worst path starts at the template merge's ``merge_length[5]``, whose clock arrives 93 ps after the lane register's, and crosses the die to the lanes through a ``BUFx16f`` and a ``NAND2xp5`` of 179.5 ps on 2.2 fF of pin load, so the wire to the lanes dominates. A hold buffer (``hold49716``, ``HB4xp67``, 115.2 ps) stands on its last gate. Which stage added it, and the hold path that it serves, were not traced. A session that read the written database with placement estimates for the wires gave -13.6 ps on the same endpoint, so the gap lies in the routed guides of the nets that repair had changed. The global route stage now repairs setup once more on the routed guides (commit ef873a0), and the stage ran again from the tree's database.
 
 What was not run
 ----------------
