@@ -16,7 +16,7 @@ Run `next-9` went from an empty build folder to a clean route in one `make` (run
 
 The ECO swaps the 456 banned instances for their LVT twins and repairs and routes the changed nets. Its second repair reads the first route's own parasitics, and with it the ECO's setup on the updated kit went from -120.2 ps to -49.5 ps and its hold at SS from -14.7 ps to -9.0 ps. What limits it is the lanes' read clock gate enables (-44.5 ps, `rd_ready` from its pin into the gate, an RTL matter) and the alignment shifter's `fine_head` bits. The router stops with DRT-1231 on a few flop pins at some worker offsets, and `eco/eco_route.tcl` tries such a step at further offsets.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 88ef816, the mended RTL, in 13 minutes 10 seconds (4 passed, 0 failed), beside a global route at eight threads. The commits after it up to the one that records this line change documents only.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 88ef816, the mended RTL, in 13 minutes 10 seconds (4 passed, 0 failed), beside a global route at eight threads. The commits after it change documents, run records and the global route stage, which CI does not run.
 
 Closed means run `next-9` with its repair stage on the original kit (RTL and flow of commit e13f8a7, whole sign-off run, runs/eleventh_pass.rst and runs/twelfth_pass.rst). ECO means the ECO database on the updated kit (ECO scripts of commit 98f2a1f, release run, runs/twelfth_pass.rst). The bench figures come from `make invariants` at commit e75c7ee, on the present RTL, and the closed and ECO columns of every other row from the RTL of commit e13f8a7.
 
