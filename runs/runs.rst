@@ -787,3 +787,14 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 111,068
      - 15,587
      - thirteenth_pass.rst
+   * - next-10
+     - e75c7ee, global route stage of ef873a0
+     - global route with a second setup repair on the routed guides
+     - 0.0
+     - 0.0
+     - -0.8 (SS 7.7; ``shift`` 5.0)
+     - 0
+     - not measured
+     - 111,079
+     - 15,588
+     - thirteenth_pass.rst

@@ -1,7 +1,7 @@
 Thirteenth pass: the mended RTL to global route
 ===============================================
 
-The RTL and the shift constraints changed for five faults found by testing at the ports (Cullera-PB design review, rows 19 and 24 to 28), and the RTL freeze moved to commit e75c7ee. The ports and the pin order did not change. The machine was replaced, so the build folder started empty and every stage ran from synthesis. This pass reached global route. It did not route, and the ECO and the sign-off were not run on the new RTL.
+The RTL and the shift constraints changed for five faults found by testing at the ports (Cullera-PB design review, rows 19 and 24 to 28), and the RTL freeze moved to commit e75c7ee. The ports and the pin order did not change. The machine was replaced, so the build folder started empty and every stage ran from synthesis. This pass reached global route with setup met. It did not route, and the ECO and the sign-off were not run on the new RTL.
 
 Bench
 -----
@@ -80,7 +80,14 @@ At global route the setup repair ended at +0.015 ps on 664 endpoints, and the re
    g_lane[3].u_lane.rewrite_first[92]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1607.30 1702.67  -95.37 (VIOLATED)
    g_lane[0].u_lane.rewrite_first[22]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1610.67 1703.44  -92.77 (VIOLATED)
 
-The worst path starts at the template merge's ``merge_length[5]``, whose clock arrives 93 ps after the lane register's, and crosses the die to the lanes through a ``BUFx16f`` and a ``NAND2xp5`` of 179.5 ps on 2.2 fF of pin load, so the wire to the lanes dominates. A hold buffer (``hold49716``, ``HB4xp67``, 115.2 ps) stands on its last gate. Which stage added it, and the hold path that it serves, were not traced. A session that read the written database with placement estimates for the wires gave -13.6 ps on the same endpoint, so the gap lies in the routed guides of the nets that repair had changed. The global route stage now repairs setup once more on the routed guides (commit ef873a0), and the stage ran again from the tree's database.
+The worst path starts at the template merge's ``merge_length[5]``, whose clock arrives 93 ps after the lane register's, and crosses the die to the lanes through a ``BUFx16f`` and a ``NAND2xp5`` of 179.5 ps on 2.2 fF of pin load, so the wire to the lanes dominates. A hold buffer (``hold49716``, ``HB4xp67``, 115.2 ps) stands on its last gate. Which stage added it, and the hold path that it serves, were not traced. A session that read the written database with placement estimates for the wires gave -13.6 ps on the same endpoint, so the gap lies in the routed guides of the nets that repair had changed. The global route stage now repairs setup once more on the routed guides (commit ef873a0), and the stage ran again from the tree's database (``make global_route THREADS=12``, 54 minutes). It found 82 endpoints over, fixed them with 49 resized and 10 new cells, and the report after the second incremental route reads setup met::
+
+   slow  setup WNS      0.0  TNS        0.0  hold WNS     7.7  TNS       0.0
+   fast  setup WNS    113.6  TNS        0.0  hold WNS    -0.8  TNS      -0.8
+   candidate_index[11]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_R) 1564.88 1564.87    0.01 (MET)
+   g_lane[0].u_lane.rewrite_first[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  455.15  454.30   -0.85 (VIOLATED)
+
+The database has 111,079 standard cells (10,418 hold buffers) and 15,588 um2, with no overflow. One hold endpoint misses by 0.85 ps at FF, within the 5 ps hold margin that the route repair stage adds. This database is the start for detailed routing.
 
 What was not run
 ----------------

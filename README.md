@@ -6,7 +6,7 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ## Status
 
-The design is not signed off. The RTL and the shift constraints changed at commit e75c7ee for five faults found by testing at the ports: command slots lost when a head must be prefetched or arrives as its slot is released, the read port below 0.977 cells a cycle while multicast copies wait, an APB reset shorter than the register unit's reset delay and the register unit's power-up state, TEMPLATE_LOAD timing out while descriptors are held back, and shift constraints that left every gated register untimed in shift (Cullera-PB design review, rows 19 and 24 to 28). The bench figures in the table below come from that RTL. The layout from it, run `next-10`, has reached global route, where setup misses by 96.3 ps at the lanes' `rewrite_first` registers, and has not been routed (runs/thirteenth_pass.rst). The kit-update ECO and the sign-off of both configurations have not been run on it, so the closed and ECO columns of the table are still those of run `next-9` and its ECO, built from the RTL of commit e13f8a7, and describe no database of the present RTL.
+The design is not signed off. The RTL and the shift constraints changed at commit e75c7ee for five faults found by testing at the ports: command slots lost when a head must be prefetched or arrives as its slot is released, the read port below 0.977 cells a cycle while multicast copies wait, an APB reset shorter than the register unit's reset delay and the register unit's power-up state, TEMPLATE_LOAD timing out while descriptors are held back, and shift constraints that left every gated register untimed in shift (Cullera-PB design review, rows 19 and 24 to 28). The bench figures in the table below come from that RTL. The layout from it, run `next-10`, has reached global route with setup met at SS (0.0 ps, after a second setup repair on the routed guides that took it from -96.3 ps) and hold 0.8 ps short at FF, and has not been routed (runs/thirteenth_pass.rst). The kit-update ECO and the sign-off of both configurations have not been run on it, so the closed and ECO columns of the table are still those of run `next-9` and its ECO, built from the RTL of commit e13f8a7, and describe no database of the present RTL.
 
 Run `next-9` is the closed database with its repair stage (RTL and flow of commit e13f8a7), and its ECO database is the kit-update ECO on it, repaired twice and routed twice (ECO scripts of commit 98f2a1f). Both are routed to zero violations and pass routing, DRC, LVS and the logic checks, and both miss setup, hold, slew, clock-pin slew and the static drop on VSS. The release run on the ECO database, `signoff run signoff/cullera_pb_eco.toml --release`, ended SIGNOFF FAIL with 26 checks passed and slack, electrical, clocks, IR drop and the missing ECO row of `runs/signoff.csv` failed (runs/twelfth_pass.rst). Whole runs of both configurations with `--record` ended SIGNOFF OPEN for the closed database and, once the row for the ECO's missing record was removed, with nothing failed but the pending items for the ECO database. Every open item stands in `signoff/pending` with its figure and cause, from those runs.
 
