@@ -92,10 +92,11 @@ report_repair $summary "func, after the swap" "" $reports/eco_electrical_start.t
 repair_func $dont_use $reports/eco_congestion.rpt
 report_repair $summary "func, after repair" $reports/eco_paths.txt $reports/eco_electrical.txt
 
-repair_shift_hold $dont_use
+repair_shift $dont_use
 write_db $eco/8_repair.odb
 
-puts $summary "shift, after its hold repair"
-puts $summary [shift_hold_summary]
+puts $summary "shift, after its repair"
+puts $summary [corner_summary slow]
+puts $summary [corner_summary fast]
 puts $summary "wires cleared for rerouting: $::cleared nets"
 close $summary

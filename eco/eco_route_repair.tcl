@@ -34,10 +34,11 @@ report_repair $summary "func, routed" "" $reports/eco_route_repair_electrical_st
 repair_func $dont_use $reports/eco_route_repair_congestion.rpt
 report_repair $summary "func, after repair" $reports/eco_route_repair_paths.txt $reports/eco_route_repair_electrical.txt
 
-repair_shift_hold $dont_use
+repair_shift $dont_use
 write_db $eco/9_2_repair.odb
 
-puts $summary "shift, after its hold repair"
-puts $summary [shift_hold_summary]
+puts $summary "shift, after its repair"
+puts $summary [corner_summary slow]
+puts $summary [corner_summary fast]
 puts $summary "wires cleared for rerouting: $::cleared nets"
 close $summary

@@ -15,10 +15,11 @@ report_repair $summary "func, extracted, changed nets estimated from placement" 
 repair_func $::env(DONT_USE) $reports/route_repair_congestion.rpt
 report_repair $summary "func, after repair" $reports/route_repair_paths.txt $reports/route_repair_electrical.txt
 
-repair_shift_hold $::env(DONT_USE)
+repair_shift $::env(DONT_USE)
 write_db $build/9_3_repair.odb
 
-puts $summary "shift, after its hold repair"
-puts $summary [shift_hold_summary]
+puts $summary "shift, after its repair"
+puts $summary [corner_summary slow]
+puts $summary [corner_summary fast]
 puts $summary "wires cleared for rerouting: $::cleared nets"
 close $summary

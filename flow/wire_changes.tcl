@@ -105,11 +105,14 @@ proc repair_func {dont_use congestion_report} {
   global_route -end_incremental -congestion_report_file $congestion_report
 }
 
-# hold of the shift paths last, as the flow does it at global route
-proc repair_shift_hold {dont_use} {
+# shift paths last, setup before hold
+# Test mode takes apb_rst_n past its synchroniser into apb_pready, a port-to-port path that
+# only the shift constraints time, so the routed database repairs its setup here too.
+proc repair_shift {dont_use} {
   global_route -start_incremental
   read_constraints $::env(SDC_SHIFT)
   unset_case_analysis [get_ports {scan_in[*] scan_en}]
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
   unset_dont_use HB*_ASAP7_75t_*
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   set_dont_use $dont_use
@@ -131,13 +134,4 @@ proc report_repair {summary heading paths electrical} {
     report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $paths
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
-}
-
-proc shift_hold_summary {} {
-  set lines {}
-  foreach corner {slow fast} {
-    lappend lines [format "%-5s hold WNS %7.1f  TNS %9.1f" $corner [sta::worst_slack -min -corner $corner] \
-      [sta::total_negative_slack -min -corner $corner]]
-  }
-  return [join $lines "\n"]
 }
