@@ -798,3 +798,36 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 111,079
      - 15,588
      - thirteenth_pass.rst
+   * - next-10, route
+     - e75c7ee, flow of 1fe39cc
+     - detailed route to zero violations (three sweeps and four steps, 2 h 7 min at twelve threads), extracted, before the repair stage
+     - -53.9
+     - -0.4
+     - -9.5 (SS -11.5)
+     - 0
+     - 0 router violations
+     - not measured
+     - not measured
+     - fourteenth_pass.rst
+   * - next-10, first repaired route
+     - e75c7ee, flow of 1fe39cc
+     - repair stage whose shift session kept the functional exceptions, reroute to zero violations, fill, extraction and GDS; replaced by the next row
+     - -19.6
+     - -0.1
+     - 3.1 (SS 3.3; ``shift`` -41.0)
+     - 0
+     - 0 router violations
+     - 111,643
+     - 15,655
+     - fourteenth_pass.rst
+   * - next-10, repaired route
+     - e75c7ee, flow of bd540b3
+     - repair stage with the shift session mended, reroute to zero violations, fill, extraction and GDS
+     - -42.6
+     - -0.4
+     - 3.8 (SS 3.1; ``shift`` 3.8)
+     - 0
+     - 0 router violations; sign-off routing passes; DRC (150 of 748 windows) and LVS pass
+     - 111,942
+     - 15,678
+     - fourteenth_pass.rst

@@ -2,23 +2,21 @@
 
 Cullera-PB is the packet buffer slice of a router network processor, one slice per 400 Gb/s port. It stores packets as chains of 64-byte cells in four banks of SRAM, rewrites the head cell of each copy of a packet from an edit command (byte edits, TTL decrement with incremental checksum, prepend of up to 64 template bytes), returns a 48-bit head descriptor to the queue manager, and reads each copy back out to the traffic manager. It is built flat in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
-![routed ECO database of run next-9 on the updated kit](runs/layout_eco_10_final.png)
+![finished closed database of run next-10](runs/layout_10_final.png)
 
 ## Status
 
-The design is not signed off. The RTL and the shift constraints changed at commit e75c7ee for five faults found by testing at the ports: command slots lost when a head must be prefetched or arrives as its slot is released, the read port below 0.977 cells a cycle while multicast copies wait, an APB reset shorter than the register unit's reset delay and the register unit's power-up state, TEMPLATE_LOAD timing out while descriptors are held back, and shift constraints that left every gated register untimed in shift (Cullera-PB design review, rows 19 and 24 to 28). The bench figures in the table below come from that RTL. The layout from it, run `next-10`, has reached global route with setup met at SS (0.0 ps, after a second setup repair on the routed guides that took it from -96.3 ps) and hold 0.8 ps short at FF, and has not been routed (runs/thirteenth_pass.rst). The kit-update ECO and the sign-off of both configurations have not been run on it, so the closed and ECO columns of the table are still those of run `next-9` and its ECO, built from the RTL of commit e13f8a7, and describe no database of the present RTL.
+The design is not signed off. The RTL and the shift constraints changed at commit e75c7ee for five faults found by testing at the ports: command slots lost when a head must be prefetched or arrives as its slot is released, the read port below 0.977 cells a cycle while multicast copies wait, an APB reset shorter than the register unit's reset delay and the register unit's power-up state, TEMPLATE_LOAD timing out while descriptors are held back, and shift constraints that left every gated register untimed in shift (Cullera-PB design review, rows 19 and 24 to 28).
 
-Run `next-9` is the closed database with its repair stage (RTL and flow of commit e13f8a7), and its ECO database is the kit-update ECO on it, repaired twice and routed twice (ECO scripts of commit 98f2a1f). Both are routed to zero violations and pass routing, DRC, LVS and the logic checks, and both miss setup, hold, slew, clock-pin slew and the static drop on VSS. The release run on the ECO database, `signoff run signoff/cullera_pb_eco.toml --release`, ended SIGNOFF FAIL with 26 checks passed and slack, electrical, clocks, IR drop and the missing ECO row of `runs/signoff.csv` failed (runs/twelfth_pass.rst). Whole runs of both configurations with `--record` ended SIGNOFF OPEN for the closed database and, once the row for the ECO's missing record was removed, with nothing failed but the pending items for the ECO database. Every open item stands in `signoff/pending` with its figure and cause, from those runs.
+The closed database from that RTL is run `next-10`, routed to zero violations, repaired on its extracted route, rerouted, filled and extracted with the flow of commit bd540b3 (runs/thirteenth_pass.rst, runs/fourteenth_pass.rst). The sign-off command ran on it in groups (timing, layout, logic and the decks), not as one whole run. It misses setup by 42.6 ps at SS on the template's write-data crossing, whose 1 ns bound in `func` conflicts with the hold buffers that the same crossing needs in `shift`, and the clock-pin slew of one template merge leaf net at TT. Hold in both modes, slew and capacitance, the static drop (VSS 1.97%), routing, and every other check that ran pass.
+
+The kit-update ECO has not been run on `next-10`. The ECO column of the table is therefore still that of the ECO of run `next-9` (RTL e13f8a7, ECO scripts of commit 98f2a1f, runs/twelfth_pass.rst), which describes no database of the present RTL. Its release run ended SIGNOFF FAIL on slack, electrical, clocks and IR drop. The ECO scripts in `eco/` run on whatever closed database the flow builds, and none of them became unneeded.
 
 The RTL is frozen at commit e75c7ee, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (row 22), then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23), and then to commit e75c7ee for the faults above. The ports and their order did not change.
 
-Run `next-9` went from an empty build folder to a clean route in one `make` (runs/tenth_pass.rst), and its repair stage's reroute reached zero violations in an hour (runs/eleventh_pass.rst). On its filled and extracted database setup misses by 73.6 ps at SS, hold by 10.4 ps at SS and 6.9 ps at FF, and the VSS drop is 2.0075% at a macro clock buffer in the channel between the link macro pairs, which has one VSS strap (runs/twelfth_pass.rst).
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit bd540b3 in 13 minutes (4 passed, 0 failed). The commits after it change documents, run records and `signoff/pending`.
 
-The ECO swaps the 456 banned instances for their LVT twins and repairs and routes the changed nets. Its second repair reads the first route's own parasitics, and with it the ECO's setup on the updated kit went from -120.2 ps to -49.5 ps and its hold at SS from -14.7 ps to -9.0 ps. What limits it is the lanes' read clock gate enables (-44.5 ps, `rd_ready` from its pin into the gate, an RTL matter) and the alignment shifter's `fine_head` bits. The router stops with DRT-1231 on a few flop pins at some worker offsets, and `eco/eco_route.tcl` tries such a step at further offsets.
-
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 88ef816, the mended RTL, in 13 minutes 10 seconds (4 passed, 0 failed), beside a global route at eight threads. The commits after it change documents, run records and the global route stage, which CI does not run.
-
-Closed means run `next-9` with its repair stage on the original kit (RTL and flow of commit e13f8a7, whole sign-off run, runs/eleventh_pass.rst and runs/twelfth_pass.rst). ECO means the ECO database on the updated kit (ECO scripts of commit 98f2a1f, release run, runs/twelfth_pass.rst). The bench figures come from `make invariants` at commit e75c7ee, on the present RTL, and the closed and ECO columns of every other row from the RTL of commit e13f8a7.
+Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off command's groups named in runs/fourteenth_pass.rst, the flow's final timing and the project's own checks. ECO means the ECO database of run `next-9` on the updated kit (RTL e13f8a7, release run, runs/twelfth_pass.rst). The bench figures come from CI at commit bd540b3, whose RTL is that of e75c7ee.
 
 | target | specification | closed | ECO | state |
 | --- | --- | --- | --- | --- |
@@ -27,23 +25,23 @@ Closed means run `next-9` with its repair stage on the original kit (RTL and flo
 | rewrites per cycle, sustained | at least 0.475 | 0.5 | the same RTL | met |
 | rewrite slots lost to bank conflicts | at most 5% | 0.0% in the main window and with ten packets queued; with every head prefetched 3.45% (32 packets waiting) and 0.40% (8); 3.77% with three and 0.10% with four packets waiting; outside the bench's phases, 5.9% to 12.6% with five packets waiting and 7.43% with four and reads 3 cycles after the descriptor | the same RTL | open (four and five packets waiting) |
 | command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise (bench `latency`) | the same RTL | met |
-| size | about 50,000 instances (estimate) | 86,054 standard cells at synthesis (RTL e75c7ee), 111,150 in the final database of `next-9` | 111,792 | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
+| size | about 50,000 instances (estimate) | 86,054 standard cells at synthesis (RTL e75c7ee), 111,942 in the final database of `next-10` | 111,792 | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
 | edit engines | 2 to 6 | 2 | 2 | met |
-| core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -73.6 ps, 36 endpoints, 0.27 ns (template merge head, then the read clock gate enables at -18.6 ps) | -49.5 ps, 96 endpoints, 1.69 ns (alignment `fine_head`, read clock gate enables at -44.5 ps) | open |
-| hold at SS and FF, both modes | no negative slack | -10.4 ps at SS (7 endpoints), -6.9 ps at FF (9 endpoints) | -9.0 ps at SS (2 endpoints), met at FF and TT | open |
-| slew and capacitance | within Liberty's and the SDC's limits | 46 pins over the slew limit at SS (worst 410.2 ps), 5 at TT, 28 at FF | 66 at SS (worst 369.2 ps), 32 at TT, 46 at FF | open |
-| clock-pin slew at TT | at most 60 ps | 222.3 ps on 13 of 19,147 pins (one leaf net of the template merge slots) | 247.4 ps on the same 13 pins | open |
-| static IR drop | at most 2% per rail at SS | VDD 1.13%, VSS 2.0075% (12.6 mV) at a macro clock buffer, 147.1 mW | VDD 1.13%, VSS 2.304% (14.5 mV) at the same buffer, 149.8 mW | open |
+| core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -42.6 ps, 27 of 42,697 endpoints, 0.41 ns (the template write-data crossing against its 1 ns bound, then the lanes' `rewrite_first` at -22.9 ps); `shift` met | -49.5 ps, 96 endpoints, 1.69 ns (alignment `fine_head`, read clock gate enables at -44.5 ps) | open |
+| hold at SS and FF, both modes | no negative slack | met in both modes at every corner (worst 3.1 ps) | -9.0 ps at SS (2 endpoints), met at FF and TT | met closed, open in the ECO |
+| slew and capacitance | within Liberty's and the SDC's limits | met at every corner | 66 at SS (worst 369.2 ps), 32 at TT, 46 at FF | met closed, open in the ECO |
+| clock-pin slew at TT | at most 60 ps | 202.6 ps on 14 of 19,665 pins (one leaf net of the template merge) | 247.4 ps on the same 13 pins | open |
+| static IR drop | at most 2% per rail at SS | VDD 1.16%, VSS 1.97% (12.4 mV), 147 mW | VDD 1.13%, VSS 2.304% (14.5 mV) at a macro clock buffer, 149.8 mW | met closed, open in the ECO |
 | detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | router 0; routing, DRC (150 of 748 windows) and LVS pass | the same | met |
-| SLVT share | at most 35% | 1.15% (1,273 cells) | 1.17% (1,311 cells) | met |
-| instances banned by the kit update | closure budget 4%; none after the ECO | 456 (0.41%) | 0 | met |
+| SLVT share | at most 35% | 0.86% (963 cells) | 1.17% (1,311 cells) | met |
+| instances banned by the kit update | closure budget 4%; none after the ECO | 342 (0.31%) | 0 | met |
 | changed by the ECO | at most 15% of standard cells | | 1,675 (1.51%): 642 added, 1,033 resized, none removed, no SRAM moved; frozen check passes | met |
-| outline | about 1.6:1 at 54% starting utilisation | die 334.4 x 211.7 um (70,779 um2 against at most 70,800), core 330.0 x 207.4 um (1.59:1), 54.3% at the floorplan | unchanged (frozen check) | met |
+| outline | about 1.6:1 at 54% starting utilisation | die 334.4 x 211.7 um (70,779 um2 against at most 70,800), core 330.0 x 207.4 um (1.59:1), 54.6% at the floorplan | unchanged (frozen check) | met |
 | south-edge pin order | as recorded | 1,242 south and 120 north pins, equal to `flow/cullera_pb.pins` | the same | met |
-| scan | 16 chains within 5% | 16 chains of 1,196 or 1,197 flops; the shift simulation passes (1,453 cycles, 0 wrong bits) | the same | met |
-| no control output unknown after reset | four-state simulation | passes on the RTL and the netlist | passes on the netlist | met |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches (CI at 88ef816) | release run of the ECO of `next-9` passed | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 in control (90%) in CI at 88ef816; none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | release run of the ECO of `next-9` passed | met |
+| scan | 16 chains within 5% | 16 chains of 1,228 or 1,229 flops; the shift simulation passes (1,485 cycles, 0 wrong bits) | the same in run `next-9`: 16 chains of 1,196 or 1,197 flops | met |
+| no control output unknown after reset | four-state simulation | passes on the RTL; not run on the netlist of `next-10` | passes on the netlist | met |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches (CI at bd540b3) | release run of the ECO of `next-9` passed | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 in control (90%) in CI at bd540b3; none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | release run of the ECO of `next-9` passed | met |
 
 The SRAM power in both power figures is an estimate, from the macros' Liberty views and the figures that the limits add.
 
@@ -55,8 +53,8 @@ The block is closed flat, one level with no hardened partition, so the flat timi
 | --- | --- |
 | pin order of both edges | `flow/cullera_pb.pins` |
 | the ECO | `eco/` (`make eco`), its sign-off configuration `signoff/cullera_pb_eco.toml` |
-| views from the ECO database: GDS, LEF abstract, Liberty at SS and FF (each written in its own run), netlist, one SPEF for both corners (the extraction rules are one set), the `func` SDC (the `shift` SDC is `constraints/cullera_pb_shift.sdc`) | `make views`, into `build/cullera_pb/eco/views/`; written from the ECO database of the twelfth pass |
-| the same views from the closed database | `make closed-views`, into `build/cullera_pb/views/`; written from run `next-9` with the repair stage (runs/eleventh_pass.rst), with the `func` SDC and one SPEF for both corners, whose extraction rules are one set |
+| views from the ECO database: GDS, LEF abstract, Liberty at SS and FF (each written in its own run), netlist, one SPEF for both corners (the extraction rules are one set), the `func` SDC (the `shift` SDC is `constraints/cullera_pb_shift.sdc`) | `make views`, into `build/cullera_pb/eco/views/`; last written from the ECO database of run `next-9` (twelfth pass) |
+| the same views from the closed database | `make closed-views`, into `build/cullera_pb/views/`; with the `func` SDC and one SPEF for both corners, whose extraction rules are one set; last written from run `next-9` and not yet from run `next-10` |
 | integration notes | `doc/integration.rst` |
 
 ## Documents
