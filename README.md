@@ -8,7 +8,7 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 The design is not signed off. The RTL and the shift constraints changed at commit e75c7ee for five faults found by testing at the ports: command slots lost when a head must be prefetched or arrives as its slot is released, the read port below 0.977 cells a cycle while multicast copies wait, an APB reset shorter than the register unit's reset delay and the register unit's power-up state, TEMPLATE_LOAD timing out while descriptors are held back, and shift constraints that left every gated register untimed in shift (Cullera-PB design review, rows 19 and 24 to 28).
 
-The closed database from that RTL is run `next-10`, routed to zero violations, repaired on its extracted route, rerouted, filled and extracted with the flow of commit bd540b3 (runs/thirteenth_pass.rst, runs/fourteenth_pass.rst). The sign-off command ran on it in groups (timing, layout, logic and the decks), not as one whole run. It misses setup by 42.6 ps at SS on the template's write-data crossing, whose 1 ns bound in `func` conflicts with the hold buffers that the same crossing needs in `shift`, and the clock-pin slew of one template merge leaf net at TT. Hold in both modes, slew and capacitance, the static drop (VSS 1.97%), routing, and every other check that ran pass.
+The closed database from that RTL is run `next-10`, routed to zero violations, repaired on its extracted route, rerouted, filled and extracted with the flow of commit bd540b3 (runs/thirteenth_pass.rst, runs/fourteenth_pass.rst). The sign-off command ran on it in groups (timing, layout, logic and the decks), not as one whole run. It misses setup by 42.6 ps at SS on the template's write-data crossing, whose 1 ns bound in `func` conflicts with the hold buffers that the same crossing needs in `shift`, and the clock-pin slew of one template merge leaf net at TT. Hold in both modes, slew and capacitance, the static drop (VSS 1.97%), routing, DRC, LVS and every other check that finished pass. The netlist-to-RTL comparison (`rtl`) had not finished when these figures were written.
 
 The kit-update ECO has not been run on `next-10`. The ECO column of the table is therefore still that of the ECO of run `next-9` (RTL e13f8a7, ECO scripts of commit 98f2a1f, runs/twelfth_pass.rst), which describes no database of the present RTL. Its release run ended SIGNOFF FAIL on slack, electrical, clocks and IR drop. The ECO scripts in `eco/` run on whatever closed database the flow builds, and none of them became unneeded.
 
