@@ -139,16 +139,16 @@ The sign-off command ran on the finished database in groups, each with its own `
      - clock-pin slew at TT 202.6 ps on 14 of 19,665 pins (template merge ``head[224]``); the other 14 items pass
    * - ir
      - VSS 2.0075%, VDD 1.13%, 147.1 mW
-     - VSS 1.97% (12.4 mV), VDD 1.16% (7.3 mV), 147 mW (the pending row is removed)
+     - VSS 1.97% (12.4 mV), VDD 1.16% (7.3 mV), 147.2 mW (the pending row is removed)
    * - corners, parasitics, sdc, constrained, exceptions
      - pass
      - pass
    * - placement, macros, grid, routing, power, size, structure, crossings, equiv
      - pass
-     - pass (antenna N/A, no rules in the kit; frozen N/A)
+     - pass (the ir check failed only on its pending row, since removed; antenna N/A, no rules in the kit; frozen N/A)
    * - rtl
      - pass
-     - not finished when this record was written (the random-cycle comparison was still running after 55 minutes)
+     - pass, 6 of 6 (72 minutes)
    * - drc, lvs
      - pass (DRC on 150 of 748 windows)
      - pass (DRC on 150 of 748 windows, 118,799 markers in 17 rules that stock blocks break too; LVS 7 of 7)

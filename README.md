@@ -8,13 +8,13 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 The design is not signed off. The RTL and the shift constraints changed at commit e75c7ee for five faults found by testing at the ports: command slots lost when a head must be prefetched or arrives as its slot is released, the read port below 0.977 cells a cycle while multicast copies wait, an APB reset shorter than the register unit's reset delay and the register unit's power-up state, TEMPLATE_LOAD timing out while descriptors are held back, and shift constraints that left every gated register untimed in shift (Cullera-PB design review, rows 19 and 24 to 28).
 
-The closed database from that RTL is run `next-10`, routed to zero violations, repaired on its extracted route, rerouted, filled and extracted with the flow of commit bd540b3 (runs/thirteenth_pass.rst, runs/fourteenth_pass.rst). The sign-off command ran on it in groups (timing, layout, logic and the decks), not as one whole run. It misses setup by 42.6 ps at SS on the template's write-data crossing, whose 1 ns bound in `func` conflicts with the hold buffers that the same crossing needs in `shift`, and the clock-pin slew of one template merge leaf net at TT. Hold in both modes, slew and capacitance, the static drop (VSS 1.97%), routing, DRC, LVS and every other check that finished pass. The netlist-to-RTL comparison (`rtl`) had not finished when these figures were written.
+The closed database from that RTL is run `next-10`, routed to zero violations, repaired on its extracted route, rerouted, filled and extracted with the flow of commit bd540b3 (runs/thirteenth_pass.rst, runs/fourteenth_pass.rst). The sign-off command ran on it in groups (timing, layout, logic and the decks), not as one whole run. It misses setup by 42.6 ps at SS on the template's write-data crossing, whose 1 ns bound in `func` conflicts with the hold buffers that the same crossing needs in `shift`, and the clock-pin slew of one template merge leaf net at TT. Hold in both modes, slew and capacitance, the static drop (VSS 1.97%), routing, DRC, LVS and every other check that finished pass.
 
 The kit-update ECO has not been run on `next-10`. The ECO column of the table is therefore still that of the ECO of run `next-9` (RTL e13f8a7, ECO scripts of commit 98f2a1f, runs/twelfth_pass.rst), which describes no database of the present RTL. Its release run ended SIGNOFF FAIL on slack, electrical, clocks and IR drop. The ECO scripts in `eco/` run on whatever closed database the flow builds, and none of them became unneeded.
 
 The RTL is frozen at commit e75c7ee, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (row 22), then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23), and then to commit e75c7ee for the faults above. The ports and their order did not change.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit bd540b3 in 13 minutes (4 passed, 0 failed). The commits after it change documents, run records and `signoff/pending`.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commits bd540b3 and d96cc4d, in 13 minutes each (4 passed, 0 failed). The commits after it change documents only.
 
 Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off command's groups named in runs/fourteenth_pass.rst, the flow's final timing and the project's own checks. ECO means the ECO database of run `next-9` on the updated kit (RTL e13f8a7, release run, runs/twelfth_pass.rst). The bench figures come from CI at commit bd540b3, whose RTL is that of e75c7ee.
 
@@ -31,7 +31,7 @@ Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off c
 | hold at SS and FF, both modes | no negative slack | met in both modes at every corner (worst 3.1 ps) | -9.0 ps at SS (2 endpoints), met at FF and TT | met closed, open in the ECO |
 | slew and capacitance | within Liberty's and the SDC's limits | met at every corner | 66 at SS (worst 369.2 ps), 32 at TT, 46 at FF | met closed, open in the ECO |
 | clock-pin slew at TT | at most 60 ps | 202.6 ps on 14 of 19,665 pins (one leaf net of the template merge) | 247.4 ps on the same 13 pins | open |
-| static IR drop | at most 2% per rail at SS | VDD 1.16%, VSS 1.97% (12.4 mV), 147 mW | VDD 1.13%, VSS 2.304% (14.5 mV) at a macro clock buffer, 149.8 mW | met closed, open in the ECO |
+| static IR drop | at most 2% per rail at SS | VDD 1.16%, VSS 1.97% (12.4 mV), 147.2 mW | VDD 1.13%, VSS 2.304% (14.5 mV) at a macro clock buffer, 149.8 mW | met closed, open in the ECO |
 | detailed routing, DRC, LVS | no violation; no DRC class beyond a stock block's; no short or open | router 0; routing, DRC (150 of 748 windows) and LVS pass | the same | met |
 | SLVT share | at most 35% | 0.86% (963 cells) | 1.17% (1,311 cells) | met |
 | instances banned by the kit update | closure budget 4%; none after the ECO | 342 (0.31%) | 0 | met |
