@@ -30,3 +30,19 @@ foreach ports [list $write_outputs $read_outputs $request_outputs $command_outpu
 }
 set_port_budget input $registers [concat $apb_inputs [get_ports apb_rst_n]] 2000
 set_port_budget output $registers $apb_outputs 2000
+
+# Crossings between the clocks end at D pins that capture nothing in shift, because SE at 1
+# selects SI in every scan flop. The SDFH views keep a check on D that no condition turns
+# off, and hold repair for it would add delay against the crossing's 1 ns bound in func.
+# The scan path itself, SI through the lockup latch, stays timed.
+foreach {launch capture} {apb_clk clk clk apb_clk} {
+  set captured {}
+  foreach flop [all_registers -clock $capture -edge_triggered] {
+    if {[string match SDFH* [get_property $flop ref_name]]} {
+      lappend captured {*}[get_pins -of_objects $flop -filter "lib_pin_name == D"]
+    }
+  }
+  if {[llength $captured] > 0} {
+    set_false_path -from [get_clocks $launch] -to $captured
+  }
+}

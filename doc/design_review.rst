@@ -152,5 +152,15 @@ The architecture was reviewed before design work began by working concrete cases
      - serious
      - The shift constraints set case analysis 1 on the SE pins of the scan flops and leave the clock gates' SE free, and ``scan_en`` has the tester's 2 ns input budget. The flow reads the same file and has no setting of its own.
      - the flow's constraint check in ``make ci``, which fails on an unconstrained endpoint in either mode (20,382 in shift with the earlier constraints)
+   * - 29
+     - A TEMPLATE_LOAD set up just after an ``apb_clk`` edge, with ``apb_rst_n`` asserted before the next edge and held over one to four edges, completed without ``apb_pslverr`` once the register unit had left reset, and loaded the half from the staging as the reset left it, so commands that prepended that half carried 32 zero bytes. The same held for writes to IRQ_ENABLE and COUNTS reads. Only a transfer in its access phase on the first edge after the assertion was marked as cut, so one still in its setup phase there was taken as new after the reset.
+     - serious
+     - Every transfer with ``apb_psel`` high on the first edge after the assertion is marked, and the mark holds until the transfer ends at the ports. After a pulse that holds no ``apb_clk`` edge, a transfer set up on the first edge after it is marked too, because the unit cannot tell it from one that the pulse cut, and the interface states this. At power-up an access set up for the first edge may end either way, so the power-up read is set up for the second edge.
+     - ``reset_apb`` (TEMPLATE_LOAD, IRQ_ENABLE writes and COUNTS reads set up on the first edge of resets over one to four edges, and reads set up on the first edge after pulses of 1 ps and 300 ps)
+   * - 30
+     - In shift, a crossing between ``clk`` and ``apb_clk`` ends at a scan flop's D pin, which SE at 1 keeps from capturing, but the scan flop's Liberty view has a setup and hold check on D without a condition. Both shift clocks come from the tester with the same edges, so the shift hold repair of the tree stage put six hold buffers between the staging registers and the template's write data, where the func constraints bound the same path to 1 ns. Run ``next-10`` missed that bound by 42.6 ps at SS.
+     - serious
+     - The shift constraints remove the crossings that end at the D pins of scan flops, from each clock to the other. The scan path through SI and the lockup latches stays timed. In a capture cycle with both clocks pulsed together these D paths have no hold margin, so the integration notes ask for capture of one clock at a time across the crossings.
+     - the shift timing of the next layout run
 
 Later changes to the architecture get the same review, and their findings are added to this table.

@@ -69,7 +69,7 @@ The outside delays below are the sign-off limits for the functional mode, relati
      - 500 ps
      - ``clk``
 
-In the shift mode every port has 2.0 ns in both directions against the 5.000 ns tester clock. Inputs are assumed to be driven by ``BUFx2_ASAP7_75t_R``, and each output is timed with a load of 5 fF. The setup uncertainty is 30 ps and the hold uncertainty 8 ps. The shift constraints hold the SE pin of every scan flip-flop at 1 by case analysis and leave ``scan_en`` free, because a clock gate whose SE is held at 1 passes no clock in OpenSTA. A chip that times shift from ``scan_en`` at 1 instead loses the shift paths of every gated register.
+In the shift mode every port has 2.0 ns in both directions against the 5.000 ns tester clock. Inputs are assumed to be driven by ``BUFx2_ASAP7_75t_R``, and each output is timed with a load of 5 fF. The setup uncertainty is 30 ps and the hold uncertainty 8 ps. The shift constraints hold the SE pin of every scan flip-flop at 1 by case analysis and leave ``scan_en`` free, because a clock gate whose SE is held at 1 passes no clock in OpenSTA. A chip that times shift from ``scan_en`` at 1 instead loses the shift paths of every gated register. The crossings between ``clk`` and ``apb_clk`` that end at a scan flip-flop's D pin are false paths in shift, since SE at 1 keeps D from being captured, and they carry no hold margin for a capture cycle in which both clocks pulse together.
 
 Pins
 ----
@@ -119,7 +119,7 @@ Scan
    * - capture
      - 0
      - 1
-     - clocks from the tester, resets from the pins
+     - clocks from the tester, resets from the pins, ``clk`` and ``apb_clk`` pulsed in separate capture cycles wherever a pattern needs a crossing
 
 The block has 16 chains, from ``scan_in[n]`` to ``scan_out[n]``, whose lengths lie within 5% of each other. The chain order is set by the layout and can be read from the final netlist. The kit's scan flip-flop has only an inverted output, so the data can be inverted between successive elements, and the pattern generator must take each chain's polarity from that netlist. The four flip-flops of the two reset synchronisers are not on a chain. Every clock gate is open while ``scan_en`` is high.
 

@@ -322,7 +322,7 @@ Resets
 
 ``rst_n`` resets the slice, and the parser, match-action stage, queue manager and traffic manager of the slice are reset with it. A core reset discards every stored packet, pending command and descriptor, frees every cell, and clears the checker flags, counts and first-failure code. Template contents are kept. From the assertion of ``rst_n``, ``wr_ready``, ``rq_ready`` and ``cmd_ready`` are low and ``rd_valid`` and ``hd_valid`` are low. They stay so up to and including the sixth ``clk`` edge after ``rst_n`` rises, and the block then accepts transfers as usual. APB accesses to core-side registers end with ``apb_pslverr`` while the core is in reset, and STATUS bit 3 is set. Because the reset status is synchronised, this lasts until STATUS bit 3 reads 0, up to three ``apb_clk`` cycles after the core's reset synchroniser releases, two ``clk`` edges after ``rst_n`` rises. The checker flags are cleared on the fourth ``clk`` edge of a core reset and are undefined in STATUS before it. A core-side access that meets a core reset ends as given in Requests that meet.
 
-``apb_rst_n`` resets the APB registers, IRQ_ENABLE, the template staging and the APB side of the crossings. ``irq``, ``apb_pready`` and ``apb_pslverr`` are low from its assertion up to and including the fifth ``apb_clk`` edge after it rises, so no access completes in that time. Traffic on the ``clk`` ports is not affected. An access that has not completed when ``apb_rst_n`` asserts and is still held after the reset ends with ``apb_pslverr``, and the action of a core-side access may or may not have been taken. The checker state in the ``clk`` domain is kept, so STATUS shows the flags again within three ``apb_clk`` cycles of the reset's end. An access can start in the first ``apb_clk`` cycle after ``apb_rst_n`` rises, and it is held with wait states until the register unit has left reset.
+``apb_rst_n`` resets the APB registers, IRQ_ENABLE, the template staging and the APB side of the crossings. ``irq``, ``apb_pready`` and ``apb_pslverr`` are low from its assertion up to and including the fifth ``apb_clk`` edge after it rises, so no access completes in that time. Traffic on the ``clk`` ports is not affected. An access that has not completed when ``apb_rst_n`` asserts and is still held after the reset ends with ``apb_pslverr``, and the action of a core-side access may or may not have been taken. This includes an access whose setup phase is first sampled at the first rising ``apb_clk`` edge after the assertion. After a pulse of ``apb_rst_n`` that holds no rising ``apb_clk`` edge, an access whose setup phase is sampled at the first rising edge after it therefore also ends with ``apb_pslverr``, because the register unit cannot tell it from one that the pulse cut. At power-up, an access whose setup phase is sampled at the first ``apb_clk`` edge may end either way. The checker state in the ``clk`` domain is kept, so STATUS shows the flags again within three ``apb_clk`` cycles of the reset's end. Any other access can start in the first ``apb_clk`` cycle after ``apb_rst_n`` rises, and it is held with wait states until the register unit has left reset.
 
 Both resets are synchronised inside the block. ``rst_n`` and ``apb_rst_n`` may assert at any time and release at any time. At power-up both must be asserted, and either can be released first, also before ``apb_clk`` has started.
 

@@ -372,7 +372,7 @@ Both sides of a handshake are reset with their own domain, and a reset on either
 
 - The APB side refuses a core-side access with ``apb_pslverr`` while the core-in-reset status is set. An access already waiting for its acknowledge ends with ``apb_pslverr`` when the status is seen set after the first eight ``apb_clk`` cycles of the wait, or after 31 cycles without an acknowledge.
 - The core side leaves reset with its previous-request register set, so a request still high from before the reset is neither acted on nor acknowledged.
-- An access still in its access phase on the first ``apb_clk`` edge after the assertion of ``apb_rst_n`` was taken before the assertion. It ends with ``apb_pslverr`` once the register unit has left reset, also when its response was hidden by the forced-low ``apb_pready``, and it is not served again. An access whose setup phase is sampled after the assertion waits until the unit has left reset and is then served. The register unit marks the first case from a register that holds whether it was open on the previous edge, because its own state is undefined at power-up.
+- An access with ``apb_psel`` high on the first ``apb_clk`` edge after the assertion of ``apb_rst_n`` may have been set up or taken before the assertion. It ends with ``apb_pslverr`` once the register unit has left reset, also when its response was hidden by the forced-low ``apb_pready``, and it is not served. The mark is kept until the access ends at the ports. An access whose setup phase is first sampled at a later edge waits until the unit has left reset and is then served. The register unit marks the first case from a register that holds whether it was open on the previous edge, because its own state is undefined at power-up. That register is undefined too at the first edge after power-up, so an access set up for that edge may end either way.
 - After an APB reset the request is low. The core side completes any operation whose request it had already taken, then drops its acknowledge when it sees the request low, and the APB side raises no new request until it sees the acknowledge low. Whether the core-side effect of the abandoned access took place is not defined.
 
 In ``test_mode`` each reset synchroniser is bypassed from its pin, so that the tester controls both resets directly. The two flip-flops of each reset synchroniser are the kit's flip-flop with asynchronous reset, which has no scan input, and these four are the only flip-flops outside the scan chains.

@@ -110,11 +110,10 @@ proc repair_func {dont_use congestion_report} {
 # only the shift constraints time, so the routed database repairs its setup here too.
 proc repair_shift {dont_use} {
   global_route -start_incremental
-  read_constraints $::env(SDC_SHIFT)
-  unset_case_analysis [get_ports {scan_in[*] scan_en}]
 
-  # The functional exceptions stay loaded under the shift clocks. In test mode the reset pins
-  # reach ports and registers directly, and the crossings are shift paths, so they are removed.
+  # The functional exceptions would stay loaded under the shift clocks. In test mode the reset
+  # pins reach ports and registers directly, and the crossings are shift paths, so they are
+  # removed before the shift constraints add their own.
   set resets [get_ports {rst_n apb_rst_n}]
   unset_path_exceptions -from $resets
   unset_path_exceptions -hold -from $resets
@@ -122,6 +121,8 @@ proc repair_shift {dont_use} {
     unset_path_exceptions -from [get_clocks $from] -to [get_clocks $to]
     unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
   }
+  read_constraints $::env(SDC_SHIFT)
+  unset_case_analysis [get_ports {scan_in[*] scan_en}]
 
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
   unset_dont_use HB*_ASAP7_75t_*

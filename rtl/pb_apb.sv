@@ -178,16 +178,17 @@ module pb_apb (
 
   assign abandoned = (core_reset_synced && request_age >= RESET_SEEN_AGE) || request_age == TIMEOUT_AGE;
 
-  // A transfer still in its access phase on the first closed edge was taken
-  // before apb_rst_n asserted, and its response may have been hidden by the
-  // forced-low apb_pready. It gets pslverr once the unit is open again. The
-  // unit's own state cannot tell this, because at power-up it is undefined.
+  // A transfer selected on the first closed edge may have been set up or
+  // taken before apb_rst_n asserted, with its response hidden by the
+  // forced-low apb_pready. It gets pslverr once the unit is open again, and
+  // the mark holds until it ends at the port. The unit's own state cannot
+  // tell this, because at power-up it is undefined.
   always_ff @(posedge apb_clk) begin
     open_previous <= open;
   end
 
   always_ff @(posedge apb_clk) begin
-    if (!apb_psel || !apb_penable) begin
+    if (!apb_psel || (apb_penable && apb_pready && open)) begin
       stale <= 1'b0;
     end else if (open_previous && !open) begin
       stale <= 1'b1;

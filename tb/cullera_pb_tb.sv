@@ -1108,7 +1108,8 @@ module cullera_pb_tb;
     rst_n = 1'b1;
     core_in_reset = 0;
 
-    // a STATUS read from the first apb_clk edge, held through the reset
+    // A STATUS read from the second apb_clk edge, held through the reset. One set up for the first
+    // edge may end either way, since the register unit cannot tell it from one cut by the reset.
     fork
       begin
         repeat (3) @(posedge apb_clk);
@@ -1117,6 +1118,8 @@ module cullera_pb_tb;
       end
 
       begin
+        @(posedge apb_clk);
+        @(negedge apb_clk);
         apb_psel = 1'b1;
         apb_pwrite = 1'b0;
         apb_paddr = REG_STATUS;
@@ -2715,14 +2718,13 @@ module cullera_pb_tb;
       check_irq($sformatf("after pulse %0d", trial));
     end
 
-    // setup phase at the first edge after the release
-    transfer_across_apb_pulse("STATUS read after a 1 ps pulse", 0.2, 0.001, 1, 0, REG_STATUS, '0, 0, value);
-    if (value != {28'b0, core_in_reset, flags}) fail($sformatf("STATUS after a 1 ps pulse reads %h", value));
-    transfer_across_apb_pulse("STATUS read after a 300 ps pulse", 2.0, 0.3, 1, 0, REG_STATUS, '0, 0, value);
-    if (value != {28'b0, core_in_reset, flags}) fail($sformatf("STATUS after a 300 ps pulse reads %h", value));
-    transfer_across_apb_pulse("COUNTS read after a 300 ps pulse", 4.6, 0.3, 1, 0, REG_COUNTS, '0, 0, value);
-    if (value != {8'b0, 8'(counts[2]), 8'(counts[1]), 8'(counts[0])})
-      fail($sformatf("COUNTS after a 300 ps pulse reads %h", value));
+    // setup phase at the first edge after a pulse that holds no edge, which cannot be told from a cut one
+    transfer_across_apb_pulse("STATUS read set up at the edge after a 1 ps pulse", 0.2, 0.001, 1, 0, REG_STATUS, '0, 1,
+                              value);
+    transfer_across_apb_pulse("STATUS read set up at the edge after a 300 ps pulse", 2.0, 0.3, 1, 0, REG_STATUS, '0, 1,
+                              value);
+    transfer_across_apb_pulse("COUNTS read set up at the edge after a 300 ps pulse", 4.6, 0.3, 1, 0, REG_COUNTS, '0, 1,
+                              value);
     transfer_across_apb_pulse("STATUS read after a pulse over one edge", 9.7, 0.5, 2, 0, REG_STATUS, '0, 0, value);
     if (value != {28'b0, core_in_reset, flags}) fail($sformatf("STATUS after a pulse over one edge reads %h", value));
     transfer_across_apb_pulse("FIRST read after a pulse over one edge", 6.0, 7.0, 2, 0, REG_FIRST, '0, 0, value);
@@ -2733,6 +2735,42 @@ module cullera_pb_tb;
   // transfers under way when apb_rst_n asserts, held through the reset
   task automatic transfers_cut_by_apb_resets();
     logic [31:0] value;
+    int index;
+    logic [511:0] written;
+    packet_spec_c spec;
+
+    // setup phase at the first edge of a reset over one to four edges
+    for (int edges = 1; edges <= 4; edges++) begin
+      transfer_across_apb_pulse($sformatf("IRQ_ENABLE write set up at the first edge of a reset over %0d edges", edges),
+                                7.0, 10.0 * edges - 4.0, 1, 1, REG_IRQ_ENABLE, 32'h6, 1, value);
+      register_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a write set up as the APB reset asserted");
+      transfer_across_apb_pulse($sformatf("COUNTS read set up at the first edge of a reset over %0d edges", edges),
+                                7.0, 10.0 * edges - 4.0, 1, 0, REG_COUNTS, '0, 1, value);
+    end
+
+    // the load may or may not be taken, but the half is old or new and whole
+    index = 17;
+    for (int edges = 1; edges <= 4; edges++) begin
+      written = templates[index];
+      written[256 * (edges % 2) +: 256] = content.cell_data();
+      stage_template(written[256 * (edges % 2) +: 256]);
+      loading_template = index;
+      loading_half = edges % 2;
+      loading_data = written[256 * (edges % 2) +: 256];
+      transfer_across_apb_pulse($sformatf("TEMPLATE_LOAD set up at the first edge of a reset over %0d edges", edges),
+                                7.0, 10.0 * edges - 4.0, 1, 1, REG_TEMPLATE_LOAD,
+                                (32'(edges % 2) << 8) | 32'(index), 1, value);
+      for (int i = 0; i < 4; i++) begin
+        spec = new_packet(content.range(1, 2), 1, 64);
+        spec.commands[0] = edited_command(spec.commands[0], 0, i % 2 == 0 ? 64 : 33);
+        spec.commands[0] = with_template(spec.commands[0], index);
+        send(spec);
+      end
+      wait_drained($sformatf("packets after a TEMPLATE_LOAD set up as the APB reset asserted, %0d edges", edges));
+      loading_template = -1;
+      load_template(index, written);
+    end
+
     transfer_across_apb_pulse("STATUS read cut by a 300 ps pulse", 1.0, 0.3, 0, 0, REG_STATUS, '0, 1, value);
     transfer_across_apb_pulse("IRQ_ENABLE write cut by a pulse over one edge", 1.0, 15.0, 0, 1, REG_IRQ_ENABLE,
                               32'h7, 1, value);
