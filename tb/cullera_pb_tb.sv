@@ -1182,7 +1182,7 @@ module cullera_pb_tb;
     int sizes [8] = '{1, 3, 2, 2, 1, 2, 3, 2};
     int next_size;
     longint stop_cycle;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 300000;
     load_template(12, random_template());
     load_template(51, random_template());
     encap_pct = 40;
@@ -1234,6 +1234,8 @@ module cullera_pb_tb;
     $display("FIGURE power_window_end_ns %0.1f", window_end_ns);
     deep_queue();
     head_refill_cases();
+    unicast_rate_cases();
+    multicast_rate_cases();
     multicast_backlog();
   endtask
 
@@ -1459,6 +1461,125 @@ module cullera_pb_tb;
     head_refill(8, 1, 4000);
     head_refill(3, 4, 6000, 1);
     head_refill(4, 4, 6000, 1);
+  endtask
+
+  // Packets kept so that `queued` complete packets lack commands, counting the one being written.
+  // The next packet is offered for the first edge after a command takes a packet's last copy, or
+  // with `late` for the second, and each copy is requested exactly `delay` cycles after its
+  // descriptor. Commands are offered in every cycle, so each two cycles without an accepted
+  // command is a lost slot.
+  task automatic command_rate(string name, int cells, int copies, int prepend, int queued, int delay,
+                              bit late, int cycles = 6000);
+    packet_spec_c spec;
+    packet_spec_c offered_specs[$];
+    string where;
+    bit feeding;
+    bit due;
+    int pending;
+    int cells_in;
+    int cells_out;
+    int commands;
+    int offered;
+    int depth_min;
+    int slots;
+    int lost;
+    where = $sformatf("command rate, %s, %0d packets waiting, next packet at the %s edge, reads %0d cycles after the descriptor",
+                      name, queued, late ? "second" : "first", delay);
+    quiet_ports();
+    reader_random = 0;
+    read_delay = delay;
+    drop_pct = 0;
+    edit_pct = 80;
+    edit_max = 4;
+    encap_pct = prepend > 0 ? 100 : 0;
+    encap_min = prepend > 0 ? prepend : 1;
+    encap_max = prepend > 0 ? prepend : CELL_BYTES;
+    encap_no_growth = 0;
+    command_hold = 1;
+    feeding = 1;
+    due = 0;
+    fork
+      begin
+        while (feeding) begin
+          @(posedge clk);
+          #0.01;
+          if (wr_fire && wr_eop) send_commands(offered_specs.pop_front());
+          if (due) begin
+            send(spec, 0);
+            offered_specs.push_back(spec);
+            due = 0;
+          end
+          pending = parser_queue.size();
+          if (parser_current != null) begin
+            if (!(wr_fire && wr_eop)) pending++;
+          end
+          if (!due && waiting_packets.size() + pending < queued) begin
+            spec = new_packet(cells, copies, CELL_BYTES);
+            if (late) begin
+              due = 1;
+            end else begin
+              send(spec, 0);
+              offered_specs.push_back(spec);
+            end
+          end
+        end
+      end
+
+      begin
+        while (waiting_packets.size() < queued) @(posedge clk);
+        command_hold = 0;
+        wait_cycles(1000);
+        cells_in = 0;
+        cells_out = 0;
+        commands = 0;
+        offered = 0;
+        depth_min = PACKET_QUEUE_DEPTH;
+        repeat (cycles) begin
+          @(posedge clk);
+          #0.01;
+          if (wr_fire) cells_in++;
+          if (rd_fire) cells_out++;
+          if (cmd_fire) commands++;
+          if (cmd_valid) offered++;
+          if (waiting_packets.size() < depth_min) depth_min = waiting_packets.size();
+        end
+        feeding = 0;
+      end
+    join
+    foreach (offered_specs[i]) send_commands(offered_specs[i]);
+    wait_drained(where);
+    read_delay = -1;
+    slots = cycles / 2;
+    lost = slots - commands;
+    name = $sformatf("%s_%0d_%0d%s", name, queued, delay, late ? "_late" : "");
+    $display("FIGURE rate_%s_cells_out_per_cycle %0.4f", name, real'(cells_out) / cycles);
+    $display("FIGURE rate_%s_rewrites_per_cycle %0.4f", name, real'(commands) / cycles);
+    $display("FIGURE rate_%s_rewrite_slots_lost_pct %0.2f", name, 100.0 * lost / slots);
+    if (offered < cycles)
+      fail($sformatf("%s: commands were offered in %0d of %0d cycles, so the slots were not all tested", where, offered, cycles));
+    if (lost * 20 > slots)
+      fail($sformatf("%s: %0d cells in, %0d cells out and %0d commands in %0d cycles, %0d of %0d slots lost",
+                     where, cells_in, cells_out, commands, cycles, lost, slots));
+  endtask
+
+  // multicast packets, whose earlier copies give up their count on the head
+  task automatic multicast_rate_cases();
+    for (int late = 0; late < 2; late++) begin
+      command_rate("one_cell_4", 1, 4, 0, 3, 2, late);
+      command_rate("two_cell_4", 2, 4, 0, 3, 4, late);
+      command_rate("prepend_2", 1, 2, CELL_BYTES, 3, 4, late);
+      command_rate("prepend_8", 1, 8, CELL_BYTES, 10, 2, late);
+    end
+  endtask
+
+  // unicast two-cell results with few packets waiting, so heads arrive as slots are released
+  task automatic unicast_rate_cases();
+    for (int late = 0; late < 2; late++) begin
+      command_rate("prepend_1", 1, 1, CELL_BYTES, 3, 4, late);
+      command_rate("prepend_1", 1, 1, CELL_BYTES, 3, 6, late);
+      command_rate("prepend_1", 1, 1, CELL_BYTES, 4, 3, late);
+      command_rate("prepend_1", 1, 1, CELL_BYTES, 5, 4, late);
+    end
   endtask
 
   // a packet that has waited idle has its head in the head buffer
