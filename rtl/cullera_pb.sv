@@ -97,6 +97,7 @@ module cullera_pb
   logic [INDEX_BITS-1:0]                   reader_link_index;
   logic [BANKS-1:0]                        decrement_valid;
   logic [INDEX_BITS-1:0]                   decrement_index;
+  logic [3:0]                              decrement_amount;
   logic [BANKS-1:0]                        decrement_grant;
   logic [BANKS-1:0]                        drop_link_valid;
   logic [INDEX_BITS-1:0]                   drop_link_index;
@@ -363,6 +364,7 @@ module cullera_pb
       .reader_amount           (reader_link_amount),
       .rewrite_valid           (decrement_valid[b]),
       .rewrite_index           (decrement_index),
+      .rewrite_amount          (decrement_amount),
       .rewrite_grant           (decrement_grant[b]),
       .drop_valid              (drop_link_valid[b]),
       .drop_index              (drop_link_index),
@@ -655,6 +657,7 @@ module cullera_pb
     .open_slot              (open_slot),
     .decrement_valid        (decrement_valid),
     .decrement_index        (decrement_index),
+    .decrement_amount       (decrement_amount),
     .decrement_grant        (decrement_grant),
     .drop_push              (drop_push),
     .drop_cell              (drop_cell),

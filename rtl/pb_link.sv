@@ -11,6 +11,7 @@ module pb_link
   input  logic [3:0]            reader_amount,
   input  logic                  rewrite_valid,
   input  logic [INDEX_BITS-1:0] rewrite_index,
+  input  logic [3:0]            rewrite_amount,
   output logic                  rewrite_grant,
   input  logic                  drop_valid,
   input  logic [INDEX_BITS-1:0] drop_index,
@@ -93,9 +94,11 @@ module pb_link
   logic [LINK_BITS-1:0]  half_mask;
   logic                  write_half;
 
-  // Read port. A decrement or drop step is also held in the cycle of a push,
-  // because its count write two cycles on would go ahead of the new entry.
-  assign queue_busy = queue_count != '0 || writer_push || rewrite_push;
+  // Read port. A decrement or drop step is also held in the cycle of a push
+  // that cannot be written in the next cycle (a count write is due then, or
+  // two entries arrive), because its count write two cycles on would go
+  // ahead of the waiting entry.
+  assign queue_busy = queue_count != '0 || ((writer_push || rewrite_push) && (stage_valid || (writer_push && rewrite_push)));
   assign rewrite_grant = rewrite_valid && !reader_valid && !queue_busy;
   assign drop_grant = drop_valid && !reader_valid && !rewrite_valid && !queue_busy;
   assign read_enable = reader_valid || rewrite_grant || drop_grant;
@@ -140,7 +143,7 @@ module pb_link
     if (reader_valid) begin
       amount = reader_amount;
     end else if (rewrite_valid) begin
-      amount = 4'd1;
+      amount = rewrite_amount;
     end else begin
       amount = drop_amount;
     end

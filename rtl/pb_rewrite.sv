@@ -78,6 +78,7 @@ module pb_rewrite
   // count decrements of the head cell, in command order
   output logic [BANKS-1:0]                 decrement_valid,
   output logic [INDEX_BITS-1:0]            decrement_index,
+  output logic [3:0]                       decrement_amount,
   input  logic [BANKS-1:0]                 decrement_grant,
 
   // drop walks
@@ -222,6 +223,11 @@ module pb_rewrite
   logic [2:0]            decrement_count;
   logic                  decrement_pop;
   logic [ADDR_BITS-1:0]  decrement_head;
+  logic [DECREMENT_DEPTH-1:0][2:0] decrement_extra;
+  logic [1:0]            decrement_tail;
+  logic                  decrement_same;
+  logic                  decrement_merge;
+  logic                  decrement_push;
 
   // descriptors
   logic [DESCRIPTOR_DEPTH-2:0][47:0] descriptor_entry;
@@ -434,6 +440,7 @@ module pb_rewrite
     planned_forward <= forward;
     planned_decrement <= needs_decrement;
     planned_walk <= needs_walk;
+    decrement_same <= decrement_cell[decrement_tail] == result_head;
   end
 
   assign tail_onehot = (new_cells != '0) ? (BANKS'(1) << tail_bank) : '0;
@@ -476,7 +483,7 @@ module pb_rewrite
                        && !(|(planned_head & ~(bank_loadable & link_room)));
 
   assign room = (!planned_forward || (cells_ready && open_room))
-                && (!planned_decrement || decrement_count < 3'(DECREMENT_DEPTH))
+                && (!planned_decrement || decrement_count < 3'(DECREMENT_DEPTH) || decrement_same)
                 && (!planned_walk || drop_room)
                 && descriptor_count < 3'(DESCRIPTOR_DEPTH);
 
@@ -579,10 +586,18 @@ module pb_rewrite
 
   assign stage_valid = {second_valid, first_valid};
 
-  // head count decrements, issued in command order
+  // Head count decrements, issued in command order. The earlier copies of a
+  // packet follow one another, so a decrement of the cell in the newest entry
+  // is added to that entry. It is added only while an older entry stands
+  // ahead, because the oldest can be granted in the same cycle and the grant
+  // comes from the read walk too late for the queue's enables.
   assign decrement_head = decrement_cell[decrement_read];
   assign decrement_index = decrement_head[INDEX_BITS-1:0];
+  assign decrement_amount = 4'(decrement_extra[decrement_read]) + 4'd1;
   assign decrement_pop = |(decrement_valid & decrement_grant);
+  assign decrement_tail = decrement_write - 2'd1;
+  assign decrement_merge = decrement_same && decrement_count > 3'd1;
+  assign decrement_push = issue && needs_decrement && !decrement_merge;
 
   always_comb begin
     decrement_valid = '0;
@@ -596,14 +611,17 @@ module pb_rewrite
       decrement_count <= '0;
     end else begin
       decrement_read <= decrement_read + 2'(decrement_pop);
-      decrement_write <= decrement_write + 2'(issue && needs_decrement);
-      decrement_count <= decrement_count + 3'(issue && needs_decrement) - 3'(decrement_pop);
+      decrement_write <= decrement_write + 2'(decrement_push);
+      decrement_count <= decrement_count + 3'(decrement_push) - 3'(decrement_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue && needs_decrement) begin
+    if (decrement_push) begin
       decrement_cell[decrement_write] <= result_head;
+      decrement_extra[decrement_write] <= '0;
+    end else if (issue && needs_decrement) begin
+      decrement_extra[decrement_tail] <= decrement_extra[decrement_tail] + 3'd1;
     end
   end
 

@@ -115,7 +115,8 @@ module cullera_pb_invariants;
         && (!bench.dut.u_rewrite.in_place
             || (bench.dut.bank_loadable[bench.dut.u_rewrite.head_bank] && bench.dut.link_room[bench.dut.u_rewrite.head_bank]));
       same_cycle_room = (!bench.dut.u_rewrite.forward || (same_cycle_cells && bench.dut.open_room))
-        && (!bench.dut.u_rewrite.needs_decrement || bench.dut.u_rewrite.decrement_count < 3'(bench.dut.u_rewrite.DECREMENT_DEPTH))
+        && (!bench.dut.u_rewrite.needs_decrement || bench.dut.u_rewrite.decrement_count < 3'(bench.dut.u_rewrite.DECREMENT_DEPTH)
+            || bench.dut.u_rewrite.decrement_cell[bench.dut.u_rewrite.decrement_tail] == bench.dut.u_rewrite.result_head)
         && (!bench.dut.u_rewrite.needs_walk || bench.dut.drop_room)
         && bench.dut.u_rewrite.descriptor_count < 3'(bench.dut.u_rewrite.DESCRIPTOR_DEPTH);
       if (bench.dut.u_rewrite.issue !== same_cycle_room)
