@@ -140,7 +140,7 @@ The architecture was reviewed before design work began by working concrete cases
    * - 26
      - Two-cell packets of four copies at full rate, with the traffic manager holding back requests until 60 copies are described and then requesting them oldest first, gave 0.9725 cells a cycle on the read port while four or more described copies waited (0.9766 for one-cell packets of eight copies with a 64-byte prepend, 0.9683 for three-cell packets of eight copies), against 0.977. Every lost cycle was a pause of the read engine by a bank's link queue stall. A count decrement granted in the cycle of an entry push wrote two cycles later, ahead of the new entry, so with the read walk's own count writes the entry writes of the rewrite unit's new cells waited three cycles.
      - serious
-     - A decrement or a drop walk step is held in the cycle of an entry push as well as while entries are queued. The read port then gives 0.9932, 0.9900 and 0.9942 cells a cycle in the three cases. The read engine still pauses as a whole on any bank's stall, because a pause of only the stalled bank lowered the unicast workload to 0.9705 cells out a cycle.
+     - A decrement or a drop walk step is held in the cycle of an entry push as well as while entries are queued. The read port then gives 0.9932, 0.9900 and 0.9942 cells a cycle in the three cases. Row 31 narrows the hold to pushes whose entry cannot be written in the next cycle. The read engine still pauses as a whole on any bank's stall, because a pause of only the stalled bank lowered the unicast workload to 0.9705 cells out a cycle.
      - the multicast backlog phase of ``workload``
    * - 27
      - With ``hd_ready`` held low and nine commands accepted, a TEMPLATE_LOAD ended with ``apb_pslverr`` after 32 wait states, and the same happened with commands waiting for free cells behind a long ``rd_ready`` stall. The rewrite unit read both template macros in every cycle that a command waited in the decode register, and the template store writes only in a cycle without a read, so the load waited for the whole stall and the register unit's time-out ended it.
@@ -162,5 +162,10 @@ The architecture was reviewed before design work began by working concrete cases
      - serious
      - The shift constraints remove the crossings that end at the D pins of scan flops, from each clock to the other. The scan path through SI and the lockup latches stays timed. In a capture cycle with both clocks pulsed together these D paths have no hold margin, so the integration notes ask for capture of one clock at a time across the crossings.
      - the shift timing of the next layout run
+   * - 31
+     - Multicast packets with three packets waiting for commands, a command offered in every cycle and each copy requested a fixed number of cycles after its descriptor gave 0.4707 commands a cycle for two-cell packets of 4 copies, 0.4542 for one-cell packets of 64 bytes with a 64-byte prepend in 2 copies and 0.3965 for the same packets in 8 copies with ten packets waiting, against 0.475. With the next packet offered a cycle later, one-cell packets of 4 copies gave 0.4675. In every cycle that held the result, it needed a decrement of H and the rewrite unit's four-entry decrement queue was full. Each earlier copy took an entry of its own, and ``pb_link`` granted a decrement only while the read walk left the bank's link read port free and no entry write was queued or pushed in that cycle.
+     - serious
+     - Each entry of the decrement queue carries an amount, and a decrement of the cell in the newest entry is added to it while an older entry stands ahead, so the earlier copies of a packet share an entry. The compare with the newest entry is registered with the plan in cycle 8. A decrement or a drop walk step is held by a push only when the entry cannot be written in the next cycle, because a count write is due then or two entries arrive together. Merging alone left 0.4538 with 2 copies, where a packet has only one decrement, and the narrower hold alone left 0.4012 with 8 copies. With both, every multicast command-rate case gives 0.4945 to 0.5000 commands a cycle, and the multicast backlog gives 0.9967, 0.9958 and 0.9958 cells a cycle.
+     - the multicast command-rate phases and the multicast backlog phase of ``workload``, the invariants bench (issue check)
 
 Later changes to the architecture get the same review, and their findings are added to this table.

@@ -92,7 +92,7 @@ The result of a command is the edited head of ``B`` bytes behind ``L`` template 
 
 A command thus needs at most two new cells, and every new cell is written with a count of 1, because only its own copy can reach it. No write ever changes a cell that another copy can still reach. An earlier copy reads its own new cells and then H's successor, so H's data is read only by the last copy.
 
-H's count is changed in command order. It is set to ``wr_copies`` by the writer. Every earlier copy, forwarded or dropped, decrements H's count by one when its command issues in cycle 9, through the decrement queue of the rewrite unit and ``pb_link``. A dropped earlier copy touches no other cell. The rewrite unit counts these drops, and the packet's last command takes them down the rest of the chain together with its own copy, so that every cell after H is decremented by 1 plus the number of dropped earlier copies:
+H's count is changed in command order. It is set to ``wr_copies`` by the writer. Every earlier copy, forwarded or dropped, decrements H's count by one when its command issues in cycle 9, through the decrement queue of the rewrite unit and ``pb_link``. The queue has four entries, each holding a cell and an amount. A decrement of the cell in the newest entry is added to that entry while an older entry stands ahead of it, so the earlier copies of a packet usually share one entry, and ``pb_link`` takes the whole amount off H's count in one read-modify-write. A dropped earlier copy touches no other cell. The rewrite unit counts these drops, and the packet's last command takes them down the rest of the chain together with its own copy, so that every cell after H is decremented by 1 plus the number of dropped earlier copies:
 
 - a forwarded last copy writes the drop count into the ``drops`` field of H's entry with its in-place relink, and its read walk decrements each cell after H by 1 plus the ``drops`` it has met;
 - a dropped last copy decrements H through the decrement queue and enters a drop walk, which starts at H's successor and decrements each cell by 1 plus the drop count.
@@ -169,7 +169,7 @@ A command moves through the rewrite unit in the following cycles, counted from t
    * - 10
      - link writes pushed to ``pb_link``, ``hd_valid`` high
 
-The plan is made from registers in cycle 8 and carried out in cycle 9 while the datapath output registers still hold the result, so the datapath leaves a bubble after each result. If the planned banks cannot take the cells in cycle 9, the result is held and planned again, and the pipeline behind it waits. The issue check in cycle 9 reads what the plan needs from registers loaded in cycle 8 (the banks of the new cells, the bank of H where it is rewritten in place, and whether the command forwards, decrements H's count or walks a dropped chain). The result is held in the output registers, so these are the fields of the same command. The hold that stops the pipeline, and the edit stage's clock gate behind it, therefore starts from registers and not from the selection of the command's fields by its tag.
+The plan is made from registers in cycle 8 and carried out in cycle 9 while the datapath output registers still hold the result, so the datapath leaves a bubble after each result. If the planned banks cannot take the cells in cycle 9, the result is held and planned again, and the pipeline behind it waits. The issue check in cycle 9 reads what the plan needs from registers loaded in cycle 8 (the banks of the new cells, the bank of H where it is rewritten in place, whether the command forwards, decrements H's count or walks a dropped chain, and whether H is the cell in the decrement queue's newest entry). The result is held in the output registers, so these are the fields of the same command. The hold that stops the pipeline, and the edit stage's clock gate behind it, therefore starts from registers and not from the selection of the command's fields by its tag.
 
 The bound is 12 cycles, so two cycles remain for a head that is not in the head buffer. Such a head is read from its bank in cycles 1 and 2 and every later stage moves two cycles on, so ``hd_valid`` rises in cycle 12.
 
@@ -213,7 +213,7 @@ Each bank has three ports a cycle: the data port, which reads or writes one cell
 4. the writer;
 5. the rewrite unit's writes loaded in this cycle, new cells and the in-place write of H.
 
-The link ports are granted in ``pb_link``. The read port takes the read engine's walk first, then a count decrement of the rewrite unit, then a step of a drop walk. A decrement or a drop walk step is held while entry writes are queued for the bank or one is pushed in that cycle, because its count write two cycles later would otherwise go ahead of the new entry. The write port takes the count write of a decrement in flight first and otherwise drains the bank's four-entry queue of entry writes, in which the writer's entry goes ahead of the rewrite unit's when both arrive in one cycle.
+The link ports are granted in ``pb_link``. The read port takes the read engine's walk first, then a count decrement of the rewrite unit, then a step of a drop walk. A decrement or a drop walk step is held while entry writes are queued for the bank. It is also held in the cycle of a push whose entry cannot be written in the next cycle, which happens when a count write is due then or two entries arrive together, because its count write two cycles later would otherwise go ahead of the waiting entry. A single entry pushed with no count write due is written in the next cycle, so a decrement granted with it does not delay it. The write port takes the count write of a decrement in flight first and otherwise drains the bank's four-entry queue of entry writes, in which the writer's entry goes ahead of the rewrite unit's when both arrive in one cycle.
 
 New cells of the writer and of the rewrite unit are steered to a bank that has a free cell and a free data port in that cycle and is not the bank of a cell that the new cell links to or from. Consecutive cells of a chain therefore lie in different banks, which spreads the walk and the writes over the banks. The writer also avoids the banks that the rewrite unit has planned for the cycle, any bank with a waiting write-back and the bank granted to the head prefetch. Among the banks left it searches from the bank after the one it last used, with first cells of packets searching on their own so that heads spread over every bank. The rewrite unit takes the lowest eligible bank, preferring one that the read engine does not use in the next cycle.
 
@@ -774,7 +774,7 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
    * - run
      - content
    * - ``workload``
-     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure. A further phase holds commands back until ten two-cell packets wait, so that every head is prefetched, and fails if more than 5% of its rewrite slots pass without a command accepted. Four further phases apply the same check to one-cell packets of 64 bytes with a 64-byte prepend, so that every result has two cells, with 32 packets waiting and each copy requested 3 cycles after its descriptor, with 8 packets waiting and requests 1 cycle after, and with 3 and then 4 packets waiting and requests 4 cycles after. In the last two of them the next packet is offered for the edge at which a command transfers, so its first cell is often written in the cycle that releases its head slot or in the cycle before. A last phase builds a backlog of multicast copies in three cases (two-cell packets of 4 copies, one-cell packets of 8 copies with a 64-byte prepend, three-cell packets of 8 copies). The traffic manager holds back requests until 60 copies are described and then requests them oldest first. The phase prints ``FIGURE backlog_CASE_cells_out_per_cycle`` and fails below 0.977 cells a cycle, counted in the cycles that follow a cycle with four or more described copies not yet requested.
+     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure. A further phase holds commands back until ten two-cell packets wait, so that every head is prefetched, and fails if more than 5% of its rewrite slots pass without a command accepted. Four further phases apply the same check to one-cell packets of 64 bytes with a 64-byte prepend, so that every result has two cells, with 32 packets waiting and each copy requested 3 cycles after its descriptor, with 8 packets waiting and requests 1 cycle after, and with 3 and then 4 packets waiting and requests 4 cycles after. In the last two of them the next packet is offered for the edge at which a command transfers, so its first cell is often written in the cycle that releases its head slot or in the cycle before. The command-rate phases keep a fixed number of complete packets waiting for commands, the one being written counted, and offer the next packet for the first or the second edge after the edge at which a packet's last command transfers. A command is offered in every cycle and each copy is requested a fixed number of cycles after its descriptor. Each case prints ``FIGURE rate_CASE_rewrites_per_cycle`` over 6,000 cycles after 1,000 of warm-up and fails if more than 5% of its slots are lost. The unicast cases give one-cell packets of 64 bytes a 64-byte prepend. The multicast cases, with 3 packets waiting, are one-cell packets of 4 copies requested 2 cycles after the descriptor, two-cell packets of 4 copies requested after 4, one-cell packets of 64 bytes with a 64-byte prepend in 2 copies requested after 4, and the same packets in 8 copies with 10 packets waiting, requested after 2. A last phase builds a backlog of multicast copies in three cases (two-cell packets of 4 copies, one-cell packets of 8 copies with a 64-byte prepend, three-cell packets of 8 copies). The traffic manager holds back requests until 60 copies are described and then requests them oldest first. The phase prints ``FIGURE backlog_CASE_cells_out_per_cycle`` and fails below 0.977 cells a cycle, counted in the cycles that follow a cycle with four or more described copies not yet requested.
    * - ``latency``
      - single commands without contention, a six-edit command and a prepend included. It prints ``FIGURE rewrite_latency_max``.
    * - ``multicast``
@@ -823,7 +823,7 @@ The sign-off mutant check leaves four mutants alive. None of them changes a resu
 
 The figures for the first three below come from the twelve runs of the testbench at seeds 1 to 8 on the RTL of commit 656d377, with the design's signals probed from outside the bench, and from the same runs with each mutant applied to a copy of the RTL.
 
-A packet from the writer enters the packet queue once every link entry it wrote has left the bank queues. The first mutant lets a packet of tag 0 enter while its entry still waits in slot 1 of bank 2's queue. Nothing reads that entry before it is written. A count decrement and a drop walk step are held while the bank has queued entry writes or a push, and the rewrite unit takes H's entry from the packet queue, so only the read walk of a copy can read it. While entries are queued, only read walks make count writes, and after three such cycles the queue's stall pauses the read engine. Even the last of four queued entries is therefore written by the end of the 13th cycle after its push, which is at most the 12th cycle after the packet enters the packet queue. The read walk of a copy issues its head's link read no sooner than the 13th cycle after the packet enters, since the command is accepted in the next cycle at the earliest, its descriptor is taken in cycle 10 and the request in cycle 11, so the entry is written first. With this mutant applied, no head was read sooner than 14 cycles after its packet entered, no read or drop walk step met a queued write of its own entry, and 9 of the 96 runs changed their length while every check passed.
+A packet from the writer enters the packet queue once every link entry it wrote has left the bank queues. The first mutant lets a packet of tag 0 enter while its entry still waits in slot 1 of bank 2's queue. Nothing reads that entry before it is written. A count decrement and a drop walk step are held while the bank has queued entry writes or a push that must wait, and the rewrite unit takes H's entry from the packet queue, so only the read walk of a copy can read it. While entries are queued, only read walks make count writes, and after three such cycles the queue's stall pauses the read engine. Even the last of four queued entries is therefore written by the end of the 13th cycle after its push, which is at most the 12th cycle after the packet enters the packet queue. The read walk of a copy issues its head's link read no sooner than the 13th cycle after the packet enters, since the command is accepted in the next cycle at the earliest, its descriptor is taken in cycle 10 and the request in cycle 11, so the entry is written first. With this mutant applied, no head was read sooner than 14 cycles after its packet entered, no read or drop walk step met a queued write of its own entry, and 9 of the 96 runs changed their length while every check passed.
 
 A write-back that has lost its bank to the read engine for three cycles raises ``writeback_stalled``. The read engine issues nothing in that cycle, so the bank has no read in the next cycle and the write-back takes it then. The saturation holds the age at 3 through that next cycle and pauses the read engine once more. With the second mutant the age wraps to 0 and the read engine may issue in that cycle. The write-back is written in the same cycle in both cases, so only the start of a later read can move, by one cycle, and ``rd_valid`` may fall between cells. The age held at 3 in 33 cycles of the probed runs, all of them in the ``drop`` run, and with the mutant every run took exactly as many cycles as without it.
 
