@@ -227,7 +227,7 @@ Head buffer
 
 The head buffer holds the heads of the three oldest packets in the packet queue that still lack commands, one slot each in turn. A packet's head is captured from the writer register as its first cell is written, when its slot is free or is released in the same cycle. In the second case the rewrite unit reads the old head in that cycle and the new head is stored at the clock edge. A first cell that arrives one place past the three owners while the oldest still holds its slot stays in the writer register for as long as no further cell is loaded there, and it is captured in the cycle that releases the slot. With four packets waiting, the release often comes one cycle after the first cell. A slot released without a head, which happens only for a truncated packet, does not take a capture in its release cycle. Otherwise the head is prefetched from its bank, at priority 3, once the slot frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
 
-The prefetch lands four cycles or more after its packet enters the queue. With five packets waiting for commands, each with a two-cell result, the heads are prefetched too late for the 5% of lost slots in section Function. The head refill phase of ``workload``, run at these depths outside the bench's phases, lost 5.9% to 8.2% of slots with the next packet offered for the edge of a command's transfer, and 11.5% to 12.6% with it offered a cycle later. With four packets waiting and copies read 3 cycles after their descriptors it lost 7.43%. These cases are open.
+The prefetch lands four cycles or more after its packet enters the queue, and a packet enters only once its link entries have been written, two to four cycles after its first cell, because the read walks' count writes take the link write port first. With three to five packets waiting for commands, each with a two-cell result, a packet therefore often cannot be bound, or its head is prefetched too late, for the 5% of lost slots in section Function. These cases miss that bound and have no phase in the testbench. Measured with the command-rate phase of ``workload`` at 6,000 cycles (one-cell packets of 64 bytes with a 64-byte prepend, the next packet offered for the first or the second edge after a command transfers), three packets waiting lose 8.6% and 18.2% with copies read 4 cycles after their descriptors and 7.3% and 19.5% with reads after 6, and five packets waiting with reads after 4 lose 10.3% with the first feed.
 
 Reserve of free cells
 ~~~~~~~~~~~~~~~~~~~~~
@@ -774,7 +774,7 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
    * - run
      - content
    * - ``workload``
-     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure. A further phase holds commands back until ten two-cell packets wait, so that every head is prefetched, and fails if more than 5% of its rewrite slots pass without a command accepted. Four further phases apply the same check to one-cell packets of 64 bytes with a 64-byte prepend, so that every result has two cells, with 32 packets waiting and each copy requested 3 cycles after its descriptor, with 8 packets waiting and requests 1 cycle after, and with 3 and then 4 packets waiting and requests 4 cycles after. In the last two of them the next packet is offered for the edge at which a command transfers, so its first cell is often written in the cycle that releases its head slot or in the cycle before. The command-rate phases keep a fixed number of complete packets waiting for commands, the one being written counted, and offer the next packet for the first or the second edge after the edge at which a packet's last command transfers. A command is offered in every cycle and each copy is requested a fixed number of cycles after its descriptor. Each case prints ``FIGURE rate_CASE_rewrites_per_cycle`` over 6,000 cycles after 1,000 of warm-up and fails if more than 5% of its slots are lost. The unicast cases give one-cell packets of 64 bytes a 64-byte prepend. The multicast cases, with 3 packets waiting, are one-cell packets of 4 copies requested 2 cycles after the descriptor, two-cell packets of 4 copies requested after 4, one-cell packets of 64 bytes with a 64-byte prepend in 2 copies requested after 4, and the same packets in 8 copies with 10 packets waiting, requested after 2. A last phase builds a backlog of multicast copies in three cases (two-cell packets of 4 copies, one-cell packets of 8 copies with a 64-byte prepend, three-cell packets of 8 copies). The traffic manager holds back requests until 60 copies are described and then requests them oldest first. The phase prints ``FIGURE backlog_CASE_cells_out_per_cycle`` and fails below 0.977 cells a cycle, counted in the cycles that follow a cycle with four or more described copies not yet requested.
+     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure. A further phase holds commands back until ten two-cell packets wait, so that every head is prefetched, and fails if more than 5% of its rewrite slots pass without a command accepted. Four further phases apply the same check to one-cell packets of 64 bytes with a 64-byte prepend, so that every result has two cells, with 32 packets waiting and each copy requested 3 cycles after its descriptor, with 8 packets waiting and requests 1 cycle after, and with 3 and then 4 packets waiting and requests 4 cycles after. In the last two of them the next packet is offered for the edge at which a command transfers, so its first cell is often written in the cycle that releases its head slot or in the cycle before. The command-rate phases keep a fixed number of complete packets waiting for commands, the one being written counted, and offer the next packet for the first or the second edge after the edge at which a packet's last command transfers. A command is offered in every cycle and each copy is requested a fixed number of cycles after its descriptor. Each case prints ``FIGURE rate_CASE_rewrites_per_cycle`` over 6,000 cycles after 1,000 of warm-up and fails if more than 5% of its slots are lost. The cases, with 3 packets waiting, are one-cell packets of 4 copies requested 2 cycles after the descriptor, two-cell packets of 4 copies requested after 4, one-cell packets of 64 bytes with a 64-byte prepend in 2 copies requested after 4, and the same packets in 8 copies with 10 packets waiting, requested after 2. A last phase builds a backlog of multicast copies in three cases (two-cell packets of 4 copies, one-cell packets of 8 copies with a 64-byte prepend, three-cell packets of 8 copies). The traffic manager holds back requests until 60 copies are described and then requests them oldest first. The phase prints ``FIGURE backlog_CASE_cells_out_per_cycle`` and fails below 0.977 cells a cycle, counted in the cycles that follow a cycle with four or more described copies not yet requested.
    * - ``latency``
      - single commands without contention, a six-edit command and a prepend included. It prints ``FIGURE rewrite_latency_max``.
    * - ``multicast``

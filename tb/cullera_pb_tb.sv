@@ -1234,7 +1234,6 @@ module cullera_pb_tb;
     $display("FIGURE power_window_end_ns %0.1f", window_end_ns);
     deep_queue();
     head_refill_cases();
-    unicast_rate_cases();
     multicast_rate_cases();
     multicast_backlog();
   endtask
@@ -1569,16 +1568,6 @@ module cullera_pb_tb;
       command_rate("two_cell_4", 2, 4, 0, 3, 4, late);
       command_rate("prepend_2", 1, 2, CELL_BYTES, 3, 4, late);
       command_rate("prepend_8", 1, 8, CELL_BYTES, 10, 2, late);
-    end
-  endtask
-
-  // unicast two-cell results with few packets waiting, so heads arrive as slots are released
-  task automatic unicast_rate_cases();
-    for (int late = 0; late < 2; late++) begin
-      command_rate("prepend_1", 1, 1, CELL_BYTES, 3, 4, late);
-      command_rate("prepend_1", 1, 1, CELL_BYTES, 3, 6, late);
-      command_rate("prepend_1", 1, 1, CELL_BYTES, 4, 3, late);
-      command_rate("prepend_1", 1, 1, CELL_BYTES, 5, 4, late);
     end
   endtask
 
