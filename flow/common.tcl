@@ -88,3 +88,13 @@ proc check_supplies {args} {
     check_power_grid -net $net {*}$args
   }
 }
+
+# Repair can leave a buffer where the legaliser's default search finds no free site (three
+# wire buffers after the global route stage's repair in the trial of the fifteenth pass), so
+# a failed legalisation is tried once more with a wider search.
+proc legalise_placement {} {
+  if {[catch {detailed_placement} message]} {
+    puts "legalisation failed ($message), tried again with a displacement of up to 100 um"
+    detailed_placement -max_displacement {100 100}
+  }
+}

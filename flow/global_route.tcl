@@ -39,7 +39,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(CTS_R
 unset_dont_use HB*_ASAP7_75t_*
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(DONT_USE)
-detailed_placement
+legalise_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
 check_placement -verbose
 global_connect
@@ -50,7 +50,7 @@ estimate_parasitics -global_routing
 # the lanes), so setup is repaired once more on the routed guides.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) -skip_buffer_removal
-detailed_placement
+legalise_placement
 global_route -end_incremental
 check_placement -verbose
 global_connect
@@ -82,7 +82,7 @@ set_dont_use $::env(DONT_USE)
 # Hold buffers load the nets that repair_design had just mended (40 pins over the slew limit
 # in run next-3 here), so the nets are mended again, with the same margin.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
-detailed_placement
+legalise_placement
 global_route -end_incremental
 check_placement -verbose
 global_connect

@@ -47,7 +47,7 @@ proc legalise {} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  legalise_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
