@@ -831,3 +831,36 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 111,942
      - 15,678
      - fourteenth_pass.rst
+   * - shift-trial, placement
+     - 2dded58
+     - placement
+     - +1.5
+     - 0.0
+     - not measured
+     - not measured
+     - not measured
+     - 94,592
+     - 13,485
+     - fifteenth_pass.rst
+   * - shift-trial, tree
+     - 2dded58
+     - clock tree, shift hold repair with the new shift constraints
+     - -10.5
+     - -0.02
+     - 4.1 (``shift`` 5.0)
+     - not measured
+     - not measured
+     - 107,880
+     - 15,260
+     - fifteenth_pass.rst
+   * - shift-trial, global route
+     - 2dded58
+     - global route met after 64 iterations; stage stopped by DPL-0036 after repair
+     - -268.3 (before repair)
+     - -55.0
+     - -66.2 (before repair)
+     - 0
+     - not measured
+     - not measured
+     - not measured
+     - fifteenth_pass.rst
