@@ -34,6 +34,7 @@ set_port_budget output $registers $apb_outputs 2000
 # Crossings between the clocks end at D pins that capture nothing in shift, because SE at 1
 # selects SI in every scan flop. The SDFH views keep a check on D that no condition turns
 # off, and hold repair for it would add delay against the crossing's 1 ns bound in func.
+# Their hold is therefore not timed in shift, while the shift period still bounds them.
 # The scan path itself, SI through the lockup latch, stays timed.
 foreach {launch capture} {apb_clk clk clk apb_clk} {
   set captured {}
@@ -43,6 +44,6 @@ foreach {launch capture} {apb_clk clk clk apb_clk} {
     }
   }
   if {[llength $captured] > 0} {
-    set_false_path -from [get_clocks $launch] -to $captured
+    set_false_path -hold -from [get_clocks $launch] -to $captured
   }
 }

@@ -160,7 +160,7 @@ The architecture was reviewed before design work began by working concrete cases
    * - 30
      - In shift, a crossing between ``clk`` and ``apb_clk`` ends at a scan flop's D pin, which SE at 1 keeps from capturing, but the scan flop's Liberty view has a setup and hold check on D without a condition. Both shift clocks come from the tester with the same edges, so the shift hold repair of the tree stage put six hold buffers between the staging registers and the template's write data, where the func constraints bound the same path to 1 ns. Run ``next-10`` missed that bound by 42.6 ps at SS.
      - serious
-     - The shift constraints remove the crossings that end at the D pins of scan flops, from each clock to the other. The scan path through SI and the lockup latches stays timed. In a capture cycle with both clocks pulsed together these D paths have no hold margin, so the integration notes ask for capture of one clock at a time across the crossings.
+     - The shift constraints leave the hold of the crossings that end at the D pins of scan flops untimed, from each clock to the other, and the shift period still bounds their setup. The scan path through SI and the lockup latches stays timed for both. In a capture cycle with both clocks pulsed together these D paths have no hold margin, so the integration notes ask for capture of one clock at a time across the crossings.
      - the shift timing of the next layout run
 
 Later changes to the architecture get the same review, and their findings are added to this table.

@@ -69,7 +69,7 @@ The outside delays below are the sign-off limits for the functional mode, relati
      - 500 ps
      - ``clk``
 
-In the shift mode every port has 2.0 ns in both directions against the 5.000 ns tester clock. Inputs are assumed to be driven by ``BUFx2_ASAP7_75t_R``, and each output is timed with a load of 5 fF. The setup uncertainty is 30 ps and the hold uncertainty 8 ps. The shift constraints hold the SE pin of every scan flip-flop at 1 by case analysis and leave ``scan_en`` free, because a clock gate whose SE is held at 1 passes no clock in OpenSTA. A chip that times shift from ``scan_en`` at 1 instead loses the shift paths of every gated register. The crossings between ``clk`` and ``apb_clk`` that end at a scan flip-flop's D pin are false paths in shift, since SE at 1 keeps D from being captured, and they carry no hold margin for a capture cycle in which both clocks pulse together.
+In the shift mode every port has 2.0 ns in both directions against the 5.000 ns tester clock. Inputs are assumed to be driven by ``BUFx2_ASAP7_75t_R``, and each output is timed with a load of 5 fF. The setup uncertainty is 30 ps and the hold uncertainty 8 ps. The shift constraints hold the SE pin of every scan flip-flop at 1 by case analysis and leave ``scan_en`` free, because a clock gate whose SE is held at 1 passes no clock in OpenSTA. A chip that times shift from ``scan_en`` at 1 instead loses the shift paths of every gated register. The crossings between ``clk`` and ``apb_clk`` that end at a scan flip-flop's D pin are not timed for hold in shift, since SE at 1 keeps D from being captured, so they carry no hold margin for a capture cycle in which both clocks pulse together.
 
 Pins
 ----

@@ -6,7 +6,7 @@ Run ``shift-trial`` took the RTL and flow of commit 2dded58 (the APB reset mend 
 Cause
 -----
 
-Run ``next-10`` missed its ``func`` setup by 42.6 ps on the crossing from the APB staging registers into the template's write data, through eight HB4 hold buffers. Six of them came from the tree stage's shift hold repair. In shift both clocks come from the tester with the same edges, and the scan flop's Liberty view checks D without a condition, so the crossing's D path was timed for hold although SE at 1 keeps D from being captured. The shift constraints now declare the crossings that end at the D pins of scan flops false, from each clock to the other, and the route repair stage removes the functional exceptions before it reads them.
+Run ``next-10`` missed its ``func`` setup by 42.6 ps on the crossing from the APB staging registers into the template's write data, through eight HB4 hold buffers. Six of them came from the tree stage's shift hold repair. In shift both clocks come from the tester with the same edges, and the scan flop's Liberty view checks D without a condition, so the crossing's D path was timed for hold although SE at 1 keeps D from being captured. The shift constraints now leave the hold of the crossings that end at the D pins of scan flops untimed, from each clock to the other, and the route repair stage removes the functional exceptions before it reads them. The trial ran with these crossings declared false for setup too. The sign-off constraint check in CI then found them without a bound in shift, so the exception was narrowed to hold (commit following this record), which leaves the hold figures below as they are.
 
 Figures
 -------
