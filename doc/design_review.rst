@@ -160,7 +160,7 @@ The architecture was reviewed before design work began by working concrete cases
    * - 30
      - In shift, a crossing between ``clk`` and ``apb_clk`` ends at a scan flop's D pin, which SE at 1 keeps from capturing, but the scan flop's Liberty view has a setup and hold check on D without a condition. Both shift clocks come from the tester with the same edges, so the shift hold repair of the tree stage put six hold buffers between the staging registers and the template's write data, where the func constraints bound the same path to 1 ns. Run ``next-10`` missed that bound by 42.6 ps at SS.
      - serious
-     - The shift constraints remove the crossings that end at the D pins of scan flops, from each clock to the other. The scan path through SI and the lockup latches stays timed. In a capture cycle with both clocks pulsed together these D paths have no hold margin, so the integration notes ask for capture of one clock at a time across the crossings.
+     - The shift constraints leave the hold of the crossings that end at the D pins of scan flops untimed, from each clock to the other, and the shift period still bounds their setup. The scan path through SI and the lockup latches stays timed for both. In a capture cycle with both clocks pulsed together these D paths have no hold margin, so the integration notes ask for capture of one clock at a time across the crossings.
      - the shift timing of the next layout run
    * - 31
      - Multicast packets with three packets waiting for commands, a command offered in every cycle and each copy requested a fixed number of cycles after its descriptor gave 0.4707 commands a cycle for two-cell packets of 4 copies, 0.4542 for one-cell packets of 64 bytes with a 64-byte prepend in 2 copies and 0.3965 for the same packets in 8 copies with ten packets waiting, against 0.475. With the next packet offered a cycle later, one-cell packets of 4 copies gave 0.4675. In every cycle that held the result, it needed a decrement of H and the rewrite unit's four-entry decrement queue was full. Each earlier copy took an entry of its own, and ``pb_link`` granted a decrement only while the read walk left the bank's link read port free and no entry write was queued or pushed in that cycle.
