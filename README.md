@@ -6,24 +6,26 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ## Status
 
-The design is not signed off. The RTL and the shift constraints changed at commit e75c7ee for five faults found by testing at the ports: command slots lost when a head must be prefetched or arrives as its slot is released, the read port below 0.977 cells a cycle while multicast copies wait, an APB reset shorter than the register unit's reset delay and the register unit's power-up state, TEMPLATE_LOAD timing out while descriptors are held back, and shift constraints that left every gated register untimed in shift (Cullera-PB design review, rows 19 and 24 to 28).
+The design is not signed off. The RTL changed again after the layout of run `next-10`, for faults found by testing at the ports: an APB access whose setup phase met the assertion of `apb_rst_n` was served after the reset, and multicast commands lost command slots to the rewrite unit's decrement queue (Cullera-PB design review, rows 29 and 31). The shift constraints no longer time hold on the crossings that end at a scan flop's D pin (row 30), which had put hold buffers on the template's write-data crossing against its 1 ns bound in `func`. Unicast commands with two-cell results still lose 7% to 20% of command slots when three to five packets wait for commands (row 32 in part, and the specification, section Head buffer), so the rate target is open. None of these changes has been laid out yet. The next run starts from the RTL that holds the mend of the unicast case as well, and the layout, ECO and sign-off figures below are those of run `next-10` and its predecessor's ECO, on the RTL of commit e75c7ee.
+
+Before that, the RTL and the shift constraints changed at commit e75c7ee for five faults found by testing at the ports: command slots lost when a head must be prefetched or arrives as its slot is released, the read port below 0.977 cells a cycle while multicast copies wait, an APB reset shorter than the register unit's reset delay and the register unit's power-up state, TEMPLATE_LOAD timing out while descriptors are held back, and shift constraints that left every gated register untimed in shift (Cullera-PB design review, rows 19 and 24 to 28).
 
 The closed database from that RTL is run `next-10`, routed to zero violations, repaired on its extracted route, rerouted, filled and extracted with the flow of commit bd540b3 (runs/thirteenth_pass.rst, runs/fourteenth_pass.rst). The sign-off command ran on it in groups (timing, layout, logic and the decks), not as one whole run. It misses setup by 42.6 ps at SS on the template's write-data crossing, whose 1 ns bound in `func` conflicts with the hold buffers that the same crossing needs in `shift`, and the clock-pin slew of one template merge leaf net at TT. Hold in both modes, slew and capacitance, the static drop (VSS 1.97%), routing, DRC, LVS and every other check that finished pass.
 
 The kit-update ECO has not been run on `next-10`. The ECO column of the table is therefore still that of the ECO of run `next-9` (RTL e13f8a7, ECO scripts of commit 98f2a1f, runs/twelfth_pass.rst), which describes no database of the present RTL. Its release run ended SIGNOFF FAIL on slack, electrical, clocks and IR drop. The ECO scripts in `eco/` run on whatever closed database the flow builds, and none of them became unneeded.
 
-The RTL is frozen at commit e75c7ee, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (row 22), then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23), and then to commit e75c7ee for the faults above. The ports and their order did not change.
+The last layout was made from the RTL of commit e75c7ee, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (row 22), then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23), and then to commit e75c7ee for the faults above. The RTL has changed since for the faults of rows 29 and 31 and is not frozen again until the unicast case is mended. The ports and their order did not change.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commits bd540b3 and d96cc4d, in 13 minutes each (4 passed, 0 failed). The commits after it change documents only.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit fce4093, in 44 minutes on a machine shared with other work (4 passed, 0 failed; bench 16 of 16, coverage and mutants passed). The commits after it change documents only.
 
-Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off command's groups named in runs/fourteenth_pass.rst, the flow's final timing and the project's own checks. ECO means the ECO database of run `next-9` on the updated kit (RTL e13f8a7, release run, runs/twelfth_pass.rst). The bench figures come from CI at commit bd540b3, whose RTL is that of e75c7ee.
+Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off command's groups named in runs/fourteenth_pass.rst, the flow's final timing and the project's own checks. ECO means the ECO database of run `next-9` on the updated kit (RTL e13f8a7, release run, runs/twelfth_pass.rst). The bench figures come from CI at commit fce4093, whose RTL has not been laid out; coverage and mutant figures in the table are those of CI at bd540b3 (RTL e75c7ee).
 
 | target | specification | closed | ECO | state |
 | --- | --- | --- | --- | --- |
 | cells in and out per cycle, sustained | at least 1.0 each | 1.0 and 1.0 (bench `workload`) | the same RTL | met |
-| cells out while multicast copies wait | at least 0.977 | 0.9932, 0.9900 and 0.9942 in the three backlog cases of `workload` | the same RTL | met |
+| cells out while multicast copies wait | at least 0.977 | 0.9967, 0.9958 and 0.9958 in the three backlog cases of `workload` | the same RTL | met |
 | rewrites per cycle, sustained | at least 0.475 | 0.5 | the same RTL | met |
-| rewrite slots lost to bank conflicts | at most 5% | 0.0% in the main window and with ten packets queued; with every head prefetched 3.45% (32 packets waiting) and 0.40% (8); 3.77% with three and 0.10% with four packets waiting; outside the bench's phases, 5.9% to 12.6% with five packets waiting and 7.43% with four and reads 3 cycles after the descriptor | the same RTL | open (four and five packets waiting) |
+| rewrite slots lost to bank conflicts | at most 5% | 0.0% in the main window and with ten packets queued; 0.0% in the eight multicast command-rate cases of `workload`; with every head prefetched 3.45% (32 packets waiting) and 0.40% (8); 3.77% with three and 0.10% with four packets waiting; outside the bench's phases, unicast two-cell results with three to five packets waiting lose 7.3% to 19.5% (specification, section Head buffer) | the same RTL | open (three to five unicast packets waiting) |
 | command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise (bench `latency`) | the same RTL | met |
 | size | about 50,000 instances (estimate) | 86,054 standard cells at synthesis (RTL e75c7ee), 111,942 in the final database of `next-10` | 111,792 | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
 | edit engines | 2 to 6 | 2 | 2 | met |
