@@ -687,27 +687,6 @@ The planned size is the synthesised count at two edit engines: 86,054 cells, of 
      - 90,788
      - 19,671
 
-register groups of 512 bits or more
-   2,048  template merge                 u_rewrite.u_datapath.u_template_merge.g_slot[*].data
-   2,048  lanes                          g_lane[*].u_lane.g_bank[*].stored
-   2,048  lanes                          g_lane[*].u_lane.g_output[*].entry
-   1,536  lanes                          g_lane[*].u_lane.g_head[*].stored
-   1,024  allocator                      u_alloc.g_bank[*].free_map
-   1,024  lanes                          g_lane[*].u_lane.g_input[*].stored
-     512  template merge                 u_rewrite.u_datapath.u_template_merge.first
-     512  template merge                 u_rewrite.u_datapath.u_template_merge.head
-     512  template merge                 u_rewrite.u_datapath.u_template_merge.second
-     512  alignment shifter              u_rewrite.u_datapath.u_align_shift.coarse_head
-     512  alignment shifter              u_rewrite.u_datapath.u_align_shift.fine_head
-     512  TTL and checksum               u_rewrite.u_datapath.u_ttl_csum.head
-     512  rewrite datapath               u_rewrite.u_datapath.edit_head
-     512  lanes                          g_lane[*].u_lane.read_data
-     512  lanes                          g_lane[*].u_lane.writer_cell
-
-flat synthesis: 86,054 cells, 19,664 flip-flops (build/cullera_pb/reports/synth_stat.txt)
-pass  cells: table +5.50% against the flat synthesis (at most 8.0%)
-pass  flip-flops: table +0.04% against the flat synthesis (at most 0.5%)
-
 Clock gates count as cells. The macros belong to the lanes (data), the link pipelines (link) and the template store (template), and their wrappers hold no cells. The rewrite datapath row is the edit stage and the stage control of ``pb_rewrite_datapath``, without the four units above it.
 
 Against the RTL of commit 2f3675f, the lanes gained 572 cells for the output register that now drives the ``rd_`` pins alone, with its mux and clock gate. Units whose RTL did not change moved by up to 222 cells (4.7%, link pipelines) with the same netlists before the ABC step, and a unit's count is good to a few percent only.

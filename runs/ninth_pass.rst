@@ -1,5 +1,5 @@
 Ninth pass: a repair stage on the routed database, and four edit clock gates tried in run next-7
-===============================================================================================
+================================================================================================
 
 This pass added a repair stage on the extracted clean route, tried an RTL change for the worst setup path, the edit stage's clock gate enable, and rebuilt the flow with that change as run ``next-7`` up to global route. The change made the path worse and was withdrawn.
 

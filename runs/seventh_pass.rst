@@ -1,5 +1,5 @@
 Seventh pass: the route of next-6 again, and its third iteration timed
-=====================================================================
+======================================================================
 
 Run ``next-6`` (RTL of commit 75eae6f, flow of commit 6db5fc2) kept its build folder, so its global-route database was routed again from the start, alone, at twelve threads (``make route THREADS=12 ROUTE_KEEP_VIOLATIONS=1``). A route cannot be resumed from a saved iteration (runs/fifth_pass.rst, section Resuming a route), so this route had to pass the same iterations as the first one before it could add anything.
 

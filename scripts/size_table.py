@@ -161,18 +161,21 @@ def main():
             print(f"{label:30} {modules:48} {count:8,} {flops:7,} {macro_count:6}")
         print(f"{'total':79} {total_cells:8,} {total_registers:7,} {sum(macros.values()):6}")
 
-    print(f"\nregister groups of {LARGE_REGISTER_BITS} bits or more")
+    # the table alone goes to stdout in --rst mode, for pasting into the specification
+    report = sys.stderr if "--rst" in sys.argv else sys.stdout
+
+    print(f"\nregister groups of {LARGE_REGISTER_BITS} bits or more", file=report)
     for unit, name, bits in large_registers(size_dir / "registers.txt", top, owners):
-        print(f"  {bits:6,}  {unit:30} {name}")
+        print(f"  {bits:6,}  {unit:30} {name}", file=report)
 
     cell_gap = 100.0 * (total_cells - flat_cells) / flat_cells
     register_gap = 100.0 * (total_registers - flat_registers) / flat_registers
-    print(f"\nflat synthesis: {flat_cells:,} cells, {flat_registers:,} flip-flops ({flat_stat})")
+    print(f"\nflat synthesis: {flat_cells:,} cells, {flat_registers:,} flip-flops ({flat_stat})", file=report)
     failures = 0
     for what, gap, margin in (("cells", cell_gap, CELL_MARGIN_PCT), ("flip-flops", register_gap, REGISTER_MARGIN_PCT)):
         verdict = "pass" if abs(gap) <= margin else "FAIL"
         failures += verdict == "FAIL"
-        print(f"{verdict}  {what}: table {gap:+.2f}% against the flat synthesis (at most {margin}%)")
+        print(f"{verdict}  {what}: table {gap:+.2f}% against the flat synthesis (at most {margin}%)", file=report)
     sys.exit(1 if failures else 0)
 
 
