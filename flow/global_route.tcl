@@ -12,6 +12,18 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
+# The incremental route has no congestion iterations, so after a repair it can leave a few
+# edges over capacity (five, by one each, after the second setup repair in run next-11).
+# The nets are then routed again in full.
+proc finish_incremental_route {report} {
+  file delete -force $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if {[file exists $report] && [file size $report] > 0} {
+    puts "incremental route left overflow (see $report), every net routed again"
+    global_route -congestion_iterations 50 -verbose -congestion_report_file $report
+  }
+}
+
 # M1 is left to pin access, and M8 and M9 carry the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
@@ -40,10 +52,12 @@ unset_dont_use HB*_ASAP7_75t_*
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(DONT_USE)
 legalise_placement
-global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
+finish_incremental_route $reports/global_route_congestion_repair.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
+
+write_db $build/8_1_global_route.odb
 
 # The repaired nets came out longer once routed than repair had estimated them (run next-10:
 # setup +0.0 ps after repair and -96.3 ps once routed, on the template merge's select into
@@ -51,7 +65,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) -skip_buffer_removal
 legalise_placement
-global_route -end_incremental
+finish_incremental_route $reports/global_route_congestion_setup.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
@@ -83,7 +97,7 @@ set_dont_use $::env(DONT_USE)
 # in run next-3 here), so the nets are mended again, with the same margin.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 legalise_placement
-global_route -end_incremental
+finish_incremental_route $reports/global_route_congestion_shift.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
