@@ -167,5 +167,10 @@ The architecture was reviewed before design work began by working concrete cases
      - serious
      - Each entry of the decrement queue carries an amount, and a decrement of the cell in the newest entry is added to it while an older entry stands ahead, so the earlier copies of a packet share an entry. The compare with the newest entry is registered with the plan in cycle 8. A decrement or a drop walk step is held by a push only when the entry cannot be written in the next cycle, because a count write is due then or two entries arrive together. Merging alone left 0.4538 with 2 copies, where a packet has only one decrement, and the narrower hold alone left 0.4012 with 8 copies. With both, every multicast command-rate case gives 0.4945 to 0.5000 commands a cycle, and the multicast backlog gives 0.9967, 0.9958 and 0.9958 cells a cycle.
      - the multicast command-rate phases and the multicast backlog phase of ``workload``, the invariants bench (issue check)
+   * - 32
+     - With three one-cell packets waiting for commands, each given a two-cell result, and copies read 4 cycles after their descriptors, 8.63% of rewrite slots are lost with the next packet offered for the first edge after a command transfers and 18.17% with it offered for the second. Five packets waiting lose 12.53%. With three packets the head is already in the head buffer, but the packet is not yet in the packet queue, because a packet enters only once its link entries have been written, two to four cycles after its first cell, and the read walks' count writes take the link write port first. With five packets the prefetch, which starts when the packet enters, lands a cycle too late.
+     - serious
+     - None yet. Letting a packet enter once its link entries are pushed, rather than written, cleared every case (at most 2.93% lost), but the head prefetches then fell in the cycles of the rewrite unit's writes, and prefetches held up behind the read engine and the write-backs that it delays cost the main window of ``workload`` 0.2% to 2.5% of its cells, against one cell in and one out every cycle. Giving the writer the bank of an in-place write when it had no other, and the prefetch precedence over a waiting write-back, left 0.9980 cells out a cycle. None of these changes is in the design, and the cases stand as misses.
+     - the ``unicast_rate`` run (``make unicast-rate``), which fails
 
 Later changes to the architecture get the same review, and their findings are added to this table.

@@ -227,7 +227,7 @@ Head buffer
 
 The head buffer holds the heads of the three oldest packets in the packet queue that still lack commands, one slot each in turn. A packet's head is captured from the writer register as its first cell is written, when its slot is free or is released in the same cycle. In the second case the rewrite unit reads the old head in that cycle and the new head is stored at the clock edge. A first cell that arrives one place past the three owners while the oldest still holds its slot stays in the writer register for as long as no further cell is loaded there, and it is captured in the cycle that releases the slot. With four packets waiting, the release often comes one cycle after the first cell. A slot released without a head, which happens only for a truncated packet, does not take a capture in its release cycle. Otherwise the head is prefetched from its bank, at priority 3, once the slot frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
 
-The prefetch lands four cycles or more after its packet enters the queue, and a packet enters only once its link entries have been written, two to four cycles after its first cell, because the read walks' count writes take the link write port first. With three to five packets waiting for commands, each with a two-cell result, a packet therefore often cannot be bound, or its head is prefetched too late, for the 5% of lost slots in section Function. These cases miss that bound and have no phase in the testbench. Measured with the command-rate phase of ``workload`` at 6,000 cycles (one-cell packets of 64 bytes with a 64-byte prepend, the next packet offered for the first or the second edge after a command transfers), three packets waiting lose 8.6% and 18.2% with copies read 4 cycles after their descriptors and 7.3% and 19.5% with reads after 6, and five packets waiting with reads after 4 lose 10.3% with the first feed.
+The prefetch lands four cycles or more after its packet enters the queue, and a packet enters only once its link entries have been written, two to four cycles after its first cell, because the read walks' count writes take the link write port first. With three to five packets waiting for commands, each with a two-cell result, a packet therefore often cannot be bound, or its head is prefetched too late, for the 5% of lost slots in section Function. These cases miss that bound. The ``unicast_rate`` run of the testbench measures them with the command-rate phase of ``workload`` (one-cell packets of 64 bytes with a 64-byte prepend), and it stands outside the sign-off runs because it fails. Three packets waiting lose 8.63% and 18.17% of slots with copies read 4 cycles after their descriptors, for the next packet offered at the first and the second edge after a command transfers, and 7.30% and 14.27% with reads after 6. Five packets waiting with reads after 4 lose 12.53% with the first feed. Four packets waiting with reads after 3, and five with the second feed, lose none.
 
 Reserve of free cells
 ~~~~~~~~~~~~~~~~~~~~~
@@ -774,6 +774,8 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
      - a core reset alone in mid-traffic, with the neighbour models reset too, and an access in the first cycle after it ends
    * - ``reset_apb``
      - an APB reset alone in mid-traffic, and an access in the first ``apb_clk`` cycle after it ends, and APB resets at phases across the ``apb_clk`` period during template loads, after which template 0 must be intact
+   * - ``unicast_rate``
+     - the command-rate phase with unicast one-cell packets of 64 bytes and a 64-byte prepend, with 3 packets waiting and copies read 4 and 6 cycles after their descriptors, 4 waiting with reads after 3 and 5 waiting with reads after 4, each with both feeds. It is not one of the sign-off runs, since its cases miss the 5% bound (section Head buffer), and ``make unicast-rate`` runs it.
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~

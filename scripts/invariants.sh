@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# The bench under the internal invariants, once for each run of design.json.
+# The bench under the internal invariants, once for each run of design.json or of
+# INVARIANT_RUNS (one plusarg line a run).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 work=${1:-build/invariants}
 mkdir -p "$work"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+runs=${INVARIANT_RUNS:-}
+[ -n "$runs" ] || runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \

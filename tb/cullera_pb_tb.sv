@@ -1575,6 +1575,16 @@ module cullera_pb_tb;
     end
   endtask
 
+  // unicast two-cell results with few packets waiting, so heads arrive as slots are released
+  task automatic unicast_rate_cases();
+    for (int late = 0; late < 2; late++) begin
+      command_rate("prepend_1", 1, 1, CELL_BYTES, 3, 4, late);
+      command_rate("prepend_1", 1, 1, CELL_BYTES, 3, 6, late);
+      command_rate("prepend_1", 1, 1, CELL_BYTES, 4, 3, late);
+      command_rate("prepend_1", 1, 1, CELL_BYTES, 5, 4, late);
+    end
+  endtask
+
   // a packet that has waited idle has its head in the head buffer
   task automatic latency_case(packet_spec_c spec, string name, bit early = 0);
     head_buffered = !early;
@@ -2973,6 +2983,14 @@ module cullera_pb_tb;
     $finish;
   endtask
 
+  // unicast command rate, outside the sign-off runs while its cases miss the 5% bound
+  task automatic run_unicast_rate();
+    watchdog_cycles = 300000;
+    load_template(12, random_template());
+    load_template(51, random_template());
+    unicast_rate_cases();
+  endtask
+
   task automatic run_test();
     for (int t = 0; t < 64; t++) begin
       templates[t] = '0;
@@ -2992,6 +3010,7 @@ module cullera_pb_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "random": run_random();
+      "unicast_rate": run_unicast_rate();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
