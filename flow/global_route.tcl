@@ -13,13 +13,12 @@ read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 # The incremental route has no congestion iterations, so after a repair it can leave a few
-# edges over capacity (five, by one each, after the second setup repair in run next-11).
-# The nets are then routed again in full.
+# edges over capacity (five, by one each, after the second setup repair in run next-11),
+# and it then stops with GRT-0116. The nets are then routed again in full. With
+# -allow_congestion instead, the router wrote its report to the first route's file only.
 proc finish_incremental_route {report} {
-  file delete -force $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  if {[file exists $report] && [file size $report] > 0} {
-    puts "incremental route left overflow (see $report), every net routed again"
+  if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    puts "incremental route left overflow ($message), every net routed again"
     global_route -congestion_iterations 50 -verbose -congestion_report_file $report
   }
 }

@@ -6,7 +6,9 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ## Status
 
-The design is not signed off. The RTL changed again after the layout of run `next-10`, for faults found by testing at the ports: an APB access whose setup phase met the assertion of `apb_rst_n` was served after the reset, and multicast commands lost command slots to the rewrite unit's decrement queue (Cullera-PB design review, rows 29 and 31). The shift constraints no longer time hold on the crossings that end at a scan flop's D pin (row 30), which had put hold buffers on the template's write-data crossing against its 1 ns bound in `func`. Unicast commands with two-cell results still lose 7% to 20% of command slots when three to five packets wait for commands (row 32 in part, and the specification, section Head buffer), so the rate target is open. None of these changes has been laid out yet. The next run starts from the RTL that holds the mend of the unicast case as well, and the layout, ECO and sign-off figures below are those of run `next-10` and its predecessor's ECO, on the RTL of commit e75c7ee.
+The design is not signed off. The RTL of commit 47c9149 holds every mend made so far, and its layout, run `next-11`, has reached the global route stage only (runs/sixteenth_pass.rst). Since run `next-10` the RTL changed for faults found by testing at the ports: an APB access whose setup phase met the assertion of `apb_rst_n` was served after the reset, and multicast commands lost command slots to the rewrite unit's decrement queue (Cullera-PB design review, rows 29 and 31). The shift constraints no longer time hold on the crossings that end at a scan flop's D pin (row 30), which had put hold buffers on the template's write-data crossing against its 1 ns bound in `func`. The detailed route, repair, finish, kit-update ECO and sign-off of `next-11` have not been run, so the closed and ECO columns below are still those of run `next-10` (RTL e75c7ee) and of the ECO of run `next-9`, and describe no database of the present RTL.
+
+Unicast commands with two-cell results still lose up to 18.17% of command slots when three or five packets wait for commands (row 32, and the specification, section Head buffer). The `unicast_rate` run of the testbench (`make unicast-rate`) measures these cases and fails, so the rate target is open and stands in `signoff/pending`. The changes tried for it cost the main workload window its one cell in and out a cycle and are not in the design.
 
 Before that, the RTL and the shift constraints changed at commit e75c7ee for five faults found by testing at the ports: command slots lost when a head must be prefetched or arrives as its slot is released, the read port below 0.977 cells a cycle while multicast copies wait, an APB reset shorter than the register unit's reset delay and the register unit's power-up state, TEMPLATE_LOAD timing out while descriptors are held back, and shift constraints that left every gated register untimed in shift (Cullera-PB design review, rows 19 and 24 to 28).
 
@@ -14,18 +16,18 @@ The closed database from that RTL is run `next-10`, routed to zero violations, r
 
 The kit-update ECO has not been run on `next-10`. The ECO column of the table is therefore still that of the ECO of run `next-9` (RTL e13f8a7, ECO scripts of commit 98f2a1f, runs/twelfth_pass.rst), which describes no database of the present RTL. Its release run ended SIGNOFF FAIL on slack, electrical, clocks and IR drop. The ECO scripts in `eco/` run on whatever closed database the flow builds, and none of them became unneeded.
 
-The last layout was made from the RTL of commit e75c7ee, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (row 22), then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23), and then to commit e75c7ee for the faults above. The RTL has changed since for the faults of rows 29 and 31 and is not frozen again until the unicast case is mended. The ports and their order did not change.
+The last finished layout was made from the RTL of commit e75c7ee, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (row 22), then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23), then to commit e75c7ee for the faults above, and then to commit 47c9149 for the faults of rows 29 and 31, from which run `next-11` starts. The ports and their order did not change.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit fce4093, in 44 minutes on a machine shared with other work (4 passed, 0 failed; bench 16 of 16, coverage and mutants passed). The commits after it change documents only.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 895f544, in 15 minutes (4 passed, 0 failed; bench 16 of 16, coverage and mutants passed). The commits after it change the run records and this file only.
 
-Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off command's groups named in runs/fourteenth_pass.rst, the flow's final timing and the project's own checks. ECO means the ECO database of run `next-9` on the updated kit (RTL e13f8a7, release run, runs/twelfth_pass.rst). The bench figures come from CI at commit fce4093, whose RTL has not been laid out; coverage and mutant figures in the table are those of CI at bd540b3 (RTL e75c7ee).
+Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off command's groups named in runs/fourteenth_pass.rst, the flow's final timing and the project's own checks. ECO means the ECO database of run `next-9` on the updated kit (RTL e13f8a7, release run, runs/twelfth_pass.rst). The bench figures come from CI at commit 895f544 (RTL 47c9149, not yet finished in layout); coverage and mutant figures in the table are those of CI at bd540b3 (RTL e75c7ee).
 
 | target | specification | closed | ECO | state |
 | --- | --- | --- | --- | --- |
 | cells in and out per cycle, sustained | at least 1.0 each | 1.0 and 1.0 (bench `workload`) | the same RTL | met |
 | cells out while multicast copies wait | at least 0.977 | 0.9967, 0.9958 and 0.9958 in the three backlog cases of `workload` | the same RTL | met |
 | rewrites per cycle, sustained | at least 0.475 | 0.5 | the same RTL | met |
-| rewrite slots lost to bank conflicts | at most 5% | 0.0% in the main window and with ten packets queued; 0.0% in the eight multicast command-rate cases of `workload`; with every head prefetched 3.45% (32 packets waiting) and 0.40% (8); 3.77% with three and 0.10% with four packets waiting; outside the bench's phases, unicast two-cell results with three to five packets waiting lose 7.3% to 19.5% (specification, section Head buffer) | the same RTL | open (three to five unicast packets waiting) |
+| rewrite slots lost to bank conflicts | at most 5% | 0.0% in the main window and with ten packets queued; 0.0% in the eight multicast command-rate cases of `workload`; with every head prefetched 3.45% (32 packets waiting) and 0.40% (8); 3.77% with three and 0.10% with four packets waiting; unicast two-cell results with three or five packets waiting lose up to 18.17% (run `unicast_rate`, which fails) | the same RTL | open (three and five unicast packets waiting) |
 | command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise (bench `latency`) | the same RTL | met |
 | size | about 50,000 instances (estimate) | 86,054 standard cells at synthesis (RTL e75c7ee), 111,942 in the final database of `next-10` | 111,792 | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
 | edit engines | 2 to 6 | 2 | 2 | met |
@@ -81,10 +83,11 @@ The project needs the machine's EDA install: `signoff` (the project's sign-off c
 | `make eco` | the kit-update ECO on the closed database: swap, repair, incremental and detailed route, a second repair on the route's parasitics and the route of what it changed, fill, extraction, GDS and views under `build/cullera_pb/eco/` |
 | `make eco-checks` | the ECO's share of changed cells and SRAM places (`eco/eco_share.py`), banned instances (`eco/eco_banned.py`), timing under the updated RC, and the layout, chain, scan shift and four-state checks on the ECO database |
 | `make views`, `make closed-views` | the hand-off views of the ECO database, and the same views of the closed database |
-| `make signoff` | the layout to the GDS, then the whole `signoff run` beside the closed database's views and the project's own checks (floorplan, layout, chains, scan shift simulation, four-state simulation, what-if timing, bench invariants), then the ECO and `signoff run` of `signoff/cullera_pb_eco.toml` beside the ECO's checks; a tally at the end. `SIGNOFF_JOBS` sets the sign-off command's cores, `RECORD=1` records the closed database's figures in `runs/signoff.csv` |
+| `make signoff` | the layout to the GDS, then the whole `signoff run` beside the closed database's views and the project's own checks (floorplan, layout, chains, scan shift simulation, four-state simulation, what-if timing, bench invariants, the unicast command rate), then the ECO and `signoff run` of `signoff/cullera_pb_eco.toml` beside the ECO's checks; a tally at the end. `SIGNOFF_JOBS` sets the sign-off command's cores, `RECORD=1` records the closed database's figures in `runs/signoff.csv` |
 | `make kit-update`, `make what-if` | the kit update's don't-use list, layer RC and extraction rules, and setup timing under them |
 | `make bench` | the testbench runs through `signoff run --only design,bench` |
 | `make invariants` | the bench under the internal rules of the specification (reserve, reset copies) |
+| `make unicast-rate` | the `unicast_rate` run, outside the sign-off runs, which fails while its unicast command-rate cases lose more than 5% of slots |
 | `make model` | the Murphi models (outside CI) |
 | `make model-py` | the Python reference model's tests and the lost-slot tables |
 
