@@ -439,7 +439,7 @@ The south edge carries the four wide interfaces in this order from west to east:
 4. lane 2: bits 256 to 383;
 5. lane 3: bits 384 to 511.
 
-The RTL is frozen after the first full pass of the flow, and the order of both edges is recorded in ``flow/cullera_pb.pins`` as the neighbour's order. The freeze was first made at commit 2f3675f and moved to commit 75eae6f for the port paths that failed in the sign-off timing of run ``next-2`` (Cullera-PB design review, row 22), then to commit e13f8a7 for the edit clock gate's enable, which failed setup on the clean route of run ``next-6`` (row 23), and then to commit e75c7ee for the faults found at the ports and in the shift constraints (rows 19 and 24 to 28). Neither the ports nor their order changed. The pin script places the pins from that file, and ``scripts/check_layout.py`` compares the layout with it. The south edge has 1,242 pins: 1,024 data bits and 218 narrow signals (15 of ``wr_`` control, 11 of ``rd_`` control, 12 of ``rq_``, 130 of ``cmd_`` and 50 of ``hd_``). Over the 318.4 um edge this allows an average pitch of 0.256 um. On M5, with its 0.048 um tracks, the pins are placed one every five tracks (0.240 um) and take 298.1 um, which leaves 20.3 um of the edge. A lane's 256 pins then span 61.4 um, against the 66.9 um of its four macros, and the narrow signals 52.3 um at the centre.
+The RTL is frozen after the first full pass of the flow, and the order of both edges is recorded in ``flow/cullera_pb.pins`` as the neighbour's order. The freeze was first made at commit 2f3675f and moved to commit 75eae6f for the port paths that failed in the sign-off timing of run ``next-2`` (Cullera-PB design review, row 22), then to commit e13f8a7 for the edit clock gate's enable, which failed setup on the clean route of run ``next-6`` (row 23), then to commit e75c7ee for the faults found at the ports and in the shift constraints (rows 19 and 24 to 28), and then to commit 47c9149 for an APB access set up as its reset asserts and for the multicast decrement queue (rows 29 and 31). Neither the ports nor their order changed. The pin script places the pins from that file, and ``scripts/check_layout.py`` compares the layout with it. The south edge has 1,242 pins: 1,024 data bits and 218 narrow signals (15 of ``wr_`` control, 11 of ``rd_`` control, 12 of ``rq_``, 130 of ``cmd_`` and 50 of ``hd_``). Over the 318.4 um edge this allows an average pitch of 0.256 um. On M5, with its 0.048 um tracks, the pins are placed one every five tracks (0.240 um) and take 298.1 um, which leaves 20.3 um of the edge. A lane's 256 pins then span 61.4 um, against the 66.9 um of its four macros, and the narrow signals 52.3 um at the centre.
 
 The north edge carries the 120 remaining pins: the APB port with ``apb_clk`` and ``apb_rst_n`` (83), ``irq``, ``clk`` at the centre, ``rst_n``, and the 34 scan and test pins. Their wires cross the macro row on M5 to M7.
 

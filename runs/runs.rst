@@ -864,3 +864,36 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - not measured
      - not measured
      - fifteenth_pass.rst
+   * - next-11, placement
+     - 47c9149
+     - placement
+     - +1.2
+     - 0.0
+     - not measured
+     - not measured
+     - not measured
+     - 96,012
+     - 13,570
+     - sixteenth_pass.rst
+   * - next-11, tree
+     - 47c9149
+     - clock tree, repair, shift hold repair
+     - -41.2
+     - -0.08
+     - 4.6 (SS 4.9)
+     - not measured
+     - not measured
+     - 107,529
+     - 15,109
+     - sixteenth_pass.rst
+   * - next-11, global route
+     - 47c9149, flow of 81eba7f
+     - global route stage; the first run stopped at GRT-0116 after the second setup repair, the second ended with overflow left
+     - -101.4
+     - -3.89
+     - -18.0 (SS 0.6; ``shift`` -13.7)
+     - 5
+     - not measured
+     - 113,391
+     - not measured
+     - sixteenth_pass.rst

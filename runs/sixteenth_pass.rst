@@ -55,7 +55,7 @@ In the second run the stage went through, but the fallback did not act. With ``-
 
 The first route's report again lists five edges over capacity by one, at the same places. The stage now catches GRT-0116 from an incremental route without ``-allow_congestion`` and then routes every net in full. That version has not been run yet.
 
-The database of the stage (``8_global_route.odb``, flow of commit 88c8d0e) reads:
+The database of the stage (``8_global_route.odb``, flow of commit 81eba7f) reads:
 
 .. list-table::
    :header-rows: 1
