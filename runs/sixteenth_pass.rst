@@ -37,7 +37,7 @@ The first global route met after 12 congestion iterations (8 min 13 s), where th
      - +0.0 ps
      - -97.5 ps (``free_count[35]``), 103 endpoints
 
-The path to ``free_count[35]`` starts at ``prefetch_valid`` of the packet queue, placed at x = 24 um, and crosses the die three times on its way to the allocator's bank 3 count at x = 320 um (cells at x = 31, 97, 196, 113, 188, 245 and 320 um, with eleven wire buffers), so its delay is wire, not logic. The same path met in ``next-10``. It is read as the spread of the timing-driven placement of a changed netlist, not yet proven.
+The path to ``free_count[35]`` starts at ``prefetch_valid`` of the packet queue, placed at x = 24 um, and crosses the die three times on its way to the allocator's bank 3 count at x = 320 um (cells at x = 31, 97, 196, 113, 188, 245 and 320 um, with eleven wire buffers), so its delay is wire, not logic. The same path met in ``next-10``. The placed cells of each unit, read from both global-route databases (instance names by unit prefix, median x), show the cause: the packet queue sits at the west edge in both runs (x = 19 um in ``next-10``, 42 um here), but the bank scheduler moved from x = 82 um to 200 um, between the link pipelines and the allocator, so the packet queue's prefetch request now travels to the middle of the die and its grants back to the allocator's banks at both edges. The packet queue feeds the rewrite unit in the centre band, and nothing in the floorplan holds it or the scheduler there.
 
 The first run of the stage then stopped on the incremental route after the second setup repair:
 
