@@ -590,11 +590,11 @@ Filler and decap cells are removed before repair and placed again after routing.
 Sizes
 -----
 
-The planned size is the synthesised count at two edit engines: 86,054 cells, of which 19,664 are flip-flops and 79,605 are neither buffers nor ties. The 22 macros are not counted. The count is that of the flow's flat synthesis (``make synth``) of the RTL of commit e75c7ee, with ``EDIT_ENGINES`` = 2, mapping for the 1,000 ps period and the flow's don't-use list. The list leaves out seven complex gates that the router reaches poorly. The RTL of commit 2f3675f gave 82,053 cells before they were left out (runs ``next-1`` and ``next-2``) and 84,655 after.
+The planned size is the synthesised count at two edit engines: 86,633 cells, of which 19,677 are flip-flops and 80,165 are neither buffers nor ties. The 22 macros are not counted. The count is that of the flow's flat synthesis (``make synth``) of the RTL of commit 47c9149, with ``EDIT_ENGINES`` = 2, mapping for the 1,000 ps period and the flow's don't-use list. The list leaves out seven complex gates that the router reaches poorly. The RTL of commit 2f3675f gave 82,053 cells before they were left out (runs ``next-1`` and ``next-2``) and 84,655 after.
 
-``make size-table`` derives the count by unit. It repeats the flow's synthesis with the hierarchy kept, so each unit is mapped on its own, and its total of 90,788 cells lies 4,734 cells (5.5%) above the flat count. For the RTL of commit 75eae6f, whose totals were 85,288 and 89,855 cells, 526 cells of the difference were optimisation across unit boundaries before mapping, such as constant or unread bits passed between units. They are the difference between the two syntheses' cell counts just before the ABC step. The other 4,041 cells were the mapping itself, which in the flat synthesis restructures logic across the boundaries. The flip-flops differ by seven. The command fails if the two totals differ by more than 8% in cells or 0.5% in flip-flops.
+``make size-table`` derives the count by unit. It repeats the flow's synthesis with the hierarchy kept, so each unit is mapped on its own, and its total of 90,947 cells lies 4,314 cells (5.0%) above the flat count. For the RTL of commit 75eae6f, whose totals were 85,288 and 89,855 cells, 526 cells of the difference were optimisation across unit boundaries before mapping, such as constant or unread bits passed between units. They are the difference between the two syntheses' cell counts just before the ABC step. The other 4,041 cells were the mapping itself, which in the flat synthesis restructures logic across the boundaries. The flip-flops differ by seven. The command fails if the two totals differ by more than 8% in cells or 0.5% in flip-flops.
 
-.. list-table:: Synthesis by unit, two edit engines (``make size-table``, RTL of commit e75c7ee)
+.. list-table:: Synthesis by unit, two edit engines (``make size-table``, RTL of commit 47c9149)
    :header-rows: 1
    :widths: 34 36 15 15
 
@@ -620,11 +620,11 @@ The planned size is the synthesised count at two edit engines: 86,054 cells, of 
      - 64
    * - link pipelines
      - ``pb_link`` x4
-     - 4,713
+     - 4,738
      - 812
    * - read engine
      - ``pb_read``
-     - 1,349
+     - 1,355
      - 258
    * - edit engines
      - ``pb_edit_engine`` x2
@@ -632,7 +632,7 @@ The planned size is the synthesised count at two edit engines: 86,054 cells, of 
      - 0
    * - TTL and checksum
      - ``pb_ttl_csum``
-     - 4,544
+     - 4,555
      - 548
    * - alignment shifter
      - ``pb_align_shift``
@@ -640,7 +640,7 @@ The planned size is the synthesised count at two edit engines: 86,054 cells, of 
      - 1,024
    * - template merge
      - ``pb_template_merge``
-     - 7,646
+     - 7,681
      - 3,592
    * - rewrite datapath
      - ``pb_rewrite_datapath``
@@ -648,15 +648,15 @@ The planned size is the synthesised count at two edit engines: 86,054 cells, of 
      - 725
    * - rewrite control
      - ``pb_rewrite``
-     - 2,606
-     - 747
+     - 2,704
+     - 760
    * - template store
      - ``pb_template``
      - 564
      - 271
    * - hazard scoreboard
      - ``pb_hazard``
-     - 488
+     - 485
      - 44
    * - status
      - ``pb_status``
@@ -664,7 +664,7 @@ The planned size is the synthesised count at two edit engines: 86,054 cells, of 
      - 68
    * - APB registers
      - ``pb_apb``
-     - 1,837
+     - 1,824
      - 336
    * - packet queue
      - ``pb_packet_queue``
@@ -684,8 +684,8 @@ The planned size is the synthesised count at two edit engines: 86,054 cells, of 
      - 17
    * - total
      -
-     - 90,788
-     - 19,671
+     - 90,947
+     - 19,684
 
 Clock gates count as cells. The macros belong to the lanes (data), the link pipelines (link) and the template store (template), and their wrappers hold no cells. The rewrite datapath row is the edit stage and the stage control of ``pb_rewrite_datapath``, without the four units above it.
 

@@ -29,7 +29,7 @@ Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off c
 | rewrites per cycle, sustained | at least 0.475 | 0.5 | the same RTL | met |
 | rewrite slots lost to bank conflicts | at most 5% | 0.0% in the main window and with ten packets queued; 0.0% in the eight multicast command-rate cases of `workload`; with every head prefetched 3.45% (32 packets waiting) and 0.40% (8); 3.77% with three and 0.10% with four packets waiting; unicast two-cell results with three or five packets waiting lose up to 18.17% (run `unicast_rate`, which fails) | the same RTL | open (three and five unicast packets waiting) |
 | command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise (bench `latency`) | the same RTL | met |
-| size | about 50,000 instances (estimate) | 86,054 standard cells at synthesis (RTL e75c7ee), 111,942 in the final database of `next-10` | 111,792 | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
+| size | about 50,000 instances (estimate) | 86,633 standard cells at synthesis (RTL 47c9149, `make size-table`), 111,942 in the final database of `next-10` (RTL e75c7ee) | 111,792 | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
 | edit engines | 2 to 6 | 2 | 2 | met |
 | core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -42.6 ps, 27 of 42,697 endpoints, 0.41 ns (the template write-data crossing against its 1 ns bound, then the lanes' `rewrite_first` at -22.9 ps); `shift` met | -49.5 ps, 96 endpoints, 1.69 ns (alignment `fine_head`, read clock gate enables at -44.5 ps) | open |
 | hold at SS and FF, both modes | no negative slack | met in both modes at every corner (worst 3.1 ps) | -9.0 ps at SS (2 endpoints), met at FF and TT | met closed, open in the ECO |
