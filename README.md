@@ -18,9 +18,9 @@ The kit-update ECO has not been run on `next-10`. The ECO column of the table is
 
 The last finished layout was made from the RTL of commit e75c7ee, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (row 22), then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23), then to commit e75c7ee for the faults above, and then to commit 47c9149 for the faults of rows 29 and 31, from which run `next-11` starts. The ports and their order did not change.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit 895f544, in 15 minutes (4 passed, 0 failed; bench 16 of 16, coverage and mutants passed). The commits after it change the run records and this file only.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit df85250, in 17 minutes beside a second CI run (4 passed, 0 failed; bench 16 of 16, coverage and mutants passed). The commit after it changes this file only.
 
-Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off command's groups named in runs/fourteenth_pass.rst, the flow's final timing and the project's own checks. ECO means the ECO database of run `next-9` on the updated kit (RTL e13f8a7, release run, runs/twelfth_pass.rst). The bench figures come from CI at commit 895f544 (RTL 47c9149, not yet finished in layout); coverage and mutant figures in the table are those of CI at bd540b3 (RTL e75c7ee).
+Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off command's groups named in runs/fourteenth_pass.rst, the flow's final timing and the project's own checks. ECO means the ECO database of run `next-9` on the updated kit (RTL e13f8a7, release run, runs/twelfth_pass.rst). The bench figures come from CI at commit df85250 (RTL 47c9149, not yet finished in layout); coverage and mutant figures in the table are those of CI at bd540b3 (RTL e75c7ee).
 
 | target | specification | closed | ECO | state |
 | --- | --- | --- | --- | --- |
