@@ -217,6 +217,10 @@ module cullera_pb
   logic [2:0]                              rewrite_stage_tag;
   logic                                    open_valid;
   logic [ADDR_BITS-1:0]                    open_head;
+  logic [5:0]                              open_sequence;
+  logic [5:0]                              enter_sequence;
+  logic                                    enter_valid;
+  logic [5:0]                              bind_sequence;
   logic                                    open_room;
   logic [1:0]                              open_slot;
 
@@ -443,6 +447,7 @@ module cullera_pb
     .push_total         (push_total),
     .push_truncated     (push_truncated),
     .push_room          (push_room),
+    .enter_valid        (enter_valid),
     .command_closes     (accept && bind_last),
     .start_valid        (start_valid),
     .start_sequence     (start_sequence),
@@ -463,6 +468,8 @@ module cullera_pb
     .push_total        (push_total),
     .push_truncated    (push_truncated),
     .push_room         (push_room),
+    .enter_valid       (enter_valid),
+    .enter_sequence    (enter_sequence),
     .start_valid       (start_valid),
     .start_sequence    (start_sequence),
     .writer_load       (writer_load),
@@ -481,6 +488,7 @@ module cullera_pb
     .bind_copy         (bind_copy),
     .bind_last         (bind_last),
     .bind_slot         (bind_slot),
+    .bind_sequence     (bind_sequence),
     .release_head      (release_head),
     .prefetch_valid    (prefetch_valid),
     .prefetch_cell     (prefetch_cell),
@@ -594,6 +602,8 @@ module cullera_pb
     .writer_busy         (writer_busy),
     .open_valid          (open_valid),
     .open_head           (open_head),
+    .open_sequence       (open_sequence),
+    .enter_sequence      (enter_sequence),
     .open_room           (open_room),
     .open_slot           (open_slot),
     .request_head        (request_head),
@@ -622,6 +632,7 @@ module cullera_pb
     .bind_copy              (bind_copy),
     .bind_last              (bind_last),
     .bind_slot              (bind_slot),
+    .bind_sequence          (bind_sequence),
     .release_head           (release_head),
     .head_select            (head_select),
     .template_read          (template_read),
@@ -653,6 +664,7 @@ module cullera_pb
     .stage_tag              (rewrite_stage_tag),
     .open_valid             (open_valid),
     .open_head              (open_head),
+    .open_sequence          (open_sequence),
     .open_room              (open_room),
     .open_slot              (open_slot),
     .decrement_valid        (decrement_valid),

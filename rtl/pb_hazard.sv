@@ -20,6 +20,8 @@ module pb_hazard
   // rewrite results that are not yet all in the banks
   input  logic                        open_valid,
   input  logic [ADDR_BITS-1:0]        open_head,
+  input  logic [5:0]                  open_sequence,
+  input  logic [5:0]                  enter_sequence,
   output logic                        open_room,
   output logic [1:0]                  open_slot,
 
@@ -33,6 +35,8 @@ module pb_hazard
   logic [7:0]                         owner_busy;
   logic [SLOTS-1:0]                   entry_valid;
   logic [SLOTS-1:0][ADDR_BITS-1:0]    entry_head;
+  logic [SLOTS-1:0][5:0]              entry_sequence;
+  logic [SLOTS-1:0]                   entry_waiting;
   logic [SLOTS-1:0]                   entry_blocks;
 
   for (genvar o = 0; o < 8; o++) begin : g_owner
@@ -64,6 +68,13 @@ module pb_hazard
     end
   end
 
+  // A command can bind to a packet whose link entries are still queued, so
+  // its result also stays marked until the packet has entered the packet
+  // queue. At most four packets wait to enter.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_waiting
+    assign entry_waiting[s] = 6'(entry_sequence[s] - enter_sequence) < 6'd4;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= '0;
@@ -71,7 +82,7 @@ module pb_hazard
       for (int s = 0; s < SLOTS; s++) begin
         if (open_valid && open_slot == 2'(s)) begin
           entry_valid[s] <= 1'b1;
-        end else if (!owner_busy[4 + s]) begin
+        end else if (!owner_busy[4 + s] && !entry_waiting[s]) begin
           entry_valid[s] <= 1'b0;
         end
       end
@@ -82,6 +93,7 @@ module pb_hazard
     for (int s = 0; s < SLOTS; s++) begin
       if (open_valid && open_slot == 2'(s)) begin
         entry_head[s] <= open_head;
+        entry_sequence[s] <= open_sequence;
       end
     end
   end

@@ -17,6 +17,10 @@ module pb_packet_queue
   input  logic                  push_truncated,
   output logic                  push_room,
 
+  // the oldest packet not yet entered has its link entries in the macros
+  input  logic                  enter_valid,
+  output logic [5:0]            enter_sequence,
+
   // first cell of a packet leaving the writer
   input  logic                  start_valid,
   input  logic [5:0]            start_sequence,
@@ -38,6 +42,7 @@ module pb_packet_queue
   output logic [2:0]            bind_copy,
   output logic                  bind_last,
   output logic [1:0]            bind_slot,
+  output logic [5:0]            bind_sequence,
 
   // the datapath has taken the head of a packet's last command
   input  logic                  release_head,
@@ -71,6 +76,7 @@ module pb_packet_queue
 
   logic [5:0] packet_count;
   logic [5:0] write_pointer;
+  logic [5:0] enter_pointer;
   logic [5:0] bind_pointer;
   logic [5:0] release_pointer;
   logic [5:0] release_next;
@@ -113,11 +119,13 @@ module pb_packet_queue
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
+      enter_pointer <= '0;
       bind_pointer <= '0;
       release_pointer <= '0;
       bind_copy <= '0;
     end else begin
       write_pointer <= write_pointer + 6'(push_valid);
+      enter_pointer <= enter_pointer + 6'(enter_valid);
       release_pointer <= release_next;
       if (accept) begin
         if (bind_last) begin
@@ -183,10 +191,13 @@ module pb_packet_queue
   assign bind_last = bind_copy == 3'(bind_copies - 4'd1);
   assign bind_offset = 2'(bind_pointer - release_pointer);
   assign bind_slot = slot_of(release_slot, bind_offset);
+  assign bind_sequence = bind_pointer;
+  assign enter_sequence = enter_pointer;
 
   // Readiness for the next cycle, so that cmd_ready can rise as a head
   // lands. The packet bound next is never the one giving up its slot, so the
-  // release is left out.
+  // release is left out. A packet can be bound before it has entered, since
+  // its entry already holds what the command needs.
   assign bind_pushed = push_valid && write_pointer == bind_pointer;
   assign bind_filled = filled[bind_slot] || (start_valid && start_sequence == bind_pointer)
                        || (arrive_valid && arrive_sequence == bind_pointer);
@@ -254,17 +265,22 @@ module pb_packet_queue
     end
   end
 
-  // Prefetch the oldest complete packet whose slot is empty. The packet after
+  // Prefetch the oldest entered packet whose slot is empty. The packet after
   // them is read early when the oldest has its last command bound, and the
-  // cell is dropped on arrival if the slot is still taken.
+  // cell is dropped on arrival if the slot is still taken. The packets still
+  // waiting to enter, at most four, are the ones just behind the enter
+  // pointer.
   assign oldest_leaving = (bind_pointer == release_pointer && bind_last) || bind_pointer != release_pointer;
 
   for (genvar k = 0; k <= HEAD_SLOTS; k++) begin : g_target
     logic [5:0] sequence_number;
+    logic       entered;
 
     assign sequence_number = release_pointer + 6'(k);
+    assign entered = 6'(sequence_number - enter_pointer) >= 6'd4;
     assign target_sequence_of[k] = sequence_number;
-    assign target_needed[k] = packet_count > 6'(k) && !entry_truncated[sequence_number[4:0]]
+    assign target_needed[k] = packet_count > 6'(k) && entered
+                              && !entry_truncated[sequence_number[4:0]]
                               && !(request_valid && request_sequence == sequence_number)
                               && !(read_valid && read_sequence == sequence_number)
                               && !(arrive_valid && arrive_sequence == sequence_number);

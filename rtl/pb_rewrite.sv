@@ -31,6 +31,7 @@ module pb_rewrite
   input  logic [2:0]                       bind_copy,
   input  logic                             bind_last,
   input  logic [1:0]                       bind_slot,
+  input  logic [5:0]                       bind_sequence,
   output logic                             release_head,
   output logic [LANES-1:0][1:0]            head_select,
 
@@ -72,6 +73,7 @@ module pb_rewrite
   // results not yet in the banks
   output logic                             open_valid,
   output logic [ADDR_BITS-1:0]             open_head,
+  output logic [5:0]                       open_sequence,
   input  logic                             open_room,
   input  logic [1:0]                       open_slot,
 
@@ -142,6 +144,7 @@ module pb_rewrite
   logic                 decode_truncated;
   logic [2:0]           decode_copy;
   logic                 decode_last;
+  logic [5:0]           decode_sequence;
   logic                 take;
   logic [1:0]           take_tag;
 
@@ -157,6 +160,7 @@ module pb_rewrite
   logic [CONTROL_DEPTH-1:0][5:0]            control_cells;
   logic [CONTROL_DEPTH-1:0][11:0]           control_total;
   logic [CONTROL_DEPTH-1:0][6:0]            control_encap;
+  logic [CONTROL_DEPTH-1:0][5:0]            control_sequence;
 
   // back end
   logic                 result_drop;
@@ -281,6 +285,7 @@ module pb_rewrite
     decode_truncated <= bind_truncated;
     decode_copy <= bind_copy;
     decode_last <= bind_last;
+    decode_sequence <= bind_sequence;
   end
 
   // Each lane takes its own copy of the head slot select, kept apart in
@@ -348,6 +353,7 @@ module pb_rewrite
     logic [5:0]           cells;
     logic [11:0]          total;
     logic [6:0]           encap;
+    logic [5:0]           sequence_number;
 
     pb_clock_gate u_clock_gate (
       .clk       (clk),
@@ -368,6 +374,7 @@ module pb_rewrite
       cells <= decode_cells;
       total <= decode_total;
       encap <= decode_command[CMD_ENCAP_LSB +: 7];
+      sequence_number <= decode_sequence;
     end
 
     assign control_drop[e] = drop;
@@ -381,6 +388,7 @@ module pb_rewrite
     assign control_cells[e] = cells;
     assign control_total[e] = total;
     assign control_encap[e] = encap;
+    assign control_sequence[e] = sequence_number;
   end
 
   // back end: the plan is made from registers in the cycle a result appears
@@ -528,6 +536,7 @@ module pb_rewrite
 
   assign open_valid = issue && forward;
   assign open_head = first_cell;
+  assign open_sequence = control_sequence[result_tag];
 
   always_comb begin
     descriptor = '0;

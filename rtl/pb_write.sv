@@ -55,6 +55,7 @@ module pb_write
   output logic [11:0]                      push_total,
   output logic                             push_truncated,
   input  logic                             push_room,
+  output logic                             enter_valid,
   input  logic                             command_closes,
   output logic                             start_valid,
   output logic [5:0]                       start_sequence,
@@ -140,6 +141,8 @@ module pb_write
   logic                                       done_truncated_value;
   logic [1:0]                                 done_read;
   logic [2:0]                                 done_count;
+  logic [1:0]                                 handed_read;
+  logic [2:0]                                 handed_count;
   logic                                       done_push;
 
   // link entry staging
@@ -362,7 +365,9 @@ module pb_write
 
   assign stage_valid = {second_valid, first_valid};
 
-  // completed packets, pushed once their link entries are in the macros
+  // Completed packets go to the packet queue in the next cycle and enter it
+  // once their link entries are in the macros. A slot is kept until then,
+  // since its tag marks the packet's entries in the link queues.
   assign done_head_value = input_sop ? placed_cell : packet_head;
   assign done_next_value = input_sop ? '0 : (packet_cells == 6'd1 ? placed_cell : head_next);
   assign done_bytes_value = input_sop ? input_bytes : head_bytes;
@@ -410,26 +415,31 @@ module pb_write
     assign done_truncated[e] = truncated;
   end
 
-  assign done_push = done_count != '0 && !tag_busy[done_read] && push_room;
+  assign done_push = handed_count != '0 && push_room;
+  assign enter_valid = done_count != handed_count && !tag_busy[done_read];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       done_read <= '0;
       done_count <= '0;
+      handed_read <= '0;
+      handed_count <= '0;
     end else begin
-      done_read <= done_read + 2'(done_push);
-      done_count <= done_count + 3'(go && input_eop) - 3'(done_push);
+      done_read <= done_read + 2'(enter_valid);
+      done_count <= done_count + 3'(go && input_eop) - 3'(enter_valid);
+      handed_read <= handed_read + 2'(done_push);
+      handed_count <= handed_count + 3'(go && input_eop) - 3'(done_push);
     end
   end
 
   assign push_valid = done_push;
-  assign push_head = done_head[done_read];
-  assign push_next = done_next[done_read];
-  assign push_bytes = done_bytes[done_read];
-  assign push_end = done_end[done_read];
-  assign push_copies = done_copies[done_read];
-  assign push_cells = done_cells[done_read];
-  assign push_total = done_total[done_read];
-  assign push_truncated = done_truncated[done_read];
+  assign push_head = done_head[handed_read];
+  assign push_next = done_next[handed_read];
+  assign push_bytes = done_bytes[handed_read];
+  assign push_end = done_end[handed_read];
+  assign push_copies = done_copies[handed_read];
+  assign push_cells = done_cells[handed_read];
+  assign push_total = done_total[handed_read];
+  assign push_truncated = done_truncated[handed_read];
 
 endmodule
