@@ -170,7 +170,7 @@ The architecture was reviewed before design work began by working concrete cases
    * - 32
      - With three one-cell packets waiting for commands, each given a two-cell result, and copies read 4 cycles after their descriptors, 8.63% of rewrite slots are lost with the next packet offered for the first edge after a command transfers and 18.17% with it offered for the second. Five packets waiting lose 12.53%. With three packets the head is already in the head buffer, but the packet is not yet in the packet queue, because a packet enters only once its link entries have been written, two to four cycles after its first cell, and the read walks' count writes take the link write port first. With five packets the prefetch, which starts when the packet enters, lands a cycle too late.
      - serious
-     - None yet. Letting a packet enter once its link entries are pushed, rather than written, cleared every case (at most 2.93% lost), but the head prefetches then fell in the cycles of the rewrite unit's writes, and prefetches held up behind the read engine and the write-backs that it delays cost the main window of ``workload`` 0.2% to 2.5% of its cells, against one cell in and one out every cycle. Giving the writer the bank of an in-place write when it had no other, and the prefetch precedence over a waiting write-back, left 0.9980 cells out a cycle. None of these changes is in the design, and the cases stand as misses.
+     - A command binds to a packet once the writer has handed it to the packet queue, before its link entries are written, because the queue entry holds H's address and link entry. ``pb_hazard`` keeps the result marked until the packet has entered. The cases with three packets waiting then lose at most 2.10%, and four waiting with reads after 3 lose 2.47%. The prefetch still takes only packets that have entered, so five packets waiting with the first feed lose 12.60%. A prefetch of packets not yet entered cleared that case but lost 0.7% to 1.0% of the slots of the main window of ``workload``, in which every head is prefetched and a prefetch held two cycles on its bank loses a slot, so it is not in the design and that case stands as a miss.
      - the ``unicast_rate`` run (``make unicast-rate``), which fails
 
 Later changes to the architecture get the same review, and their findings are added to this table.

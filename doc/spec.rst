@@ -227,7 +227,33 @@ Head buffer
 
 The head buffer holds the heads of the three oldest packets in the packet queue that still lack commands, one slot each in turn. A packet's head is captured from the writer register as its first cell is written, when its slot is free or is released in the same cycle. In the second case the rewrite unit reads the old head in that cycle and the new head is stored at the clock edge. A first cell that arrives one place past the three owners while the oldest still holds its slot stays in the writer register for as long as no further cell is loaded there, and it is captured in the cycle that releases the slot. With four packets waiting, the release often comes one cycle after the first cell. A slot released without a head, which happens only for a truncated packet, does not take a capture in its release cycle. Otherwise the head is prefetched from its bank, at priority 3, once the slot frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
 
-The prefetch lands four cycles or more after its packet enters the queue, and a packet enters only once its link entries have been written, two to four cycles after its first cell, because the read walks' count writes take the link write port first. With three to five packets waiting for commands, each with a two-cell result, a packet therefore often cannot be bound, or its head is prefetched too late, for the 5% of lost slots in section Function. These cases miss that bound. The ``unicast_rate`` run of the testbench measures them with the command-rate phase of ``workload`` (one-cell packets of 64 bytes with a 64-byte prepend), and it stands outside the sign-off runs because it fails. Three packets waiting lose 8.63% and 18.17% of slots with copies read 4 cycles after their descriptors, for the next packet offered at the first and the second edge after a command transfers, and 7.30% and 14.27% with reads after 6. Five packets waiting with reads after 4 lose 12.53% with the first feed. Four packets waiting with reads after 3, and five with the second feed, lose none.
+The writer hands a packet to the packet queue in the cycle after its last cell, and the packet enters the queue once every link entry that the writer made for it has been written. The read walks' count writes take the link write port first, so a packet enters two to four cycles after its last cell. A command can bind to a packet that has been handed over but has not entered, because the queue entry already holds H's address and link entry, so a head captured from the writer serves a command from the cycle after the handover. The result of such a command stays marked in ``pb_hazard`` until its packet has entered (row 1 of the hazards table). The head prefetch takes only packets that have entered, and it lands four cycles or more after its packet enters.
+
+The ``unicast_rate`` run of the testbench measures the command rate with few packets waiting, using the command-rate phase of ``workload`` with one-cell packets of 64 bytes and a 64-byte prepend, so that every result has two cells. The next packet is offered for the first or the second edge after a command transfers, and each copy is read a fixed number of cycles after its descriptor. With five packets waiting and the first feed, the newest packet has usually not entered when the look-ahead prefetch could take it, so its head is prefetched only as its slot is released and lands with no cycle to spare. A read engine access to its bank then loses the slot. That case misses the 5% of section Function, and the run stands outside the sign-off runs because it fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packets waiting
+     - read after descriptor (cycles)
+     - slots lost, first feed
+     - slots lost, second feed
+   * - 3
+     - 4
+     - 0.00%
+     - 2.10%
+   * - 3
+     - 6
+     - 0.00%
+     - 0.00%
+   * - 4
+     - 3
+     - 2.47%
+     - 1.97%
+   * - 5
+     - 4
+     - 12.60%
+     - 0.00%
 
 Reserve of free cells
 ~~~~~~~~~~~~~~~~~~~~~
@@ -284,7 +310,7 @@ Hazards
    * - 1
      - a read of a cell after a pending in-place write of that cell returns the written data
      - the traffic manager requests a rewritten copy before the write-back of H has reached its bank
-     - ``pb_hazard`` keeps the copy's head marked until every data and link write of its result has reached the banks, and the read engine holds a request for a marked head
+     - ``pb_hazard`` keeps the copy's head marked until every data and link write of its result has reached the banks and its packet has entered the packet queue, and the read engine holds a request for a marked head
    * - 2
      - a write-back does not pass an earlier read of the same cell that has not issued
      - a head read or prefetch of H has not issued when a write-back of H is queued. The in-order pipeline already keeps this from happening, and the scoreboard guards it.
@@ -775,7 +801,7 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
    * - ``reset_apb``
      - an APB reset alone in mid-traffic, and an access in the first ``apb_clk`` cycle after it ends, and APB resets at phases across the ``apb_clk`` period during template loads, after which template 0 must be intact
    * - ``unicast_rate``
-     - the command-rate phase with unicast one-cell packets of 64 bytes and a 64-byte prepend, with 3 packets waiting and copies read 4 and 6 cycles after their descriptors, 4 waiting with reads after 3 and 5 waiting with reads after 4, each with both feeds. It is not one of the sign-off runs, since its cases miss the 5% bound (section Head buffer), and ``make unicast-rate`` runs it.
+     - the command-rate phase with unicast one-cell packets of 64 bytes and a 64-byte prepend, with 3 packets waiting and copies read 4 and 6 cycles after their descriptors, 4 waiting with reads after 3 and 5 waiting with reads after 4, each with both feeds. It is not one of the sign-off runs, since the case of five packets waiting with the first feed misses the 5% bound (section Head buffer), and ``make unicast-rate`` runs it.
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
