@@ -163,6 +163,7 @@ module cullera_pb
   logic [1:0]                              bind_slot;
   logic                                    release_head;
   logic                                    prefetch_valid;
+  logic                                    prefetch_early;
   logic [ADDR_BITS-1:0]                    prefetch_cell;
   logic                                    prefetch_grant;
 
@@ -491,6 +492,7 @@ module cullera_pb
     .bind_sequence     (bind_sequence),
     .release_head      (release_head),
     .prefetch_valid    (prefetch_valid),
+    .prefetch_early    (prefetch_early),
     .prefetch_cell     (prefetch_cell),
     .prefetch_grant    (prefetch_grant),
     .head_arrive       (head_arrive),
@@ -536,6 +538,7 @@ module cullera_pb
     .loadable                (bank_loadable),
     .reader_next             (reader_next),
     .prefetch_valid          (prefetch_valid),
+    .prefetch_early          (prefetch_early),
     .prefetch_cell           (prefetch_cell),
     .prefetch_grant          (prefetch_grant),
     .writer_take             (writer_take),

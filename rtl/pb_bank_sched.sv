@@ -32,6 +32,7 @@ module pb_bank_sched
 
   // head prefetch
   input  logic                             prefetch_valid,
+  input  logic                             prefetch_early,
   input  logic [ADDR_BITS-1:0]             prefetch_cell,
   output logic                             prefetch_grant,
 
@@ -79,9 +80,13 @@ module pb_bank_sched
 
   // A head prefetch goes ahead of the writer and of a rewrite write just
   // loaded, which then waits one cycle in its data register: a late head
-  // costs a command slot.
+  // costs a command slot. An early prefetch, for a packet that has not yet
+  // entered the packet queue, has time to spare and keeps off the banks the
+  // rewrite unit has planned. Both terms of that mask are registers, so the
+  // path from prefetch_valid is not lengthened.
   assign prefetch_onehot = prefetch_valid ? (BANKS'(1) << prefetch_cell[ADDR_BITS-1 -: 2]) : '0;
-  assign prefetch_taken = prefetch_onehot & ~reader_next & ~(writeback_valid & ~writeback_issuing);
+  assign prefetch_taken = prefetch_onehot & ~reader_next & ~(writeback_valid & ~writeback_issuing)
+                          & ~(prefetch_early ? rewrite_reserved : '0);
   assign prefetch_grant = |prefetch_taken;
 
   // Writer, steered round the banks from the last one it used, clear of the

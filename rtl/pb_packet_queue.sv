@@ -49,6 +49,7 @@ module pb_packet_queue
 
   // head prefetch
   output logic                  prefetch_valid,
+  output logic                  prefetch_early,
   output logic [ADDR_BITS-1:0]  prefetch_cell,
   input  logic                  prefetch_grant,
   output logic                  head_arrive,
@@ -102,6 +103,8 @@ module pb_packet_queue
   logic [5:0]            target_sequence;
   logic [HEAD_SLOTS:0]        target_needed;
   logic [HEAD_SLOTS:0][5:0]   target_sequence_of;
+  logic [HEAD_SLOTS:0]        target_entered;
+  logic                  target_early;
   logic                  request_load;
   logic                  request_valid;
   logic [5:0]            request_sequence;
@@ -265,11 +268,12 @@ module pb_packet_queue
     end
   end
 
-  // Prefetch the oldest entered packet whose slot is empty. The packet after
-  // them is read early when the oldest has its last command bound, and the
-  // cell is dropped on arrival if the slot is still taken. The packets still
-  // waiting to enter, at most four, are the ones just behind the enter
-  // pointer.
+  // Prefetch the oldest packet whose slot is empty. The packet after them is
+  // read early when the oldest has its last command bound, and the cell is
+  // dropped on arrival if the slot is still taken. A request for a packet
+  // that has not entered is marked early, and it gives way to the rewrite
+  // unit's planned writes. The packets still waiting to enter, at most four,
+  // are the ones just behind the enter pointer.
   assign oldest_leaving = (bind_pointer == release_pointer && bind_last) || bind_pointer != release_pointer;
 
   for (genvar k = 0; k <= HEAD_SLOTS; k++) begin : g_target
@@ -279,8 +283,8 @@ module pb_packet_queue
     assign sequence_number = release_pointer + 6'(k);
     assign entered = 6'(sequence_number - enter_pointer) >= 6'd4;
     assign target_sequence_of[k] = sequence_number;
-    assign target_needed[k] = packet_count > 6'(k) && entered
-                              && !entry_truncated[sequence_number[4:0]]
+    assign target_entered[k] = entered;
+    assign target_needed[k] = packet_count > 6'(k) && !entry_truncated[sequence_number[4:0]]
                               && !(request_valid && request_sequence == sequence_number)
                               && !(read_valid && read_sequence == sequence_number)
                               && !(arrive_valid && arrive_sequence == sequence_number);
@@ -289,10 +293,12 @@ module pb_packet_queue
   always_comb begin
     target_valid = 1'b0;
     target_sequence = target_sequence_of[HEAD_SLOTS];
+    target_early = 1'b0;
     for (int k = HEAD_SLOTS; k >= 0; k--) begin
       if (target_needed[k] && (k == HEAD_SLOTS ? oldest_leaving : !filled[slot_of(release_slot, 2'(k))])) begin
         target_valid = 1'b1;
         target_sequence = target_sequence_of[k];
+        target_early = !target_entered[k];
       end
     end
   end
@@ -317,6 +323,7 @@ module pb_packet_queue
   always_ff @(posedge clk) begin
     if (request_load) begin
       request_sequence <= target_sequence;
+      prefetch_early <= target_early;
       prefetch_cell <= entry_head[target_sequence[4:0]];
     end
     if (prefetch_grant) begin
