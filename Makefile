@@ -66,8 +66,7 @@ what-if: kit-update $(WHAT_IF_DB)
 invariants:
 	bash scripts/invariants.sh $(BUILD_DIR)/invariants
 
-# the unicast command-rate cases, a run outside the sign-off bench that fails while they
-# miss the specification's 5% of lost slots
+# the unicast command-rate cases, a run outside the sign-off bench
 unicast-rate:
 	INVARIANT_RUNS=+test=unicast_rate bash scripts/invariants.sh $(BUILD_DIR)/unicast_rate
 

@@ -209,7 +209,7 @@ Each bank has three ports a cycle: the data port, which reads or writes one cell
 
 1. the read engine;
 2. a rewrite write that was loaded into the bank's write-back register and did not issue in that cycle;
-3. the head prefetch;
+3. the head prefetch, which is not granted a bank that the rewrite unit has planned for the cycle while its packet has not entered the packet queue (section Head buffer);
 4. the writer;
 5. the rewrite unit's writes loaded in this cycle, new cells and the in-place write of H.
 
@@ -227,9 +227,9 @@ Head buffer
 
 The head buffer holds the heads of the three oldest packets in the packet queue that still lack commands, one slot each in turn. A packet's head is captured from the writer register as its first cell is written, when its slot is free or is released in the same cycle. In the second case the rewrite unit reads the old head in that cycle and the new head is stored at the clock edge. A first cell that arrives one place past the three owners while the oldest still holds its slot stays in the writer register for as long as no further cell is loaded there, and it is captured in the cycle that releases the slot. With four packets waiting, the release often comes one cycle after the first cell. A slot released without a head, which happens only for a truncated packet, does not take a capture in its release cycle. Otherwise the head is prefetched from its bank, at priority 3, once the slot frees, which happens when the packet ahead has received its last command. One capture serves every copy of a packet, since every copy starts from H as written.
 
-The writer hands a packet to the packet queue in the cycle after its last cell, and the packet enters the queue once every link entry that the writer made for it has been written. The read walks' count writes take the link write port first, so a packet enters two to four cycles after its last cell. A command can bind to a packet that has been handed over but has not entered, because the queue entry already holds H's address and link entry, so a head captured from the writer serves a command from the cycle after the handover. The result of such a command stays marked in ``pb_hazard`` until its packet has entered (row 1 of the hazards table). The head prefetch takes only packets that have entered, and it lands four cycles or more after its packet enters.
+The writer hands a packet to the packet queue in the cycle after its last cell, and the packet enters the queue once every link entry that the writer made for it has been written. The read walks' count writes take the link write port first, so a packet enters two to four cycles after its last cell. A command can bind to a packet that has been handed over but has not entered, because the queue entry already holds H's address and link entry, so a head captured from the writer serves a command from the cycle after the handover. The result of such a command stays marked in ``pb_hazard`` until its packet has entered (row 1 of the hazards table). The head prefetch also takes a packet from its handover. A request for a packet that has not entered gives way to the rewrite unit's planned writes, so that it never delays a write-back, which could then lose its bank to the read engine for several cycles and hold up the heads behind it.
 
-The ``unicast_rate`` run of the testbench measures the command rate with few packets waiting, using the command-rate phase of ``workload`` with one-cell packets of 64 bytes and a 64-byte prepend, so that every result has two cells. The next packet is offered for the first or the second edge after a command transfers, and each copy is read a fixed number of cycles after its descriptor. With five packets waiting and the first feed, the newest packet has usually not entered when the look-ahead prefetch could take it, so its head is prefetched only as its slot is released and lands with no cycle to spare. A read engine access to its bank then loses the slot. That case misses the 5% of section Function, and the run stands outside the sign-off runs because it fails.
+The ``unicast_rate`` run of the testbench measures the command rate with few packets waiting, using the command-rate phase of ``workload`` with one-cell packets of 64 bytes and a 64-byte prepend, so that every result has two cells. The next packet is offered for the first or the second edge after a command transfers, and each copy is read a fixed number of cycles after its descriptor. Every case stays within the 5% of section Function. With five packets waiting and the first feed, the newest packet has usually not entered when the look-ahead prefetch takes it, and the early request then waits for banks that the rewrite unit has not planned, so that case has the least margin.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +252,7 @@ The ``unicast_rate`` run of the testbench measures the command rate with few pac
      - 1.97%
    * - 5
      - 4
-     - 12.60%
+     - 4.47%
      - 0.00%
 
 Reserve of free cells
@@ -801,7 +801,7 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
    * - ``reset_apb``
      - an APB reset alone in mid-traffic, and an access in the first ``apb_clk`` cycle after it ends, and APB resets at phases across the ``apb_clk`` period during template loads, after which template 0 must be intact
    * - ``unicast_rate``
-     - the command-rate phase with unicast one-cell packets of 64 bytes and a 64-byte prepend, with 3 packets waiting and copies read 4 and 6 cycles after their descriptors, 4 waiting with reads after 3 and 5 waiting with reads after 4, each with both feeds. It is not one of the sign-off runs, since the case of five packets waiting with the first feed misses the 5% bound (section Head buffer), and ``make unicast-rate`` runs it.
+     - the command-rate phase with unicast one-cell packets of 64 bytes and a 64-byte prepend, with 3 packets waiting and copies read 4 and 6 cycles after their descriptors, 4 waiting with reads after 3 and 5 waiting with reads after 4, each with both feeds. ``make unicast-rate`` runs it apart from the sign-off runs (section Head buffer).
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
