@@ -40,7 +40,7 @@ FINAL_DB := $(BUILD_DIR)/10_final.odb
 KIT_UPDATE_DIR ?= $(BUILD_DIR)/kit_update
 WHAT_IF_DB ?= $(BUILD_DIR)/10_final.odb
 export KIT_UPDATE_DIR WHAT_IF_DB
-.PHONY: checks check-layout check-chains scan-sim four-state kit-update what-if closed-views signoff invariants unicast-rate
+.PHONY: checks check-layout check-chains scan-sim four-state kit-update what-if closed-views signoff invariants
 
 check-layout: $(FINAL_DB)
 	$(OPENROAD_PYTHON) scripts/check_layout.py $< $(BUILD_DIR)/2_floorplan.odb --pins flow/$(DESIGN).pins
@@ -66,11 +66,7 @@ what-if: kit-update $(WHAT_IF_DB)
 invariants:
 	bash scripts/invariants.sh $(BUILD_DIR)/invariants
 
-# the unicast command-rate cases, a run outside the sign-off bench
-unicast-rate:
-	INVARIANT_RUNS=+test=unicast_rate bash scripts/invariants.sh $(BUILD_DIR)/unicast_rate
-
-checks: check-layout check-chains scan-sim four-state what-if invariants unicast-rate
+checks: check-layout check-chains scan-sim four-state what-if invariants
 
 # views of the closed database: netlist, abstract, timing views at both corners, SDC, SPEF and GDS
 $(BUILD_DIR)/views/$(DESIGN).v: $(FINAL_DB) $(BUILD_DIR)/$(DESIGN).gds $(FLOW_DIR)/views.tcl

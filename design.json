@@ -73,7 +73,8 @@
       "+test=inject",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=random"
+      "+test=random",
+      "+test=unicast_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -801,7 +801,7 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
    * - ``reset_apb``
      - an APB reset alone in mid-traffic, and an access in the first ``apb_clk`` cycle after it ends, and APB resets at phases across the ``apb_clk`` period during template loads, after which template 0 must be intact
    * - ``unicast_rate``
-     - the command-rate phase with unicast one-cell packets of 64 bytes and a 64-byte prepend, with 3 packets waiting and copies read 4 and 6 cycles after their descriptors, 4 waiting with reads after 3 and 5 waiting with reads after 4, each with both feeds. ``make unicast-rate`` runs it apart from the sign-off runs (section Head buffer).
+     - the command-rate phase with unicast one-cell packets of 64 bytes and a 64-byte prepend, with 3 packets waiting and copies read 4 and 6 cycles after their descriptors, 4 waiting with reads after 3 and 5 waiting with reads after 4, each with both feeds (section Head buffer).
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~

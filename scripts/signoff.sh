@@ -50,7 +50,6 @@ step scan-sim make scan-sim THREADS="$threads"
 step four-state make four-state THREADS="$threads"
 step what-if make what-if THREADS="$threads"
 step invariants make invariants
-step unicast-rate make unicast-rate
 
 wait "$signoff_pid"
 tally signoff $? "$signoff_start"

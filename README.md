@@ -8,7 +8,7 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 The design is not signed off. The RTL of commit 47c9149 holds every mend made so far, and its layout, run `next-11`, has reached the global route stage only (runs/sixteenth_pass.rst). Since run `next-10` the RTL changed for faults found by testing at the ports: an APB access whose setup phase met the assertion of `apb_rst_n` was served after the reset, and multicast commands lost command slots to the rewrite unit's decrement queue (Cullera-PB design review, rows 29 and 31). The shift constraints no longer time hold on the crossings that end at a scan flop's D pin (row 30), which had put hold buffers on the template's write-data crossing against its 1 ns bound in `func`. The detailed route, repair, finish, kit-update ECO and sign-off of `next-11` have not been run, so the closed and ECO columns below are still those of run `next-10` (RTL e75c7ee) and of the ECO of run `next-9`, and describe no database of the present RTL.
 
-Commands now bind to a packet before the writer's link entries of the packet are written, and the head prefetch starts from the packet's handover to the packet queue (row 32). The unicast command-rate cases of the `unicast_rate` run (`make unicast-rate`) then lose at most 4.47% of command slots, with five packets waiting (the specification, section Head buffer). This RTL change has not been through a layout run.
+Commands now bind to a packet before the writer's link entries of the packet are written, and the head prefetch starts from the packet's handover to the packet queue (row 32). The unicast command-rate cases of the `unicast_rate` run, now one of the sign-off runs, then lose at most 4.47% of command slots, with five packets waiting (the specification, section Head buffer). This RTL change has not been through a layout run.
 
 Before that, the RTL and the shift constraints changed at commit e75c7ee for five faults found by testing at the ports: command slots lost when a head must be prefetched or arrives as its slot is released, the read port below 0.977 cells a cycle while multicast copies wait, an APB reset shorter than the register unit's reset delay and the register unit's power-up state, TEMPLATE_LOAD timing out while descriptors are held back, and shift constraints that left every gated register untimed in shift (Cullera-PB design review, rows 19 and 24 to 28).
 
@@ -83,11 +83,10 @@ The project needs the machine's EDA install: `signoff` (the project's sign-off c
 | `make eco` | the kit-update ECO on the closed database: swap, repair, incremental and detailed route, a second repair on the route's parasitics and the route of what it changed, fill, extraction, GDS and views under `build/cullera_pb/eco/` |
 | `make eco-checks` | the ECO's share of changed cells and SRAM places (`eco/eco_share.py`), banned instances (`eco/eco_banned.py`), timing under the updated RC, and the layout, chain, scan shift and four-state checks on the ECO database |
 | `make views`, `make closed-views` | the hand-off views of the ECO database, and the same views of the closed database |
-| `make signoff` | the layout to the GDS, then the whole `signoff run` beside the closed database's views and the project's own checks (floorplan, layout, chains, scan shift simulation, four-state simulation, what-if timing, bench invariants, the unicast command rate), then the ECO and `signoff run` of `signoff/cullera_pb_eco.toml` beside the ECO's checks; a tally at the end. `SIGNOFF_JOBS` sets the sign-off command's cores, `RECORD=1` records the closed database's figures in `runs/signoff.csv` |
+| `make signoff` | the layout to the GDS, then the whole `signoff run` beside the closed database's views and the project's own checks (floorplan, layout, chains, scan shift simulation, four-state simulation, what-if timing, bench invariants), then the ECO and `signoff run` of `signoff/cullera_pb_eco.toml` beside the ECO's checks; a tally at the end. `SIGNOFF_JOBS` sets the sign-off command's cores, `RECORD=1` records the closed database's figures in `runs/signoff.csv` |
 | `make kit-update`, `make what-if` | the kit update's don't-use list, layer RC and extraction rules, and setup timing under them |
 | `make bench` | the testbench runs through `signoff run --only design,bench` |
 | `make invariants` | the bench under the internal rules of the specification (reserve, reset copies) |
-| `make unicast-rate` | the `unicast_rate` run, outside the sign-off runs, with the unicast command-rate cases |
 | `make model` | the Murphi models (outside CI) |
 | `make model-py` | the Python reference model's tests and the lost-slot tables |
 
