@@ -73,8 +73,7 @@
       "+test=inject",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=random",
-      "+test=unicast_rate"
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",

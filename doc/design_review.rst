@@ -171,6 +171,6 @@ The architecture was reviewed before design work began by working concrete cases
      - With three one-cell packets waiting for commands, each given a two-cell result, and copies read 4 cycles after their descriptors, 8.63% of rewrite slots are lost with the next packet offered for the first edge after a command transfers and 18.17% with it offered for the second. Five packets waiting lose 12.53%. With three packets the head is already in the head buffer, but the packet is not yet in the packet queue, because a packet enters only once its link entries have been written, two to four cycles after its first cell, and the read walks' count writes take the link write port first. With five packets the prefetch, which starts when the packet enters, lands a cycle too late.
      - serious
      - A command binds to a packet once the writer has handed it to the packet queue, before its link entries are written, because the queue entry holds H's address and link entry. ``pb_hazard`` keeps the result marked until the packet has entered. The head prefetch also takes a packet from the handover, and a request for a packet that has not entered is not granted a bank that the rewrite unit has planned for the cycle. Every case now stays within 5%, the worst being five packets waiting with the first feed at 4.47%.
-     - the ``unicast_rate`` run of the testbench
+     - the unicast cases of the command-rate phase of ``workload``
 
 Later changes to the architecture get the same review, and their findings are added to this table.

@@ -229,7 +229,7 @@ The head buffer holds the heads of the three oldest packets in the packet queue 
 
 The writer hands a packet to the packet queue in the cycle after its last cell, and the packet enters the queue once every link entry that the writer made for it has been written. The read walks' count writes take the link write port first, so a packet enters two to four cycles after its last cell. A command can bind to a packet that has been handed over but has not entered, because the queue entry already holds H's address and link entry, so a head captured from the writer serves a command from the cycle after the handover. The result of such a command stays marked in ``pb_hazard`` until its packet has entered (row 1 of the hazards table). The head prefetch also takes a packet from its handover. A request for a packet that has not entered gives way to the rewrite unit's planned writes, so that it never delays a write-back, which could then lose its bank to the read engine for several cycles and hold up the heads behind it.
 
-The ``unicast_rate`` run of the testbench measures the command rate with few packets waiting, using the command-rate phase of ``workload`` with one-cell packets of 64 bytes and a 64-byte prepend, so that every result has two cells. The next packet is offered for the first or the second edge after a command transfers, and each copy is read a fixed number of cycles after its descriptor. Every case stays within the 5% of section Function. With five packets waiting and the first feed, the newest packet has usually not entered when the look-ahead prefetch takes it, and the early request then waits for banks that the rewrite unit has not planned, so that case has the least margin.
+The unicast cases of the command-rate phase of ``workload`` measure the command rate with few packets waiting, with one-cell packets of 64 bytes and a 64-byte prepend, so that every result has two cells. The next packet is offered for the first or the second edge after a command transfers, and each copy is read a fixed number of cycles after its descriptor. Every case stays within the 5% of section Function. With five packets waiting and the first feed, the newest packet has usually not entered when the look-ahead prefetch takes it, and the early request then waits for banks that the rewrite unit has not planned, so that case has the least margin.
 
 .. list-table::
    :header-rows: 1
@@ -779,7 +779,7 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
    * - run
      - content
    * - ``workload``
-     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure. A further phase holds commands back until ten two-cell packets wait, so that every head is prefetched, and fails if more than 5% of its rewrite slots pass without a command accepted. Four further phases apply the same check to one-cell packets of 64 bytes with a 64-byte prepend, so that every result has two cells, with 32 packets waiting and each copy requested 3 cycles after its descriptor, with 8 packets waiting and requests 1 cycle after, and with 3 and then 4 packets waiting and requests 4 cycles after. In the last two of them the next packet is offered for the edge at which a command transfers, so its first cell is often written in the cycle that releases its head slot or in the cycle before. The command-rate phases keep a fixed number of complete packets waiting for commands, the one being written counted, and offer the next packet for the first or the second edge after the edge at which a packet's last command transfers. A command is offered in every cycle and each copy is requested a fixed number of cycles after its descriptor. Each case prints ``FIGURE rate_CASE_rewrites_per_cycle`` over 6,000 cycles after 1,000 of warm-up and fails if more than 5% of its slots are lost. The cases, with 3 packets waiting, are one-cell packets of 4 copies requested 2 cycles after the descriptor, two-cell packets of 4 copies requested after 4, one-cell packets of 64 bytes with a 64-byte prepend in 2 copies requested after 4, and the same packets in 8 copies with 10 packets waiting, requested after 2. A last phase builds a backlog of multicast copies in three cases (two-cell packets of 4 copies, one-cell packets of 8 copies with a 64-byte prepend, three-cell packets of 8 copies). The traffic manager holds back requests until 60 copies are described and then requests them oldest first. The phase prints ``FIGURE backlog_CASE_cells_out_per_cycle`` and fails below 0.977 cells a cycle, counted in the cycles that follow a cycle with four or more described copies not yet requested.
+     - sustained traffic in which the cells written equal the cells read, and the activity for power. It prints ``FIGURE cells_in_per_cycle``, ``cells_out_per_cycle``, ``rewrites_per_cycle`` and ``rewrite_slots_lost_pct``, and never the latency figure. A further phase holds commands back until ten two-cell packets wait, so that every head is prefetched, and fails if more than 5% of its rewrite slots pass without a command accepted. Four further phases apply the same check to one-cell packets of 64 bytes with a 64-byte prepend, so that every result has two cells, with 32 packets waiting and each copy requested 3 cycles after its descriptor, with 8 packets waiting and requests 1 cycle after, and with 3 and then 4 packets waiting and requests 4 cycles after. In the last two of them the next packet is offered for the edge at which a command transfers, so its first cell is often written in the cycle that releases its head slot or in the cycle before. The command-rate phases keep a fixed number of complete packets waiting for commands, the one being written counted, and offer the next packet for the first or the second edge after the edge at which a packet's last command transfers. A command is offered in every cycle and each copy is requested a fixed number of cycles after its descriptor. Each case prints ``FIGURE rate_CASE_rewrites_per_cycle`` over 6,000 cycles after 1,000 of warm-up and fails if more than 5% of its slots are lost. The cases, with 3 packets waiting, are one-cell packets of 4 copies requested 2 cycles after the descriptor, two-cell packets of 4 copies requested after 4, one-cell packets of 64 bytes with a 64-byte prepend in 2 copies requested after 4, and the same packets in 8 copies with 10 packets waiting, requested after 2. The unicast cases are one-cell packets of 64 bytes with a 64-byte prepend, so that every result has two cells, with 3 packets waiting and requests 4 and 6 cycles after the descriptor, 4 waiting with requests after 3, and 5 waiting with requests after 4, each with both feeds (section Head buffer). A last phase builds a backlog of multicast copies in three cases (two-cell packets of 4 copies, one-cell packets of 8 copies with a 64-byte prepend, three-cell packets of 8 copies). The traffic manager holds back requests until 60 copies are described and then requests them oldest first. The phase prints ``FIGURE backlog_CASE_cells_out_per_cycle`` and fails below 0.977 cells a cycle, counted in the cycles that follow a cycle with four or more described copies not yet requested.
    * - ``latency``
      - single commands without contention, a six-edit command and a prepend included. It prints ``FIGURE rewrite_latency_max``.
    * - ``multicast``
@@ -800,8 +800,6 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
      - a core reset alone in mid-traffic, with the neighbour models reset too, and an access in the first cycle after it ends
    * - ``reset_apb``
      - an APB reset alone in mid-traffic, and an access in the first ``apb_clk`` cycle after it ends, and APB resets at phases across the ``apb_clk`` period during template loads, after which template 0 must be intact
-   * - ``unicast_rate``
-     - the command-rate phase with unicast one-cell packets of 64 bytes and a 64-byte prepend, with 3 packets waiting and copies read 4 and 6 cycles after their descriptors, 4 waiting with reads after 3 and 5 waiting with reads after 4, each with both feeds (section Head buffer).
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~

@@ -1235,6 +1235,7 @@ module cullera_pb_tb;
     deep_queue();
     head_refill_cases();
     multicast_rate_cases();
+    unicast_rate_cases();
     multicast_backlog();
   endtask
 
@@ -2983,14 +2984,6 @@ module cullera_pb_tb;
     $finish;
   endtask
 
-  // unicast command rate, outside the sign-off runs while its cases miss the 5% bound
-  task automatic run_unicast_rate();
-    watchdog_cycles = 300000;
-    load_template(12, random_template());
-    load_template(51, random_template());
-    unicast_rate_cases();
-  endtask
-
   task automatic run_test();
     for (int t = 0; t < 64; t++) begin
       templates[t] = '0;
@@ -3010,7 +3003,6 @@ module cullera_pb_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "random": run_random();
-      "unicast_rate": run_unicast_rate();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

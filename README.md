@@ -8,7 +8,7 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 The design is not signed off. The RTL of commit 47c9149 holds every mend made so far, and its layout, run `next-11`, has reached the global route stage only (runs/sixteenth_pass.rst). Since run `next-10` the RTL changed for faults found by testing at the ports: an APB access whose setup phase met the assertion of `apb_rst_n` was served after the reset, and multicast commands lost command slots to the rewrite unit's decrement queue (Cullera-PB design review, rows 29 and 31). The shift constraints no longer time hold on the crossings that end at a scan flop's D pin (row 30), which had put hold buffers on the template's write-data crossing against its 1 ns bound in `func`. The detailed route, repair, finish, kit-update ECO and sign-off of `next-11` have not been run, so the closed and ECO columns below are still those of run `next-10` (RTL e75c7ee) and of the ECO of run `next-9`, and describe no database of the present RTL.
 
-Commands now bind to a packet before the writer's link entries of the packet are written, and the head prefetch starts from the packet's handover to the packet queue (row 32). The unicast command-rate cases of the `unicast_rate` run, now one of the sign-off runs, then lose at most 4.47% of command slots, with five packets waiting (the specification, section Head buffer). This RTL change has not been through a layout run.
+Commands now bind to a packet before the writer's link entries of the packet are written, and the head prefetch starts from the packet's handover to the packet queue (row 32). The unicast command-rate cases of the bench's `workload` run then lose at most 4.47% of command slots, with five packets waiting (the specification, section Head buffer). This RTL change has not been through a layout run.
 
 Before that, the RTL and the shift constraints changed at commit e75c7ee for five faults found by testing at the ports: command slots lost when a head must be prefetched or arrives as its slot is released, the read port below 0.977 cells a cycle while multicast copies wait, an APB reset shorter than the register unit's reset delay and the register unit's power-up state, TEMPLATE_LOAD timing out while descriptors are held back, and shift constraints that left every gated register untimed in shift (Cullera-PB design review, rows 19 and 24 to 28).
 
@@ -27,7 +27,7 @@ Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off c
 | cells in and out per cycle, sustained | at least 1.0 each | 1.0 and 1.0 (bench `workload`) | the same RTL | met |
 | cells out while multicast copies wait | at least 0.977 | 0.9958, 0.9958 and 0.9942 in the three backlog cases of `workload` | the same RTL | met |
 | rewrites per cycle, sustained | at least 0.475 | 0.5 | the same RTL | met |
-| rewrite slots lost to bank conflicts | at most 5% | 0.0% in the main window and with ten packets queued; 0.0% in the eight multicast command-rate cases of `workload`; with every head prefetched 3.50% (32 packets waiting) and 0.00% (8); 2.97% with three and 0.00% with four packets waiting; unicast two-cell results at most 4.47% (run `unicast_rate`) | the same RTL | met |
+| rewrite slots lost to bank conflicts | at most 5% | 0.0% in the main window and with ten packets queued; 0.0% in the eight multicast command-rate cases of `workload`; with every head prefetched 3.50% (32 packets waiting) and 0.00% (8); 2.97% with three and 0.00% with four packets waiting; unicast two-cell results at most 4.47% (the unicast command-rate cases of `workload`) | the same RTL | met |
 | command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise (bench `latency`) | the same RTL | met |
 | size | about 50,000 instances (estimate) | 86,633 standard cells at synthesis (RTL 47c9149, `make size-table`), 111,942 in the final database of `next-10` (RTL e75c7ee) | 111,792 | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
 | edit engines | 2 to 6 | 2 | 2 | met |
