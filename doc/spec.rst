@@ -804,7 +804,7 @@ The Python reference model (``model/pb_model.py``) gives the expected results, a
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off mutant check leaves four mutants alive. None of them changes a result that this specification or Cullera-PB interface defines, so no run of the testbench can fail on them. One of them moves the cycles of some port transfers within the freedom that the interface leaves, one moves the lost rewrite slots within the specification's 5%, one could start a read one cycle earlier but did not change any run, and one changes nothing at the ports.
+The sign-off mutant check leaves four mutants alive. None of them changes a result that this specification or Cullera-PB interface defines, so no run of the testbench can fail on them. One of them moves the cycles of some port transfers within the freedom that the interface leaves, one changes how long a rewrite result stays marked, one could start a read one cycle earlier but did not change any run, and one changes nothing at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -813,25 +813,26 @@ The sign-off mutant check leaves four mutants alive. None of them changes a resu
    * - place
      - change
      - effect at the ports
-   * - ``pb_hazard.sv:45``
+   * - ``pb_hazard.sv:49``
      - slot 1 of the bank 2 link queue is not counted for writer tag 0
      - ``cmd_ready`` and the transfers after it can come earlier
-   * - ``pb_bank_sched.sv:172``
+   * - ``pb_hazard.sv:94``
+     - a marked result's packet sequence number is loaded in every cycle except the one that marks it
+     - read requests of a marked head can be held in other cycles, within the interface's freedom
+   * - ``pb_bank_sched.sv:177``
      - the write-back age wraps from 3 to 0 instead of holding at 3
      - none seen, at most one cycle earlier for a read after a write-back pause
    * - ``pb_read.sv:387``
      - bit 0 of the drop walk's next position is inverted, which holds the position at 0
      - none
-   * - ``pb_packet_queue.sv:269``
-     - while a prefetch read is on its way, the oldest packet counts as needing a prefetch only when it is the one being read
-     - rewrite slots lost move within the 5% of section Function
 
-The figures for the first three below come from the twelve runs of the testbench at seeds 1 to 8 on the RTL of commit 656d377, with the design's signals probed from outside the bench, and from the same runs with each mutant applied to a copy of the RTL.
+The figures for the third and fourth below come from the twelve runs of the testbench at seeds 1 to 8 on the RTL of commit 656d377, with the design's signals probed from outside the bench, and from the same runs with each mutant applied to a copy of the RTL. The probes were not repeated on the present RTL, and the arguments for the first two rest on the reasoning given.
 
-A packet from the writer enters the packet queue once every link entry it wrote has left the bank queues. The first mutant lets a packet of tag 0 enter while its entry still waits in slot 1 of bank 2's queue. Nothing reads that entry before it is written. A count decrement and a drop walk step are held while the bank has queued entry writes or a push that must wait, and the rewrite unit takes H's entry from the packet queue, so only the read walk of a copy can read it. While entries are queued, only read walks make count writes, and after three such cycles the queue's stall pauses the read engine. Even the last of four queued entries is therefore written by the end of the 13th cycle after its push, which is at most the 12th cycle after the packet enters the packet queue. The read walk of a copy issues its head's link read no sooner than the 13th cycle after the packet enters, since the command is accepted in the next cycle at the earliest, its descriptor is taken in cycle 10 and the request in cycle 11, so the entry is written first. With this mutant applied, no head was read sooner than 14 cycles after its packet entered, no read or drop walk step met a queued write of its own entry, and 9 of the 96 runs changed their length while every check passed.
+A packet is handed to the packet queue in the cycle after its last cell and enters the queue once every link entry it wrote has left the bank queues. The first mutant lets a packet of tag 0 enter while its entry still waits in slot 1 of bank 2's queue. Nothing reads that entry before it is written. A count decrement and a drop walk step are held while the bank has queued entry writes or a push that must wait, and the rewrite unit takes H's entry from the packet queue, so only the read walk of a copy can read it. While entries are queued, only read walks make count writes, and after three such cycles the queue's stall pauses the read engine. Even the last of four queued entries is therefore written by the end of the 13th cycle after its push, and every entry of a packet is pushed by the cycle of its handover. The first command of the packet is accepted in the cycle after the handover at the earliest, its descriptor is taken in cycle 10 and the request in cycle 11, so the read walk issues its head's link read no sooner than the 14th cycle after the handover and the entry is written first. An early entry also ends the mark that ``pb_hazard`` keeps on the result until its packet has entered, which the same count makes redundant, and it lets the packet's head prefetch compete for banks that the rewrite unit has planned, which moves only the cycle in which the head lands.
 
-A write-back that has lost its bank to the read engine for three cycles raises ``writeback_stalled``. The read engine issues nothing in that cycle, so the bank has no read in the next cycle and the write-back takes it then. The saturation holds the age at 3 through that next cycle and pauses the read engine once more. With the second mutant the age wraps to 0 and the read engine may issue in that cycle. The write-back is written in the same cycle in both cases, so only the start of a later read can move, by one cycle, and ``rd_valid`` may fall between cells. The age held at 3 in 33 cycles of the probed runs, all of them in the ``drop`` run, and with the mutant every run took exactly as many cycles as without it.
+The second mutant loads a marked result's sequence number in every cycle except the one that marks it. The mark then starts with the number that the rewrite unit presented in the cycle before, and later loads take the numbers of newer results, so it can end earlier or later than it should. Since the mark is not needed for order (the count above), only the cycles of read transfers can move.
 
-A drop walk starts at H's successor at position 0 and ends at a cell marked last, or at position 63, where it also fires the chain-length checker. The third mutant keeps the position at 0, so the walk ends only at a cell marked last. The writer stores at most 63 cells of a packet and marks the last one stored, and a rewrite changes no link entry after H, so a drop walk meets its last cell at position 61 at the latest and never reaches position 63. A drop walk of 64 cells without a last cell needs a corrupted link entry, or cells that protocol errors have freed early and the writer has taken again, and the interface defines no outcome for either. The highest position that a drop walk reached in the probed runs is 61, in the ``chain`` and ``random`` runs.
+A write-back that has lost its bank to the read engine for three cycles raises ``writeback_stalled``. The read engine issues nothing in that cycle, so the bank has no read in the next cycle and the write-back takes it then. The saturation holds the age at 3 through that next cycle and pauses the read engine once more. With the third mutant the age wraps to 0 and the read engine may issue in that cycle. The write-back is written in the same cycle in both cases, so only the start of a later read can move, by one cycle, and ``rd_valid`` may fall between cells. The age held at 3 in 33 cycles of the probed runs, all of them in the ``drop`` run, and with the mutant every run took exactly as many cycles as without it.
 
-The prefetch picks the oldest packet whose slot is empty and whose head is not already requested, read or arriving. The fourth mutant inverts the compare with the read on its way for the oldest packet alone, so in a cycle with a read of another packet on its way the oldest is not picked, and it can be requested a second time while its own read is on its way. The second read arrives for a filled slot and is dropped, and a skipped cycle delays the oldest packet's request by one cycle. Only the cycles in which heads reach the head buffer move, and the lost slots stay within the 5% that section Function allows, which is all that the specification defines for them. On the RTL of commit 88ef816 with this mutant applied, the ``workload`` run passed with 3.88% of slots lost with 32 packets waiting (3.45% without it), 0.55% with 8 (0.40%) and 0.00% with 4 (0.10%), and the same inversion for the second, third or fourth slot failed the run with up to 14.3% lost.
+A drop walk starts at H's successor at position 0 and ends at a cell marked last, or at position 63, where it also fires the chain-length checker. The fourth mutant keeps the position at 0, so the walk ends only at a cell marked last. The writer stores at most 63 cells of a packet and marks the last one stored, and a rewrite changes no link entry after H, so a drop walk meets its last cell at position 61 at the latest and never reaches position 63. A drop walk of 64 cells without a last cell needs a corrupted link entry, or cells that protocol errors have freed early and the writer has taken again, and the interface defines no outcome for either. The highest position that a drop walk reached in the probed runs is 61, in the ``chain`` and ``random`` runs.
+
