@@ -465,7 +465,7 @@ The south edge carries the four wide interfaces in this order from west to east:
 4. lane 2: bits 256 to 383;
 5. lane 3: bits 384 to 511.
 
-The RTL is frozen after the first full pass of the flow, and the order of both edges is recorded in ``flow/cullera_pb.pins`` as the neighbour's order. The freeze was first made at commit 2f3675f and moved to commit 75eae6f for the port paths that failed in the sign-off timing of run ``next-2`` (Cullera-PB design review, row 22), then to commit e13f8a7 for the edit clock gate's enable, which failed setup on the clean route of run ``next-6`` (row 23), then to commit e75c7ee for the faults found at the ports and in the shift constraints (rows 19 and 24 to 28), and then to commit 47c9149 for an APB access set up as its reset asserts and for the multicast decrement queue (rows 29 and 31). Neither the ports nor their order changed. The pin script places the pins from that file, and ``scripts/check_layout.py`` compares the layout with it. The south edge has 1,242 pins: 1,024 data bits and 218 narrow signals (15 of ``wr_`` control, 11 of ``rd_`` control, 12 of ``rq_``, 130 of ``cmd_`` and 50 of ``hd_``). Over the 318.4 um edge this allows an average pitch of 0.256 um. On M5, with its 0.048 um tracks, the pins are placed one every five tracks (0.240 um) and take 298.1 um, which leaves 20.3 um of the edge. A lane's 256 pins then span 61.4 um, against the 66.9 um of its four macros, and the narrow signals 52.3 um at the centre.
+The RTL is frozen after the first full pass of the flow, and the order of both edges is recorded in ``flow/cullera_pb.pins`` as the neighbour's order. The freeze was first made at commit 2f3675f and moved to commit 75eae6f for the port paths that failed in the sign-off timing of run ``next-2`` (Cullera-PB design review, row 22), then to commit e13f8a7 for the edit clock gate's enable, which failed setup on the clean route of run ``next-6`` (row 23), then to commit e75c7ee for the faults found at the ports and in the shift constraints (rows 19 and 24 to 28), then to commit 47c9149 for an APB access set up as its reset asserts and for the multicast decrement queue (rows 29 and 31), and then to commit 36b2bda for the unicast command rate (row 32). Neither the ports nor their order changed. The pin script places the pins from that file, and ``scripts/check_layout.py`` compares the layout with it. The south edge has 1,242 pins: 1,024 data bits and 218 narrow signals (15 of ``wr_`` control, 11 of ``rd_`` control, 12 of ``rq_``, 130 of ``cmd_`` and 50 of ``hd_``). Over the 318.4 um edge this allows an average pitch of 0.256 um. On M5, with its 0.048 um tracks, the pins are placed one every five tracks (0.240 um) and take 298.1 um, which leaves 20.3 um of the edge. A lane's 256 pins then span 61.4 um, against the 66.9 um of its four macros, and the narrow signals 52.3 um at the centre.
 
 The north edge carries the 120 remaining pins: the APB port with ``apb_clk`` and ``apb_rst_n`` (83), ``irq``, ``clk`` at the centre, ``rst_n``, and the 34 scan and test pins. Their wires cross the macro row on M5 to M7.
 
@@ -616,11 +616,11 @@ Filler and decap cells are removed before repair and placed again after routing.
 Sizes
 -----
 
-The planned size is the synthesised count at two edit engines: 86,633 cells, of which 19,677 are flip-flops and 80,165 are neither buffers nor ties. The 22 macros are not counted. The count is that of the flow's flat synthesis (``make synth``) of the RTL of commit 47c9149, with ``EDIT_ENGINES`` = 2, mapping for the 1,000 ps period and the flow's don't-use list. The list leaves out seven complex gates that the router reaches poorly. The RTL of commit 2f3675f gave 82,053 cells before they were left out (runs ``next-1`` and ``next-2``) and 84,655 after.
+The planned size is the synthesised count at two edit engines: 86,109 cells, of which 19,743 are flip-flops and 79,640 are neither buffers nor ties. The 22 macros are not counted. The count is that of the flow's flat synthesis (``make synth``) of the RTL of commit 36b2bda, with ``EDIT_ENGINES`` = 2, mapping for the 1,000 ps period and the flow's don't-use list. The list leaves out seven complex gates that the router reaches poorly. The RTL of commit 2f3675f gave 82,053 cells before they were left out (runs ``next-1`` and ``next-2``) and 84,655 after.
 
-``make size-table`` derives the count by unit. It repeats the flow's synthesis with the hierarchy kept, so each unit is mapped on its own, and its total of 90,947 cells lies 4,314 cells (5.0%) above the flat count. For the RTL of commit 75eae6f, whose totals were 85,288 and 89,855 cells, 526 cells of the difference were optimisation across unit boundaries before mapping, such as constant or unread bits passed between units. They are the difference between the two syntheses' cell counts just before the ABC step. The other 4,041 cells were the mapping itself, which in the flat synthesis restructures logic across the boundaries. The flip-flops differ by seven. The command fails if the two totals differ by more than 8% in cells or 0.5% in flip-flops.
+``make size-table`` derives the count by unit. It repeats the flow's synthesis with the hierarchy kept, so each unit is mapped on its own, and its total of 91,234 cells lies 5,125 cells (6.0%) above the flat count. For the RTL of commit 75eae6f, whose totals were 85,288 and 89,855 cells, 526 cells of the difference were optimisation across unit boundaries before mapping, such as constant or unread bits passed between units. They are the difference between the two syntheses' cell counts just before the ABC step. The other 4,041 cells were the mapping itself, which in the flat synthesis restructures logic across the boundaries. The flip-flops differ by seven. The command fails if the two totals differ by more than 8% in cells or 0.5% in flip-flops.
 
-.. list-table:: Synthesis by unit, two edit engines (``make size-table``, RTL of commit 47c9149)
+.. list-table:: Synthesis by unit, two edit engines (``make size-table``, RTL of commit 36b2bda)
    :header-rows: 1
    :widths: 34 36 15 15
 
@@ -634,19 +634,19 @@ The planned size is the synthesised count at two edit engines: 86,633 cells, of 
      - 7,916
    * - writer
      - ``pb_write``
-     - 1,627
-     - 388
+     - 1,644
+     - 393
    * - allocator
      - ``pb_alloc``
-     - 10,358
+     - 10,336
      - 1,193
    * - bank scheduler
      - ``pb_bank_sched``
-     - 557
+     - 547
      - 64
    * - link pipelines
      - ``pb_link`` x4
-     - 4,738
+     - 4,726
      - 812
    * - read engine
      - ``pb_read``
@@ -674,16 +674,16 @@ The planned size is the synthesised count at two edit engines: 86,633 cells, of 
      - 725
    * - rewrite control
      - ``pb_rewrite``
-     - 2,704
-     - 760
+     - 2,778
+     - 790
    * - template store
      - ``pb_template``
      - 564
      - 271
    * - hazard scoreboard
      - ``pb_hazard``
-     - 485
-     - 44
+     - 646
+     - 68
    * - status
      - ``pb_status``
      - 291
@@ -694,8 +694,8 @@ The planned size is the synthesised count at two edit engines: 86,633 cells, of 
      - 336
    * - packet queue
      - ``pb_packet_queue``
-     - 5,370
-     - 1,660
+     - 5,449
+     - 1,667
    * - SRAM wrappers
      - ``pb_sram_data`` x16, ``pb_sram_link`` x4, ``pb_sram_template`` x2
      - 0
@@ -710,8 +710,8 @@ The planned size is the synthesised count at two edit engines: 86,633 cells, of 
      - 17
    * - total
      -
-     - 90,947
-     - 19,684
+     - 91,234
+     - 19,750
 
 Clock gates count as cells. The macros belong to the lanes (data), the link pipelines (link) and the template store (template), and their wrappers hold no cells. The rewrite datapath row is the edit stage and the stage control of ``pb_rewrite_datapath``, without the four units above it.
 

@@ -1,0 +1,67 @@
+Seventeenth pass: next-11 made again, and run next-12 from the early binding
+============================================================================
+
+The databases of the earlier passes were no longer on the build machine, so run ``next-11`` (RTL of commit 47c9149, constraints of ebde928, flow of 9d3e783) was made again from synthesis at 12 threads. During the pass the RTL changed for the unicast command rate (commit 36b2bda, design review row 32), and run ``next-12`` took that RTL through the same flow, also at 12 threads.
+
+Run next-11 made again
+----------------------
+
+Placement and the tree stage gave exactly the figures of the sixteenth pass: +1.2 ps of setup and 96,012 cells after placement, and -41.2 ps (TNS -75.1 ps) with 107,529 cells after the tree and the shift hold repair. Synthesis took 87 s, global placement 28 minutes, placement 6 and the tree stage 23.
+
+A fence was tried first for the registers of the packet queue and the bank scheduler, the two units whose placement makes the die-crossing path of the sixteenth pass. The flat synthesis keeps unit names on registers only, so the fence could hold 1,726 cells (626 um2), and it was set west of the link macros. Global placement diverged in both trials, with a box of 1,120 um2 and one of 1,885 um2 on the row and site grid:
+
+::
+
+   [INFO GPL-0015] Region area:                  1120.000 um^2
+   [INFO GPL-0017] Fixed instances area:         2453.027 um^2
+   [INFO GPL-0018] Movable instances area:        653.665 um^2
+   [INFO GPL-0019] Utilization:                   -49.036 %
+   [INFO GPL-0023] Placement target density:      -0.4900
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The fixed area was 2,453 um2 for both boxes, the area of every tap cell in the core, so the placer counts all fixed cells of the core into a region and leaves it no room. The fence was dropped and is not in the flow.
+
+A timing probe of the tree database (propagated clocks, placement parasitics, SS) shows where the two worst paths lose their time. ``rd_ready`` comes in at x = 145 um and goes to one inverter (``INVx5``) placed at x = 246 um, whose output returns west to lane 0's read clock gate at x = 86 um:
+
+::
+
+    1098.1 rd_ready ()
+    1171.5 _126347_/A (246 20)
+    1260.0 place38455/A (111 18)
+    1312.2 _144604_/B1 (86 46)
+    1375.6 g_lane[0].u_lane.u_read_clock_gate.u_cell/ENA ()
+   slack -41.2
+
+The path to ``free_count[35]``, at -5.7 ps on the tree, already runs from the packet queue's ``prefetch_valid`` at x = 24 um through cells at x = 97, 196, 113, 188, 298 and 325 um, with two chains of wire buffers. It is the path that the global route stage of the sixteenth pass left at -97.5 ps.
+
+Run next-12
+-----------
+
+Run ``next-12`` took the RTL of commit 36b2bda, in which a command binds to a packet once the writer has handed it to the packet queue and the head prefetch starts from the handover (design review row 32), with the constraints and flow of run ``next-11``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``next-11``
+     - ``next-12``
+   * - placement, setup at SS
+     - +1.2 ps
+     - -0.4 ps
+   * - placement, cells
+     - 96,012
+     - 94,557
+   * - tree stage, ``func`` setup at SS
+     - -41.2 ps, TNS -75.1 ps
+     - -4.0 ps, TNS -8.5 ps
+   * - tree stage, ``func`` hold at SS and FF
+     - +4.9 ps, +4.6 ps
+     - +9.6 ps, +4.5 ps
+   * - shift hold repair
+     - 14 endpoints
+     - 11 endpoints
+   * - cells after the tree stage
+     - 107,529 (15,109 um2)
+     - 107,618 (15,264 um2)
+
+The worst tree-stage endpoints of ``next-12`` are the packet queue's ``prefetch_cell[4]`` (-4.0 ps) and ``rewrite_select[2]`` (-3.3 ps). The read clock gate enables are not among the failing endpoints. Where the new placement put the ``rd_ready`` inverter was not probed.
