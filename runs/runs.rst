@@ -897,3 +897,36 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 113,391
      - not measured
      - sixteenth_pass.rst
+   * - next-11, made again
+     - 47c9149, flow of 9d3e783
+     - synthesis to the tree stage again, with the same figures as the rows above
+     - -41.2
+     - -0.08
+     - 4.6 (SS 4.9)
+     - not measured
+     - not measured
+     - 107,529
+     - 15,109
+     - seventeenth_pass.rst
+   * - next-12, placement
+     - 36b2bda, flow of 9d3e783
+     - placement
+     - -0.4
+     - -0.0004
+     - not measured
+     - not measured
+     - not measured
+     - 94,557
+     - 13,483
+     - seventeenth_pass.rst
+   * - next-12, tree
+     - 36b2bda, flow of 9d3e783
+     - clock tree, repair, shift hold repair
+     - -4.0
+     - -0.01
+     - 4.5 (SS 9.6)
+     - not measured
+     - not measured
+     - 107,618
+     - 15,264
+     - seventeenth_pass.rst

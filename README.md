@@ -6,9 +6,9 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ## Status
 
-The design is not signed off. The RTL of commit 47c9149 holds every mend made so far, and its layout, run `next-11`, has reached the global route stage only (runs/sixteenth_pass.rst). Since run `next-10` the RTL changed for faults found by testing at the ports: an APB access whose setup phase met the assertion of `apb_rst_n` was served after the reset, and multicast commands lost command slots to the rewrite unit's decrement queue (Cullera-PB design review, rows 29 and 31). The shift constraints no longer time hold on the crossings that end at a scan flop's D pin (row 30), which had put hold buffers on the template's write-data crossing against its 1 ns bound in `func`. The detailed route, repair, finish, kit-update ECO and sign-off of `next-11` have not been run, so the closed and ECO columns below are still those of run `next-10` (RTL e75c7ee) and of the ECO of run `next-9`, and describe no database of the present RTL.
+The design is not signed off. The RTL of commit 36b2bda holds every mend made so far, and its layout, run `next-12`, has reached the global route stage (runs/seventeenth_pass.rst). Since run `next-10` the RTL changed for faults found by testing at the ports: an APB access whose setup phase met the assertion of `apb_rst_n` was served after the reset, multicast commands lost command slots to the rewrite unit's decrement queue, and unicast commands with two-cell results lost up to 18% of their slots with three or five packets waiting (Cullera-PB design review, rows 29, 31 and 32). A command now binds to a packet once the writer has handed it to the packet queue, before its link entries are written, and the head prefetch starts from the handover. The unicast command-rate cases of the bench's `workload` run then lose at most 4.47% of command slots. The shift constraints no longer time hold on the crossings that end at a scan flop's D pin (row 30), which had put hold buffers on the template's write-data crossing against its 1 ns bound in `func`. The detailed route, repair, finish, kit-update ECO and sign-off of `next-12` have not been run, so the closed and ECO columns below are still those of run `next-10` (RTL e75c7ee) and of the ECO of run `next-9`, and describe no database of the present RTL.
 
-Commands now bind to a packet before the writer's link entries of the packet are written, and the head prefetch starts from the packet's handover to the packet queue (row 32). The unicast command-rate cases of the bench's `workload` run then lose at most 4.47% of command slots, with five packets waiting (the specification, section Head buffer). This RTL change has not been through a layout run.
+Run `next-11`, the layout of the RTL of commit 47c9149 (rows 29 and 31 without row 32), was made again from synthesis in the same pass and stopped in its global route stage, whose shift hold repair failed with EST-0104 after the stage had routed every net again following an incremental route with overflow. That fallback of the global route stage is therefore not usable as it stands, and run `next-12` did not need it.
 
 Before that, the RTL and the shift constraints changed at commit e75c7ee for five faults found by testing at the ports: command slots lost when a head must be prefetched or arrives as its slot is released, the read port below 0.977 cells a cycle while multicast copies wait, an APB reset shorter than the register unit's reset delay and the register unit's power-up state, TEMPLATE_LOAD timing out while descriptors are held back, and shift constraints that left every gated register untimed in shift (Cullera-PB design review, rows 19 and 24 to 28).
 
@@ -16,20 +16,20 @@ The closed database from that RTL is run `next-10`, routed to zero violations, r
 
 The kit-update ECO has not been run on `next-10`. The ECO column of the table is therefore still that of the ECO of run `next-9` (RTL e13f8a7, ECO scripts of commit 98f2a1f, runs/twelfth_pass.rst), which describes no database of the present RTL. Its release run ended SIGNOFF FAIL on slack, electrical, clocks and IR drop. The ECO scripts in `eco/` run on whatever closed database the flow builds, and none of them became unneeded.
 
-The last finished layout was made from the RTL of commit e75c7ee, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (row 22), then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23), then to commit e75c7ee for the faults above, and then to commit 47c9149 for the faults of rows 29 and 31, from which run `next-11` starts. The ports and their order did not change.
+The last finished layout was made from the RTL of commit e75c7ee, and the pin order of both edges is recorded in `flow/cullera_pb.pins`. The freeze moved from commit 2f3675f to commit 75eae6f for three port paths that failed in the sign-off timing of run `next-2` (row 22), then to commit e13f8a7, whose issue check reads registers, for the edit clock gate's enable that failed on the clean route of run `next-6` (row 23), then to commit e75c7ee for the faults above, then to commit 47c9149 for the faults of rows 29 and 31, from which run `next-11` starts, and then to commit 36b2bda for row 32, from which run `next-12` starts. The ports and their order did not change.
 
-`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit df85250, in 17 minutes beside a second CI run (4 passed, 0 failed; bench 16 of 16, coverage and mutants passed). The commit after it changes this file only.
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME at commit e1cdaf2, beside the layout runs (4 passed, 0 failed; bench 12 of 12, coverage and mutants passed). The commits after it change documents and run records only.
 
-Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off command's groups named in runs/fourteenth_pass.rst, the flow's final timing and the project's own checks. ECO means the ECO database of run `next-9` on the updated kit (RTL e13f8a7, release run, runs/twelfth_pass.rst). The bench figures come from CI at commit df85250 (RTL 47c9149, not yet finished in layout); coverage and mutant figures in the table are those of CI at bd540b3 (RTL e75c7ee).
+Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off command's groups named in runs/fourteenth_pass.rst, the flow's final timing and the project's own checks. ECO means the ECO database of run `next-9` on the updated kit (RTL e13f8a7, release run, runs/twelfth_pass.rst). The bench, coverage and mutant figures come from CI at commit e1cdaf2 (RTL 36b2bda, not yet finished in layout).
 
 | target | specification | closed | ECO | state |
 | --- | --- | --- | --- | --- |
 | cells in and out per cycle, sustained | at least 1.0 each | 1.0 and 1.0 (bench `workload`) | the same RTL | met |
-| cells out while multicast copies wait | at least 0.977 | 0.9958, 0.9958 and 0.9942 in the three backlog cases of `workload` | the same RTL | met |
+| cells out while multicast copies wait | at least 0.977 | 0.9967, 0.9958 and 0.9942 in the three backlog cases of `workload` | the same RTL | met |
 | rewrites per cycle, sustained | at least 0.475 | 0.5 | the same RTL | met |
-| rewrite slots lost to bank conflicts | at most 5% | 0.0% in the main window and with ten packets queued; 0.0% in the eight multicast command-rate cases of `workload`; with every head prefetched 3.50% (32 packets waiting) and 0.00% (8); 2.97% with three and 0.00% with four packets waiting; unicast two-cell results at most 4.47% (the unicast command-rate cases of `workload`) | the same RTL | met |
+| rewrite slots lost to bank conflicts | at most 5% | 0.0% in the main window and with ten packets queued; at most 1.10% in the eight multicast command-rate cases of `workload`; with every head prefetched 3.50% (32 packets waiting) and 0.00% (8); 2.97% with three and 0.00% with four packets waiting; unicast two-cell results at most 4.47% (the unicast command-rate cases of `workload`) | the same RTL | met |
 | command to head pointer, uncontended | at most 12 cycles | 12 (a recirculating six-edit command), 10 otherwise (bench `latency`) | the same RTL | met |
-| size | about 50,000 instances (estimate) | 86,633 standard cells at synthesis (RTL 47c9149, `make size-table`), 111,942 in the final database of `next-10` (RTL e75c7ee) | 111,792 | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
+| size | about 50,000 instances (estimate) | 86,109 standard cells at synthesis (RTL 36b2bda, `make size-table`), 111,942 in the final database of `next-10` (RTL e75c7ee) | 111,792 | estimate missed; the specification derives the planned size from synthesis (section Sizes) |
 | edit engines | 2 to 6 | 2 | 2 | met |
 | core clock 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | no negative slack | -42.6 ps, 27 of 42,697 endpoints, 0.41 ns (the template write-data crossing against its 1 ns bound, then the lanes' `rewrite_first` at -22.9 ps); `shift` met | -49.5 ps, 96 endpoints, 1.69 ns (alignment `fine_head`, read clock gate enables at -44.5 ps) | open |
 | hold at SS and FF, both modes | no negative slack | met in both modes at every corner (worst 3.1 ps) | -9.0 ps at SS (2 endpoints), met at FF and TT | met closed, open in the ECO |
@@ -44,8 +44,8 @@ Closed means run `next-10` (RTL e75c7ee, flow of commit bd540b3): the sign-off c
 | south-edge pin order | as recorded | 1,242 south and 120 north pins, equal to `flow/cullera_pb.pins` | the same | met |
 | scan | 16 chains within 5% | 16 chains of 1,228 or 1,229 flops; the shift simulation passes (1,485 cycles, 0 wrong bits) | the same in run `next-9`: 16 chains of 1,196 or 1,197 flops | met |
 | no control output unknown after reset | four-state simulation | passes on the RTL; not run on the netlist of `next-10` | passes on the netlist | met |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches (CI at bd540b3) | release run of the ECO of `next-9` passed | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 in control (90%) in CI at bd540b3; none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | release run of the ECO of `next-9` passed | met |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches (CI at e1cdaf2) | release run of the ECO of `next-9` passed | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%) in CI at e1cdaf2; none of the survivors changes a defined result (Cullera-PB specification, section Mutants that survive) | release run of the ECO of `next-9` passed | met |
 
 The SRAM power in both power figures is an estimate, from the macros' Liberty views and the figures that the limits add.
 
