@@ -908,6 +908,17 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 107,529
      - 15,109
      - seventeenth_pass.rst
+   * - next-11, made again, global route
+     - 47c9149, flow of 9d3e783
+     - global route stage, stopped with EST-0104 in the shift hold repair after the full route that followed GRT-0116; no database
+     - -97.5 (after the second setup repair)
+     - not measured
+     - -18.0 after the first hold repair
+     - 0 after the full route
+     - not measured
+     - not measured
+     - not measured
+     - seventeenth_pass.rst
    * - next-12, placement
      - 36b2bda, flow of 9d3e783
      - placement
@@ -929,4 +940,15 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - not measured
      - 107,618
      - 15,264
+     - seventeenth_pass.rst
+   * - next-12, global route
+     - 36b2bda, flow of 9d3e783
+     - global route stage
+     - -9.6
+     - -0.01
+     - -26.2 on scan-input pins before the shift hold repair (SS -26.7; ``shift`` after it -13.7, SS -2.4)
+     - 0
+     - not measured
+     - 110,457
+     - 15,577
      - seventeenth_pass.rst

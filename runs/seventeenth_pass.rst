@@ -34,6 +34,23 @@ A timing probe of the tree database (propagated clocks, placement parasitics, SS
 
 The path to ``free_count[35]``, at -5.7 ps on the tree, already runs from the packet queue's ``prefetch_valid`` at x = 24 um through cells at x = 97, 196, 113, 188, 298 and 325 um, with two chains of wire buffers. It is the path that the global route stage of the sixteenth pass left at -97.5 ps.
 
+The global route stage then repeated the sixteenth pass up to its second setup repair: -61.9 ps after the first setup repair (lane 0's read clock gate enable), hold -18.0 ps at FF after 62 hold buffers, and -97.5 ps on ``free_count[35]`` after the second setup repair. Its incremental route again stopped with GRT-0116, and the stage's fallback of commit 88e0d2c routed every net again, which met after 10 congestion iterations (10 min 47 s) with no overflow:
+
+::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   incremental route left overflow (GRT-0116), every net routed again
+   [INFO GRT-0303] Global routing runtime = 00:10:47
+
+The next incremental session, for the shift hold repair, then stopped the stage:
+
+::
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: global_route.tcl, 92 EST-0104
+
+The incremental session of the second setup repair was never closed, since ``global_route -end_incremental`` stopped with the error, and the parasitics estimator then refused the resizer's next session. This reading comes from the order of the commands and was not traced in the tool's code. The stage left only its checkpoint before the second setup repair (``8_1_global_route.odb``), so ``next-11`` has no global route database. The fallback is not usable as it stands. It was not changed in this pass, because any change of the stage's script reruns the stage of ``next-12`` as well, and ``next-12`` did not need the fallback.
+
 Run next-12
 -----------
 
@@ -65,3 +82,41 @@ Run ``next-12`` took the RTL of commit 36b2bda, in which a command binds to a pa
      - 107,618 (15,264 um2)
 
 The worst tree-stage endpoints of ``next-12`` are the packet queue's ``prefetch_cell[4]`` (-4.0 ps) and ``rewrite_select[2]`` (-3.3 ps). The read clock gate enables are not among the failing endpoints. Where the new placement put the ``rd_ready`` inverter was not probed.
+
+The global route stage of ``next-12`` took 79 minutes. The first route met after 11 congestion iterations (8 min 3 s), and with its guides setup read -249.3 ps at SS and hold -39.3 ps at SS and -76.8 ps at FF before repair, against -240.2, -90.5 and -111.7 ps for ``next-11``. No incremental route of the stage left overflow, so the fallback was not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the global route stage
+     - ``next-11``
+     - ``next-12``
+   * - setup repair, worst slack
+     - -61.9 ps (lane 0 read clock gate enable)
+     - -7.0 ps (lane 3 head slot 0 clock gate enable)
+   * - hold repair
+     - -18.0 ps left, 62 buffers
+     - +5.0 ps, 778 buffers
+   * - second setup repair on the routed guides
+     - -97.5 ps (``free_count[35]``)
+     - -9.6 ps (lane 3 head slot 0 clock gate enable)
+   * - incremental route after it
+     - GRT-0116, then EST-0104 in the shift hold repair
+     - no overflow
+   * - ``shift`` hold after its repair, SS and FF
+     - not reached
+     - -2.4 ps, -13.7 ps (TNS -37.2 ps)
+   * - cells
+     - no database
+     - 110,457 (15,577 um2)
+
+The stage's summary after the second setup repair reads, for ``func``:
+
+::
+
+   slow  setup WNS     -9.6  TNS      -12.4  hold WNS   -26.7  TNS   -5699.7
+   fast  setup WNS    126.8  TNS        0.0  hold WNS   -26.2  TNS   -2707.7
+
+The hold figures there are scan-input (``SI``) pins of the rewrite datapath and the lanes, which the flow's functional constraints leave timed because ``scan_en`` is free in the flow, and which the shift hold repair then takes on. Three endpoints miss setup, all by less than 10 ps: lane 3's head slot 0 and slot 2 clock gate enables (-9.6 and -1.6 ps) and ``rewrite_select[2]`` (-1.2 ps). One pin misses the slew limit (``scan_en_tree_2_3/A``, 362 ps against 320 ps). The path from the packet queue's ``prefetch_valid`` to the bank free counts, which decided the sixteenth pass, is not among the failing endpoints. Its placement was not probed in this run.
+
+With setup within 10 ps and no overflow, the database was routed in detail (``make route``, 12 threads).
