@@ -952,3 +952,14 @@ Each run below is one pass of the flow, with a row for each stage that it reache
      - 110,457
      - 15,577
      - seventeenth_pass.rst
+   * - next-12, detailed route
+     - 36b2bda, flow of 9d3e783
+     - the router's first two sweeps; the third ended with the session
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 3,798 after the second sweep
+     - 110,457
+     - 15,577
+     - seventeenth_pass.rst

@@ -120,3 +120,44 @@ The stage's summary after the second setup repair reads, for ``func``:
 The hold figures there are scan-input (``SI``) pins of the rewrite datapath and the lanes, which the flow's functional constraints leave timed because ``scan_en`` is free in the flow, and which the shift hold repair then takes on. Three endpoints miss setup, all by less than 10 ps: lane 3's head slot 0 and slot 2 clock gate enables (-9.6 and -1.6 ps) and ``rewrite_select[2]`` (-1.2 ps). One pin misses the slew limit (``scan_en_tree_2_3/A``, 362 ps against 320 ps). The path from the packet queue's ``prefetch_valid`` to the bank free counts, which decided the sixteenth pass, is not among the failing endpoints. Its placement was not probed in this run.
 
 With setup within 10 ps and no overflow, the database was routed in detail (``make route``, 12 threads).
+
+Detailed route
+--------------
+
+``make route THREADS=12`` ran alone on the machine. The router's sweeps gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - ``next-10``, violations
+     - ``next-12``, violations
+     - ``next-12``, elapsed (min:s)
+   * - 0
+     - 35,272
+     - 35,874
+     - 35:04
+   * - 1
+     - 3,863
+     - 3,798
+     - 44:10
+   * - 2
+     - 1,966
+     - not reached
+     -
+
+The first sweep's violations by type and layer:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    615      0    426      0     74      0     67      0
+   EOL                  0   1794      0    244      0    309      0     28      0      2      0      1
+   Metal Spacing        7    715      0    917      0   1326      0    247      0     45      0     22
+   Recheck             17   5259      0   3462      0   1407      0    403      0     45      0      8
+   Short                0   2266     74    753     27   1247     78    231      7    143      4     48
+   eolKeepOut           0  10998      0    816      0   1546      0    157      0     36      0      3
+
+The sweeps ran at a peak of 42.9 GB. The run was stopped during the third sweep, so ``9_1_route.odb`` was not written and the route steps, the repair on the extracted route and the final stage did not run. The first two sweeps left about as many violations as those of ``next-10``, which the route steps took to zero.
+
+Not run: the third sweep, the route steps, the repair stage and its reroute, final, the kit-update ECO, sign-off of both configurations and the project's own layout checks.

@@ -6,7 +6,7 @@ Cullera-PB is the packet buffer slice of a router network processor, one slice p
 
 ## Status
 
-The design is not signed off. The RTL of commit 36b2bda holds every mend made so far, and its layout, run `next-12`, has reached the global route stage (runs/seventeenth_pass.rst). Since run `next-10` the RTL changed for faults found by testing at the ports: an APB access whose setup phase met the assertion of `apb_rst_n` was served after the reset, multicast commands lost command slots to the rewrite unit's decrement queue, and unicast commands with two-cell results lost up to 18% of their slots with three or five packets waiting (Cullera-PB design review, rows 29, 31 and 32). A command now binds to a packet once the writer has handed it to the packet queue, before its link entries are written, and the head prefetch starts from the handover. The unicast command-rate cases of the bench's `workload` run then lose at most 4.47% of command slots. The shift constraints no longer time hold on the crossings that end at a scan flop's D pin (row 30), which had put hold buffers on the template's write-data crossing against its 1 ns bound in `func`. The detailed route, repair, finish, kit-update ECO and sign-off of `next-12` have not been run, so the closed and ECO columns below are still those of run `next-10` (RTL e75c7ee) and of the ECO of run `next-9`, and describe no database of the present RTL.
+The design is not signed off. The RTL of commit 36b2bda holds every mend made so far, and its layout, run `next-12`, passed the global route stage with no overflow and 9.6 ps short of setup at SS, and its detailed route was started (runs/seventeenth_pass.rst). The router's first two sweeps left 35,874 and 3,798 violations, as many as those of run `next-10`, which reached zero, and the run was stopped during the third sweep, so no detailed route database of `next-12` was written. Since run `next-10` the RTL changed for faults found by testing at the ports: an APB access whose setup phase met the assertion of `apb_rst_n` was served after the reset, multicast commands lost command slots to the rewrite unit's decrement queue, and unicast commands with two-cell results lost up to 18% of their slots with three or five packets waiting (Cullera-PB design review, rows 29, 31 and 32). A command now binds to a packet once the writer has handed it to the packet queue, before its link entries are written, and the head prefetch starts from the handover. The unicast command-rate cases of the bench's `workload` run then lose at most 4.47% of command slots. The shift constraints no longer time hold on the crossings that end at a scan flop's D pin (row 30), which had put hold buffers on the template's write-data crossing against its 1 ns bound in `func`. The rest of the detailed route, the repair on the extracted route, finish, kit-update ECO and sign-off of `next-12` have not been run, so the closed and ECO columns below are still those of run `next-10` (RTL e75c7ee) and of the ECO of run `next-9`, and describe no database of the present RTL.
 
 Run `next-11`, the layout of the RTL of commit 47c9149 (rows 29 and 31 without row 32), was made again from synthesis in the same pass and stopped in its global route stage, whose shift hold repair failed with EST-0104 after the stage had routed every net again following an incremental route with overflow. That fallback of the global route stage is therefore not usable as it stands, and run `next-12` did not need it.
 
